@@ -1,0 +1,683 @@
+Galax-HARQ interface
+====================
+
+Galax-HARQ is one slice of the hybrid-ARQ soft-combining buffer. Each cycle it
+takes 16 six-bit LLRs from the rate dematcher, adds them to the soft bits that
+are stored for the same codeblock, sends the sums to the decoder and writes them
+back, compressed to four bits for each pair of LLRs. This document gives what
+you see at the ports and in the ring registers. It is written so that you can
+verify the block from it alone.
+
+All times are given in cycles of the clock named. Bit vectors are numbered from
+0 at the least significant bit. An LLR is a six-bit two's-complement number.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 888.9 ps
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - Control ring clock, 4 ns, asynchronous to ``clk``
+   * - ``clk_sns``
+     - in
+     - 1
+     -
+     - Sensor reference clock, 10 ns, asynchronous to both
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``rst_sns_n``
+     - in
+     - 1
+     - async
+     - Sensor reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - Ingress beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - Ingress ready, driven from a register
+   * - ``in_llr``
+     - in
+     - 96
+     - clk
+     - 16 LLRs, lane *i* in bits 6 *i* + 5 to 6 *i*
+   * - ``in_sop``
+     - in
+     - 1
+     - clk
+     - First beat of a codeblock; ``in_hdr`` is valid with it
+   * - ``in_hdr``
+     - in
+     - 64
+     - clk
+     - Codeblock header
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - Egress beat valid
+   * - ``out_llr``
+     - out
+     - 96
+     - clk
+     - 16 combined LLRs, same lane order as ``in_llr``
+   * - ``out_sop``
+     - out
+     - 1
+     - clk
+     - First word of a codeblock
+   * - ``out_eop``
+     - out
+     - 1
+     - clk
+     - Last word of a codeblock
+   * - ``out_id``
+     - out
+     - 6
+     - clk
+     - Codeblock ID of the beat
+   * - ``out_active``
+     - out
+     - 1
+     - clk
+     - High while the core is out of reset
+   * - ``out_credit``
+     - in
+     - 1
+     - clk
+     - One credit returned in each cycle in which it is high
+   * - ``ring_in``
+     - in
+     - 8
+     - clk_ring
+     - Ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - clk_ring
+     - Frame in progress on ``ring_in``
+   * - ``ring_out``
+     - out
+     - 8
+     - clk_ring
+     - Ring byte to the next node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - clk_ring
+     - Frame in progress on ``ring_out``
+   * - ``sns_alarm``
+     - out
+     - 1
+     - clk_sns
+     - Over-temperature alarm of the sensor, retimed
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Test mode: the reset synchronizers are bypassed
+   * - ``scan_in``
+     - in
+     - 18
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 18
+     -
+     - Scan chain outputs, low in the RTL until the chains are stitched
+
+In functional use ``scan_en`` and ``scan_mode`` must be held low.
+
+Ingress
+-------
+
+A beat is accepted at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high. ``in_ready`` never depends on ``in_valid`` in the
+same cycle. A beat with ``in_sop`` high always starts a new codeblock and
+carries its header.
+
+.. list-table:: Header (``in_hdr``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 5:0
+     - ``id``
+     - Codeblock ID, 0 to 63
+   * - 7:6
+     - ``rv``
+     - Redundancy version. It is carried but not checked.
+   * - 8
+     - ``new_data``
+     - 1: the stored soft bits are ignored and the LLRs are taken alone
+   * - 24:9
+     - ``length``
+     - Length in LLRs, 1 to 65,535
+   * - 32:25
+     - ``magnitude``
+     - Mean LLR magnitude of this version, unsigned, three fraction bits
+   * - 63:33
+     - reserved
+     - Must be zero
+
+A codeblock has *W* = ceil(``length`` / 16) words, carried by *W* beats, the
+first of which has ``in_sop``. Lane *j* of word *k* holds LLR 16 *k* + *j*.
+Lanes at or past ``length`` in the last word are ignored and taken as zero.
+
+Framing rules:
+
+* A beat with ``in_sop`` while a codeblock is still open closes that codeblock
+  early. Its missing words are issued with zero input LLRs, while
+  ``in_ready`` is held low, and are stored and sent like any other word. The new
+  codeblock then starts with this beat.
+* A beat without ``in_sop`` while no codeblock is open is accepted and dropped.
+* A header is checked in the order of the table below. The first failing check
+  sets its error bit, and the header and its *W* beats are accepted and dropped.
+  Nothing is stored or sent for it, and the table is not changed.
+
+.. list-table:: Header checks
+   :header-rows: 1
+
+   * - Order
+     - Condition
+     - Error bit
+   * - 1
+     - ``length`` is 0 (the codeblock has no beats)
+     - ``LENGTH_ZERO``
+   * - 2
+     - a reserved bit is set
+     - ``RESERVED``
+   * - 3
+     - the entry of ``id`` is not allocated
+     - ``UNALLOCATED``
+   * - 4
+     - ceil(*W* / 16) is more than the allocated stripes
+     - ``OVER_ALLOCATION``
+   * - 5
+     - ``new_data`` is 0 and the entry holds no stored codeblock
+     - ``NO_STORED_DATA``
+   * - 6
+     - ``new_data`` is 0 and ``length`` differs from the stored length
+     - ``LENGTH_MISMATCH``
+
+Check 6 is there because the table keeps one codebook for the whole codeblock.
+A version of another length would leave some stored words encoded with another
+codebook, or combine with words of an earlier codeblock. To change the length
+of an ID, send a version with ``new_data`` set.
+
+Combining
+---------
+
+For each accepted word the block reads the stored word of the same address,
+corrects it, decompresses it through the codeblock's old codebook and adds the
+input LLRs lane by lane. For ``new_data`` the stored word is not read and the
+old LLRs are zero. The sum of an LLR pair saturates to the range -31 to +31.
+The combined word is sent to the decoder, compressed through the codeblock's new
+codebook and written back to the same address.
+
+Soft-bit word
+~~~~~~~~~~~~~
+
+A stored word holds eight four-bit indices and seven check bits (39 bits).
+Index *p* (bits 4 *p* + 3 to 4 *p*) encodes lanes 2 *p* and 2 *p* + 1. Bits 38
+to 32 hold the check bits.
+
+The check bits form a (39,32) Hsiao code. Data bit *j* belongs to the 7-bit
+column *h* (*j*), which is the *j*-th value, counting from 0 in ascending
+order, of all 7-bit values with exactly three bits set (7, 11, 13, 14, 19, ...).
+Check bit *c* is the exclusive OR of every data bit *j* whose column has bit *c*
+set. On a read the syndrome is the exclusive OR of the stored and the recomputed
+check bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Action
+     - Error bit
+   * - zero
+     - none
+     -
+   * - equal to the column of data bit *j*
+     - data bit *j* is inverted
+     - ``ECC_CORRECTED``
+   * - one bit set
+     - none (a check bit was wrong)
+     - ``ECC_CORRECTED``
+   * - any other value
+     - the data bits are used as read
+     - ``ECC_UNCORRECTABLE``
+
+Codebooks
+~~~~~~~~~
+
+The block holds ``NUM_CODEBOOKS`` codebooks (8 in this release). A codebook has
+16 points. Point *i* is 12 bits: bits 5:0 are the LLR of the even lane and bits
+11:6 that of the odd lane. Decompression replaces index *i* of pair *p* by point
+*i*.
+
+Compression picks, for each pair (*x0*, *x1*), the index *i* with the least
+L1 distance \|\ *x0* - *a*\ :sub:`i`\ \| + \|\ *x1* - *b*\ :sub:`i`\ \|, where
+(*a*\ :sub:`i`, *b*\ :sub:`i`) is point *i* of the new codebook. Of equal
+distances the lower index wins.
+
+Codebook select
+~~~~~~~~~~~~~~~
+
+Each accepted header chooses the codeblock's new codebook from the stored and
+the incoming mean magnitudes.
+
+#. The sum *s* is 4 × stored magnitude + ``magnitude``, in eighths, at full
+   width. For ``new_data`` it is ``magnitude`` alone.
+#. The sum is rounded to halves with ties upward, *r* = floor((*s* + 2) / 4).
+#. The result saturates at 63 (31.5).
+#. The new codebook is the largest *c* from 1 to ``NUM_CODEBOOKS`` - 1 with
+   *r* ≥ ``THRESHOLD[c]``, or 0 where there is none.
+
+The value *r* is written to the table as the stored magnitude. A version that
+follows its predecessor with no gap uses exactly this value, so it chooses the
+codebook that it would choose after a long gap.
+
+The old codebook of a codeblock is the one in the table entry when its header is
+accepted. For ``new_data`` no old codebook is used.
+
+Addresses
+~~~~~~~~~
+
+The 16 banks hold 2048 rows each. A stripe is one row in all 16 banks. Word *k*
+of a codeblock is in bank *k* mod 16, at row ``base`` + floor(*k* / 16). Every
+codeblock starts in bank 0.
+
+Egress
+------
+
+Words leave in the order in which their beats were accepted, with the padding
+words of an early close in their place. A beat is sent in each cycle in which
+``out_valid`` is high, which happens only while the credit counter is above zero.
+Each beat sent takes one credit.
+
+The credit counter is 0 after a core reset, and ``out_active`` rises in the
+first cycle after the core leaves reset. The decoder then returns one credit for
+each free entry of its buffer (eight), by holding ``out_credit`` high for one
+cycle per credit. ``out_credit`` passes through an input register, and the
+counter uses that register directly. For full rate a credit must be in that
+register by edge *t* + 7, where *t* is the edge at which its beat left the
+output register. The block never holds more than eight credits. A credit that
+would make nine is ignored.
+
+``out_sop`` marks word 0 and ``out_eop`` the last word of a codeblock (both
+for a codeblock of one word). ``out_id`` gives the codeblock's ID with every
+beat. Lanes past ``length`` are sent as zero.
+
+Throughput
+----------
+
+The block accepts 16 LLRs in every cycle while the decoder returns credits at
+the rate above, for codeblocks of 256 LLRs or more, back to back, including
+versions of the same ID that follow each other with no gap. Shorter codeblocks
+may cost stall cycles on ``in_ready``:
+
+* Two reads of the same word issue at least four cycles apart.
+* A read that would make a bank write wait for a second time is stalled, and so
+  is a read that would make a write wait while another write to that bank
+  follows in the next cycle.
+* A header of an ID whose previous header has not written the table yet takes
+  its old codebook and magnitude from the header pipeline.
+
+The outcome never depends on these stalls. A version that follows its
+predecessor with no gap gives the same egress data and the same stored words as
+one that arrives after a long gap.
+
+Control ring
+------------
+
+Each slice is one node of an 8-bit ring on ``clk_ring``. Every byte received in
+a cycle with ``ring_in_valid`` high is sent on ``ring_out`` in the next cycle
+with ``ring_out_valid`` high. A frame is a run of consecutive cycles with
+``ring_in_valid`` high:
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - Hop count. Each node decrements it (modulo 256) on its way through. The
+       node that receives it as 0 takes the frame.
+   * - 1
+     - Command
+   * - 2, 3
+     - Register address, high byte first
+   * - 4 and on
+     - Data, most significant byte first
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - Bytes
+     - Action at the node that takes it
+   * - 0x01
+     - ``WRITE``
+     - 4 + width of the register
+     - Writes the register when the frame ends
+   * - 0x02
+     - ``READ``
+     - 4
+     - Posts a read of the register when the frame ends
+   * - 0x03
+     - ``COLLECT``
+     - 10
+     - Replaces bytes 4 to 9 on their way through with ``STATUS0``,
+       ``STATUS1`` and the read register (bits 31:24 first)
+
+A frame that ends before the bytes that its command needs, or that has an
+unknown command, is discarded and sets ``FRAME_ERROR``. Bytes past those needed
+are ignored. Every frame, taken or not, is passed on.
+
+Write queue and reads
+~~~~~~~~~~~~~~~~~~~~~
+
+Writes to registers of the core (kind *core* below) and reads of them enter a
+four-entry queue and are carried out in order on ``clk``. A write or read that
+finds the queue full is dropped and sets ``OVERFLOW``. The result of a read goes
+to the read register, sets ``READ_VALID`` and increments ``READ_SEQ``. A read of
+the sensor does not enter the queue. While a sensor read is pending, a second
+one is dropped and sets ``OVERFLOW``.
+
+Pacing rule: after a ``COLLECT`` reports a queue depth of *d*, the host sends at
+most 4 - *d* writes and reads of core registers before the next ``COLLECT``.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Kind
+     - Access
+     - Bytes
+     - Contents
+   * - 0x0000
+     - ``STATUS``
+     - ring
+     - write 1 to clear
+     - 1
+     - Bits 3, 5 and 6 of ``STATUS0``
+   * - 0x0001
+     - ``ERROR``
+     - core
+     - read, write 1 to clear
+     - 2
+     - Sticky error bits, table below
+   * - 0x0100 + *id*
+     - ``TABLE[id]``
+     - core
+     - read, write
+     - 3
+     - Write: bit 23 allocates (1) or frees (0); bits 18:11 stripes minus one;
+       bits 10:0 base row. Read: bits 27:0 the table word, bit 28 allocated,
+       bit 29 holds a stored codeblock.
+   * - 0x0140 + *id*
+     - ``LENGTH[id]``
+     - core
+     - read
+     -
+     - Bits 15:0 the stored length
+   * - 0x0200 + *e*
+     - ``STAGE[e]``
+     - ring
+     - write
+     - 2
+     - Point *e* (0 to 15) of the staged codebook, bits 11:0
+   * - 0x0280
+     - ``COMMIT``
+     - core
+     - write
+     - 1
+     - Bits 2:0: the codebook that receives the staged points
+   * - 0x0300 + 16 *c* + *e*
+     - ``CODEBOOK[c][e]``
+     - core
+     - read
+     -
+     - Point *e* of codebook *c*, bits 11:0
+   * - 0x0380 + *c*
+     - ``THRESHOLD[c]``
+     - core
+     - read, write
+     - 1
+     - Bits 5:0, in halves, for *c* from 1 to ``NUM_CODEBOOKS`` - 1
+   * - 0x0390 + *c*
+     - ``REFCOUNT[c]``
+     - core
+     - read
+     -
+     - Bits 6:0: allocated entries with a stored codeblock that use codebook *c*
+   * - 0x0400 + *s*
+     - ``SENSOR[s]``
+     - sensor
+     - read
+     -
+     - A read starts a conversion with select *s* (0 to 3). Bits 11:0 of the
+       read register receive the result.
+
+A write to an address that the map does not name, or a read of a register that
+cannot be read, is discarded and sets ``FRAME_ERROR``. A read returns zero in the
+bits that the register does not define.
+
+.. list-table:: ``STATUS0`` and ``STATUS1``
+   :header-rows: 1
+
+   * - Bit
+     - ``STATUS0``
+     - ``STATUS1``
+   * - 0
+     - queue depth, bit 0
+     - ``READ_VALID``
+   * - 1
+     - queue depth, bit 1
+     - ``READ_SEQ`` bit 0
+   * - 2
+     - queue depth, bit 2
+     - ``READ_SEQ`` bit 1
+   * - 3
+     - ``OVERFLOW`` (sticky)
+     - ``READ_SEQ`` bit 2
+   * - 4
+     - a read is pending
+     - a sensor read is pending
+   * - 5
+     - ``CORE_RESET`` (sticky)
+     - 0
+   * - 6
+     - ``FRAME_ERROR`` (sticky)
+     - 0
+   * - 7
+     - a codebook commit is pending
+     - 0
+
+.. list-table:: ``ERROR`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``LENGTH_ZERO``
+     - header check 1 fails
+   * - 1
+     - ``RESERVED``
+     - header check 2 fails
+   * - 2
+     - ``UNALLOCATED``
+     - header check 3 fails
+   * - 3
+     - ``OVER_ALLOCATION``
+     - header check 4 fails
+   * - 4
+     - ``NO_STORED_DATA``
+     - header check 5 fails
+   * - 5
+     - ``LENGTH_MISMATCH``
+     - header check 6 fails
+   * - 6
+     - ``ALLOC_REFUSED``
+     - an allocation's base plus its stripes passes row 2048
+   * - 7
+     - ``CB_REFUSED``
+     - a codebook commit is refused
+   * - 8
+     - ``ECC_CORRECTED``
+     - a stored word had a single-bit error
+   * - 9
+     - ``ECC_UNCORRECTABLE``
+     - a stored word had an error that could not be corrected
+
+Table entries
+~~~~~~~~~~~~~
+
+The table word of an entry holds the base row (bits 10:0), the allocated
+stripes minus one (bits 18:11), the codebook (bits 21:19) and the stored
+magnitude in halves (bits 27:22). An allocation writes base and stripes and
+clears codebook, magnitude and the stored flag. An allocation whose base plus
+stripes is more than 2048 is refused, sets ``ALLOC_REFUSED`` and leaves the
+entry as it was. A free clears the allocated and stored flags. Overlapping
+allocations are not checked: the host keeps them apart.
+
+A ring write to an entry waits while a header of the same ID is between its
+table read and its table write, and takes effect after that header. Ring
+accesses use the cycles in which no header uses the table. One that has waited
+64 cycles holds ``in_ready`` low until it is done.
+
+Codebook writes
+~~~~~~~~~~~~~~~
+
+You write a codebook in two steps. Write its 16 points to ``STAGE``, then write
+the codebook number to ``COMMIT``. From the ``COMMIT`` until the commit is
+done or refused, ``STATUS0`` bit 7 is high and writes to ``STAGE`` are
+discarded and set ``FRAME_ERROR``.
+
+A codebook is referenced from the moment a header selects it until its entry
+selects another codebook, is freed, or is cleared by a core reset. The reference
+count of the old codebook falls, and that of the new one rises, in the cycle of
+the select.
+
+#. A commit to a codebook whose reference count is not zero, or whose number is
+   ``NUM_CODEBOOKS`` or more, is refused and sets ``CB_REFUSED``.
+#. Otherwise headers that would select it are held, and the commit waits until
+   no word in flight uses the codebook, as its old or its new codebook.
+#. In the cycle of the commit the count is checked again. If it is not zero the
+   commit is refused and sets ``CB_REFUSED``. Otherwise the 16 points are copied
+   and the held headers go on.
+
+Sensor
+------
+
+A read of ``SENSOR[s]`` starts the sensor with select *s*. The sensor controller
+launches ``start`` and ``sel`` on the falling edge of ``clk_sns`` and captures
+the 12-bit result when the sensor raises ``valid``. The result then crosses to
+the ring's read register. The sensor's alarm is retimed by two ``clk_sns``
+flip-flops onto ``sns_alarm``.
+
+Resets
+------
+
+Each reset port is asynchronous and active low. Inside, each is synchronized to
+its own clock by two flip-flops, so that every domain leaves reset on its own
+clock edge. In scan mode the synchronizers are bypassed. Every reset must be
+held low for at least **100 ns** (ten ``clk_sns`` cycles) with its clock
+running. That covers the synchronizer, the two-flop crossing of the reset state
+to the neighbouring domains, and the clearing of both sides of every handshake.
+
+A domain is in reset while its own reset is asserted, and for up to three of its
+cycles after release. While a domain is in reset its ports accept nothing:
+``in_ready``, ``out_valid`` and ``out_active`` are low for the core, and
+``ring_out_valid`` is low for the ring.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Every stored codeblock is lost: allocated and stored flags, reference
+       counts, error bits and credits are cleared, the pipeline and egress FIFO
+       are emptied, and codeblocks in flight must be sent again as new data.
+       Codebooks, thresholds and bank contents keep their values. The ring
+       side empties its queue, cancels a pending core read and sets
+       ``CORE_RESET``. Ring writes that arrive while the core is in reset are
+       dropped.
+   * - ``rst_ring_n``
+     - The ring node, the queue, ``STATUS``, the staged codebook and the read
+       register are cleared. A core command that has not been carried out is
+       abandoned, and a pending codebook commit is abandoned. A pending sensor
+       read is cancelled. Datapath traffic goes on.
+   * - ``rst_sns_n``
+     - The sensor controller is cleared and ``sns_alarm`` is low. A pending
+       sensor read is cancelled.
+
+A crossing is cleared on both sides when either of its domains is in reset, and
+takes no new request until both sides are out of reset. No write is created or
+repeated by a reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two versions of one word in flight
+     - The second reads the first's result, by forwarding or by a stall.
+       Both are combined in arrival order.
+   * - Two headers of one ID
+     - The second sees the first's codebook, magnitude and stored flag.
+   * - Ring write and header on one entry
+     - The ring write takes effect after every header that has read the entry,
+       and before every header that has not.
+   * - Ring access and header on the table port
+     - The header goes first. The ring access takes a free cycle and, after 64
+       cycles, holds ingress.
+   * - Codebook commit and codeblocks that use the codebook
+     - Refused while any entry references it, else committed after the last
+       word in flight that uses it. Headers that would select it wait.
+   * - Credits and beats in one cycle
+     - The credit in the input register counts in the same cycle as the beat
+       that spends one.
+   * - Two ring frames
+     - Carried out in the order in which they end at this node.
