@@ -1,0 +1,35 @@
+include = "signoff/galax_harq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/galax_harq.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/galax_harq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/galax_harq_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "pvt_sensor"
+lef = "views/pvt_sensor.lef"
+lib = { slow = "views/pvt_sensor_slow.lib", typical = "views/pvt_sensor_typical.lib", fast = "views/pvt_sensor_fast.lib" }
+model = ["tb/models/pvt_sensor.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
