@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and had only the requirements and the plan. Each worked concrete cases through
+it: the read-modify-write loop, the bank conflicts, the egress credit loop, the
+port budgets, framing and error recovery, the codebook life cycle, the ring, the
+resets and the magnitude formats. Every finding below comes with the case that
+shows it. The plan was then fixed, and each fix has a test or a run that covers
+it. A second reading of the fixed plan gave findings S1 to S5.
+
+Severity is high where data is lost or corrupted silently, medium where a bound
+or a rate is broken, and low where only margin is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a request register in each slot the read issues one edge early.
+       A codeblock of 25 words followed by another puts word 16's write and
+       the next codeblock's word 0 read on bank 0 in one cycle, and the write
+       lands 11 cycles after its read.
+     - high
+     - The issue register drives the bank pins directly. SEC-DED encode shares
+       the broadcast cycle. The loop is 9 cycles, 10 with one wait, and
+       forwarding starts at the index register.
+     - RTL assertion on every word (write-back at most 10 cycles after the read
+       issue), active in every testbench run; placed timing of cycles 1 and 8.
+   * - R2
+     - A codeblock of 9 words followed by two of one word: both reads hit bank
+       0 in consecutive cycles, so word 0's write waits twice.
+     - medium
+     - A write never waits twice. A read aimed at a bank whose write has already
+       waited is stalled.
+     - Short-codeblock run of the testbench with the loop assertion; the
+       pipeline model of the read-modify-write loop.
+   * - R3
+     - A credit captured one edge late spends one edge late, so eight beats take
+       nine cycles (14.2 LLRs a cycle).
+     - medium
+     - The credit must be in the input register by edge *t* + 7, and that
+       register feeds the spend decision directly.
+     - Workload run with the decoder returning credits at exactly the limit;
+       ``bench_llr_per_cycle`` = 16.0.
+   * - R4
+     - The egress budget seemed to fail once clock insertion delay was added to
+       the path.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, so insertion cancels. Port registers are placed at their edge.
+     - Sign-off ``clocks`` and ``sdc`` checks; placed timing of ``out_*`` and
+       ``in_ready``.
+   * - R5
+     - The 8:1 codebook select, lane mux, saturating add and the wire to the FIFO
+       fill cycle 5 to about 872 ps. A four-level tournament minimum takes 812
+       to 962 ps.
+     - medium
+     - The codebooks are selected ahead and registered. The FIFO is written a
+       cycle later. The minimum is two levels of four-way compares.
+     - Placed timing at the slow corner, then sign-off slack.
+   * - R6
+     - Start and select launched on the rising edge reach the sensor about 65 ps
+       after the edge at the fast corner, against 308 ps of hold.
+     - low
+     - Start and select are launched on the falling edge of ``clk_sns``. Those
+       flip-flops head the ``clk_sns`` scan chain.
+     - Sign-off hold at the fast corner on the sensor pins; scan shift
+       simulation of the ``clk_sns`` chain.
+   * - R7
+     - A header of length 0, a header that promises 3 beats of which 2 come, a
+       core reset in a codeblock, and an allocation of 100 stripes at base 2000
+       each leave framing or addressing broken for good.
+     - high
+     - ``in_sop`` always starts a codeblock. An early ``in_sop`` closes the
+       open one with zero words. Orphan beats are dropped. Bad headers are
+       consumed with their beats and flagged. Allocations past row 2048 are
+       refused.
+     - Error run of the testbench and the model's error case, each followed
+       by normal traffic that must come out right.
+   * - R8
+     - A codebook rewritten while a stored codeblock uses it decompresses the
+       next version through the new points. Steady traffic on the codebook keeps
+       a commit waiting for ever.
+     - high
+     - A valid bit per entry and a reference count per codebook. A commit to a
+       referenced codebook is refused. Otherwise it waits for words in flight,
+       and headers that would select the codebook are held meanwhile.
+     - Codebook run: refusal, commit under steady traffic within a bound, counts
+       after a core reset.
+   * - R9
+     - A table write takes 72 to 88 ns when the table is busy. A second frame
+       32 ns later is lost or overwrites the first. A node reset in mid-frame
+       misframes the next node.
+     - high
+     - Frames are delimited by ``ring_in_valid``. Short frames are discarded.
+       A four-entry queue, a sticky overflow bit, a status register with a read
+       sequence number, and a pacing rule. ``ring_out_valid`` is low in reset.
+     - Ring run of the testbench; the ring protocol model.
+   * - R10
+     - A core reset alone reloads eight credits while the decoder still holds
+       eight beats, so it overflows.
+     - high
+     - The credit counter is 0 after a reset, and ``out_active`` tells the
+       decoder to return its free entries. A core reset loses every stored
+       codeblock.
+     - Reset run: ``rst_n`` alone in mid-traffic with a full decoder buffer,
+       the decoder model checking for overflow.
+   * - R11
+     - A ring write of base 400 to ID 9 lands between a header's table read
+       (base 100) and its table write, which restores 100.
+     - medium
+     - A ring write to an ID that is between table read and table write waits
+       until that write is done.
+     - Ring run: a table write timed into each cycle of a header's window.
+   * - R12
+     - A gapless version uses the forwarded 8-bit sum (2.75) while a gapped one
+       uses the stored 5.1 value (2.375), so a threshold at 2.5 picks different
+       codebooks.
+     - medium
+     - The sum is rounded to the stored 5.1 format before the threshold
+       compare, and exactly that value is stored and forwarded.
+     - Gap run: the same versions with and without gaps give equal egress data
+       and stored words.
+   * - S1
+     - Codeblocks of 17, 7 and more words with no gaps: words 16, 0 and 0 of
+       the three issue at *t*, *t* + 1 and *t* + 8, all on bank 0. The first
+       write must wait for the third read, while the second write arrives in the
+       same slot write register one cycle later, so one write is lost.
+     - high
+     - A read that would make a write wait is also stalled when another write
+       to that bank follows in the next cycle. Codeblocks of 16 words or more
+       never meet this, so the rate holds.
+     - Short-codeblock run (17, 7, then more); RTL assertion that a slot write
+       register never holds two writes; the pipeline model, which finds the
+       loss without the stall.
+   * - S2
+     - Version 0 of an ID (512 LLRs, codebook 2) is followed by version 1 of 256
+       LLRs with codebook 5, and version 2 of 512 LLRs decompresses words 16 to
+       31 through codebook 5.
+     - high
+     - Each ID keeps its length from its new-data header. A later version with
+       another length is refused and flagged (``LENGTH_MISMATCH``), and so is a
+       version without new data for an entry that holds nothing.
+     - Error run and the model's error case.
+   * - S3
+     - No entry uses codebook 3 when a commit to it arrives, but a header has
+       just selected it. The commit waits for in-flight words and then
+       overwrites the codebook that the new entry's words were written with.
+     - high
+     - The reference is counted when the header selects the codebook, and the
+       count is checked again in the commit cycle.
+     - Codebook run: a commit while a header has selected the codebook but not
+       yet written the table is refused.
+   * - S4
+     - A toggle handshake creates a ring write when the ring domain alone is
+       reset. A level handshake replays a table write after a core reset. A
+       reset pulse shorter than a clock period can be missed.
+     - high
+     - Every crossing is cleared on both sides when either domain is in reset,
+       and takes no request until both are out. Each reset's minimum length
+       is 100 ns, and the effect of each reset alone is specified.
+     - Reset runs: each reset alone and all together at 100 ns, in each cycle
+       of a transfer between clocks; the ring protocol model with resets.
+   * - S5
+     - A saturated magnitude sum of 31.875 rounds to 32.0, which the six-bit
+       5.1 field stores as 0, so the weakest codebook is chosen.
+     - medium
+     - The sum is rounded at full width with ties upward and then saturated to
+       63 (31.5).
+     - Reference model tests of the select; model cases with large magnitudes.

@@ -1,0 +1,288 @@
+Galax-HARQ plan
+===============
+
+Galax-HARQ is one slice of the base station's hybrid-ARQ soft-combining buffer.
+It takes 16 six-bit LLRs a cycle from the rate dematcher, adds them to the soft
+bits stored for the same codeblock, sends the sums to the decoder and writes
+them back compressed to four bits for each LLR pair. The chip carries six
+slices, one for each decoder cluster. The block is laid out flat in ASAP7 as one
+level, ``galax_harq``, at 1.125 GHz (888.9 ps). Its ports and registers are
+specified in the interface document (Galax-HARQ interface), and this plan gives
+how the block is built.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function period
+     - Shift period
+     - Contents
+   * - ``clk``
+     - 0.8889 ns
+     - 10 ns
+     - ingress, header unit, datapath, banks, table, codebooks, egress
+   * - ``clk_ring``
+     - 4 ns
+     - 10 ns
+     - ring node, write queue, status, staged codebook, read register
+   * - ``clk_sns``
+     - 10 ns
+     - 10 ns
+     - sensor controller, sensor macro
+
+The three clocks are asynchronous to each other. Each reset port is synchronized
+to its clock by a two-stage synchronizer into a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous reset. In scan mode the synchronizers
+are bypassed. Only control state is reset. Datapath registers, codebooks,
+thresholds and bank contents are not.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns,
+``scan_en`` and ``scan_mode`` are 1. Uncertainty is 27 ps for setup and 8 ps
+for hold on every clock in both modes. Timing is signed off at the slow corner
+(SS, 0.63 V, 100 C) with 5% on-chip variation, and hold also at the fast
+corner. The SRAM Liberty views are typical only, so SRAM timing is an estimate
+and carries a 10% derate.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between clocks is a request and acknowledge handshake on
+two-flop synchronizers, with the data held by the sender while the request is
+high. The ring domain crosses to the core for register writes and reads and to
+the sensor domain for conversions. In the SDC each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` at the destination clock's period, with
+its hold check cut, and each reset input likewise.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``ingress``
+     - two-entry skid buffer, so that ``in_ready`` comes from a register
+   * - ``header_unit``
+     - table read, header checks, codebook select, table write; per-ID
+       allocated, stored, codebook and length flip-flops; ring table accesses
+   * - ``issue_ctrl``
+     - word and bank address, credit and hazard interlock, stall
+   * - ``bank_slot`` (16)
+     - per-bank logic beside the macro: read data register, write register and
+       its forward, address and write select
+   * - ``read_mux``
+     - 16:1 read data selection across the bank field
+   * - ``secded_dec``, ``secded_enc``
+     - (39,32) Hsiao correction and encoding
+   * - ``forward_unit``
+     - replaces read data by the youngest write of the same address that the
+       bank had not performed when it was read
+   * - ``decompress``
+     - eight lanes, index to codebook point through the old codebook
+   * - ``combine``
+     - 16 saturating adds
+   * - ``compress``
+     - eight lanes of 16 L1 distance units and a 16-way minimum
+   * - ``codebook_regs``
+     - codebooks in clock-gated flip-flops, thresholds, reference counts,
+       commit sequence, error register, core register map
+   * - ``egress``
+     - output FIFO, credit counter, output register, ``out_active``
+   * - ``ring_node``, ``ring_regs``
+     - ring frame handling, write queue, status, read register, crossings
+   * - ``sensor_ctrl``
+     - start, select and result capture on ``clk_sns``, alarm retiming
+   * - ``cdc_handshake``, ``sync_cell``, ``reset_sync``, ``clock_gate``
+     - wrappers for crossings, synchronizers, reset synchronizers and clock
+       gates
+   * - ``bank_sram``, ``table_sram``
+     - wrappers of the bank and table macros
+
+Read-modify-write loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop is counted in clock edges from the edge at which ``issue_ctrl`` loads
+its request register (the read issue, i0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - address across the field, captured by the bank at i1 straight from the
+       issue register
+   * - 2
+     - SRAM access (218 ps typical, +10%) into the slot's read data register
+   * - 3
+     - 16:1 selection across the field into the central read register
+   * - 4
+     - SEC-DED correction, then the forwarding select
+   * - 5
+     - decompression and combining
+   * - 6
+     - 128 L1 distances
+   * - 7
+     - 16-way minimum as two levels of four-way compares, into the index
+       register
+   * - 8
+     - SEC-DED encoding and broadcast into the slot's write register
+   * - 9
+     - bank write at i9 from the write register
+
+The loop is nine cycles, and ten when a write waits one cycle. Within one
+codeblock a read and a write never meet on a bank, because the write of word
+*k* trails the read of word *k* + 8. At a codeblock boundary they can. The read
+then wins and the write waits one cycle in its slot's write register, which
+also forwards to a read of its own address. Two rules keep that register to one
+write. A read aimed at a bank whose write has already waited is stalled, and so
+is a read that would make a write wait while another write to the same bank
+arrives in the next cycle. For codeblocks of 16 words or more neither costs an
+issue cycle.
+
+Forwarding compares the read address at cycle 4 with every write that its bank
+had not yet performed when it was read: those between the index register and
+the slot write registers, and the last three performed, kept in a write
+history. The youngest wins. The forwarded word is the compressed word, so it
+equals what the bank would return after a long gap. Two reads of one word issue
+at least four cycles apart, so that the first one's index is registered when
+the second reaches cycle 4.
+
+The old codebook for cycle 5 and the new one for cycle 6 are selected one
+cycle ahead and registered, so the 8:1 codebook select is off the loop. The sum
+leaves cycle 5 in a register and enters the egress FIFO a cycle later.
+
+Header pipeline
+~~~~~~~~~~~~~~~
+
+A header is looked up while its beats wait in a short FIFO between ingress and
+issue, so that a codeblock's first word can issue in the cycle after the last
+word of the one before. The lookup reads the table, checks the header, selects
+the new codebook and writes the table. A header of an ID that is still between
+its table read and its table write takes codebook, magnitude and stored flag
+from the header pipeline. The reference counts move in the cycle of the select.
+Ring accesses to the table take the cycles in which no header uses it.
+
+Codebook select
+~~~~~~~~~~~~~~~
+
+The sum of the stored magnitude (5.1) and the incoming one (5.3) is formed at
+full width in eighths, rounded to halves with ties upward and saturated at 63
+(31.5). The rounded value is compared with the thresholds and is also what the
+table stores and the header pipeline forwards. A version that follows its
+predecessor with no gap therefore selects the codebook that it would select after
+a long gap.
+
+Egress and credits
+~~~~~~~~~~~~~~~~~~
+
+The egress FIFO holds every word issued but not yet sent. Issue stops when the
+credits and the free FIFO entries no longer cover the words in flight. Credits
+are spent at the output register. A credit returned by the decoder passes the
+credit input register, which feeds the spend decision directly, so a beat that
+leaves at edge *t* can be followed by the beat that its credit pays for at edge
+*t* + 8. Eight credits therefore keep the output busy in every cycle.
+
+Size
+----
+
+The size estimate is 48,000 cells. The held codebooks move it most, at 192
+flip-flops each with their select and fan-out to 128 distance units.
+``NUM_CODEBOOKS`` is the sizing parameter, from 4 to 8. Throughput does not
+depend on it.
+
+Floorplan
+---------
+
+The banks stand in one row across the south of the die, and the datapath band
+runs along the north.
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 16
+     - 54,191.7
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 1
+     - 87.8
+   * - ``pvt_sensor``
+     - 30.0 x 30.0
+     - 1
+     - 900.0
+   * - total
+     -
+     -
+     - 55,179.5
+
+Bank row
+~~~~~~~~
+
+The banks form eight facing pairs. The left bank of each pair is mirrored (MY),
+so both pin edges face a 10 um channel that holds the two bank slots. A pair is
+2 x 20.33 + 10 = 50.66 um wide, and pairs abut back to back. The sensor splits
+the row at 70% of the die width, with six pairs (303.96 um) to its west and two
+(101.32 um) to its east, and at least 16 um between the sensor and the nearest
+bank. That puts 303.96 + 16 + 30 + 16 + 101.32 = 467.3 um in the row before
+margins.
+
+Sensor
+~~~~~~
+
+``pvt_sensor`` is a 30 x 30 um black box that blocks M1 to M4. Its centre is
+fixed at 70% of the die width and 35% of its height from the lower-left corner.
+A hard placement blockage 15 um wide surrounds it, so no standard cell comes
+within 8 um of its edge and no clock buffer within 15 um. Its signal pins are
+on M5 at its north edge and its supply pins are M6 straps across its body.
+
+Datapath band
+~~~~~~~~~~~~~
+
+The band runs along the north edge. Ingress and the header unit with the table
+sit at its west end, next to the ingress pins. The read-modify-write datapath
+sits over the bank centroid, and egress at the east end next to the egress
+pins. The ring node and the sensor controller sit near their pins on the north
+edge, ``clk`` enters at the middle of the north edge, and ``clk_sns`` above the
+sensor.
+
+Clock structure
+---------------
+
+``clk`` has a trunk along the band and a branch down each bank channel. The
+SRAM clock pins are taken off the macro tree and hung on the register tree, so
+that the banks are clocked with their slot registers. Clock gates sit on the
+codebook registers, the bank slots and pipeline stages. ``clk_ring`` and
+``clk_sns`` have small local trees, and none of their buffers come within 15 um
+of the sensor.
+
+Power
+-----
+
+VDD and VSS have rails on M1 and M2, straps on M5, M6 and M7, and an M8 and M9
+mesh under bumps on a 50 um pitch, alternating VDD and VSS. M5 straps cross each
+bank to reach its M4 supply pins. The sensor's own rail VDDS, at the core
+voltage, has its own straps from its bump on M9 down to the sensor's M6 pins,
+and the core straps are cut around it. No standard cell sits on VDDS.
+
+Static IR drop is held to 3% on VDD and VSS and 2% on VDDS. The IR run takes
+5 mW on every bank, which bounds any two active banks, and 1 mW on the table.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The chains are stitched by location after
+global placement and by clock domain, with no chain mixing clocks: 16 chains on
+``clk``, one on ``clk_ring`` and one on ``clk_sns``. The falling-edge
+flip-flops of ``sensor_ctrl`` head the ``clk_sns`` chain. No chain ends on a
+synchronizer's first stage. Every clock gate has its test enable on
+``scan_en``, and ``scan_en`` has its own buffer tree.
