@@ -1,0 +1,37 @@
+# Galax-HARQ build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+CONFIG := signoff/galax_harq.toml
+
+include tools/tools.mk
+-include tools/synth.mk
+-include flow/flow.mk
+
+.PHONY: help model cases model-test bench signoff-quick signoff ci
+
+help:
+	@echo "make model        protocol models (Murphi), outside CI"
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make model-test   reference model tests"
+	@echo "make bench        sign-off function checks on the RTL (lock, design, bench)"
+	@echo "make synth        synthesis"
+	@echo "make place        floorplan, grid, scan and placement"
+	@echo "make final        clock tree, routing, fill and GDS"
+	@echo "make views        hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make signoff      everything from a clean checkout, then the sign-off run"
+
+# models
+model:
+	$(MAKE) -C model model
+
+cases:
+	$(MAKE) -C model cases
+
+model-test:
+	python3 -m pytest -q model
+
+# function checks on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
