@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Reference and eqcheck job for the netlist against the RTL."""
+
+import argparse
+import collections
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+TOP = "galax_harq"
+CLOCKS = ["clk", "clk_ring", "clk_sns"]
+HELD_INPUTS = {"scan_en": 0, "scan_mode": 0}
+X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+WALL_SECONDS = 3600
+
+
+def libraries():
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
+    files = []
+    for vt in ("LVT", "RVT", "SLVT"):
+        files += [
+            platform / f"asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib",
+            platform / f"asap7sc7p5t_INVBUF_{vt}_SS_nldm_220122.lib.gz",
+            platform / f"asap7sc7p5t_SIMPLE_{vt}_SS_nldm_211120.lib.gz",
+            platform / f"asap7sc7p5t_AO_{vt}_SS_nldm_211120.lib.gz",
+            platform / f"asap7sc7p5t_OA_{vt}_SS_nldm_211120.lib.gz",
+        ]
+    files += [platform / "fakeram7_2048x39.lib", platform / "fakeram7_64x28.lib"]
+    files.append(Path("views/pvt_sensor_slow.lib").resolve())
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        sys.exit(f"eqcheck_job: missing libraries: {', '.join(missing)}")
+    return [str(path.resolve()) for path in files]
+
+
+def yaml_list(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--stages", type=Path, help="stages folder of the synthesis run, as hints")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("rtl", nargs="+", type=Path)
+    arguments = parser.parse_args()
+
+    # Work in the real folder with the inputs one level below, because eqcheck refuses linked paths.
+    work = arguments.out.resolve()
+    inputs = work / "in"
+    if inputs.exists():
+        shutil.rmtree(inputs)
+    inputs.mkdir(parents=True)
+    liberty = libraries()
+
+    # copy the candidate
+    netlist = inputs / arguments.netlist.name
+    shutil.copyfile(arguments.netlist, netlist)
+    print(f"eqcheck_job: candidate {arguments.netlist}")
+
+    # write the reference from the RTL
+    reference = inputs / "ref.v"
+    findings = inputs / "ref.found"
+    command = ["gatesyn", "ref", "--top", TOP, "-o", str(reference), "--findings", str(findings),
+               "--threads", str(arguments.threads)]
+    for path in liberty:
+        command += ["--lib", path]
+    command += [str(path.resolve()) for path in arguments.rtl]
+    print(f"eqcheck_job: writing the reference from {len(arguments.rtl)} RTL files")
+    result = subprocess.run(command)
+    if result.returncode != 0 or not reference.is_file():
+        sys.exit(f"eqcheck_job: gatesyn ref failed with exit code {result.returncode}")
+
+    # Let an x of the RTL take any value where the findings show one, since the netlist has picked a value there.
+    kinds = collections.Counter(line.split()[0] for line in findings.read_text().splitlines() if line.strip())
+    for kind, count in sorted(kinds.items()):
+        print(f"eqcheck_job: finding {kind}: {count}")
+    golden_x = "dont_care" if X_FINDINGS & kinds.keys() else "free"
+    print(f"eqcheck_job: golden_x {golden_x}")
+
+    # copy the hints
+    hints = []
+    if arguments.stages:
+        if not arguments.stages.is_dir():
+            sys.exit(f"eqcheck_job: no stages folder {arguments.stages}")
+        shutil.copytree(arguments.stages, inputs / "stages")
+        hints.append("in/stages")
+
+    # write the job
+    boxes = "in/ref.v.boxes"
+    held = ", ".join(f"{name}: {value}" for name, value in HELD_INPUTS.items())
+    lines = [
+        "input_paths:",
+        f"  - ['in/ref.v', '{boxes}']",
+        f"  - ['in/{netlist.name}', '{boxes}']",
+        f"verilog_design1_top: '{TOP}'",
+        f"verilog_design2_top: '{TOP}'",
+        f"liberty_files: {yaml_list(liberty)}",
+        "mode: replace",
+        f"golden_x: {golden_x}",
+        "coarse_cells: true",
+        f"clock: {yaml_list(CLOCKS)}",
+        "control_rule: off",
+        f"constants: {{{held}}}",
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {WALL_SECONDS}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    if hints:
+        lines.append(f"hints: {yaml_list(hints)}")
+    job = work / "job.yaml"
+    job.write_text("\n".join(lines) + "\n")
+    print(f"eqcheck_job: wrote {job}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

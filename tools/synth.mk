@@ -1,0 +1,36 @@
+# Synthesis and its equivalence check
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_THREADS ?= 8
+SYNTH_SDC := constraints/galax_harq_func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/galax_harq.v
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SENSOR_VIEWS := views/pvt_sensor.lef views/pvt_sensor_slow.lib
+
+.PHONY: synth synth-equiv synth-early
+
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reports/slvt_share.txt
+
+# netlist at the slow corner
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(SENSOR_VIEWS) tools/synth.tcl design.json
+	@echo "=== synthesis of galax_harq"
+	@mkdir -p $(SYNTH_DIR)
+	set -o pipefail; $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cp $(CONSTRAINTS) $(SYNTH_DIR)/
+
+# Vt mix of the netlist
+$(SYNTH_DIR)/reports/slvt_share.txt: $(SYNTH_NETLIST) flow/checks/slvt_share.py
+	set -o pipefail; python3 flow/checks/slvt_share.py $< | tee $@.partial
+	mv $@.partial $@
+
+# netlist equal to the RTL
+synth-equiv: $(SYNTH_NETLIST)
+	@echo "=== equivalence of the synthesized netlist with the RTL"
+	python3 tools/eqcheck_job.py --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages \
+	    --out $(SYNTH_DIR)/equiv --threads $(SYNTH_THREADS) $(RTL_FILES)
+	cd $$(realpath $(SYNTH_DIR)/equiv) && $(EQUIV) --config job.yaml
+
+# constraints on the synthesized netlist, before layout
+synth-early: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
