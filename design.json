@@ -13,6 +13,7 @@
     "rtl/bank_sram.sv",
     "rtl/table_sram.sv",
     "rtl/pvt_sensor.sv",
+    "rtl/data_fifo.sv",
     "rtl/ingress.sv",
     "rtl/header_unit.sv",
     "rtl/issue_ctrl.sv",
@@ -29,14 +30,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_ring", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "clk_sns", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "clk_sns",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false},
-    {"port": "rst_sns_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_sns_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "galax_harq_tb",
@@ -48,16 +73,35 @@
       "tb/galax_harq_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/galax_harq_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_64x28", "pvt_sensor"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_64x28",
+    "pvt_sensor"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/galax_harq_func.sdc"]},
-  "goal": {"figure": "bench_llr_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/galax_harq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_llr_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -33,3 +33,61 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Scan ports take the budgets of their chain's clock: chains 0 to 15 on clk,
+# 16 on clk_ring, 17 on clk_sns.
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = ["scan_in[17]", "scan_out[17]"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# Shift keeps the functional budgets
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "sns_alarm"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Loads and drivers
+[[timing.port]]
+name = ["in_ready", "scan_out*"]
+load_ff = 4
+
+[[timing.port]]
+name = "out_*"
+load_ff = 10
+
+[[timing.port]]
+name = ["ring_out*", "sns_alarm"]
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
