@@ -79,7 +79,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=gaps",
+      "+test=cases",
+      "+test=errors",
+      "+test=ring",
+      "+test=codebook",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweep",
+      "+test=secded",
+      "+test=sensor"
     ]
   },
   "spec": "doc/interface.rst",
