@@ -196,6 +196,7 @@ carries its header.
 A codeblock has *W* = ceil(``length`` / 16) words, carried by *W* beats, the
 first of which has ``in_sop``. Lane *j* of word *k* holds LLR 16 *k* + *j*.
 Lanes at or past ``length`` in the last word are ignored and taken as zero.
+Their sums are set to zero before compression.
 
 Framing rules:
 
@@ -204,6 +205,10 @@ Framing rules:
   ``in_ready`` is held low, and are stored and sent like any other word. The new
   codeblock then starts with this beat.
 * A beat without ``in_sop`` while no codeblock is open is accepted and dropped.
+* An early ``in_sop`` in a codeblock whose header was refused ends the dropping
+  of its beats, and nothing is issued for it.
+* A codeblock that is closed early keeps the length of its header, in the table
+  and in ``LENGTH[id]``.
 * A header is checked in the order of the table below. The first failing check
   sets its error bit, and the header and its *W* beats are accepted and dropped.
   Nothing is stored or sent for it, and the table is not changed.
@@ -281,6 +286,10 @@ check bits:
      - the data bits are used as read
      - ``ECC_UNCORRECTABLE``
 
+The error bits come only from stored words whose data is used. A read whose
+data is replaced by forwarding, and the words of a ``new_data`` codeblock,
+which are not read, set no error bit.
+
 Codebooks
 ~~~~~~~~~
 
@@ -350,7 +359,10 @@ the rate above, for codeblocks of 256 LLRs or more, back to back, including
 versions of the same ID that follow each other with no gap. Shorter codeblocks
 may cost stall cycles on ``in_ready``:
 
-* Two reads of the same word issue at least four cycles apart.
+* Two words of the same address issue at least four cycles apart, ``new_data``
+  words included.
+* Words of ``new_data`` codeblocks do not read their bank, so the bank conflict
+  rules below apply only to words that read.
 * A read that would make a bank write wait for a second time is stalled, and so
   is a read that would make a write wait while another write to that bank
   follows in the next cycle.
@@ -407,7 +419,9 @@ with ``ring_out_valid`` high. A frame is a run of consecutive cycles with
 
 A frame that ends before the bytes that its command needs, or that has an
 unknown command, is discarded and sets ``FRAME_ERROR``. Bytes past those needed
-are ignored. Every frame, taken or not, is passed on.
+are ignored. Every frame, taken or not, is passed on. After a ring reset the node
+takes and passes on nothing until ``ring_in_valid`` has been low for one cycle,
+so that the tail of a cut frame is never read as a new frame.
 
 Write queue and reads
 ~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +434,17 @@ the sensor does not enter the queue. While a sensor read is pending, a second
 one is dropped and sets ``OVERFLOW``.
 
 Pacing rule: after a ``COLLECT`` reports a queue depth of *d*, the host sends at
-most 4 - *d* writes and reads of core registers before the next ``COLLECT``.
+most 4 - *d* writes and reads of core registers before the next ``COLLECT``. The
+depth counts the command that is being carried out.
+
+``READ_VALID`` clears when a read is posted and sets when its result lands. If
+both happen in one cycle, the posting wins. Sensor reads do not pass through
+the queue, so a sensor result can land before or after the result of a core
+read posted earlier. ``READ_SEQ`` tells which result the read register holds.
+If a core result and a sensor result land in one cycle, the core result lands
+first and the sensor result one cycle later. A result that lands while a
+``COLLECT`` is passing is held until bytes 5 to 9 have gone, so one reply never
+mixes two results.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -495,9 +519,12 @@ most 4 - *d* writes and reads of core registers before the next ``COLLECT``.
      - A read starts a conversion with select *s* (0 to 3). Bits 11:0 of the
        read register receive the result.
 
-A write to an address that the map does not name, or a read of a register that
-cannot be read, is discarded and sets ``FRAME_ERROR``. A read returns zero in the
-bits that the register does not define.
+A write to an address that the map does not name, a write to a register that
+can only be read (``LENGTH``, ``CODEBOOK``, ``REFCOUNT``, ``SENSOR``), a write
+to ``THRESHOLD[0]``, and a read of a register that cannot be read are discarded
+and set ``FRAME_ERROR``. A read returns zero in the bits that the register does
+not define. ``COMMIT`` uses bits 2:0 only. In ``ERROR`` a new error wins over a
+clear in the same cycle. Reference counts saturate at 0 and 127.
 
 .. list-table:: ``STATUS0`` and ``STATUS1``
    :header-rows: 1
@@ -575,7 +602,9 @@ stripes minus one (bits 18:11), the codebook (bits 21:19) and the stored
 magnitude in halves (bits 27:22). An allocation writes base and stripes and
 clears codebook, magnitude and the stored flag. An allocation whose base plus
 stripes is more than 2048 is refused, sets ``ALLOC_REFUSED`` and leaves the
-entry as it was. A free clears the allocated and stored flags. Overlapping
+entry as it was. A free clears the allocated and stored flags and leaves the table word as it
+is. Freeing or allocating again an entry that holds a stored codeblock lowers
+the reference count of its codebook. Overlapping
 allocations are not checked: the host keeps them apart.
 
 A ring write to an entry waits while a header of the same ID is between its
@@ -623,10 +652,15 @@ held low for at least **100 ns** (ten ``clk_sns`` cycles) with its clock
 running. That covers the synchronizer, the two-flop crossing of the reset state
 to the neighbouring domains, and the clearing of both sides of every handshake.
 
-A domain is in reset while its own reset is asserted, and for up to three of its
-cycles after release. While a domain is in reset its ports accept nothing:
-``in_ready``, ``out_valid`` and ``out_active`` are low for the core, and
-``ring_out_valid`` is low for the ring.
+A domain enters reset at the second or third rising edge of its clock after its
+reset port falls, which is the delay of the synchronizer, and leaves it at the
+second or third edge after the port rises. Transfers in the cycles before the
+domain enters reset are taken as usual and then lost with the rest of the
+domain's state. While a domain is in reset its ports accept nothing:
+``in_ready``, ``out_valid`` and ``out_active`` are low for the core,
+``ring_out_valid`` is low for the ring and ``sns_alarm`` is low for the sensor
+domain. A testbench can therefore judge the ports from the fourth edge after a
+reset port falls.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -652,7 +686,13 @@ cycles after release. While a domain is in reset its ports accept nothing:
 
 A crossing is cleared on both sides when either of its domains is in reset, and
 takes no new request until both sides are out of reset. No write is created or
-repeated by a reset.
+repeated by a reset. A command that had already crossed when the ring domain
+was reset may still be carried out once, so after a ring reset the host reads
+back what it needs to know. A command carried out whose acknowledge is lost to a
+core reset counts as done, its read result is not delivered, and ``CORE_RESET``
+is set. Ring writes and reads that arrive while the core or the sensor domain is
+seen in reset are dropped without an error bit. A core reset that begins during
+a ring reset is not reported in ``CORE_RESET``.
 
 Where requests meet
 -------------------
