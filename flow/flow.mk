@@ -1,4 +1,4 @@
-# Layout flow, floorplan to detailed placement
+# Layout flow
 
 ifndef PNR_RUN
 include tools/tools.mk
@@ -89,3 +89,90 @@ layout-clean:
 	rm -rf $(LAYOUT_DIR)/hash $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	rm -f $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_DIR)/$(stage).*)
 	rm -f $(LAYOUT_DIR)/power_sources.toml $(LAYOUT_DIR)/bumps_*.vsrc $(LAYOUT_DIR)/scan_chains.json
+
+# Clock tree, routing and the final layout
+
+SENSOR_FAST_LIB ?= views/pvt_sensor_fast.lib
+SENSOR_TYPICAL_LIB ?= views/pvt_sensor_typical.lib
+PNR_CLOSING_HOOKS ?= tools/pnr_closing.tcl
+PYTHON_EXE ?= python3
+ECO_SPEF_DIR ?= $(BUILD)/signoff/galax_harq/parasitics
+export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR
+
+LATE_STAGES := place_repair cts cts_repair global_route fill detail_route final eco
+LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
+
+place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
+cts_inputs := $(LAYOUT_DIR)/place_repair.odb $(SDC) $(LATE_INPUTS)
+cts_repair_inputs := $(LAYOUT_DIR)/cts.odb $(SDC) $(LATE_INPUTS)
+global_route_inputs := $(LAYOUT_DIR)/cts_repair.odb $(SDC) $(LATE_INPUTS)
+fill_inputs := $(LAYOUT_DIR)/global_route.odb $(LATE_INPUTS)
+detail_route_inputs := $(LAYOUT_DIR)/fill.odb $(SDC) $(LATE_INPUTS)
+final_inputs := $(LAYOUT_DIR)/detail_route.odb $(SDC) $(LATE_INPUTS)
+eco_inputs := $(LAYOUT_DIR)/final.odb $(SDC) $(LATE_INPUTS)
+
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLACK_BOXES := fakeram7_.*|pvt_sensor
+VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(VIEW_DIR)/sdc/galax_harq_func.sdc
+
+.PHONY: cts route final views eco clock-check final-picture layout-late-clean
+
+cts: $(LAYOUT_DIR)/cts_repair.odb
+
+route: $(LAYOUT_DIR)/detail_route.odb
+
+final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
+
+eco: $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/eco.v
+
+final-picture: $(LAYOUT_DIR)/final.png
+
+# The netlist and constraints are written by the stage that writes the database
+$(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.sdc: $(LAYOUT_DIR)/final.odb
+	@test -f $@
+$(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/eco.sdc: $(LAYOUT_DIR)/eco.odb
+	@test -f $@
+
+# Merge the layout with the kit's cell layouts; the SRAMs and the sensor stay black boxes
+$(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.def flow/gds.py
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $< --top galax_harq --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLAN_LEFS) --gds $(CELL_GDS) --allow-empty '$(BLACK_BOXES)' --out $@.partial 2>&1 | tee $(LOG_DIR)/$*_gds.log
+	mv $@.partial $@
+
+# Skew, insertion delay and sensor clearance of the trees at both corners
+clock-check: $(LAYOUT_DIR)/final.odb flow/checks/clock_tree.tcl
+	mkdir -p $(LAYOUT_DIR)/reports
+	set -o pipefail; for corner in slow fast; do \
+	  CLOCK_STAGE=final CLOCK_CORNER=$$corner $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/clock_tree.tcl 2>&1 \
+	    | tee $(LAYOUT_DIR)/reports/final.clock_tree.$$corner.rpt || exit 1; \
+	done
+
+# Hand-off views, each timing view in a session of its own, from constraints without the port driving cell
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/galax_harq_$(corner).lib $(VIEW_DIR)/galax_harq_$(corner).spef) \
+       $(VIEW_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq.sdc $(VIEW_DIR)/galax_harq.gds
+
+$(VIEW_SDC): constraints/galax_harq_func.sdc constraints/galax_harq_common.sdc
+	mkdir -p $(@D)
+	cp constraints/galax_harq_func.sdc $@
+	grep -v '^set_driving_cell' constraints/galax_harq_common.sdc > $(@D)/galax_harq_common.sdc
+
+$(VIEW_DIR)/galax_harq_%.lib $(VIEW_DIR)/galax_harq_%.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_SDC) $(LATE_INPUTS) | $(LOG_DIR)
+	set -o pipefail; VIEW_CORNER=$* SDC=$(VIEW_SDC) $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+$(VIEW_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq.sdc: $(VIEW_DIR)/galax_harq_slow.lib
+	@test -f $@
+
+$(VIEW_DIR)/galax_harq.gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+.PRECIOUS: $(LAYOUT_DIR)/%.gds
+.SECONDARY: $(foreach stage,$(LATE_STAGES),$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def)
+
+layout-clean: layout-late-clean
+
+layout-late-clean:
+	rm -f $(foreach stage,$(LATE_STAGES),$(LAYOUT_DIR)/$(stage).*)
+	rm -rf $(VIEW_DIR)
