@@ -1,4 +1,4 @@
-include = "signoff/galax_harq.limits.toml"
+include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml"]
 design = "design.json"
 
 [files]
@@ -27,6 +27,21 @@ name = "pvt_sensor"
 lef = "views/pvt_sensor.lef"
 lib = { slow = "views/pvt_sensor_slow.lib", typical = "views/pvt_sensor_typical.lib", fast = "views/pvt_sensor_fast.lib" }
 model = ["tb/models/pvt_sensor.sv"]
+
+# Bump feed points come from the floorplan script and must match the built floorplan
+[[rebuilt]]
+committed = "signoff/galax_harq.power.toml"
+built = "build/layout/power_sources.toml"
+
+# Activity of the sustained workload; 5 mW on every bank bounds any two active
+# banks, 1 mW on the table, and the sensor's 1 mA at the typical 0.7 V
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.fakeram7_2048x39 = 5.0
+macro_mw.fakeram7_64x28 = 1.0
+macro_mw.pvt_sensor = 0.7
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

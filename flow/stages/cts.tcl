@@ -47,7 +47,7 @@ foreach channel $channels {
   set x [expr {($channel_west + $channel_east) / 2}]
 
   set trunk [odb::dbInst_create $block $tap_master clock_trunk_$index]
-  set trunk_net [odb::dbNet_create $block clock_trunk_$index]
+  set trunk_net [odb::dbNet_create $block clock_trunk_net_$index]
   $trunk_net setSigType CLOCK
   [$trunk findITerm A] connect $core_clock
   [$trunk findITerm Y] connect $trunk_net
@@ -55,7 +55,7 @@ foreach channel $channels {
   $trunk setPlacementStatus PLACED
 
   set branch [odb::dbInst_create $block $tap_master clock_branch_$index]
-  set branch_net [odb::dbNet_create $block clock_branch_$index]
+  set branch_net [odb::dbNet_create $block clock_branch_net_$index]
   $branch_net setSigType CLOCK
   [$branch findITerm A] connect $trunk_net
   [$branch findITerm Y] connect $branch_net
@@ -163,7 +163,7 @@ foreach inst $memory_clocks {
 
   set index [llength [get_cells -quiet memory_clock_*]]
   set buffer [odb::dbInst_create $block $memory_master memory_clock_$index]
-  set net [odb::dbNet_create $block memory_clock_$index]
+  set net [odb::dbNet_create $block memory_clock_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is in ps at
+the slow corner (setup) and the fast corner (hold), area is the standard-cell
+area in um2 without taps and fill. SRAM timing rests on typical-only views, so
+every slack here is an estimate until sign-off's own derated figure is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - place-01
+     - flow at 921fe22, RTL of the working tree before 4435815
+     - detailed placement, no repair
+     - -53.5
+     - -647
+     - not run
+     - 0
+     - not run
+     - 39,832
+     - 6,481
+   * - route-01
+     - flow at 3fdbc1e, same netlist as place-01
+     - routed, filled, GDS, full sign-off
+     - +71
+     - 0
+     - +10.8
+     - 1 gcell edge (derated capacity)
+     - 0
+     - 54,785
+     - 8,018
+
+Records
+-------
+
+* `place-01 <place-01.rst>`_
+* `route-01 <route-01.rst>`_
