@@ -8,6 +8,7 @@ CONFIG := signoff/galax_harq.toml
 include tools/tools.mk
 -include tools/synth.mk
 -include flow/flow.mk
+-include flow/checks/checks.mk
 
 .PHONY: help model cases model-test bench signoff-quick signoff ci
 

@@ -1,0 +1,46 @@
+# Project checks beside the sign-off run
+
+# These read the layout and sign-off results as they stand and never rebuild them, so a missing input fails the check.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_THREADS ?= 4
+SIGNOFF_RUN ?= $(BUILD)/signoff/galax_harq
+OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Shift every chain of the final netlist at the shift clock
+scan-shift:
+	python3 tools/scan_shift.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.json \
+	  --out $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS) --simulator $(SIM)
+
+# Control outputs known after the minimum reset, in four states on the RTL
+reset-xcheck:
+	python3 tools/reset_xcheck.py --out $(CHECKS_DIR)/xcheck --threads $(CHECKS_THREADS) --simulator $(SIM)
+
+# Sensor rail drop of a finished sign-off run (SIGNOFF_RUN=build/signoff/NAME)
+vdds-drop:
+	python3 flow/checks/vdds_drop.py $(SIGNOFF_RUN)
+
+# Outline, Vt mix and sensor keep-outs of the final layout. The clock tree report may end in a skew
+# failure, which clock-check judges; final_targets.py reads only its keep-out line and fails without it.
+final-targets:
+	mkdir -p $(CHECKS_DIR)
+	@echo "final targets: clock tree report of $(LAYOUT_DIR)/final.odb at the slow corner"
+	CLOCK_STAGE=final CLOCK_CORNER=slow $(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/clock_tree.tcl \
+	  > $(CHECKS_DIR)/final.clock_tree.slow.rpt 2>&1 || echo "final targets: the clock tree report ended with exit code $$?"
+	python3 flow/checks/final_targets.py --def $(LAYOUT_DIR)/final.def --plan $(LAYOUT_DIR)/floorplan.json \
+	  --lef $(PLAN_LEFS) --clock-report $(CHECKS_DIR)/final.clock_tree.slow.rpt
+
+# Run every check to its end
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    passed=$$((passed + 1)); echo "=== $$check: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$check: FAIL"; \
+	  fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
