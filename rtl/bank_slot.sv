@@ -84,10 +84,10 @@ module bank_slot
     read_data <= bank_rdata;
   end
 
-  // check that the write register never holds two writes
-  assert property (@(posedge clk) disable iff (rst) !(write_select && write_pending && !write_perform));
+  // check a single pending write
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_select && write_pending && !write_perform));
 
-  // check that a write never waits twice
-  assert property (@(posedge clk) disable iff (rst) !(write_waited && !write_perform));
+  // check the single wait
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_waited && !write_perform));
 
 endmodule

@@ -16,7 +16,7 @@ module combine
   logic [LANES-1:0]         keep;
   logic                     sum_clk;
 
-  // keep the lanes up to the last one
+  // mask lanes past the length
   assign keep = {LANES{1'b1}} >> (4'd15 - last_lane);
 
   // add and clip to +-31

@@ -35,12 +35,14 @@ module compress
 
   // absolute difference of two LLRs
   function automatic logic [5:0] difference(input logic [5:0] x, input logic [5:0] y);
-    logic signed [6:0] d;
-    d = $signed({x[5], x}) - $signed({y[5], y});
-    return d[6] ? 6'(-d) : d[5:0];
+    logic [6:0] up;
+    logic [5:0] down;
+    up = {x[5], x} - {y[5], y};
+    down = y - x;
+    return up[6] ? down : up[5:0];
   endfunction
 
-  // pick the smallest of four, the lower position on a tie
+  // smallest of four, lower wins ties
   function automatic logic [3:0] smallest(input logic [DISTANCE_BITS-1:0] d0,
                                           input logic [DISTANCE_BITS-1:0] d1,
                                           input logic [DISTANCE_BITS-1:0] d2,
@@ -91,7 +93,7 @@ module compress
     end
   end
 
-  // find the nearest point in two rounds of four
+  // search two rounds of four
   for (genvar p = 0; p < PAIRS; p++) begin : g_search
     logic [3:0]               group_win [GROUPS];
     logic [DISTANCE_BITS-1:0] group_value [GROUPS];

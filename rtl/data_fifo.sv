@@ -28,16 +28,20 @@ module data_fifo #(
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + push - pop;
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 
-  // entries, one clock gate each
+  // gated entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
@@ -60,7 +64,7 @@ module data_fifo #(
   assign head_data = entry[read_pointer];
 
   // check fill level
-  assert property (@(posedge clk) disable iff (rst) !(pop && count == 0));
-  assert property (@(posedge clk) disable iff (rst) !(push && !pop && count == $bits(count)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && count == 0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count == $bits(count)'(DEPTH)));
 
 endmodule

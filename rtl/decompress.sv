@@ -44,7 +44,7 @@ module decompress
     points <= selected;
   end
 
-  // look up each pair, zero for new data
+  // look up each pair
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     assign llr[12*p +: 12] = word_read ? points[POINT_BITS*word[4*p +: 4] +: POINT_BITS] : '0;
   end

@@ -8,6 +8,7 @@ module egress
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     scan_en,
+  input  logic                     port_enable,
 
   // combined word from the sum register
   input  logic                     push,
@@ -38,6 +39,8 @@ module egress
   logic [CREDIT_BITS-1:0] credits;
   logic                   send;
   logic                   full;
+  logic                   valid;
+  logic                   active;
   logic                   llr_clk;
 
   // queue combined words
@@ -73,22 +76,24 @@ module egress
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= '0;
-    end else begin
-      credits <= credits + CREDIT_BITS'(credit_counted) - CREDIT_BITS'(send);
+    end else if (credit_counted && !send) begin
+      credits <= credits + 1'b1;
+    end else if (send && !credit_counted) begin
+      credits <= credits - 1'b1;
     end
   end
 
   // load the output register
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      valid <= 1'b0;
       out_sop <= 1'b0;
       out_eop <= 1'b0;
       out_id <= '0;
-      out_active <= 1'b0;
+      active <= 1'b0;
     end else begin
-      out_valid <= send;
-      out_active <= 1'b1;
+      valid <= send;
+      active <= 1'b1;
       if (send) begin
         out_sop <= head[ENTRY_BITS-1];
         out_eop <= head[ENTRY_BITS-2];
@@ -96,6 +101,11 @@ module egress
       end
     end
   end
+
+  // The raw reset port closes the port at once, two cycles before the
+  // synchronized reset reaches the output register.
+  assign out_valid = valid && port_enable;
+  assign out_active = active && port_enable;
 
   clock_gate u_llr_gate (
     .clk         (clk),

@@ -19,6 +19,7 @@ module forward_unit
   input  logic [ROW_BITS-1:0]  index_row,
   input  logic [DATA_BITS-1:0] index_data,
 
+  output logic                 forwarded,
   output logic [DATA_BITS-1:0] word
 );
 
@@ -91,6 +92,8 @@ module forward_unit
     assign hit[k+1] = history_valid[k] && history_bank[k] == read_bank && history_row[k] == read_row;
     assign candidate[k+1] = history_data[k];
   end
+
+  assign forwarded = hit != '0;
 
   always_comb begin
     selected = read_data;

@@ -32,7 +32,7 @@ module galax_harq
   output logic [17:0] scan_out
 );
 
-  localparam int BEAT_DEPTH = 8;
+  localparam int BEAT_DEPTH = 6;
   localparam int EGRESS_DEPTH = 8;
 
   // resets
@@ -88,6 +88,7 @@ module galax_harq
   logic [WORD_LLR_BITS-1:0] old_llr;
   logic [WORD_LLR_BITS-1:0] sum;
   logic [DATA_BITS-1:0]     index;
+  logic                     forwarded;
   logic                     ecc_corrected;
   logic                     ecc_uncorrectable;
 
@@ -149,6 +150,8 @@ module galax_harq
   logic [11:0]              pvt_result;
   logic                     pvt_valid;
   logic                     pvt_alarm;
+  logic                     ring_valid;
+  logic                     alarm;
 
   // synchronize the resets
   reset_sync u_rst_core (
@@ -179,6 +182,7 @@ module galax_harq
     .clk             (clk),
     .rst             (rst_core),
     .scan_en         (scan_en),
+    .port_enable     (!rst_core),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_llr          (in_llr),
@@ -365,7 +369,7 @@ module galax_harq
     .clk           (clk),
     .rst           (rst_core),
     .code          (read_word),
-    .code_valid    (stage3_read),
+    .code_valid    (stage3_read && !forwarded),
     .data          (corrected_word),
     .corrected     (ecc_corrected),
     .uncorrectable (ecc_uncorrectable)
@@ -383,6 +387,7 @@ module galax_harq
     .index_bank  (stage7_bank),
     .index_row   (stage7_row),
     .index_data  (index),
+    .forwarded   (forwarded),
     .word        (stored_word)
   );
 
@@ -430,6 +435,7 @@ module galax_harq
     .clk            (clk),
     .rst            (rst_core),
     .scan_en        (scan_en),
+    .port_enable    (!rst_core),
     .push           (stage5_valid),
     .push_llr       (sum),
     .push_sop       (stage5_sop),
@@ -493,7 +499,7 @@ module galax_harq
     .ring_in        (ring_in),
     .ring_in_valid  (ring_in_valid),
     .ring_out       (ring_out),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_valid),
     .cmd_valid      (cmd_valid),
     .cmd_write      (cmd_write),
     .cmd_addr       (cmd_addr),
@@ -520,7 +526,7 @@ module galax_harq
     .pvt_result (pvt_result),
     .pvt_valid  (pvt_valid),
     .pvt_alarm  (pvt_alarm),
-    .alarm      (sns_alarm)
+    .alarm      (alarm)
   );
 
   pvt_sensor u_sensor (
@@ -532,15 +538,19 @@ module galax_harq
     .alarm  (pvt_alarm)
   );
 
-  // scan chains are stitched after placement
+  // close the ports in reset
+  assign ring_out_valid = ring_valid && !rst_ring;
+  assign sns_alarm = alarm && !rst_sns;
+
+  // Tie the scan outputs low until the chains are stitched after placement.
   logic unused_scan;
 
   assign scan_out = '0;
   assign unused_scan = ^scan_in[SCAN_CHAINS-1:0];
 
-  // check that every read word is written back within ten cycles of its issue
+  // check the ten-cycle loop bound
   for (genvar i = 0; i < BANKS; i++) begin : g_loop_check
-    assert property (@(posedge clk) disable iff (rst_core)
+    assert property (@(posedge clk) disable iff (rst_core !== 1'b0)
       !$past(read_select[i], 9)
       || ($past(bank_write[i]) && $past(bank_row[i]) == $past(read_row, 9))
       || (bank_write[i] && bank_row[i] == $past(read_row, 9)));

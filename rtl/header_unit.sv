@@ -62,7 +62,10 @@ module header_unit
   localparam int SELECT_DEPTH = 2;
   localparam int BLOCK_DEPTH = 2;
   localparam int ROW_ENTRY_BITS = 16 + 6 + 3;
-  localparam logic [6:0] HOLD_AFTER = 7'd63;
+  localparam logic [6:0] LAST_WAIT = 7'd63;
+  localparam logic [1:0] RING_IDLE = 2'd0;
+  localparam logic [1:0] RING_READ = 2'd1;
+  localparam logic [1:0] RING_GAP = 2'd2;
 
   typedef struct packed {
     logic [ID_BITS-1:0]  id;
@@ -106,14 +109,14 @@ module header_unit
   logic [IDS-1:0]            row_enable;
   logic [ROW_ENTRY_BITS-1:0] row_data;
 
-  // lookup stage, the cycle after the table read
+  // lookup stage
   logic                lookup_valid;
   logic [ID_BITS-1:0]  lookup_id;
   logic                lookup_new_data;
   logic                lookup_reserved;
   logic                lookup_empty;
   logic [15:0]         lookup_length;
-  logic [6:0]          lookup_quarter;
+  logic [6:0]          lookup_rounded;
   logic [7:0]          lookup_need;
   logic [11:0]         lookup_last_word;
   logic [3:0]          lookup_last_lane;
@@ -137,7 +140,7 @@ module header_unit
   logic [15:0]         check_stored_length;
   logic [5:0]          check_stored_magnitude;
   logic [2:0]          check_codebook;
-  logic [6:0]          check_quarter;
+  logic [6:0]          check_rounded;
   logic [7:0]          check_need;
   logic [11:0]         check_last_word;
   logic [3:0]          check_last_lane;
@@ -152,7 +155,7 @@ module header_unit
   logic [2:0]          new_codebook;
   select_entry_t       checked;
 
-  // select queue, entry 0 is the oldest
+  // select queue, oldest first
   logic [SELECT_DEPTH-1:0] select_valid;
   select_entry_t           select_entry [SELECT_DEPTH];
   select_entry_t           select_head;
@@ -185,13 +188,9 @@ module header_unit
   logic                ring_execute;
   logic                ring_decrement;
 
-  localparam logic [1:0] RING_IDLE = 2'd0;
-  localparam logic [1:0] RING_READ = 2'd1;
-  localparam logic [1:0] RING_GAP = 2'd2;
-
   assign offer_length_minus_one = header_length - 16'd1;
 
-  // admit a header when the table port is free and the queue has room
+  // admit a header
   assign occupancy = 3'(lookup_valid) + 3'(check_valid) + 3'(select_valid[0]) + 3'(select_valid[1]);
   assign header_accept = header_offer && !hold && !fire && occupancy < 3'd2
                          && !(lookup_valid && lookup_id == header_id);
@@ -218,19 +217,19 @@ module header_unit
     lookup_reserved <= header_reserved;
     lookup_empty <= header_length == 16'd0;
     lookup_length <= header_length;
-    lookup_quarter <= {1'b0, header_magnitude[7:2]} + 7'(header_magnitude[1]);
+    lookup_rounded <= {1'b0, header_magnitude[7:2]} + 7'(header_magnitude[1]);
     lookup_need <= offer_length_minus_one[15:8];
     lookup_last_word <= offer_length_minus_one[15:4];
     lookup_last_lane <= offer_length_minus_one[3:0];
   end
 
-  // read the per-ID state, shared with ring commands while the stage is empty
+  // Share the per-ID read port with ring commands while the lookup stage is empty.
   assign lookup_index = lookup_valid ? lookup_id : ring_id;
   assign found_row = id_row[lookup_index];
   assign found_allocated = allocated[lookup_index];
   assign found_stored = stored[lookup_index];
 
-  // take a header of the same ID that has not written the table yet
+  // forward unwritten headers
   always_comb begin
     resolved_stored = found_stored;
     resolved_length = found_row[24:9];
@@ -252,7 +251,7 @@ module header_unit
     if (c == 0) begin : g_none
       assign margin[c] = 8'sd0;
     end else begin : g_threshold
-      assign margin[c] = $signed({2'b00, thresholds[6*c +: 6]}) - $signed({1'b0, lookup_quarter});
+      assign margin[c] = $signed({2'b00, thresholds[6*c +: 6]}) - $signed({1'b0, lookup_rounded});
     end
   end
 
@@ -276,7 +275,7 @@ module header_unit
     check_stored_length <= resolved_length;
     check_stored_magnitude <= resolved_magnitude;
     check_codebook <= resolved_codebook;
-    check_quarter <= lookup_quarter;
+    check_rounded <= lookup_rounded;
     check_need <= lookup_need;
     check_last_word <= lookup_last_word;
     check_last_lane <= lookup_last_lane;
@@ -285,7 +284,7 @@ module header_unit
     check_margin <= margin;
   end
 
-  // check the header in order, first failure only
+  // check the header in order
   always_comb begin
     check_error = '0;
     if (check_empty) begin
@@ -303,9 +302,9 @@ module header_unit
     end
   end
 
-  // round the magnitude sum and pick the codebook
+  // round and pick the codebook
   assign old_magnitude = check_new_data ? 6'd0 : check_stored_magnitude;
-  assign magnitude_sum = {1'b0, old_magnitude} + check_quarter;
+  assign magnitude_sum = {1'b0, old_magnitude} + check_rounded;
   assign new_magnitude = magnitude_sum > 7'd63 ? 6'd63 : magnitude_sum[5:0];
 
   always_comb begin
@@ -334,7 +333,7 @@ module header_unit
     checked.length = check_length;
   end
 
-  // leave the select queue: write the table, or drop the codeblock
+  // fire or refuse the head
   assign select_head = select_entry[0];
   assign block_room = !queue_valid[BLOCK_DEPTH-1];
   assign fire = select_valid[0] && select_head.ok && !cb_hold[select_head.new_codebook] && block_room;
@@ -368,7 +367,7 @@ module header_unit
     end
   end
 
-  // count the codebook references at the select
+  // count references at the select
   assign ref_inc_valid = fire && !(select_head.old_stored && select_head.old_codebook == select_head.new_codebook);
   assign ref_inc_cb = select_head.new_codebook;
   assign ref_dec_valid = (fire && select_head.old_stored && select_head.old_codebook != select_head.new_codebook)
@@ -426,7 +425,7 @@ module header_unit
   assign block_old_codebook = queue_entry[0].old_codebook;
   assign block_new_codebook = queue_entry[0].new_codebook;
 
-  // mark the codebooks of queued codeblocks as in flight
+  // mark queued codebooks in use
   always_comb begin
     codebook_use = '0;
     for (int k = 0; k < BLOCK_DEPTH; k++) begin
@@ -467,6 +466,8 @@ module header_unit
   assign ring_execute = ring_length_access || ring_table_read || ring_refuse || ring_table_write;
   assign ring_decrement = ring_table_write && found_stored;
 
+  // The gap after the done pulse gives the requester a cycle to drop
+  // tbl_req_valid, so a command is never carried out twice.
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_phase <= RING_IDLE;
@@ -494,7 +495,7 @@ module header_unit
       endcase
       if (ring_phase == RING_IDLE && tbl_req_valid && !ring_execute) begin
         ring_wait <= ring_wait + 7'd1;
-        hold <= hold || ring_wait == HOLD_AFTER;
+        hold <= hold || ring_wait == LAST_WAIT;
       end else begin
         ring_wait <= '0;
         hold <= 1'b0;
@@ -502,7 +503,7 @@ module header_unit
     end
   end
 
-  // return read data with the done pulse
+  // return the read data
   always_ff @(posedge clk) begin
     if (ring_length_access) begin
       tbl_req_rdata <= {16'd0, found_stored ? found_row[24:9] : 16'd0};
@@ -513,7 +514,7 @@ module header_unit
     end
   end
 
-  // drive the table port, header write first
+  // drive the table port
   always_comb begin
     table_ce = 1'b0;
     table_we = 1'b0;
@@ -552,7 +553,7 @@ module header_unit
     end
   end
 
-  // write the per-ID length, magnitude and codebook, one clock gate per ID
+  // write the per-ID rows
   assign row_data = fire ? {select_head.length, select_head.magnitude, select_head.new_codebook} : '0;
 
   for (genvar i = 0; i < IDS; i++) begin : g_id
@@ -587,18 +588,18 @@ module header_unit
     end
   end
 
-  // leave out the bits that no rule reads
+  // unused header and command bits
   logic unused_bits;
 
   assign unused_bits = ^{tbl_req_wdata[22:19], thresholds[5:0], header_magnitude[0]};
 
   // check the queues
-  assert property (@(posedge clk) disable iff (rst) !(check_valid && !depart && select_valid[1]));
-  assert property (@(posedge clk) disable iff (rst) !(queue_push && !block_pop && queue_valid[1]));
-  assert property (@(posedge clk) disable iff (rst) !(block_pop && !queue_valid[0]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(check_valid && !depart && select_valid[1]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(queue_push && !block_pop && queue_valid[1]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(block_pop && !queue_valid[0]));
 
-  // check that ring commands and headers never share a cycle of the table
-  assert property (@(posedge clk) disable iff (rst) !(fire && ring_execute));
-  assert property (@(posedge clk) disable iff (rst) !(header_accept && ring_execute && !ring_length_access));
+  // check table port sharing
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fire && ring_execute));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(header_accept && ring_execute && !ring_length_access));
 
 endmodule

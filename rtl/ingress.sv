@@ -8,6 +8,7 @@ module ingress
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     scan_en,
+  input  logic                     port_enable,
 
   // dematcher port
   input  logic                     in_valid,
@@ -34,9 +35,10 @@ module ingress
 );
 
   localparam int HEADER_BITS = 8 + 16 + 1 + ID_BITS;
-  localparam int ENTRY_BITS = 2 + HEADER_BITS + WORD_LLR_BITS;
+  localparam int ENTRY_BITS = 3 + HEADER_BITS + WORD_LLR_BITS;
   localparam int COUNT_BITS = $clog2(BEAT_DEPTH + 1);
 
+  logic                     ready;
   logic                     accept;
   logic [ENTRY_BITS-1:0]    head;
   logic [1:0]               buffered;
@@ -62,6 +64,10 @@ module ingress
   logic [COUNT_BITS-1:0]    beat_count;
   logic [WORD_LLR_BITS:0]   beat_head;
 
+  // The raw reset port closes the port at once, two cycles before the
+  // synchronized reset reaches the ready register.
+  assign in_ready = ready && port_enable;
+
   // take beats into the skid buffer
   assign accept = in_valid && in_ready;
 
@@ -73,7 +79,7 @@ module ingress
     .rst       (rst),
     .scan_en   (scan_en),
     .push      (accept),
-    .push_data ({in_sop, |in_hdr[63:33], in_hdr[32:8], in_hdr[5:0], in_llr}),
+    .push_data ({in_sop, |in_hdr[63:33], in_hdr[24:9] == 16'd0, in_hdr[32:8], in_hdr[5:0], in_llr}),
     .pop       (head_pop),
     .head_data (head),
     .count     (buffered)
@@ -82,13 +88,13 @@ module ingress
   assign head_valid = buffered != 2'd0;
   assign head_sop = head[ENTRY_BITS-1];
   assign header_reserved = head[ENTRY_BITS-2];
+  assign empty_header = head[ENTRY_BITS-3];
   assign {header_magnitude, header_length, header_new_data, header_id} = head[WORD_LLR_BITS +: HEADER_BITS];
   assign head_llr = head[WORD_LLR_BITS-1:0];
 
   // frame the codeblock
   assign open = remaining != 12'd0;
   assign room = beat_count < COUNT_BITS'(BEAT_DEPTH);
-  assign empty_header = header_length == 16'd0;
   assign last_word = header_length[15:4] - 12'(header_length[3:0] == 4'd0);
 
   // An early start of codeblock is held at the head while the open codeblock
@@ -126,7 +132,7 @@ module ingress
     end
   end
 
-  // count the beats the port still owes the open codeblock
+  // count beats owed at the port
   assign in_last_word = in_hdr[24:13] - 12'(in_hdr[12:9] == 4'd0);
 
   always_comb begin
@@ -146,15 +152,15 @@ module ingress
     end
   end
 
-  // Drive in_ready from a register. A ring hold closes the port only between
+  // Register the ready flag. A ring hold closes the port only between
   // codeblocks, because the header that the ring command waits for may need
   // the rest of the open codeblock before it can leave the lookup.
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      in_ready <= (buffered + 2'(accept) - 2'(head_pop)) < 2'd2 && !pad
-                  && !(hold && port_remaining_next == 12'd0);
+      ready <= (head_pop || !(buffered == 2'd2 || (buffered == 2'd1 && accept))) && !pad
+               && !(hold && port_remaining_next == 12'd0);
     end
   end
 
@@ -175,7 +181,7 @@ module ingress
 
   assign beat_valid = beat_count != '0;
 
-  // leave out the redundancy version, which is carried but not checked
+  // unused redundancy version
   logic unused_version;
 
   assign unused_version = ^in_hdr[7:6];

@@ -27,7 +27,7 @@ module issue_ctrl
   input  logic [2:0]               block_new_codebook,
   output logic                     block_pop,
 
-  // egress credit counted this cycle
+  // egress credits
   input  logic                     credit_counted,
 
   // bank pins, straight from the issue register
@@ -78,7 +78,7 @@ module issue_ctrl
   logic                last_word;
   logic                reads;
 
-  // pipeline, index n loaded at edge n after the issue edge
+  // loop pipeline by cycle
   logic [8:0]                   stage_valid;
   logic [8:0][3:0]              stage_bank;
   logic [7:0][ROW_BITS-1:0]     stage_row;
@@ -110,7 +110,7 @@ module issue_ctrl
   assign last_word = next_left == 12'd0;
   assign reads = !block_new_data;
 
-  // check the same word in the last three issue cycles
+  // check recent issues of the word
   always_comb begin
     same_address = 1'b0;
     for (int n = 0; n < 3; n++) begin
@@ -120,7 +120,7 @@ module issue_ctrl
     end
   end
 
-  // check the bank writes around the read edge
+  // check bank writes at the read
   assign write_due = stage_valid[7] && stage_bank[7] == next_bank;
   assign write_follows = stage_valid[6] && stage_bank[6] == next_bank;
   assign write_waited = stage_valid[8] && stage_bank[8] == next_bank
@@ -130,7 +130,7 @@ module issue_ctrl
   // already waited, and never one that another write to the bank follows.
   assign stall = reads && (same_address || write_waited || (write_due && write_follows));
 
-  // decide
+  // issue, stall or drop
   assign issue_word = block_valid && !block_drop && beat_valid && allowance != '0 && !stall;
   assign drop_word = block_valid && block_drop && beat_valid;
   assign advance = issue_word || drop_word;
@@ -158,8 +158,10 @@ module issue_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       allowance <= ALLOWANCE_BITS'(EGRESS_DEPTH);
-    end else begin
-      allowance <= allowance + ALLOWANCE_BITS'(credit_counted) - ALLOWANCE_BITS'(issue_word);
+    end else if (credit_counted && !issue_word) begin
+      allowance <= allowance + 1'b1;
+    end else if (issue_word && !credit_counted) begin
+      allowance <= allowance - 1'b1;
     end
   end
 
@@ -211,7 +213,7 @@ module issue_ctrl
     end
   end
 
-  // delay the input LLRs to the combine stage
+  // delay the input LLRs
   for (genvar n = 0; n < 5; n++) begin : g_llr
     logic llr_clk;
     logic llr_enable;
@@ -242,7 +244,8 @@ module issue_ctrl
     assign stage_llr[n] = llr;
   end
 
-  // hold each codebook while a word that uses it is in the loop
+  // Mark a codebook in use for ten cycles after the last word that needs it,
+  // which covers that word's write-back even after a one-cycle wait.
   for (genvar c = 0; c < 8; c++) begin : g_use
     logic used;
 
@@ -284,17 +287,17 @@ module issue_ctrl
   assign stage7_row = stage_row[7];
 
   // check framing against the header queue
-  assert property (@(posedge clk) disable iff (rst) !advance || beat_first == !started);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !advance || beat_first == !started);
 
-  // check that two reads of one word issue at least four cycles apart
+  // check read spacing
   for (genvar n = 1; n < 4; n++) begin : g_spacing
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(stage_valid[0] && stage_read[0] && stage_valid[n]
         && stage_bank[n] == stage_bank[0] && stage_row[n] == stage_row[0]));
   end
 
   // check the egress room count
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     allowance <= ALLOWANCE_BITS'(EGRESS_DEPTH + DECODER_CREDITS));
 
 endmodule

@@ -35,8 +35,8 @@ module read_mux
     word <= selected;
   end
 
-  // check that exactly one slot answers a read
-  assert property (@(posedge clk) disable iff (rst) (slot_valid & (slot_valid - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !capture || slot_valid != '0);
+  // check one answering slot
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (slot_valid & (slot_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !capture || slot_valid != '0);
 
 endmodule

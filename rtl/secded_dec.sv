@@ -12,7 +12,7 @@ module secded_dec
   output logic                 uncorrectable
 );
 
-  // columns of the data bits, weight three in ascending order
+  // Data bit j takes the j-th seven-bit column of weight three, in ascending order.
   localparam logic [DATA_BITS-1:0][CHECK_BITS-1:0] COLUMN = {
     7'd98, 7'd97, 7'd88, 7'd84, 7'd82, 7'd81, 7'd76, 7'd74,
     7'd73, 7'd70, 7'd69, 7'd67, 7'd56, 7'd52, 7'd50, 7'd49,
@@ -46,7 +46,7 @@ module secded_dec
   assign single = (|flip) || check_bit_error;
   assign multiple = syndrome != '0 && !single;
 
-  // report stored words only
+  // report words that are used
   always_ff @(posedge clk) begin
     if (rst) begin
       corrected <= 1'b0;
