@@ -368,6 +368,10 @@ may cost stall cycles on ``in_ready``:
   follows in the next cycle.
 * A header of an ID whose previous header has not written the table yet takes
   its old codebook and magnitude from the header pipeline.
+* The table takes at most one header every two cycles, one read and one write.
+  A header of the same ID as the header in its lookup cycle waits one cycle.
+* An early ``in_sop`` holds ``in_ready`` low from the cycle after the padding
+  words start until they have issued.
 
 The outcome never depends on these stalls. A version that follows its
 predecessor with no gap gives the same egress data and the same stored words as
@@ -610,7 +614,10 @@ allocations are not checked: the host keeps them apart.
 A ring write to an entry waits while a header of the same ID is between its
 table read and its table write, and takes effect after that header. Ring
 accesses use the cycles in which no header uses the table. One that has waited
-64 cycles holds ``in_ready`` low until it is done.
+64 cycles stops the admission of new headers until it is done. ``in_ready``
+then falls once the beats of the open codeblock have been taken, because the
+waiting header may still need them. An allocation also clears the stored
+length, and ``LENGTH[id]`` reads 0 while the entry holds no stored codeblock.
 
 Codebook writes
 ~~~~~~~~~~~~~~~

@@ -54,7 +54,10 @@ two-flop synchronizers, with the data held by the sender while the request is
 high. The ring domain crosses to the core for register writes and reads and to
 the sensor domain for conversions. In the SDC each crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` at the destination clock's period, with
-its hold check cut, and each reset input likewise.
+its hold check cut, and each reset input likewise. The bound is about 90% of
+the destination clock's period (800 ps into ``clk``, 3.6 ns into ``clk_ring``,
+9 ns into ``clk_sns``), so that a held word is stable a full cycle before the
+synchronized request can take it.
 
 Units and pipeline
 ------------------
@@ -145,9 +148,11 @@ arrives in the next cycle. For codeblocks of 16 words or more neither costs an
 issue cycle.
 
 Forwarding compares the read address at cycle 4 with every write that its bank
-had not yet performed when it was read: those between the index register and
-the slot write registers, and the last three performed, kept in a write
-history. The youngest wins. The forwarded word is the compressed word, so it
+had not yet performed when it was read. It is done centrally, against the index
+register and a history of the last four writes after it, youngest first, which
+covers the slot write registers and the last three performed writes. A read
+whose data is replaced by forwarding sets no ECC error bit, because the stale
+bank word can hold anything after power-up. The forwarded word is the compressed word, so it
 equals what the bank would return after a long gap. Two reads of one word issue
 at least four cycles apart, so that the first one's index is registered when
 the second reaches cycle 4.
@@ -159,10 +164,17 @@ leaves cycle 5 in a register and enters the egress FIFO a cycle later.
 Header pipeline
 ~~~~~~~~~~~~~~~
 
-A header is looked up while its beats wait in a short FIFO between ingress and
-issue, so that a codeblock's first word can issue in the cycle after the last
-word of the one before. The lookup reads the table, checks the header, selects
-the new codebook and writes the table. A header of an ID that is still between
+A header is looked up while its beats wait in a six-entry FIFO between ingress
+and issue, so that a codeblock's first word can issue in the cycle after the
+last word of the one before. The table is read in the cycle in which the header
+is accepted. The next cycle looks up the per-ID flip-flops (allocated, stored,
+codebook, magnitude and length) and forwards from headers still in the
+pipeline. The cycle after that checks the header, rounds the magnitude and
+compares it with the thresholds. The select stage then writes the table, moves
+the reference counts and queues the codeblock for issue. Codebook select and
+table write happen in the same cycle, so no header has selected a codebook
+without having written it. A header held by a pending commit does not count as
+using that codebook, or the commit could never finish. A header of an ID that is still between
 its table read and its table write takes codebook, magnitude and stored flag
 from the header pipeline. The reference counts move in the cycle of the select.
 Ring accesses to the table take the cycles in which no header uses it.
@@ -176,6 +188,28 @@ full width in eighths, rounded to halves with ties upward and saturated at 63
 table stores and the header pipeline forwards. A version that follows its
 predecessor with no gap therefore selects the codebook that it would select after
 a long gap.
+
+.. list-table:: Queues
+   :header-rows: 1
+
+   * - Queue
+     - Depth
+     - Reason
+   * - ingress skid buffer
+     - 2
+     - ``in_ready`` from a register
+   * - beat FIFO
+     - 6
+     - covers the header lookup; 5 is the least that keeps 16 LLRs a cycle
+   * - codeblock queue
+     - 2
+     - two codeblocks between select and issue
+   * - egress FIFO
+     - 8
+     - 7 entries gave 15.1 and 6 gave 14.1 LLRs a cycle
+   * - write history
+     - 4
+     - the writes a read can miss between the index register and cycle 4
 
 Egress and credits
 ~~~~~~~~~~~~~~~~~~
