@@ -179,7 +179,8 @@ carries its header.
      - Codeblock ID, 0 to 63
    * - 7:6
      - ``rv``
-     - Redundancy version. It is carried but not checked.
+     - Redundancy version. It is not used by the block, since ``new_data``
+       and the stored state decide the combining.
    * - 8
      - ``new_data``
      - 1: the stored soft bits are ignored and the LLRs are taken alone

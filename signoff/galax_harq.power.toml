@@ -2,296 +2,296 @@
 
 [power]
 sources.VDD = [
-  ["M9", 41.880, 9.744],
-  ["M9", 41.880, 15.744],
-  ["M9", 41.880, 21.744],
-  ["M9", 41.880, 59.744],
-  ["M9", 41.880, 65.744],
-  ["M9", 41.880, 71.744],
-  ["M9", 41.880, 109.744],
-  ["M9", 41.880, 115.744],
-  ["M9", 41.880, 121.744],
-  ["M9", 41.880, 159.744],
-  ["M9", 41.880, 165.744],
-  ["M9", 41.880, 171.744],
-  ["M9", 41.880, 209.744],
-  ["M9", 41.880, 215.744],
-  ["M9", 41.880, 221.744],
-  ["M9", 91.880, 9.744],
-  ["M9", 91.880, 15.744],
-  ["M9", 91.880, 21.744],
-  ["M9", 91.880, 59.744],
-  ["M9", 91.880, 65.744],
-  ["M9", 91.880, 71.744],
-  ["M9", 91.880, 109.744],
-  ["M9", 91.880, 115.744],
-  ["M9", 91.880, 121.744],
-  ["M9", 91.880, 159.744],
-  ["M9", 91.880, 165.744],
-  ["M9", 91.880, 171.744],
-  ["M9", 91.880, 209.744],
-  ["M9", 91.880, 215.744],
-  ["M9", 91.880, 221.744],
-  ["M9", 141.880, 9.744],
-  ["M9", 141.880, 15.744],
-  ["M9", 141.880, 21.744],
-  ["M9", 141.880, 59.744],
-  ["M9", 141.880, 65.744],
-  ["M9", 141.880, 71.744],
-  ["M9", 141.880, 109.744],
-  ["M9", 141.880, 115.744],
-  ["M9", 141.880, 121.744],
-  ["M9", 141.880, 159.744],
-  ["M9", 141.880, 165.744],
-  ["M9", 141.880, 171.744],
-  ["M9", 141.880, 209.744],
-  ["M9", 141.880, 215.744],
-  ["M9", 141.880, 221.744],
-  ["M9", 191.880, 9.744],
-  ["M9", 191.880, 15.744],
-  ["M9", 191.880, 21.744],
-  ["M9", 191.880, 59.744],
-  ["M9", 191.880, 65.744],
-  ["M9", 191.880, 71.744],
-  ["M9", 191.880, 109.744],
-  ["M9", 191.880, 115.744],
-  ["M9", 191.880, 121.744],
-  ["M9", 191.880, 159.744],
-  ["M9", 191.880, 165.744],
-  ["M9", 191.880, 171.744],
-  ["M9", 191.880, 209.744],
-  ["M9", 191.880, 215.744],
-  ["M9", 191.880, 221.744],
-  ["M9", 241.880, 9.744],
-  ["M9", 241.880, 15.744],
-  ["M9", 241.880, 21.744],
-  ["M9", 241.880, 59.744],
-  ["M9", 241.880, 65.744],
-  ["M9", 241.880, 71.744],
-  ["M9", 241.880, 109.744],
-  ["M9", 241.880, 115.744],
-  ["M9", 241.880, 121.744],
-  ["M9", 241.880, 159.744],
-  ["M9", 241.880, 165.744],
-  ["M9", 241.880, 171.744],
-  ["M9", 241.880, 209.744],
-  ["M9", 241.880, 215.744],
-  ["M9", 241.880, 221.744],
-  ["M9", 291.880, 9.744],
-  ["M9", 291.880, 15.744],
-  ["M9", 291.880, 21.744],
-  ["M9", 291.880, 59.744],
-  ["M9", 291.880, 65.744],
-  ["M9", 291.880, 71.744],
-  ["M9", 291.880, 109.744],
-  ["M9", 291.880, 115.744],
-  ["M9", 291.880, 121.744],
-  ["M9", 291.880, 159.744],
-  ["M9", 291.880, 165.744],
-  ["M9", 291.880, 171.744],
-  ["M9", 291.880, 209.744],
-  ["M9", 291.880, 215.744],
-  ["M9", 291.880, 221.744],
-  ["M9", 341.880, 9.744],
-  ["M9", 341.880, 15.744],
-  ["M9", 341.880, 21.744],
-  ["M9", 341.880, 59.744],
-  ["M9", 341.880, 65.744],
-  ["M9", 341.880, 71.744],
-  ["M9", 341.880, 109.744],
-  ["M9", 341.880, 115.744],
-  ["M9", 341.880, 121.744],
-  ["M9", 341.880, 159.744],
-  ["M9", 341.880, 165.744],
-  ["M9", 341.880, 171.744],
-  ["M9", 341.880, 209.744],
-  ["M9", 341.880, 215.744],
-  ["M9", 341.880, 221.744],
-  ["M9", 391.880, 9.744],
-  ["M9", 391.880, 15.744],
-  ["M9", 391.880, 21.744],
-  ["M9", 391.880, 59.744],
-  ["M9", 391.880, 65.744],
-  ["M9", 391.880, 71.744],
-  ["M9", 391.880, 109.744],
-  ["M9", 391.880, 115.744],
-  ["M9", 391.880, 121.744],
-  ["M9", 391.880, 159.744],
-  ["M9", 391.880, 165.744],
-  ["M9", 391.880, 171.744],
-  ["M9", 391.880, 209.744],
-  ["M9", 391.880, 215.744],
-  ["M9", 391.880, 221.744],
-  ["M9", 441.880, 9.744],
-  ["M9", 441.880, 15.744],
-  ["M9", 441.880, 21.744],
-  ["M9", 441.880, 59.744],
-  ["M9", 441.880, 65.744],
-  ["M9", 441.880, 71.744],
-  ["M9", 441.880, 109.744],
-  ["M9", 441.880, 115.744],
-  ["M9", 441.880, 121.744],
-  ["M9", 441.880, 159.744],
-  ["M9", 441.880, 165.744],
-  ["M9", 441.880, 171.744],
-  ["M9", 441.880, 209.744],
-  ["M9", 441.880, 215.744],
-  ["M9", 441.880, 221.744],
+  ["M9", 41.928, 9.744],
+  ["M9", 41.928, 15.744],
+  ["M9", 41.928, 21.744],
+  ["M9", 41.928, 59.744],
+  ["M9", 41.928, 65.744],
+  ["M9", 41.928, 71.744],
+  ["M9", 41.928, 109.744],
+  ["M9", 41.928, 115.744],
+  ["M9", 41.928, 121.744],
+  ["M9", 41.928, 159.744],
+  ["M9", 41.928, 165.744],
+  ["M9", 41.928, 171.744],
+  ["M9", 41.928, 209.744],
+  ["M9", 41.928, 215.744],
+  ["M9", 41.928, 221.744],
+  ["M9", 91.928, 9.744],
+  ["M9", 91.928, 15.744],
+  ["M9", 91.928, 21.744],
+  ["M9", 91.928, 59.744],
+  ["M9", 91.928, 65.744],
+  ["M9", 91.928, 71.744],
+  ["M9", 91.928, 109.744],
+  ["M9", 91.928, 115.744],
+  ["M9", 91.928, 121.744],
+  ["M9", 91.928, 159.744],
+  ["M9", 91.928, 165.744],
+  ["M9", 91.928, 171.744],
+  ["M9", 91.928, 209.744],
+  ["M9", 91.928, 215.744],
+  ["M9", 91.928, 221.744],
+  ["M9", 141.928, 9.744],
+  ["M9", 141.928, 15.744],
+  ["M9", 141.928, 21.744],
+  ["M9", 141.928, 59.744],
+  ["M9", 141.928, 65.744],
+  ["M9", 141.928, 71.744],
+  ["M9", 141.928, 109.744],
+  ["M9", 141.928, 115.744],
+  ["M9", 141.928, 121.744],
+  ["M9", 141.928, 159.744],
+  ["M9", 141.928, 165.744],
+  ["M9", 141.928, 171.744],
+  ["M9", 141.928, 209.744],
+  ["M9", 141.928, 215.744],
+  ["M9", 141.928, 221.744],
+  ["M9", 191.928, 9.744],
+  ["M9", 191.928, 15.744],
+  ["M9", 191.928, 21.744],
+  ["M9", 191.928, 59.744],
+  ["M9", 191.928, 65.744],
+  ["M9", 191.928, 71.744],
+  ["M9", 191.928, 109.744],
+  ["M9", 191.928, 115.744],
+  ["M9", 191.928, 121.744],
+  ["M9", 191.928, 159.744],
+  ["M9", 191.928, 165.744],
+  ["M9", 191.928, 171.744],
+  ["M9", 191.928, 209.744],
+  ["M9", 191.928, 215.744],
+  ["M9", 191.928, 221.744],
+  ["M9", 241.928, 9.744],
+  ["M9", 241.928, 15.744],
+  ["M9", 241.928, 21.744],
+  ["M9", 241.928, 59.744],
+  ["M9", 241.928, 65.744],
+  ["M9", 241.928, 71.744],
+  ["M9", 241.928, 109.744],
+  ["M9", 241.928, 115.744],
+  ["M9", 241.928, 121.744],
+  ["M9", 241.928, 159.744],
+  ["M9", 241.928, 165.744],
+  ["M9", 241.928, 171.744],
+  ["M9", 241.928, 209.744],
+  ["M9", 241.928, 215.744],
+  ["M9", 241.928, 221.744],
+  ["M9", 291.928, 9.744],
+  ["M9", 291.928, 15.744],
+  ["M9", 291.928, 21.744],
+  ["M9", 291.928, 59.744],
+  ["M9", 291.928, 65.744],
+  ["M9", 291.928, 71.744],
+  ["M9", 291.928, 109.744],
+  ["M9", 291.928, 115.744],
+  ["M9", 291.928, 121.744],
+  ["M9", 291.928, 159.744],
+  ["M9", 291.928, 165.744],
+  ["M9", 291.928, 171.744],
+  ["M9", 291.928, 209.744],
+  ["M9", 291.928, 215.744],
+  ["M9", 291.928, 221.744],
+  ["M9", 341.928, 9.744],
+  ["M9", 341.928, 15.744],
+  ["M9", 341.928, 21.744],
+  ["M9", 341.928, 59.744],
+  ["M9", 341.928, 65.744],
+  ["M9", 341.928, 71.744],
+  ["M9", 341.928, 109.744],
+  ["M9", 341.928, 115.744],
+  ["M9", 341.928, 121.744],
+  ["M9", 341.928, 159.744],
+  ["M9", 341.928, 165.744],
+  ["M9", 341.928, 171.744],
+  ["M9", 341.928, 209.744],
+  ["M9", 341.928, 215.744],
+  ["M9", 341.928, 221.744],
+  ["M9", 391.928, 9.744],
+  ["M9", 391.928, 15.744],
+  ["M9", 391.928, 21.744],
+  ["M9", 391.928, 59.744],
+  ["M9", 391.928, 65.744],
+  ["M9", 391.928, 71.744],
+  ["M9", 391.928, 109.744],
+  ["M9", 391.928, 115.744],
+  ["M9", 391.928, 121.744],
+  ["M9", 391.928, 159.744],
+  ["M9", 391.928, 165.744],
+  ["M9", 391.928, 171.744],
+  ["M9", 391.928, 209.744],
+  ["M9", 391.928, 215.744],
+  ["M9", 391.928, 221.744],
+  ["M9", 441.928, 9.744],
+  ["M9", 441.928, 15.744],
+  ["M9", 441.928, 21.744],
+  ["M9", 441.928, 59.744],
+  ["M9", 441.928, 65.744],
+  ["M9", 441.928, 71.744],
+  ["M9", 441.928, 109.744],
+  ["M9", 441.928, 115.744],
+  ["M9", 441.928, 121.744],
+  ["M9", 441.928, 159.744],
+  ["M9", 441.928, 165.744],
+  ["M9", 441.928, 171.744],
+  ["M9", 441.928, 209.744],
+  ["M9", 441.928, 215.744],
+  ["M9", 441.928, 221.744],
 ]
 sources.VSS = [
-  ["M9", 16.880, 34.744],
-  ["M9", 16.880, 40.744],
-  ["M9", 16.880, 46.744],
-  ["M9", 16.880, 84.744],
-  ["M9", 16.880, 90.744],
-  ["M9", 16.880, 96.744],
-  ["M9", 16.880, 134.744],
-  ["M9", 16.880, 140.744],
-  ["M9", 16.880, 146.744],
-  ["M9", 16.880, 184.744],
-  ["M9", 16.880, 190.744],
-  ["M9", 16.880, 196.744],
-  ["M9", 16.880, 234.744],
-  ["M9", 16.880, 240.744],
-  ["M9", 16.880, 246.744],
-  ["M9", 66.880, 34.744],
-  ["M9", 66.880, 40.744],
-  ["M9", 66.880, 46.744],
-  ["M9", 66.880, 84.744],
-  ["M9", 66.880, 90.744],
-  ["M9", 66.880, 96.744],
-  ["M9", 66.880, 134.744],
-  ["M9", 66.880, 140.744],
-  ["M9", 66.880, 146.744],
-  ["M9", 66.880, 184.744],
-  ["M9", 66.880, 190.744],
-  ["M9", 66.880, 196.744],
-  ["M9", 66.880, 234.744],
-  ["M9", 66.880, 240.744],
-  ["M9", 66.880, 246.744],
-  ["M9", 116.880, 34.744],
-  ["M9", 116.880, 40.744],
-  ["M9", 116.880, 46.744],
-  ["M9", 116.880, 84.744],
-  ["M9", 116.880, 90.744],
-  ["M9", 116.880, 96.744],
-  ["M9", 116.880, 134.744],
-  ["M9", 116.880, 140.744],
-  ["M9", 116.880, 146.744],
-  ["M9", 116.880, 184.744],
-  ["M9", 116.880, 190.744],
-  ["M9", 116.880, 196.744],
-  ["M9", 116.880, 234.744],
-  ["M9", 116.880, 240.744],
-  ["M9", 116.880, 246.744],
-  ["M9", 166.880, 34.744],
-  ["M9", 166.880, 40.744],
-  ["M9", 166.880, 46.744],
-  ["M9", 166.880, 84.744],
-  ["M9", 166.880, 90.744],
-  ["M9", 166.880, 96.744],
-  ["M9", 166.880, 134.744],
-  ["M9", 166.880, 140.744],
-  ["M9", 166.880, 146.744],
-  ["M9", 166.880, 184.744],
-  ["M9", 166.880, 190.744],
-  ["M9", 166.880, 196.744],
-  ["M9", 166.880, 234.744],
-  ["M9", 166.880, 240.744],
-  ["M9", 166.880, 246.744],
-  ["M9", 216.880, 34.744],
-  ["M9", 216.880, 40.744],
-  ["M9", 216.880, 46.744],
-  ["M9", 216.880, 84.744],
-  ["M9", 216.880, 90.744],
-  ["M9", 216.880, 96.744],
-  ["M9", 216.880, 134.744],
-  ["M9", 216.880, 140.744],
-  ["M9", 216.880, 146.744],
-  ["M9", 216.880, 184.744],
-  ["M9", 216.880, 190.744],
-  ["M9", 216.880, 196.744],
-  ["M9", 216.880, 234.744],
-  ["M9", 216.880, 240.744],
-  ["M9", 216.880, 246.744],
-  ["M9", 266.880, 34.744],
-  ["M9", 266.880, 40.744],
-  ["M9", 266.880, 46.744],
-  ["M9", 266.880, 84.744],
-  ["M9", 266.880, 90.744],
-  ["M9", 266.880, 96.744],
-  ["M9", 266.880, 134.744],
-  ["M9", 266.880, 140.744],
-  ["M9", 266.880, 146.744],
-  ["M9", 266.880, 184.744],
-  ["M9", 266.880, 190.744],
-  ["M9", 266.880, 196.744],
-  ["M9", 266.880, 234.744],
-  ["M9", 266.880, 240.744],
-  ["M9", 266.880, 246.744],
-  ["M9", 316.880, 34.744],
-  ["M9", 316.880, 40.744],
-  ["M9", 316.880, 46.744],
-  ["M9", 316.880, 84.744],
-  ["M9", 316.880, 90.744],
-  ["M9", 316.880, 96.744],
-  ["M9", 316.880, 134.744],
-  ["M9", 316.880, 140.744],
-  ["M9", 316.880, 146.744],
-  ["M9", 316.880, 184.744],
-  ["M9", 316.880, 190.744],
-  ["M9", 316.880, 196.744],
-  ["M9", 316.880, 234.744],
-  ["M9", 316.880, 240.744],
-  ["M9", 316.880, 246.744],
-  ["M9", 366.880, 34.744],
-  ["M9", 366.880, 40.744],
-  ["M9", 366.880, 46.744],
-  ["M9", 366.880, 84.744],
-  ["M9", 366.880, 90.744],
-  ["M9", 366.880, 96.744],
-  ["M9", 366.880, 134.744],
-  ["M9", 366.880, 140.744],
-  ["M9", 366.880, 146.744],
-  ["M9", 366.880, 184.744],
-  ["M9", 366.880, 190.744],
-  ["M9", 366.880, 196.744],
-  ["M9", 366.880, 234.744],
-  ["M9", 366.880, 240.744],
-  ["M9", 366.880, 246.744],
-  ["M9", 416.880, 34.744],
-  ["M9", 416.880, 40.744],
-  ["M9", 416.880, 46.744],
-  ["M9", 416.880, 84.744],
-  ["M9", 416.880, 90.744],
-  ["M9", 416.880, 96.744],
-  ["M9", 416.880, 134.744],
-  ["M9", 416.880, 140.744],
-  ["M9", 416.880, 146.744],
-  ["M9", 416.880, 184.744],
-  ["M9", 416.880, 190.744],
-  ["M9", 416.880, 196.744],
-  ["M9", 416.880, 234.744],
-  ["M9", 416.880, 240.744],
-  ["M9", 416.880, 246.744],
-  ["M9", 466.880, 34.744],
-  ["M9", 466.880, 40.744],
-  ["M9", 466.880, 46.744],
-  ["M9", 466.880, 84.744],
-  ["M9", 466.880, 90.744],
-  ["M9", 466.880, 96.744],
-  ["M9", 466.880, 134.744],
-  ["M9", 466.880, 140.744],
-  ["M9", 466.880, 146.744],
-  ["M9", 466.880, 184.744],
-  ["M9", 466.880, 190.744],
-  ["M9", 466.880, 196.744],
-  ["M9", 466.880, 234.744],
-  ["M9", 466.880, 240.744],
-  ["M9", 466.880, 246.744],
+  ["M9", 16.928, 34.744],
+  ["M9", 16.928, 40.744],
+  ["M9", 16.928, 46.744],
+  ["M9", 16.928, 84.744],
+  ["M9", 16.928, 90.744],
+  ["M9", 16.928, 96.744],
+  ["M9", 16.928, 134.744],
+  ["M9", 16.928, 140.744],
+  ["M9", 16.928, 146.744],
+  ["M9", 16.928, 184.744],
+  ["M9", 16.928, 190.744],
+  ["M9", 16.928, 196.744],
+  ["M9", 16.928, 234.744],
+  ["M9", 16.928, 240.744],
+  ["M9", 16.928, 246.744],
+  ["M9", 66.928, 34.744],
+  ["M9", 66.928, 40.744],
+  ["M9", 66.928, 46.744],
+  ["M9", 66.928, 84.744],
+  ["M9", 66.928, 90.744],
+  ["M9", 66.928, 96.744],
+  ["M9", 66.928, 134.744],
+  ["M9", 66.928, 140.744],
+  ["M9", 66.928, 146.744],
+  ["M9", 66.928, 184.744],
+  ["M9", 66.928, 190.744],
+  ["M9", 66.928, 196.744],
+  ["M9", 66.928, 234.744],
+  ["M9", 66.928, 240.744],
+  ["M9", 66.928, 246.744],
+  ["M9", 116.928, 34.744],
+  ["M9", 116.928, 40.744],
+  ["M9", 116.928, 46.744],
+  ["M9", 116.928, 84.744],
+  ["M9", 116.928, 90.744],
+  ["M9", 116.928, 96.744],
+  ["M9", 116.928, 134.744],
+  ["M9", 116.928, 140.744],
+  ["M9", 116.928, 146.744],
+  ["M9", 116.928, 184.744],
+  ["M9", 116.928, 190.744],
+  ["M9", 116.928, 196.744],
+  ["M9", 116.928, 234.744],
+  ["M9", 116.928, 240.744],
+  ["M9", 116.928, 246.744],
+  ["M9", 166.928, 34.744],
+  ["M9", 166.928, 40.744],
+  ["M9", 166.928, 46.744],
+  ["M9", 166.928, 84.744],
+  ["M9", 166.928, 90.744],
+  ["M9", 166.928, 96.744],
+  ["M9", 166.928, 134.744],
+  ["M9", 166.928, 140.744],
+  ["M9", 166.928, 146.744],
+  ["M9", 166.928, 184.744],
+  ["M9", 166.928, 190.744],
+  ["M9", 166.928, 196.744],
+  ["M9", 166.928, 234.744],
+  ["M9", 166.928, 240.744],
+  ["M9", 166.928, 246.744],
+  ["M9", 216.928, 34.744],
+  ["M9", 216.928, 40.744],
+  ["M9", 216.928, 46.744],
+  ["M9", 216.928, 84.744],
+  ["M9", 216.928, 90.744],
+  ["M9", 216.928, 96.744],
+  ["M9", 216.928, 134.744],
+  ["M9", 216.928, 140.744],
+  ["M9", 216.928, 146.744],
+  ["M9", 216.928, 184.744],
+  ["M9", 216.928, 190.744],
+  ["M9", 216.928, 196.744],
+  ["M9", 216.928, 234.744],
+  ["M9", 216.928, 240.744],
+  ["M9", 216.928, 246.744],
+  ["M9", 266.928, 34.744],
+  ["M9", 266.928, 40.744],
+  ["M9", 266.928, 46.744],
+  ["M9", 266.928, 84.744],
+  ["M9", 266.928, 90.744],
+  ["M9", 266.928, 96.744],
+  ["M9", 266.928, 134.744],
+  ["M9", 266.928, 140.744],
+  ["M9", 266.928, 146.744],
+  ["M9", 266.928, 184.744],
+  ["M9", 266.928, 190.744],
+  ["M9", 266.928, 196.744],
+  ["M9", 266.928, 234.744],
+  ["M9", 266.928, 240.744],
+  ["M9", 266.928, 246.744],
+  ["M9", 316.928, 34.744],
+  ["M9", 316.928, 40.744],
+  ["M9", 316.928, 46.744],
+  ["M9", 316.928, 84.744],
+  ["M9", 316.928, 90.744],
+  ["M9", 316.928, 96.744],
+  ["M9", 316.928, 134.744],
+  ["M9", 316.928, 140.744],
+  ["M9", 316.928, 146.744],
+  ["M9", 316.928, 184.744],
+  ["M9", 316.928, 190.744],
+  ["M9", 316.928, 196.744],
+  ["M9", 316.928, 234.744],
+  ["M9", 316.928, 240.744],
+  ["M9", 316.928, 246.744],
+  ["M9", 366.928, 34.744],
+  ["M9", 366.928, 40.744],
+  ["M9", 366.928, 46.744],
+  ["M9", 366.928, 84.744],
+  ["M9", 366.928, 90.744],
+  ["M9", 366.928, 96.744],
+  ["M9", 366.928, 134.744],
+  ["M9", 366.928, 140.744],
+  ["M9", 366.928, 146.744],
+  ["M9", 366.928, 184.744],
+  ["M9", 366.928, 190.744],
+  ["M9", 366.928, 196.744],
+  ["M9", 366.928, 234.744],
+  ["M9", 366.928, 240.744],
+  ["M9", 366.928, 246.744],
+  ["M9", 416.928, 34.744],
+  ["M9", 416.928, 40.744],
+  ["M9", 416.928, 46.744],
+  ["M9", 416.928, 84.744],
+  ["M9", 416.928, 90.744],
+  ["M9", 416.928, 96.744],
+  ["M9", 416.928, 134.744],
+  ["M9", 416.928, 140.744],
+  ["M9", 416.928, 146.744],
+  ["M9", 416.928, 184.744],
+  ["M9", 416.928, 190.744],
+  ["M9", 416.928, 196.744],
+  ["M9", 416.928, 234.744],
+  ["M9", 416.928, 240.744],
+  ["M9", 416.928, 246.744],
+  ["M9", 466.928, 34.744],
+  ["M9", 466.928, 40.744],
+  ["M9", 466.928, 46.744],
+  ["M9", 466.928, 84.744],
+  ["M9", 466.928, 90.744],
+  ["M9", 466.928, 96.744],
+  ["M9", 466.928, 134.744],
+  ["M9", 466.928, 140.744],
+  ["M9", 466.928, 146.744],
+  ["M9", 466.928, 184.744],
+  ["M9", 466.928, 190.744],
+  ["M9", 466.928, 196.744],
+  ["M9", 466.928, 234.744],
+  ["M9", 466.928, 240.744],
+  ["M9", 466.928, 246.744],
 ]
 sources.VDDS = [
-  ["M9", 341.880, 84.744],
-  ["M9", 341.880, 90.744],
-  ["M9", 341.880, 96.744],
+  ["M9", 341.928, 84.744],
+  ["M9", 341.928, 90.744],
+  ["M9", 341.928, 96.744],
 ]

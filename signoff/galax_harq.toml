@@ -43,6 +43,16 @@ macro_mw.fakeram7_2048x39 = 5.0
 macro_mw.fakeram7_64x28 = 1.0
 macro_mw.pvt_sensor = 0.7
 
+[[allow]]
+what = "unread_input"
+names = ["in_hdr[6]", "in_hdr[7]"]
+reason = "the redundancy version is not needed: the new-data flag and the stored state decide the combining"
+
+[[allow]]
+what = "unread_input"
+names = ["in_hdr[25]"]
+reason = "the lowest magnitude bit (1/8) cannot change the sum rounded to halves, so synthesis drops it"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
