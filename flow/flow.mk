@@ -16,6 +16,9 @@ SENSOR_LEF ?= views/pvt_sensor.lef
 SENSOR_LIB ?= views/pvt_sensor_slow.lib
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 
+# Outline, fixed at RTL freeze from the netlist's cell area with scan
+FROZEN_CELL_AREA ?= 6496.8
+
 # Scan
 SCAN_CHAINS_CLK ?= 16
 ASYNC_INPUTS ?= rst_n rst_ring_n rst_sns_n
@@ -27,7 +30,7 @@ HASH_DIR := $(LAYOUT_DIR)/hash
 LOG_DIR := $(LAYOUT_DIR)/logs
 STAGE_DIR := flow/stages
 COMMON_INPUTS := $(STAGE_DIR)/common.tcl $(LAYOUT_DIR)/floorplan.tcl $(SENSOR_LEF) $(SENSOR_LIB) $(wildcard $(PNR_HOOKS))
-LAYOUT_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS) $(SCAN_CHAINS_CLK) $(ASYNC_INPUTS)
+LAYOUT_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS) $(FROZEN_CELL_AREA) $(SCAN_CHAINS_CLK) $(ASYNC_INPUTS)
 
 PLAN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -69,7 +72,7 @@ $(HASH_DIR) $(LOG_DIR):
 BUMP_FILES := $(foreach net,VDD VSS VDDS,$(LAYOUT_DIR)/bumps_$(net).vsrc)
 
 $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/floorplan.json $(LAYOUT_DIR)/power_sources.toml $(BUMP_FILES) &: $(HASH_DIR)/plan.inputs | $(LOG_DIR)
-	set -o pipefail; python3 flow/floorplan.py --netlist $(NETLIST) --lef $(PLAN_LEFS) --out $(LAYOUT_DIR) \
+	set -o pipefail; python3 flow/floorplan.py --netlist $(NETLIST) --cell-area $(FROZEN_CELL_AREA) --lef $(PLAN_LEFS) --out $(LAYOUT_DIR) \
 	  2>&1 | tee $(LOG_DIR)/plan.log
 
 $(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/%.def: $(HASH_DIR)/%.inputs | $(LOG_DIR)
