@@ -4,6 +4,7 @@
 import argparse
 import collections
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -14,6 +15,7 @@ CLOCKS = ["clk", "clk_ring", "clk_sns"]
 HELD_INPUTS = {"scan_en": 0, "scan_mode": 0}
 X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 WALL_SECONDS = 3600
+SCAN_OUTPUT = "scan_out"
 
 
 def libraries():
@@ -35,6 +37,20 @@ def libraries():
     return [str(path.resolve()) for path in files]
 
 
+def without_scan_outputs(text):
+    # The chains drive the scan outputs, which the RTL ties low: make them inner wires of the top.
+    header = re.search(rf"module {TOP}\s*\((.*?)\);", text, re.S)
+    declaration = re.search(rf"\n\s*output\s+\[17:0\]\s+{SCAN_OUTPUT}\s*;", text)
+    if not header or not declaration:
+        sys.exit(f"eqcheck_job: no port {SCAN_OUTPUT} in the top of the netlist")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    if SCAN_OUTPUT not in ports:
+        sys.exit(f"eqcheck_job: {SCAN_OUTPUT} is not in the port list")
+    ports.remove(SCAN_OUTPUT)
+    text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
+    return re.sub(rf"\n(\s*)output(\s+\[17:0\]\s+{SCAN_OUTPUT}\s*;)", r"\n\1wire\2", text, count=1)
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -45,6 +61,8 @@ def main():
     parser.add_argument("--stages", type=Path, help="stages folder of the synthesis run, as hints")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--scan", action="store_true",
+                        help="the netlist has stitched chains: compare without the scan outputs")
     parser.add_argument("rtl", nargs="+", type=Path)
     arguments = parser.parse_args()
 
@@ -58,7 +76,10 @@ def main():
 
     # copy the candidate
     netlist = inputs / arguments.netlist.name
-    shutil.copyfile(arguments.netlist, netlist)
+    text = arguments.netlist.read_text()
+    if arguments.scan:
+        text = without_scan_outputs(text)
+    netlist.write_text(text)
     print(f"eqcheck_job: candidate {arguments.netlist}")
 
     # write the reference from the RTL
@@ -66,6 +87,8 @@ def main():
     findings = inputs / "ref.found"
     command = ["gatesyn", "ref", "--top", TOP, "-o", str(reference), "--findings", str(findings),
                "--threads", str(arguments.threads)]
+    if arguments.scan:
+        command += ["--remove-port", SCAN_OUTPUT]
     for path in liberty:
         command += ["--lib", path]
     command += [str(path.resolve()) for path in arguments.rtl]

@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SENSOR_VIEWS := views/pvt_sensor.lef views/pvt_sensor_slow.lib
 
-.PHONY: synth synth-equiv synth-early
+.PHONY: synth synth-equiv synth-early place-equiv
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reports/slvt_share.txt
 
@@ -34,3 +34,10 @@ synth-equiv: $(SYNTH_NETLIST)
 # constraints on the synthesized netlist, before layout
 synth-early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
+
+# placed netlist with scan equal to the RTL, scan held off
+place-equiv: $(BUILD)/layout/detail_place.v
+	@echo "=== equivalence of the placed netlist with the RTL"
+	python3 tools/eqcheck_job.py --scan --netlist $(BUILD)/layout/detail_place.v \
+	    --out $(BUILD)/layout/equiv --threads $(SYNTH_THREADS) $(RTL_FILES)
+	cd $$(realpath $(BUILD)/layout/equiv) && $(EQUIV) --config job.yaml
