@@ -43,6 +43,62 @@ macro_mw.fakeram7_2048x39 = 5.0
 macro_mw.fakeram7_64x28 = 1.0
 macro_mw.pvt_sensor = 0.7
 
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.u_sync.capture"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring.u_sync.capture"]
+modes = ["func"]
+reason = "asynchronous ring reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sns_n"]
+to = ["u_rst_sns.u_sync.capture"]
+modes = ["func"]
+reason = "asynchronous sensor reset into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_link.acknowledge", "u_ring.u_core_link.request", "u_ring.u_sensor_link.acknowledge", "u_ring.u_sensor_link.request"]
+reason = "four-phase request and acknowledge of the ring-to-core and ring-to-sensor handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_link.receive_ready", "u_ring.u_core_link.receive_up", "u_ring.u_core_link.send_up", "u_ring.u_sensor_link.receive_ready", "u_ring.u_sensor_link.receive_up", "u_ring.u_sensor_link.send_up"]
+reason = "each side of a handshake tells the other that it is out of reset, so that both sides clear together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.queue"]
+to = ["u_ring.cmd_addr", "u_ring.cmd_wdata", "u_ring.cmd_write"]
+reason = "the queue head is held while the core request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.stage"]
+to = ["u_codebook.g_codebook[*].points"]
+reason = "the staged codebook is locked from the commit until it is done or refused"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_response", "u_sensor_ctrl.result"]
+to = ["u_ring.read_data"]
+reason = "read results are held until their acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.sensor_select"]
+to = ["u_ring.sns_req_sel"]
+reason = "the sensor select is held while the sensor request is up"
+
 [[allow]]
 what = "unread_input"
 names = ["in_hdr[6]", "in_hdr[7]"]
