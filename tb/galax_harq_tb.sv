@@ -178,7 +178,7 @@ module galax_harq_tb;
       if (!open_new_data) begin
         logic [38:0] code = ref_bank.exists(key) ? ref_bank[key] : 'x;
         int          status;
-        if (flip_enable && (open_base + k / 16) == int'(flip_row))
+        if (flip_enable && !flip_stale_only && (open_base + k / 16) == int'(flip_row))
           code ^= flip_mask;
         status = hsiao_decode(code, data);
         if (status == 1)
@@ -347,6 +347,8 @@ module galax_harq_tb;
   int unsigned cycle = 0;
   int          core_low_edges = 0;
   int          core_high_edges = 0;
+  int          core_reset_edges = 0;
+  bit          core_in_reset = 0;
   bit          core_checks = 0;
   bit          reported [string];
 
@@ -389,29 +391,36 @@ module galax_harq_tb;
     end
   endfunction
 
-  // Record ports seen live while their reset was asserted, and report them once it is released. The first
-  // edge after the assertion is not judged, because a registered output cannot change before it.
+  // A domain enters reset at the second or third edge after its reset port falls and leaves it at the second
+  // or third edge after the port rises, so its ports are judged from the fourth edge after the fall to the
+  // second after the rise. Ports seen live are recorded and reported once per reset.
   logic [4:0] live_ports [3];
-  int         live_edges [3];
+  string      live_edges [3];
   int         live_accepts = 0;
 
-  function automatic void mark_live(int domain, int port, int edges);
-    live_ports[domain][port] = 1'b1;
-    live_edges[domain] = edges;
+  function automatic bit in_reset(int low_edges, int high_edges, int reset_edges);
+    return low_edges >= 4 || (high_edges >= 1 && high_edges <= 2 && reset_edges >= 4);
   endfunction
 
-  function automatic void report_live(int domain, string reset_name);
+  function automatic void mark_live(int domain, int port, int low_edges, int high_edges);
+    string names [3] = '{"rst_n", "rst_ring_n", "rst_sns_n"};
+    if (live_ports[domain] == '0)
+      live_edges[domain] = (low_edges > 0) ? $sformatf("edge %0d after %s fell", low_edges, names[domain])
+                                            : $sformatf("edge %0d after %s rose", high_edges, names[domain]);
+    live_ports[domain][port] = 1'b1;
+  endfunction
+
+  function automatic void report_live(int domain);
     string names [5] = '{"in_ready", "out_valid", "out_active", "ring_out_valid", "sns_alarm"};
     string ports = "";
     if (live_ports[domain] != '0) begin
       for (int i = 0; i < 5; i++)
         if (live_ports[domain][i])
           ports = {ports, (ports.len() > 0) ? ", " : "", names[i]};
-      fail($sformatf("%s still high at edge %0d after %s was asserted, %0d beats accepted (edge 1 is not judged)",
-                     ports, live_edges[domain], reset_name, (domain == 0) ? live_accepts : 0));
+      fail($sformatf("%s high in reset, first at %s, %0d beats accepted (judged from edge 4 after the fall)",
+                     ports, live_edges[domain], (domain == 0) ? live_accepts : 0));
     end
     live_ports[domain] = '0;
-    live_edges[domain] = 0;
     if (domain == 0)
       live_accepts = 0;
   endfunction
@@ -462,34 +471,46 @@ module galax_harq_tb;
       core_high_edges = 0;
     end else begin
       if (core_low_edges > 0)
-        report_live(0, "rst_n");
+        core_reset_edges = core_low_edges;
       core_high_edges++;
       core_low_edges = 0;
       core_checks = 1'b1;
     end
+    core_in_reset = in_reset(core_low_edges, core_high_edges, core_reset_edges);
+    if (core_high_edges == 3)
+      report_live(0);
 
     core_resetting = core_low_edges > 0 || core_high_edges < 5;
 
-    if (core_checks) begin
+    // Ports of a core in reset
+    if (core_in_reset) begin
+      if (in_ready !== 1'b0)
+        mark_live(0, 0, core_low_edges, core_high_edges);
+      if (out_valid !== 1'b0)
+        mark_live(0, 1, core_low_edges, core_high_edges);
+      if (out_active !== 1'b0)
+        mark_live(0, 2, core_low_edges, core_high_edges);
+    end
+
+    if (core_checks && !core_in_reset) begin
       // Egress beat launched at the previous edge
-      if (out_valid === 1'b1) begin
-        if (core_low_edges >= 2)
-          mark_live(0, 1, core_low_edges);
-        else
-          receive_egress();
-      end else if (out_valid !== 1'b0 && core_high_edges >= 5)
+      if (out_valid === 1'b1)
+        receive_egress();
+      else if (out_valid !== 1'b0 && core_high_edges >= 5)
         fail_once("out_valid unknown", "out_valid unknown out of reset");
 
-      // Start the reference over when rst_n is seen low
-      if (core_low_edges == 1) begin
-        reference_core_reset();
-        reported.delete();
-      end
-
       // Credits taken into the input register at this edge
-      if (out_credit === 1'b1 && core_low_edges == 0 && last_out_active === 1'b1)
+      if (out_credit === 1'b1 && last_out_active === 1'b1)
         decoder_granted = (decoder_granted < 8) ? decoder_granted + 1 : 8;
+    end
 
+    // Start the reference over once the core has surely entered reset
+    if (core_checks && core_low_edges == 3) begin
+      reference_core_reset();
+      reported.delete();
+    end
+
+    if (core_checks) begin
       if (out_active === 1'b1 && last_out_active !== 1'b1) begin
         decoder_granted = 0;
         decoder_clear_schedule();
@@ -500,23 +521,19 @@ module galax_harq_tb;
       end
       last_out_active = out_active;
 
-      if (core_low_edges >= 2 && out_active !== 1'b0)
-        mark_live(0, 2, core_low_edges);
       if (core_high_edges >= 5 && out_active !== 1'b1)
         fail_once("out_active low", "out_active not high after the core left reset");
-      if (core_low_edges >= 2 && in_ready !== 1'b0)
-        mark_live(0, 0, core_low_edges);
       if (core_high_edges >= 5 && $isunknown(in_ready))
         fail_once("in_ready unknown", "in_ready unknown out of reset");
     end
 
-    // Ingress beat taken at this edge
+    // Ingress beat taken at this edge, lost while rst_n is low
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
       int llrs;
       llrs = 0;
       accepted = 1'b1;
       accepted_beats++;
-      if (core_checks && core_low_edges >= 2)
+      if (core_in_reset)
         live_accepts++;
       else if (core_low_edges == 0 && reference_on)
         llrs = reference_accept(in_sop, in_hdr, in_llr);
@@ -573,10 +590,6 @@ module galax_harq_tb;
     in_llr <= presenting ? current_beat.llr : '0;
   end
 
-  function automatic bit ingress_busy();
-    return presenting || have_next || ingress_queue.size() > 0 || build_requests.size() > 0;
-  endfunction
-
   function automatic void decoder_release();
     decoder_hold = 1'b0;
     decoder_returns += decoder_held;
@@ -585,81 +598,131 @@ module galax_harq_tb;
 
   // Ring side
 
+  // Fate of a received byte
+  localparam int BYTE_NONE = 0;
+  localparam int BYTE_PASS = 1;
+  localparam int BYTE_MAYBE = 2;
+  localparam int BYTE_DROP = 3;
+  localparam int BYTE_FREE = 4;
+
   int          ring_low_edges = 0;
   int          ring_high_edges = 0;
+  int          ring_reset_edges = 0;
+  bit          ring_in_reset = 0;
   bit          ring_checks = 0;
-  bit          ring_stable = 0;
-  logic        previous_ring_valid = '0;
+  int unsigned ring_resets = 0;
+  bit          ring_tail = 0;
+  bit          ring_unsure = 0;
+  int unsigned tail_bytes = 0;
+  int unsigned tail_bytes_after = 0;
   logic [7:0]  previous_ring_byte = '0;
   int          previous_position = 0;
-  bit          previous_checked = 0;
+  int          previous_fate = BYTE_NONE;
   bit          previous_collect = 0;
+  logic        previous_ring_valid = '0;
   int          ring_position = 0;
-  bit          ring_frame_checked = 0;
   logic [7:0]  ring_frame_hop = '0;
   logic [7:0]  ring_frame_command = '0;
   logic [7:0]  collect_bytes [6];
   int unsigned collect_count = 0;
 
+  // Check a byte passed on, or take a COLLECT reply byte
+  function automatic void check_ring_byte();
+    if (previous_collect && previous_position >= 4 && previous_position <= 9) begin
+      collect_bytes[previous_position - 4] = ring_out;
+      if (previous_position == 9)
+        collect_count++;
+    end else begin
+      logic [7:0] expected;
+      expected = (previous_position == 0) ? previous_ring_byte - 8'd1 : previous_ring_byte;
+      checks++;
+      if (ring_out !== expected)
+        fail($sformatf("ring byte %0d expected %02h seen %02h", previous_position, expected, ring_out));
+    end
+  endfunction
+
   always @(posedge clk_ring) begin
+    int fate;
+
     if (rst_ring_n !== 1'b1) begin
+      if (ring_low_edges == 0)
+        ring_resets++;
       ring_low_edges++;
       ring_high_edges = 0;
     end else begin
       if (ring_low_edges > 0)
-        report_live(1, "rst_ring_n");
+        ring_reset_edges = ring_low_edges;
       ring_high_edges++;
       ring_low_edges = 0;
       ring_checks = 1'b1;
     end
+    ring_in_reset = in_reset(ring_low_edges, ring_high_edges, ring_reset_edges);
+    if (ring_high_edges == 3)
+      report_live(1);
 
     // Byte launched at the previous edge
-    if (ring_checks) begin
-      if (ring_low_edges >= 2) begin
-        if (ring_out_valid !== 1'b0)
-          mark_live(1, 3, ring_low_edges);
-      end else if (ring_stable) begin
-        if (previous_ring_valid !== 1'b1) begin
+    if (ring_in_reset) begin
+      if (ring_out_valid !== 1'b0)
+        mark_live(1, 3, ring_low_edges, ring_high_edges);
+    end else if (ring_checks)
+      case (previous_fate)
+        BYTE_NONE:
           if (ring_out_valid !== 1'b0)
             fail("ring_out_valid high without a byte received");
-        end else if (previous_checked) begin
+        BYTE_PASS:
           if (ring_out_valid !== 1'b1)
             fail($sformatf("ring byte %0d of a frame not passed on", previous_position));
-          else if (previous_collect && previous_position >= 4 && previous_position <= 9) begin
-            collect_bytes[previous_position - 4] = ring_out;
-            if (previous_position == 9)
-              collect_count++;
-          end else begin
-            logic [7:0] expected;
-            expected = (previous_position == 0) ? previous_ring_byte - 8'd1 : previous_ring_byte;
-            checks++;
-            if (ring_out !== expected)
-              fail($sformatf("ring byte %0d expected %02h seen %02h", previous_position, expected, ring_out));
-          end
-        end
-      end
-    end
+          else
+            check_ring_byte();
+        BYTE_MAYBE:
+          if (ring_out_valid === 1'b1)
+            check_ring_byte();
+        BYTE_DROP:
+          if (ring_out_valid !== 1'b0)
+            fail_once($sformatf("ring tail %0d", ring_resets),
+                      $sformatf("ring byte %0d of a frame cut by a ring reset passed on, edge %0d after the rise",
+                                previous_position, ring_high_edges));
+        default: ;
+      endcase
 
-    // Frame received at this edge
+    // Byte received at this edge. The node takes bytes as usual until it enters reset, then nothing until
+    // ring_in_valid has been low for a cycle after it left reset. A frame that starts at the fourth edge
+    // after the rise may or may not be taken.
+    fate = BYTE_NONE;
     if (ring_in_valid === 1'b1) begin
       if (previous_ring_valid !== 1'b1) begin
         ring_position = 0;
-        ring_frame_checked = ring_high_edges >= 4;
         ring_frame_hop = ring_in;
+        ring_unsure = ring_low_edges == 0 && ring_high_edges == 4;
       end else
         ring_position++;
       if (ring_position == 1)
         ring_frame_command = ring_in;
-      if (ring_high_edges < 4)
-        ring_frame_checked = 1'b0;
+
+      if (ring_low_edges >= 3 || (ring_low_edges == 0 && ring_high_edges <= 3))
+        ring_tail = 1'b1;
+      if (ring_tail) begin
+        fate = BYTE_DROP;
+        tail_bytes++;
+        if (ring_low_edges == 0)
+          tail_bytes_after++;
+      end else if (ring_unsure)
+        fate = BYTE_FREE;
+      else if (ring_low_edges == 2)
+        fate = BYTE_MAYBE;
+      else
+        fate = BYTE_PASS;
+    end else begin
+      ring_unsure = 1'b0;
+      if (ring_low_edges == 0 && ring_high_edges >= 3)
+        ring_tail = 1'b0;
     end
 
     previous_ring_valid = ring_in_valid;
     previous_ring_byte = ring_in;
     previous_position = ring_position;
-    previous_checked = ring_frame_checked && ring_in_valid === 1'b1;
+    previous_fate = fate;
     previous_collect = ring_frame_hop == 8'h00 && ring_frame_command == COLLECT && ring_position >= 1;
-    ring_stable = ring_high_edges >= 4;
   end
 
   // Run every ring operation in one server process, because the simulator expands a task at each of its
@@ -1007,7 +1070,7 @@ module galax_harq_tb;
 
   int sensor_low_edges = 0;
   int sensor_high_edges = 0;
-  bit sensor_checks = 0;
+  int sensor_reset_edges = 0;
   bit alarm_history [3];
 
   always @(posedge clk_sns) begin
@@ -1015,16 +1078,17 @@ module galax_harq_tb;
       sensor_low_edges++;
       sensor_high_edges = 0;
     end else begin
-      if (sensor_low_edges > 0 && sensor_checks)
-        report_live(2, "rst_sns_n");
+      if (sensor_low_edges > 0)
+        sensor_reset_edges = sensor_low_edges;
       sensor_high_edges++;
       sensor_low_edges = 0;
-      sensor_checks = 1'b1;
     end
+    if (sensor_high_edges == 3)
+      report_live(2);
 
     // The macro registers its alarm, then two flops retime it
-    if (sensor_checks && sensor_low_edges >= 2 && sns_alarm !== 1'b0)
-      mark_live(2, 4, sensor_low_edges);
+    if (in_reset(sensor_low_edges, sensor_high_edges, sensor_reset_edges) && sns_alarm !== 1'b0)
+      mark_live(2, 4, sensor_low_edges, sensor_high_edges);
     if (sensor_high_edges >= 6) begin
       checks++;
       if (sns_alarm !== alarm_history[2])
@@ -1036,6 +1100,14 @@ module galax_harq_tb;
     alarm_history[0] = sensor_alarm;
   end
 
+  // Hold the design's assertions off until every reset has acted
+  initial begin : assertion_control
+    $assertoff;
+    wait (core_low_edges >= 4 && ring_low_edges >= 4 && sensor_low_edges >= 4);
+    $asserton;
+    note("assertions on, every domain in reset");
+  end
+
   // Helpers
 
   task automatic wait_core(int cycles);
@@ -1044,6 +1116,11 @@ module galax_harq_tb;
 
   task automatic wait_ring(int cycles);
     repeat (cycles) @(negedge clk_ring);
+  endtask
+
+  // Wait until the node surely takes frames again
+  task automatic wait_ring_open();
+    wait (rst_ring_n === 1'b1 && ring_high_edges >= 4);
   endtask
 
   task automatic wait_until(realtime moment);
@@ -1149,6 +1226,10 @@ module galax_harq_tb;
   task automatic wait_built();
     wait (builds_done == builds_requested);
   endtask
+
+  function automatic bit ingress_busy();
+    return presenting || have_next || ingress_queue.size() > 0 || build_requests.size() > 0;
+  endfunction
 
   // Queue one version of a codeblock, padding lanes past the length with noise
   function automatic void queue_codeblock(int id, int rv, bit new_data, int length, int magnitude, int idle = 0,
@@ -1721,15 +1802,16 @@ module galax_harq_tb;
     queue_codeblock(2, 1, 0, 80, 12, 0, 0, 2);
     queue_codeblock(1, 2, 0, 100, 12, 0, 3);
     wait_idle();
-    note("early in_sop closes a new-data version");
-    queue_codeblock(2, 2, 1, 80, 12, 0, 0, 3);
+    note("early in_sop closes a new-data version of another length");
+    queue_codeblock(2, 2, 1, 96, 12, 0, 0, 3);
     queue_codeblock(4, 2, 0, 300, 12, 0, 3);
     wait_idle();
-    queue_codeblock(2, 3, 0, 80, 0, 20, 1);
+    check_entry(2);
+    queue_codeblock(2, 3, 0, 96, 0, 20, 1);
     wait_idle();
     note("early in_sop closes a dropped codeblock");
     queue_raw_beat(1'b1, make_header(9, 0, 1, 64, 5));
-    queue_codeblock(2, 3, 0, 80, 4, 0, 3);
+    queue_codeblock(2, 3, 0, 96, 4, 0, 3);
     wait_idle();
     check_error("early in_sop");
 
@@ -1757,6 +1839,12 @@ module galax_harq_tb;
     for (int id = 1; id < 7; id++)
       check_entry(id);
     check_entry(9);
+
+    note("a free keeps the table word");
+    free_entry(4);
+    ring_sync();
+    check_entry(4);
+    check_refcounts();
   endtask
 
   // Control ring
@@ -1790,6 +1878,8 @@ module galax_harq_tb;
     logic [31:0] known;
     realtime     took;
     int          landed;
+    int unsigned tail_before;
+    int unsigned starts;
 
     configure_codebooks();
     allocate(10, 40, 4);
@@ -1815,9 +1905,19 @@ module galax_harq_tb;
     expect_frame_error("hop count alone", '{8'h00});
     expect_frame_error("write to an unnamed address", write_frame(8'h00, 16'h0600, 24'h12, 2));
     expect_frame_error("read of a write-only register", '{8'h00, READ, 8'h02, 8'h00});
+    expect_frame_error("write to LENGTH", write_frame(8'h00, LENGTH_ADDRESS + 16'd10, 24'h0040, 2));
+    expect_frame_error("write to CODEBOOK", write_frame(8'h00, CODEBOOK_ADDRESS + 16'd33, 24'h0abc, 2));
+    expect_frame_error("write to REFCOUNT", write_frame(8'h00, REFCOUNT_ADDRESS + 16'd1, 24'h0005, 2));
+    expect_frame_error("write to THRESHOLD[0]", write_frame(8'h00, THRESHOLD_ADDRESS, 24'h01, 1));
+    starts = sensor_starts;
+    expect_frame_error("write to SENSOR", write_frame(8'h00, SENSOR_ADDRESS + 16'd1, 24'h0000, 2));
+    wait_ring(40);
+    expect_value("conversions started by a SENSOR write", sensor_starts - starts, 0);
     watch_ring_flags = 1'b1;
     check_entry(11);
     ring_check(THRESHOLD_ADDRESS + 16'd1, "THRESHOLD[1] after bad frames");
+    ring_check(CODEBOOK_ADDRESS + 16'd33, "CODEBOOK[2][1] after a write to it");
+    check_refcounts();
 
     note("bytes past the register are ignored");
     ring_send('{8'h00, WRITE, 8'h03, 8'h82, 8'h07, 8'h11, 8'h22});
@@ -1895,7 +1995,9 @@ module galax_harq_tb;
     ring_check(CODEBOOK_ADDRESS + 16'd32, "CODEBOOK[2][0] after the commit");
     check_error("pacing");
 
+    // The tail of a cut frame is neither passed on nor taken, and the next frame works
     note("node reset in the middle of a frame");
+    tail_before = tail_bytes;
     fork
       ring_send(write_frame(8'h00, THRESHOLD_ADDRESS + 16'd1, 24'h15, 1));
       begin
@@ -1904,16 +2006,23 @@ module galax_harq_tb;
       end
     join
     ring_reference_reset();
-    wait (ring_high_edges >= 3);
+    wait_ring_open();
     ring_status(status0, status1);
-    expect_value("STATUS in the first cycle after the ring reset", {status0, status1}, 16'h0000);
+    expect_value("STATUS in the first frame after the ring reset", {status0, status1}, 16'h0000);
+    checks++;
+    if (tail_bytes == tail_before)
+      fail("the ring reset cut no frame");
+    note($sformatf("%0d bytes of the cut frame not passed on", tail_bytes - tail_before));
     ring_check(THRESHOLD_ADDRESS + 16'd1, "THRESHOLD[1] after a frame cut by reset");
 
     note("node reset during a frame that outlasts it");
     begin
       frame_t long_frame = write_frame(8'h00, THRESHOLD_ADDRESS + 16'd1, 24'h2a, 1);
+
+      // Taken as a frame, a tail of zeros is an unknown command for this node
       for (int i = 0; i < 40; i++)
-        long_frame.push_back(8'h2a);
+        long_frame.push_back(8'h00);
+      tail_before = tail_bytes_after;
       fork
         ring_send(long_frame);
         begin
@@ -1923,9 +2032,11 @@ module galax_harq_tb;
       join
     end
     ring_reference_reset();
-    watch_ring_flags = 1'b0;
-    ring_write(STATUS_ADDRESS, 24'h68);
-    watch_ring_flags = 1'b1;
+    checks++;
+    if (tail_bytes_after == tail_before)
+      fail("the frame did not outlast the ring reset");
+    note($sformatf("%0d bytes of the tail after the reset not passed on", tail_bytes_after - tail_before));
+    expect_status_flags(1'b0, 1'b0, 1'b0);
     ring_check(THRESHOLD_ADDRESS + 16'd1, "THRESHOLD[1] after a frame that outlasted a reset");
     ring_write(THRESHOLD_ADDRESS + 16'd1, 24'h04);
     ring_check(THRESHOLD_ADDRESS + 16'd1, "THRESHOLD[1] written after the reset");
@@ -1933,7 +2044,7 @@ module galax_harq_tb;
     note("reads collected before their results");
     pulse_reset(RING, reset_length);
     ring_reference_reset();
-    wait (ring_high_edges >= 3);
+    wait_ring_open();
     sensor_latency = 30;
     sensor_result[2] = 12'(random_next());
     ring_send('{8'h00, READ, 8'h04, 8'h02});
@@ -2123,7 +2234,8 @@ module galax_harq_tb;
     open_codeblock_on_old(4, 512, 90, 30);
     for (int e = 0; e < 16; e++)
       ring_write(STAGE_ADDRESS + 16'(e), {12'h000, standard_points[5][2][12*e +: 12]});
-    ring_send(write_frame(8'h00, COMMIT_ADDRESS, 24'd5, 1));
+    // COMMIT takes bits 2:0 only
+    ring_send(write_frame(8'h00, COMMIT_ADDRESS, 24'hf5, 1));
     wait_ring(16);
     ring_status(status0, status1);
     expect_value("commit pending behind an open codeblock", status0[7], 1'b1);
@@ -2254,9 +2366,9 @@ module galax_harq_tb;
       end
     join
     ring_reference_reset();
-    wait (ring_high_edges >= 3);
+    wait_ring_open();
     ring_status(status0, status1);
-    expect_value("STATUS in the first cycle after rst_ring_n", {status0, status1}, 16'h0000);
+    expect_value("STATUS in the first frame after rst_ring_n", {status0, status1}, 16'h0000);
     wait_idle();
     ring_check(THRESHOLD_ADDRESS + 16'd1, "THRESHOLD[1] after a frame cut by rst_ring_n");
 
@@ -2311,9 +2423,9 @@ module galax_harq_tb;
     ring_reference_reset();
     plan_clear();
     queue_codeblock(3, 0, 1, 40, 10);
-    wait (ring_high_edges >= 3);
+    wait_ring_open();
     ring_status(status0, status1);
-    expect_value("STATUS in the first cycle after all resets", {status0[6], status0[4:0], status1},
+    expect_value("STATUS in the first frame after all resets", {status0[6], status0[4:0], status1},
                  {6'h00, 8'h00});
     wait_idle();
     sensor_latency = 6;
@@ -2358,15 +2470,15 @@ module galax_harq_tb;
       end
     join
 
-    // Access each domain in its first cycle out of reset
+    // Access each domain as soon as it takes an access again
     if (which == CORE) begin
       queue_codeblock(5, 0, 1, 16, 4);
       plan_clear();
     end else begin
       ring_reference_reset();
-      wait (ring_high_edges >= 3);
+      wait_ring_open();
       ring_status(status0, status1);
-      expect_value("STATUS in the first cycle after rst_ring_n", {status0, status1}, 16'h0000);
+      expect_value("STATUS in the first frame after rst_ring_n", {status0, status1}, 16'h0000);
     end
     wait_idle();
 
@@ -2468,6 +2580,7 @@ module galax_harq_tb;
   task automatic test_secded();
     int id = 7;
     int pairs [12] = '{0, 1, 7, 30, 2, 33, 32, 38, 31, 32, 15, 36};
+    int unsigned flips_before;
 
     configure_codebooks();
     allocate(id, 300, 1);
@@ -2491,11 +2604,42 @@ module galax_harq_tb;
       flip_trial(id, (39'h1 << pairs[2 * i]) | (39'h1 << pairs[2 * i + 1]),
                  $sformatf("double error in bits %0d and %0d", pairs[2 * i], pairs[2 * i + 1]));
 
+    // New-data words do not read their bank, so a faulty row sets no error bit
+    note("new-data version over a faulty row");
+    flips_before = flips_done;
+    flip_mask = 39'h3;
+    flip_enable = 1'b1;
+    queue_codeblock(id, 0, 1, 256, 30, 20);
+    wait_idle();
+    flip_enable = 1'b0;
+    expect_value("bank reads of a new-data version", flips_done - flips_before, 0);
+    check_error("new-data version over a faulty row");
+
+    // Only the stale reads of a one-word codeblock's versions are spoilt, and forwarding replaces them
+    note("double-bit errors on reads replaced by forwarding");
+    allocate(8, 310, 1);
+    ring_sync();
+    queue_codeblock(8, 0, 1, 16, 30);
+    wait_idle();
+    flip_row = 11'd310;
+    flips_before = stale_flips;
+    flip_stale_only = 1'b1;
+    flip_enable = 1'b1;
+    for (int v = 1; v <= 12; v++)
+      queue_codeblock(8, v, 0, 16, random_range(0, 20), 0, 3);
+    wait_idle();
+    flip_enable = 1'b0;
+    flip_stale_only = 1'b0;
+    note($sformatf("%0d of 12 reads were behind a pending write-back", stale_flips - flips_before));
+    check_error("errors on forwarded reads");
+
     queue_codeblock(id, 2, 0, 256, 0, 20, 1);
+    queue_codeblock(8, 13, 0, 16, 0, 20, 1);
     wait_idle();
     check_error("SEC-DED");
     check_refcounts();
     check_entry(id);
+    check_entry(8);
   endtask
 
   // Sensor
@@ -2506,6 +2650,7 @@ module galax_harq_tb;
     logic [7:0]  status0;
     logic [7:0]  status1;
     int unsigned starts;
+    realtime     took;
 
     note("sensor reads of every select");
     for (int round = 0; round < 2; round++)
@@ -2537,14 +2682,71 @@ module galax_harq_tb;
     expect_status_flags(1'b1, 1'b0, 1'b0);
     watch_ring_flags = 1'b1;
 
-    note("sensor and core reads in flight together");
-    sensor_latency = 20;
-    ring_send('{8'h00, READ, 8'h04, 8'h03});
-    ring_send('{8'h00, READ, 8'h00, 8'h01});
-    for (int i = 0; i < 60 && status1[3:1] !== read_sequence + 3'd2; i++)
-      ring_status(status0, status1);
-    expect_value("READ_SEQ after a sensor and a core read", status1[3:1], read_sequence + 3'd2);
-    read_sequence = read_sequence + 3'd2;
+    // Either result may land first, and READ_SEQ tells which one the read register holds
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] sensor_value;
+      logic [31:0] first_value;
+      bit          have_first;
+
+      note(round == 0 ? "sensor read, then a core read" : "core read behind a pending commit, then a sensor read");
+      sensor_result[3] = 12'(random_next());
+      sensor_value = {20'h0, sensor_result[3]};
+      have_first = 1'b0;
+      if (round == 0) begin
+        sensor_latency = 20;
+        ring_send('{8'h00, READ, 8'h04, 8'h03});
+        ring_send('{8'h00, READ, 8'h00, 8'h01});
+      end else begin
+        // Hold the core read behind a commit that waits for an open codeblock
+        for (int c = 1; c < CODEBOOKS; c++)
+          ring_write(THRESHOLD_ADDRESS + 16'(c), 24'(standard_threshold(c)));
+        commit_codebook(2, standard_points[2][0]);
+        commit_codebook(3, standard_points[3][0]);
+        allocate(20, 0, 4);
+        ring_sync();
+        open_codeblock_on_old(20, 1024, 24, 20);
+        ring_status(status0, status1);
+        ring_send(write_frame(8'h00, COMMIT_ADDRESS, 24'd2, 1));
+        sensor_latency = 1;
+        ring_send('{8'h00, READ, 8'h00, 8'h01});
+        ring_send('{8'h00, READ, 8'h04, 8'h03});
+        for (int i = 0; i < 30 && !have_first; i++) begin
+          ring_collect(status0, status1, value);
+          if (status1[0] === 1'b1 && status1[3:1] === read_sequence + 3'd1) begin
+            first_value = value;
+            have_first = 1'b1;
+          end
+        end
+        close_open_codeblock(20);
+      end
+      for (int i = 0; i < 60; i++) begin
+        ring_collect(status0, status1, value);
+        if (status1[0] === 1'b1 && status1[3:1] === read_sequence + 3'd1) begin
+          first_value = value;
+          have_first = 1'b1;
+        end
+        if (status1[3:1] === read_sequence + 3'd2)
+          break;
+      end
+      expect_value("READ_VALID and READ_SEQ after a sensor and a core read", status1[3:0],
+                   {read_sequence + 3'd2, 1'b1});
+      read_sequence = read_sequence + 3'd2;
+      if (round == 1) begin
+        wait_commit_done(took);
+        reference_write(COMMIT_ADDRESS, 24'd2);
+      end
+
+      if (value === sensor_value) begin
+        note("sensor result landed last");
+        if (have_first)
+          expect_register(ERROR_ADDRESS, first_value, "core result under the first READ_SEQ");
+      end else begin
+        note("core result landed last");
+        expect_register(ERROR_ADDRESS, value, "core result under the last READ_SEQ");
+        if (have_first)
+          expect_value("sensor result under the first READ_SEQ", first_value, sensor_value);
+      end
+    end
 
     note("alarm retimed onto sns_alarm");
     for (int i = 0; i < 24; i++) begin
@@ -2592,7 +2794,7 @@ module galax_harq_tb;
       credit_at[i] = 1'b0;
     for (int i = 0; i < 3; i++) begin
       live_ports[i] = '0;
-      live_edges[i] = 0;
+      live_edges[i] = "";
       alarm_history[i] = 1'b0;
     end
     current_beat = '0;
@@ -2607,7 +2809,7 @@ module galax_harq_tb;
       "reset_sweep": return 170000.0;
       "ring": return 70000.0;
       "resets": return 45000.0;
-      "sensor": return 20000.0;
+      "sensor": return 16000.0;
       default: return 40000.0;
     endcase
   endfunction

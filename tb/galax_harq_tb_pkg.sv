@@ -60,9 +60,11 @@ package galax_harq_tb_pkg;
 
   // bank read faults
   bit          flip_enable = 0;
+  bit          flip_stale_only = 0;
   logic [10:0] flip_row = '0;
   logic [38:0] flip_mask = '0;
   int unsigned flips_done = 0;
+  int unsigned stale_flips = 0;
   bit          core_resetting = 1'b1;
   int unsigned bank_models = 0;
 

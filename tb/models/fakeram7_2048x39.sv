@@ -30,6 +30,7 @@ module fakeram7_2048x39 (
   // Track each row's reads until their write-back
   int unsigned edges = 0;
   int unsigned read_edges [int][$];
+  bit          stale;
 
   always @(posedge clk) begin
     edges++;
@@ -45,11 +46,15 @@ module fakeram7_2048x39 (
         memory[addr_in] <= wd_in;
         check_loop(int'(addr_in));
       end else begin
+        // A read behind a pending write-back of its row is stale, and the block forwards over it
+        stale = read_edges.exists(int'(addr_in)) && read_edges[int'(addr_in)].size() > 0;
         if (!core_resetting)
           read_edges[int'(addr_in)].push_back(edges);
-        if (flip_enable && addr_in == flip_row) begin
+        if (flip_enable && addr_in == flip_row && (stale || !flip_stale_only)) begin
           rd_out <= memory[addr_in] ^ flip_mask;
           flips_done++;
+          if (stale)
+            stale_flips++;
         end
       end
     end else if (ce_in !== 1'b0) begin
