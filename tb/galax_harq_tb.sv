@@ -1307,6 +1307,9 @@ module galax_harq_tb;
   task automatic check_error(string what);
     ring_check(ERROR_ADDRESS, {what, ": ERROR"});
     ring_write(ERROR_ADDRESS, 24'h3ff);
+
+    // Wait until the clear is carried out, or it can land after the next error and wipe it
+    ring_sync();
   endtask
 
   task automatic check_entry(int id);
