@@ -97,7 +97,8 @@ module ring_regs (
   logic       core_readable;
   logic [1:0] write_width;
 
-  assign core_writable = is_error || is_table || is_commit || is_threshold;
+  // THRESHOLD[0] does not exist: codebook 0 is chosen below THRESHOLD[1]
+  assign core_writable = is_error || is_table || is_commit || (is_threshold && frame_address[2:0] != 3'd0);
   assign writable = core_writable || is_status || is_stage;
   assign core_readable = is_error || is_table || is_length || is_codebook || is_threshold || is_refcount;
 
