@@ -47,9 +47,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAM supply pins on M4 to the M5 straps that cross them
-define_pdn_grid -name srams -macro -cells {fakeram7_2048x39 fakeram7_64x28} -halo $halo -voltage_domains CORE
+# Join the bank supply pins on M4 to the M5 straps that cross them
+define_pdn_grid -name srams -macro -cells {fakeram7_2048x39} -halo $halo -voltage_domains CORE
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# Give the table its own dense M5 straps, since its 1 mW enters on a 14.6 um wide body that the core straps cross only twice per net
+define_pdn_grid -name table -macro -cells {fakeram7_64x28} -halo $halo -voltage_domains CORE
+add_pdn_stripe -grid table -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3 -nets {VDD VSS}
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
 
 # Cut the core straps over the sensor on M5, M6 and M9 for the first pass
 set window [dict get $floorplan sensor_window]
