@@ -38,6 +38,6 @@ synth-early: $(SYNTH_NETLIST)
 # placed netlist with scan equal to the RTL, scan held off
 place-equiv: $(BUILD)/layout/detail_place.v
 	@echo "=== equivalence of the placed netlist with the RTL"
-	python3 tools/eqcheck_job.py --scan --netlist $(BUILD)/layout/detail_place.v \
+	python3 tools/eqcheck_job.py --scan --netlist $(BUILD)/layout/detail_place.v --stages $(SYNTH_DIR)/stages \
 	    --out $(BUILD)/layout/equiv --threads $(SYNTH_THREADS) $(RTL_FILES)
 	cd $$(realpath $(BUILD)/layout/equiv) && $(EQUIV) --config job.yaml
