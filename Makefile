@@ -10,7 +10,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
 
-.PHONY: help model cases model-test bench signoff-quick signoff ci
+.PHONY: help model cases model-test bench signoff ci
 
 help:
 	@echo "make model        protocol models (Murphi), outside CI"
@@ -36,3 +36,14 @@ model-test:
 # function checks on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Whole sign-off from a clean build: synthesis, layout, views, the sign-off command and the project's own checks
+signoff:
+	$(MAKE) synth
+	$(MAKE) final views clock-check final-picture
+	signoff run $(CONFIG) --out $(BUILD)/signoff/galax_harq
+	$(MAKE) own-checks SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
+
+# Continuous integration, as the CI machine runs it
+ci:
+	bash .ci/run
