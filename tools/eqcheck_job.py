@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--stages", type=Path, help="stages folder of the synthesis run, as hints")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--golden", type=Path,
+                        help="a netlist already proved equal to the RTL, compared register by register")
     parser.add_argument("--scan", action="store_true",
                         help="the netlist has stitched chains: compare without the scan outputs")
     parser.add_argument("rtl", nargs="+", type=Path)
@@ -81,6 +83,36 @@ def main():
         text = without_scan_outputs(text)
     netlist.write_text(text)
     print(f"eqcheck_job: candidate {arguments.netlist}")
+
+    # Compare with a proved netlist, register by register, where one is given
+    if arguments.golden:
+        golden = inputs / "golden.v"
+        text = arguments.golden.read_text()
+        if arguments.scan:
+            text = without_scan_outputs(text)
+        golden.write_text(text)
+        print(f"eqcheck_job: golden {arguments.golden}, registers paired")
+        held = ", ".join(f"{name}: {value}" for name, value in HELD_INPUTS.items())
+        lines = [
+            "input_paths:",
+            "  - ['in/golden.v']",
+            f"  - ['in/{netlist.name}']",
+            f"verilog_design1_top: '{TOP}'",
+            f"verilog_design2_top: '{TOP}'",
+            f"liberty_files: {yaml_list(liberty)}",
+            "registers: paired",
+            f"clock: {yaml_list(CLOCKS)}",
+            "control_rule: off",
+            f"constants: {{{held}}}",
+            f"threads: {arguments.threads}",
+            f"budget_wall_s: {WALL_SECONDS}",
+            "report_json: 'report.json'",
+            "log_file: 'eqcheck.log'",
+        ]
+        job = work / "job.yaml"
+        job.write_text("\n".join(lines) + "\n")
+        print(f"eqcheck_job: wrote {job}")
+        return 0
 
     # write the reference from the RTL
     reference = inputs / "ref.v"

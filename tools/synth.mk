@@ -35,9 +35,10 @@ synth-equiv: $(SYNTH_NETLIST)
 synth-early: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
-# placed netlist with scan equal to the RTL, scan held off
-place-equiv: $(BUILD)/layout/detail_place.v
-	@echo "=== equivalence of the placed netlist with the RTL"
-	python3 tools/eqcheck_job.py --scan --netlist $(BUILD)/layout/detail_place.v --stages $(SYNTH_DIR)/stages \
+# Placed netlist with scan equal to the RTL, scan held off: synthesized netlist against the RTL, then the
+# placed netlist against the synthesized one register by register. A direct proof found no register relation.
+place-equiv: $(BUILD)/layout/detail_place.v synth-equiv
+	@echo "=== equivalence of the placed netlist with the synthesized netlist"
+	python3 tools/eqcheck_job.py --scan --golden $(SYNTH_NETLIST) --netlist $(BUILD)/layout/detail_place.v \
 	    --out $(BUILD)/layout/equiv --threads $(SYNTH_THREADS) $(RTL_FILES)
 	cd $$(realpath $(BUILD)/layout/equiv) && $(EQUIV) --config job.yaml
