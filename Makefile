@@ -16,7 +16,7 @@ help:
 	@echo "make model        protocol models (Murphi), outside CI"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model-test   reference model tests"
-	@echo "make bench        sign-off function checks on the RTL (lock, design, bench)"
+	@echo "make bench        sign-off function checks on the RTL (lock, design, bench, coverage, mutants)"
 	@echo "make synth        synthesis"
 	@echo "make place        floorplan, grid, scan and placement"
 	@echo "make final        clock tree, routing, fill and GDS"
@@ -35,7 +35,7 @@ model-test:
 
 # function checks on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Whole sign-off from a clean build: synthesis, layout, views, the sign-off command and the project's own checks
 signoff:

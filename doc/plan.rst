@@ -268,7 +268,10 @@ so both pin edges face a 10 um channel that holds the two bank slots. A pair is
 the row at 70% of the die width, with six pairs (303.96 um) to its west and two
 (101.32 um) to its east, and at least 16 um between the sensor and the nearest
 bank. That puts 303.96 + 16 + 30 + 16 + 101.32 = 467.3 um in the row before
-margins.
+margins. The banks stand flush with the south and side edges of the core, and
+the sensor centre lands at (341.9, 90.7) um, 20.8 um from the nearest bank to
+its west and 28.1 um from the nearest to its east. The die-to-core margin is
+2.16 um.
 
 Sensor
 ~~~~~~
@@ -282,8 +285,11 @@ on M5 at its north edge and its supply pins are M6 straps across its body.
 Datapath band
 ~~~~~~~~~~~~~
 
-The band runs along the north edge. Ingress and the header unit with the table
-sit at its west end, next to the ingress pins. The read-modify-write datapath
+The band runs along the north edge. Ingress sits at its west end, next to the
+ingress pins, and the header unit east of it. The table stands at the top of
+the band at x = 106 um, over the header unit, with its pins facing east. At the
+very west end it was 127 um from the header unit and gave the worst placed path
+(-54.7 ps). The read-modify-write datapath
 sits over the bank centroid, and egress at the east end next to the egress
 pins. The ring node and the sensor controller sit near their pins on the north
 edge, ``clk`` enters at the middle of the north edge, and ``clk_sns`` above the
@@ -308,6 +314,14 @@ bank to reach its M4 supply pins. The sensor's own rail VDDS, at the core
 voltage, has its own straps from its bump on M9 down to the sensor's M6 pins,
 and the core straps are cut around it. No standard cell sits on VDDS.
 
+The M5 and M6 straps are 0.216 and 0.288 um wide on a 5.4 um pitch, the M7
+straps 0.544 um on a 5.4 um pitch, which is twice the kit's stock density on M5
+and M7. The table gets its own M5 straps on a 1.08 um pitch, because its 1 mW
+enters on a body only 14.6 um wide. The M8 and M9 mesh alternates VDD and VSS
+every 25 um, so each net's bumps stand on a 50 um grid: 45 VDD and 50 VSS
+bumps, each fed at three points along its 16 um pad, and one VDDS bump over
+the sensor's centre.
+
 Static IR drop is held to 3% on VDD and VSS and 2% on VDDS. The IR run takes
 5 mW on every bank, which bounds any two active banks, and 1 mW on the table.
 
@@ -320,3 +334,38 @@ global placement and by clock domain, with no chain mixing clocks: 16 chains on
 flip-flops of ``sensor_ctrl`` head the ``clk_sns`` chain. No chain ends on a
 synchronizer's first stage. Every clock gate has its test enable on
 ``scan_en``, and ``scan_en`` has its own buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 613800a. Its first synthesis gave 35,147 cells with
+``NUM_CODEBOOKS`` = 8, which is the value nearest to the 48,000-cell estimate
+in the allowed range of 4 to 8, so the parameter stays at 8. With scan, clock
+tree and repair buffers the routed block holds about 55,000 cells, of which
+about 14,000 are hold buffers.
+
+The outline is fixed from the frozen netlist's cell area with scan,
+6,496.8 um2, and the macros' 55,179.4 um2, at 50% utilization and an aspect
+near 1.9.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Die
+     - Core
+   * - width (um)
+     - 488.484
+     - 484.164
+   * - height (um)
+     - 259.200
+     - 254.880
+   * - area (um2)
+     - 126,615.1
+     - 123,403.7
+   * - aspect (width over height)
+     - 1.885
+     - 1.900
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
