@@ -364,6 +364,10 @@ def write_tcl(path, plan):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def bank_centroid_of(banks):
+    return sum((b["box"][0] + b["box"][2]) / 2 for b in banks) / len(banks)
+
+
 def write_sources(path, bumps):
     lines = ["# Bump feed points for the [power] table of the sign-off configuration, written by flow/floorplan.py", ""]
     lines.append("[power]")
@@ -450,15 +454,21 @@ def main():
                sensor_box[2] + SENSOR_BLOCKAGE, sensor_box[3] + SENSOR_BLOCKAGE]
     keepout = [round(v, 3) for v in keepout]
 
-    # Table between the ingress pins and the bank centroid, where the header unit lands, pins facing east to it
-    bank_centroid = sum((b["box"][0] + b["box"][2]) / 2 for b in banks) / len(banks)
-    table_x = snap((core[0] + bank_centroid) / 2 - table[0] / 2, site_width)
-    table_y = snap(core[3] - table[1] - MACRO_HALO, M4_PITCH, math.floor)
+    pins = place_pins(ports, die, core, bank_top, bank_centroid_of(banks), sensor_center)
+    power = mesh(core, sensor_center, sensor_box)
+
+    # Table between the ingress pins and the bank centroid, where the header unit lands, pins facing east to it.
+    # Centre it on the nearest VDD bump in the band: at the band's top edge, 35 um from the last bump row, its 1 mW
+    # dropped VDD by 3.6%.
+    bank_centroid = bank_centroid_of(banks)
+    target = ((core[0] + bank_centroid) / 2, core[3] - table[1] / 2 - MACRO_HALO)
+    band_bumps = [b for b in power["bumps"] if b["net"] == "VDD" and b["y"] - table[1] / 2 - MACRO_HALO > bank_top]
+    bump = min(band_bumps, key=lambda b: math.hypot(b["x"] - target[0], b["y"] - target[1]))
+    table_x = snap(bump["x"] - table[0] / 2, site_width)
+    table_y = snap(bump["y"] - table[1] / 2, M4_PITCH, math.floor)
     table_place = {"x": table_x, "y": table_y, "orient": "MY",
                    "box": [table_x, table_y, round(table_x + table[0], 3), round(table_y + table[1], 3)]}
-
-    pins = place_pins(ports, die, core, bank_top, bank_centroid, sensor_center)
-    power = mesh(core, sensor_center, sensor_box)
+    print(f"floorplan: table centred on the VDD bump at {bump['x']:.3f}, {bump['y']:.3f} um")
     print(f"floorplan: {len(pins)} pins, {len(power['m9'])} M9 and {len(power['m8'])} M8 straps, "
           f"{sum(b['net'] == 'VDD' for b in power['bumps'])} VDD, {sum(b['net'] == 'VSS' for b in power['bumps'])} VSS "
           f"and {sum(b['net'] == 'VDDS' for b in power['bumps'])} VDDS bumps")
