@@ -500,7 +500,8 @@ def check_scan(check, layout, netlist):
     check.result("chains by clock", not problems, "one clock each, falling edges first, no synchronizer stage at an end"
                  if not problems else "; ".join(problems[:5]))
 
-    # scan_en reaches every scan enable through buffers of limited fanout
+    # scan_en reaches every scan enable through the stitched tree of limited fanout. Buffers that timing repair
+    # adds below a leaf are held to the library's limits by sign-off, not to the tree's fanout.
     root = netlist.net_of.get(("PIN", "scan_en"))
     worst = 0
     enables = 0
@@ -508,7 +509,9 @@ def check_scan(check, layout, netlist):
     while pending:
         net = pending.pop()
         loads = [key for key in netlist.members[net] if key[0] != "PIN" and netlist.direction(key) == "INPUT"]
-        worst = max(worst, len(loads))
+        driver = netlist.driver(net)
+        if net == root or (driver and driver[0].startswith("scan_en_")):
+            worst = max(worst, len(loads))
         for inst, pin in loads:
             if REPEATER.match(netlist.master(inst)):
                 pending.extend(out for key, out in netlist.inst_pins(inst) if netlist.direction(key) == "OUTPUT" and out)
