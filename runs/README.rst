@@ -40,8 +40,42 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 54,785
      - 8,018
 
+   * - route-02
+     - RTL 95659e9, flow at 9a92677
+     - routed, full sign-off
+     - +71.3
+     - 0
+     - +11.4
+     - 1 gcell edge (derated capacity)
+     - 0
+     - 54,919
+     - 8,101
+   * - route-03
+     - RTL 613800a, flow at 93d60e7
+     - routed, full sign-off
+     - +81.1
+     - 0
+     - +11.6
+     - 1 gcell edge (derated capacity)
+     - 0
+     - 54,829
+     - 8,218
+   * - route-04
+     - RTL 613800a, flow at 91dcaec
+     - routed, full sign-off, SIGNOFF PASS
+     - +92.5
+     - 0
+     - +11.3
+     - 1 gcell edge (derated capacity)
+     - 0
+     - 55,504
+     - 8,244
+
 Records
 -------
 
 * `place-01 <place-01.rst>`_
 * `route-01 <route-01.rst>`_
+* `route-02 <route-02.rst>`_
+* `route-03 <route-03.rst>`_
+* `route-04 <route-04.rst>`_
