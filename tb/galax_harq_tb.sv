@@ -2066,6 +2066,19 @@ module galax_harq_tb;
     sensor_latency = 8;
 
     table_write_sweep();
+
+    // Read stored entries of other IDs while headers flow
+    note("TABLE and LENGTH reads while headers flow");
+    for (int id = 40; id < 44; id++)
+      allocate(id, 1000 + 4 * (id - 40), 4);
+    ring_sync();
+    queue_codeblock(40, 0, 1, 100, 20);
+    queue_codeblock(41, 0, 1, 250, 30);
+    wait_idle();
+    queue_random_traffic(300, 42, 43, 3, 80, 1'b0);
+    for (int i = 0; i < 40 && ingress_busy(); i++)
+      check_entry(40 + (i % 2));
+    wait_idle();
     check_error("ring");
   endtask
 
@@ -2205,6 +2218,48 @@ module galax_harq_tb;
     wait_idle();
   endtask
 
+  // Hold a one-word version that reads through codebook 1 behind a full decoder buffer, commit codebook 1 and
+  // release the decoder at the given cycle modulo 16. The commit must wait until the word has decompressed
+  // through the old points.
+  task automatic stalled_commit_trial(int phase);
+    int           id = 40;
+    logic [7:0]   status0;
+    logic [7:0]   status1;
+    logic [191:0] points;
+    realtime      took;
+
+    note($sformatf("commit behind a stalled word, decoder released at cycle %0d modulo 16", phase));
+
+    // Store the ID on codebook 1 and stage points that codebook 1 does not hold
+    queue_codeblock(id, 0, 1, 16, 12);
+    wait_idle();
+    points = (ref_codebook[1] == standard_points[1][0]) ? standard_points[1][2] : standard_points[1][0];
+    for (int e = 0; e < 16; e++)
+      ring_write(STAGE_ADDRESS + 16'(e), {12'h000, points[12*e +: 12]});
+
+    // Spend every credit and egress entry on sixteen words of codebook 0
+    decoder_hold = 1'b1;
+    queue_codeblock(41, 0, 1, 256, 0);
+    wait_for_credit_hold(8);
+
+    // Move the ID to codebook 2; its word waits for a credit
+    queue_codeblock(id, 1, 0, 16, 20);
+    while (ingress_busy())
+      wait_core(1);
+    wait_core(8);
+    ring_write(COMMIT_ADDRESS, 24'd1);
+    wait_ring(16);
+    ring_status(status0, status1);
+    expect_value("commit pending behind a stalled word that reads codebook 1", status0[7], 1'b1);
+
+    // Release the decoder at the chosen phase
+    while (cycle % 16 != phase)
+      wait_core(1);
+    decoder_release();
+    wait_idle();
+    wait_commit_done(took);
+  endtask
+
   task automatic test_codebook();
     logic [7:0] status0;
     logic [7:0] status1;
@@ -2307,6 +2362,15 @@ module galax_harq_tb;
     ring_check(THRESHOLD_ADDRESS + 16'd3, "THRESHOLD[3] kept through rst_n");
     expect_status_flags(1'b0, 1'b0, 1'b1);
     check_error("after rst_n");
+
+    note("commits of an old codebook behind a stalled word");
+    allocate(40, 60, 1);
+    allocate(41, 61, 1);
+    ring_sync();
+    for (int phase = 0; phase < 16; phase++)
+      stalled_commit_trial(phase);
+    check_error("commits behind a stalled word");
+    check_refcounts();
   endtask
 
   // Resets
@@ -2322,7 +2386,7 @@ module galax_harq_tb;
     logic [7:0]  status1;
     logic [31:0] value;
     realtime     took;
-    int          free_codebook;
+    realtime     sensor_start_time;
 
     configure_codebooks();
     for (int id = 0; id < 8; id++)
@@ -2356,11 +2420,17 @@ module galax_harq_tb;
     wait_idle();
     check_error("traffic after rst_n");
 
-    note("rst_ring_n alone in mid-traffic");
+    note("rst_ring_n alone in mid-traffic, a sensor read pending");
     queue_random_traffic(400, 0, 7, 24, 80, 1'b1);
     wait_core(random_range(50, 300));
     for (int e = 0; e < 16; e++)
       ring_write(STAGE_ADDRESS + 16'(e), {12'h000, standard_points[6][3][12*e +: 12]});
+
+    // The ring reset cancels a sensor read whose conversion outlasts it
+    sensor_latency = 40;
+    sensor_result[3] = 12'(random_next());
+    ring_send('{8'h00, READ, 8'h04, 8'h03});
+    sensor_start_time = $realtime;
     fork
       ring_send(write_frame(8'h00, THRESHOLD_ADDRESS + 16'd1, 24'h11, 1));
       begin
@@ -2373,6 +2443,11 @@ module galax_harq_tb;
     ring_status(status0, status1);
     expect_value("STATUS in the first frame after rst_ring_n", {status0, status1}, 16'h0000);
     wait_idle();
+
+    // No result lands once the cancelled conversion has ended
+    wait_until(sensor_start_time + 60.0 * sensor_period);
+    ring_status(status0, status1);
+    expect_value("STATUS1 after a sensor read cancelled by rst_ring_n", status1, 8'h00);
     ring_check(THRESHOLD_ADDRESS + 16'd1, "THRESHOLD[1] after a frame cut by rst_ring_n");
 
     // A commit after the ring reset copies the cleared staging points
@@ -2808,7 +2883,7 @@ module galax_harq_tb;
   function automatic realtime run_limit_of(string test);
     case (test)
       "cases": return 140000.0;
-      "codebook": return 100000.0;
+      "codebook": return 130000.0;
       "reset_sweep": return 170000.0;
       "ring": return 70000.0;
       "resets": return 45000.0;
