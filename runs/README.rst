@@ -71,6 +71,17 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 55,504
      - 8,244
 
+   * - signoff-01
+     - clean clone of c4acc3d, ``make signoff``
+     - synthesis to GDS, full sign-off and own checks, SIGNOFF PASS
+     - +92.5
+     - 0
+     - +11.3
+     - 1 gcell edge (derated capacity)
+     - 0
+     - 55,504
+     - 8,244
+
 Records
 -------
 
@@ -79,3 +90,5 @@ Records
 * `route-02 <route-02.rst>`_
 * `route-03 <route-03.rst>`_
 * `route-04 <route-04.rst>`_
+* `signoff-01 <signoff-01.rst>`_
+* `func-02 <func-02.rst>`_
