@@ -41,7 +41,7 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 8,018
 
    * - route-02
-     - RTL 95659e9, flow at 9a92677
+     - RTL and flow at 95659e9
      - routed, full sign-off
      - +71.3
      - 0

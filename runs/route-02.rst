@@ -3,8 +3,8 @@ route-02: committed RTL through the whole flow
 
 The RTL of commit 95659e9, which closes the ports with the synchronized resets
 and has the core fixes, was synthesized (34,408 cells) and taken to GDS with the
-flow at commit 9a92677, which names the clock tree's nets apart from their
-buffers. The whole sign-off command then ran on it.
+flow as of the same commit, which includes the clock tree's nets named apart
+from their buffers (commit 7cd2690). The whole sign-off command then ran on it.
 
 The netlist reader now accepted the layout, so equivalence, the RTL check,
 parasitics and power passed. Setup was +71.3 ps at the slow corner and hold
