@@ -67,3 +67,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_llr_per_cycle"
 min = 16.0
+
+# Outline fixed at RTL freeze: 488.484 x 259.200 um die, 50% utilization at the floorplan, aspect 1.885
+[[goal]]
+figure = "die_area_um2"
+min = 126614
+max = 126616
