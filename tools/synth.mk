@@ -12,8 +12,22 @@ SENSOR_VIEWS := views/pvt_sensor.lef views/pvt_sensor_slow.lib
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reports/slvt_share.txt
 
+# Redo synthesis when the content of its inputs or its settings change, whatever the file dates say
+SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) $(SENSOR_VIEWS) tools/synth.tcl design.json
+SYNTH_SETTINGS = $(SYNTH_THREADS) $(SYNTH_SDC) $(shell $(SYNTH) --version 2>&1 | head -1)
+
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) synth-force
+	@mkdir -p $(SYNTH_DIR)
+	@md5sum $(SYNTH_INPUTS) > $@.new
+	@echo "settings $(SYNTH_SETTINGS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+
+.PHONY: synth-force
+synth-force:
+.PRECIOUS: $(SYNTH_DIR)/synth.inputs
+
 # netlist at the slow corner
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS) $(SENSOR_VIEWS) tools/synth.tcl design.json
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@echo "=== synthesis of galax_harq"
 	@mkdir -p $(SYNTH_DIR)
 	set -o pipefail; $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
