@@ -21,6 +21,8 @@ help:
 	@echo "make place        floorplan, grid, scan and placement"
 	@echo "make final        clock tree, routing, fill and GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make hold-paths   hold paths by class on the clock tree, before and after the scan restitch"
+	@echo "make final-equiv  routed netlist equal to the synthesized one, scan held off"
 	@echo "make signoff      everything from a clean checkout, then the sign-off run"
 
 # models
@@ -37,10 +39,12 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# Whole sign-off from a clean build: synthesis, layout, views, the sign-off command and the project's own checks
+# Whole sign-off from a clean build: synthesis, layout, views, the routed netlist's equivalence, the sign-off command
+# and the project's own checks
 signoff:
 	$(MAKE) synth
-	$(MAKE) final views clock-check final-picture
+	$(MAKE) final views clock-check final-picture hold-paths
+	$(MAKE) final-equiv
 	signoff run $(CONFIG) --out $(BUILD)/signoff/galax_harq
 	$(MAKE) own-checks SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
 

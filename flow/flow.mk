@@ -30,7 +30,7 @@ HASH_DIR := $(LAYOUT_DIR)/hash
 LOG_DIR := $(LAYOUT_DIR)/logs
 STAGE_DIR := flow/stages
 COMMON_INPUTS := $(STAGE_DIR)/common.tcl $(LAYOUT_DIR)/floorplan.tcl $(SENSOR_LEF) $(SENSOR_LIB) $(wildcard $(PNR_HOOKS))
-LAYOUT_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS) $(FROZEN_CELL_AREA) $(SCAN_CHAINS_CLK) $(ASYNC_INPUTS)
+LAYOUT_SETTINGS = $(PLATFORM_DIR) $(LAYOUT_THREADS) $(FROZEN_CELL_AREA) $(SCAN_CHAINS_CLK) $(ASYNC_INPUTS) $(HOLD_MARGIN)
 
 PLAN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -99,15 +99,17 @@ SENSOR_FAST_LIB ?= views/pvt_sensor_fast.lib
 SENSOR_TYPICAL_LIB ?= views/pvt_sensor_typical.lib
 PNR_CLOSING_HOOKS ?= tools/pnr_closing.tcl
 PYTHON_EXE ?= python3
+HOLD_MARGIN ?= 5
 ECO_SPEF_DIR ?= $(BUILD)/signoff/galax_harq/parasitics
-export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR
+export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR HOLD_MARGIN
 
-LATE_STAGES := place_repair cts cts_repair global_route fill detail_route final eco
+LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco
 LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
 
 place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
 cts_inputs := $(LAYOUT_DIR)/place_repair.odb $(SDC) $(LATE_INPUTS)
-cts_repair_inputs := $(LAYOUT_DIR)/cts.odb $(SDC) $(LATE_INPUTS)
+scan_restitch_inputs := $(LAYOUT_DIR)/cts.odb $(SDC) $(LATE_INPUTS) flow/scan/restitch.tcl
+cts_repair_inputs := $(LAYOUT_DIR)/scan_restitch.odb $(SDC) $(LATE_INPUTS)
 global_route_inputs := $(LAYOUT_DIR)/cts_repair.odb $(SDC) $(LATE_INPUTS)
 fill_inputs := $(LAYOUT_DIR)/global_route.odb $(LATE_INPUTS)
 detail_route_inputs := $(LAYOUT_DIR)/fill.odb $(SDC) $(LATE_INPUTS)
@@ -120,7 +122,7 @@ VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_SDC := $(VIEW_DIR)/sdc/galax_harq_func.sdc
 
-.PHONY: cts route final views eco clock-check final-picture layout-late-clean
+.PHONY: cts route final views eco clock-check final-picture hold-paths layout-late-clean
 
 cts: $(LAYOUT_DIR)/cts_repair.odb
 
@@ -151,6 +153,17 @@ clock-check: $(LAYOUT_DIR)/final.odb flow/checks/clock_tree.tcl
 	  CLOCK_STAGE=final CLOCK_CORNER=$$corner $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/clock_tree.tcl 2>&1 \
 	    | tee $(LAYOUT_DIR)/reports/final.clock_tree.$$corner.rpt || exit 1; \
 	done
+
+# Hold paths at the fast corner in both modes, on the clock tree before and after the restitch, ahead of repair
+HOLD_DIR := $(LAYOUT_DIR)/reports/hold
+hold-paths: $(LAYOUT_DIR)/scan_restitch.odb flow/checks/hold_paths.tcl flow/checks/hold_paths.py
+	mkdir -p $(HOLD_DIR)
+	set -o pipefail; for stage in cts scan_restitch; do for mode in func shift; do \
+	  HOLD_STAGE=$$stage HOLD_CORNER=fast HOLD_WINDOW=0 SDC=constraints/galax_harq_$$mode.sdc HOLD_REPORT=$(HOLD_DIR)/$$stage.$$mode.rpt \
+	    $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/hold_paths.tcl > $(HOLD_DIR)/$$stage.$$mode.log 2>&1 || exit 1; \
+	done; done
+	python3 flow/checks/hold_paths.py $(foreach stage,cts scan_restitch,$(foreach mode,func shift,$(HOLD_DIR)/$(stage).$(mode).rpt)) \
+	  --json $(HOLD_DIR)/summary.json | tee $(HOLD_DIR)/summary.txt
 
 # Hand-off views, each timing view in a session of its own, from constraints without the port driving cell
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/galax_harq_$(corner).lib $(VIEW_DIR)/galax_harq_$(corner).spef) \

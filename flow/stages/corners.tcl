@@ -29,7 +29,7 @@ foreach vt {R L SL} {
 }
 
 # Hold slack that every repair behind the tree aims for, on top of what the repairs foresee of sign-off
-set hold_margin 5
+set hold_margin $::env(HOLD_MARGIN)
 
 proc read_corner_views {corners} {
   read_lef $::tech_lef

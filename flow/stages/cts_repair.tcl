@@ -4,7 +4,7 @@ set stage cts_repair
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_corner_stage cts
+open_corner_stage scan_restitch
 read_tree_constraints
 estimate_parasitics -placement
 report_corner_summary "before repair"
