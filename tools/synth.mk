@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SENSOR_VIEWS := views/pvt_sensor.lef views/pvt_sensor_slow.lib
 
-.PHONY: synth synth-equiv synth-early place-equiv
+.PHONY: synth synth-equiv synth-early place-equiv final-equiv
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reports/slvt_share.txt
 
@@ -56,3 +56,13 @@ place-equiv: $(BUILD)/layout/detail_place.v synth-equiv
 	python3 tools/eqcheck_job.py --scan --golden $(SYNTH_NETLIST) --netlist $(BUILD)/layout/detail_place.v \
 	    --out $(BUILD)/layout/equiv --threads $(SYNTH_THREADS) $(RTL_FILES)
 	cd $$(realpath $(BUILD)/layout/equiv) && $(EQUIV) --config job.yaml
+
+# Routed netlist, with the chains restitched by clock leaf, the tree and the repairs, equal to the synthesized netlist
+# with scan held off
+EQUIV_LAYOUT_DIR = $(or $(LAYOUT_DIR),$(BUILD)/layout)
+final-equiv: synth-equiv
+	@echo "=== equivalence of the routed netlist with the synthesized netlist"
+	test -f $(EQUIV_LAYOUT_DIR)/final.v
+	python3 tools/eqcheck_job.py --scan --golden $(SYNTH_NETLIST) --netlist $(EQUIV_LAYOUT_DIR)/final.v \
+	    --out $(EQUIV_LAYOUT_DIR)/equiv_final --threads $(SYNTH_THREADS) $(RTL_FILES)
+	cd $$(realpath $(EQUIV_LAYOUT_DIR)/equiv_final) && $(EQUIV) --config job.yaml
