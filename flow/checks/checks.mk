@@ -13,9 +13,11 @@ scan-shift:
 	python3 tools/scan_shift.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.json \
 	  --out $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS) --simulator $(SIM)
 
-# Control outputs known after the minimum reset, in four states on the RTL
+# Control outputs known after the minimum reset of each domain alone and of all three, in four states on the
+# RTL and on the final netlist as it stands. Bad input: tools/reset_xcheck.py --cut-reset INSTANCE must fail.
 reset-xcheck:
-	python3 tools/reset_xcheck.py --out $(CHECKS_DIR)/xcheck --threads $(CHECKS_THREADS) --simulator $(SIM)
+	python3 tools/reset_xcheck.py --netlist $(LAYOUT_DIR)/final.v --out $(CHECKS_DIR)/xcheck --seeds 1 2 3 \
+	  --timeout 300 --threads $(CHECKS_THREADS) --simulator $(SIM)
 
 # Sensor rail drop of a finished sign-off run (SIGNOFF_RUN=build/signoff/NAME)
 vdds-drop:
