@@ -592,9 +592,12 @@ def run(args, design, case, seed, files, scopes):
     (out / "sim.cmd").write_text(" ".join(command) + "\n")
     say(f"{design} {case} seed {seed}: simulating, {len(scopes)} two-state instances, log in {out / 'sim.log'}")
 
+    # The simulator starts more threads than --threads asks for while it builds, so hold it to as many CPUs
+    cpus = sorted(os.sched_getaffinity(0))[:max(1, args.threads)] if hasattr(os, "sched_getaffinity") else None
     summary = None
     try:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=out)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=out,
+                                   preexec_fn=(lambda: os.sched_setaffinity(0, cpus)) if cpus else None)
     except OSError as error:
         return "ERROR", f"cannot start {args.simulator}: {error}"
 
