@@ -122,7 +122,7 @@ VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_SDC := $(VIEW_DIR)/sdc/galax_harq_func.sdc
 
-.PHONY: cts route final views eco clock-check final-picture hold-paths layout-late-clean
+.PHONY: cts route final views eco clock-check final-picture hold-paths hold-buffers layout-late-clean
 
 cts: $(LAYOUT_DIR)/cts_repair.odb
 
@@ -165,24 +165,89 @@ hold-paths: $(LAYOUT_DIR)/scan_restitch.odb flow/checks/hold_paths.tcl flow/chec
 	python3 flow/checks/hold_paths.py $(foreach stage,cts scan_restitch,$(foreach mode,func shift,$(HOLD_DIR)/$(stage).$(mode).rpt)) \
 	  --json $(HOLD_DIR)/summary.json | tee $(HOLD_DIR)/summary.txt
 
-# Hand-off views, each timing view in a session of its own, from constraints without the port driving cell
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/galax_harq_$(corner).lib $(VIEW_DIR)/galax_harq_$(corner).spef) \
-       $(VIEW_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq.sdc $(VIEW_DIR)/galax_harq.gds
+# Hold buffers of the final layout by the pins they reach
+hold-buffers: $(LAYOUT_DIR)/final.odb flow/checks/hold_buffers.tcl
+	mkdir -p $(HOLD_DIR)
+	set -o pipefail; HOLD_STAGE=final $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/hold_buffers.tcl 2>&1 \
+	  | grep '^hold buffers' | tee $(HOLD_DIR)/final.buffers.txt
 
-$(VIEW_SDC): constraints/galax_harq_func.sdc constraints/galax_harq_common.sdc
+# Hand-off views, each timing view in a session of its own, from constraints without the port driving cell
+VIEW_THREADS ?= 4
+VIEW_WORK_DIR := $(VIEW_DIR)/work
+VIEW_MODES := func shift
+VIEW_TIMING_SDC := $(VIEW_WORK_DIR)/galax_harq_func.sdc
+VIEW_CONSTRAINTS := $(foreach name,func shift common,constraints/galax_harq_$(name).sdc)
+SENSOR_VIEWS := $(SENSOR_LEF) $(SENSOR_LIB) $(SENSOR_TYPICAL_LIB) $(SENSOR_FAST_LIB) tb/models/pvt_sensor.sv
+SENSOR_COPIES := $(addprefix $(VIEW_DIR)/,$(notdir $(SENSOR_VIEWS)))
+VIEW_FILES := $(VIEW_DIR)/galax_harq.gds $(VIEW_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq_pg.v \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/galax_harq_$(corner).lib $(VIEW_DIR)/galax_harq_$(corner).spef) \
+              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/galax_harq_$(mode).sdc) \
+              $(addprefix $(VIEW_DIR)/,$(VIEW_CONSTRAINTS)) $(SENSOR_COPIES)
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) $(PNR_RUN) -threads $(VIEW_THREADS)
+
+.PHONY: views-check views-compare
+
+views: $(VIEW_FILES)
+
+# Stop if a driving cell is left, because the timing model would count its delay into every arc
+$(VIEW_TIMING_SDC): constraints/galax_harq_func.sdc constraints/galax_harq_common.sdc
 	mkdir -p $(@D)
 	cp constraints/galax_harq_func.sdc $@
-	grep -v '^set_driving_cell' constraints/galax_harq_common.sdc > $(@D)/galax_harq_common.sdc
+	grep -v '^\s*set_driving_cell' constraints/galax_harq_common.sdc > $(@D)/galax_harq_common.sdc
+	! grep -n 'set_driving_cell' $(@D)/galax_harq_common.sdc
 
-$(VIEW_DIR)/galax_harq_%.lib $(VIEW_DIR)/galax_harq_%.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_SDC) $(LATE_INPUTS) | $(LOG_DIR)
-	set -o pipefail; VIEW_CORNER=$* SDC=$(VIEW_SDC) $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+# Extraction and timing model of one corner; the slow session also writes the raw abstract and the netlists
+$(VIEW_DIR)/galax_harq_%.lib $(VIEW_DIR)/galax_harq_%.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_TIMING_SDC) \
+    $(COMMON_INPUTS) $(LATE_INPUTS) | $(LOG_DIR)
+	set -o pipefail; VIEW_CORNER=$* SDC=$(VIEW_TIMING_SDC) $(VIEW_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 
-$(VIEW_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq.sdc: $(VIEW_DIR)/galax_harq_slow.lib
+$(VIEW_WORK_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq_pg.v: $(VIEW_DIR)/galax_harq_slow.lib
 	@test -f $@
 
-$(VIEW_DIR)/galax_harq.gds: $(LAYOUT_DIR)/final.gds
+# Constraints of one mode as the router resolves them, from the committed constraints
+$(VIEW_DIR)/galax_harq_%.sdc: constraints/galax_harq_%.sdc constraints/galax_harq_common.sdc $(VIEW_DIR)/galax_harq_slow.spef \
+    flow/views_sdc.tcl $(COMMON_INPUTS) $(LATE_INPUTS) | $(LOG_DIR)
+	set -o pipefail; VIEW_MODE=$* SDC=$< $(VIEW_RUN) flow/views_sdc.tcl 2>&1 | tee $(LOG_DIR)/views_$*_sdc.log
+
+$(VIEW_DIR)/galax_harq.lef: $(VIEW_WORK_DIR)/galax_harq.lef flow/views_lef.py $(BUMP_FILES) | $(LOG_DIR)
+	set -o pipefail; $(PYTHON_EXE) flow/views_lef.py --abstract $< --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --bumps $(BUMP_FILES) --out $@.partial 2>&1 | tee $(LOG_DIR)/views_lef.log
+	mv $@.partial $@
+
+$(VIEW_DIR)/galax_harq.gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def flow/views_gds.py | $(LOG_DIR)
+	mkdir -p $(@D)
+	set -o pipefail; $(PYTHON_EXE) flow/views_gds.py --gds $< --def $(LAYOUT_DIR)/final.def --top galax_harq \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(PLAN_LEFS) --black-boxes '$(BLACK_BOXES)' --out $@.partial \
+	  2>&1 | tee $(LOG_DIR)/views_gds.log
+	mv $@.partial $@
+
+# Committed constraints and the sensor's views, as delivered
+$(VIEW_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
+
+$(SENSOR_COPIES) &: $(SENSOR_VIEWS)
+	mkdir -p $(VIEW_DIR)
+	cp $^ $(VIEW_DIR)/
+
+# Load every view as an integrator would; the views are read as they stand and never rebuilt here
+VIEW_CHECK_DIR ?= $(BUILD)/checks/views
+VIEW_CHECK_THREADS ?= 4
+STA ?= sta
+VERILATOR ?= verilator
+views-check:
+	mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; $(PYTHON_EXE) flow/checks/views_check.py --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
+	  --plan $(LAYOUT_DIR)/floorplan.json --bumps $(BUMP_FILES) --platform $(PLATFORM_DIR) \
+	  --sensor $(SENSOR_VIEWS) --sensor-packages rtl/galax_harq_pkg.sv tb/galax_harq_tb_pkg.sv \
+	  --openroad $(OPENROAD) --sta $(STA) --verilator $(VERILATOR) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR) \
+	  2>&1 | tee $(VIEW_CHECK_DIR).log
+
+# Hold the timing views against a sign-off run (SIGNOFF_RUN=build/signoff/NAME), after views-check
+views-compare:
+	mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; $(PYTHON_EXE) flow/checks/views_compare.py --check $(VIEW_CHECK_DIR) --signoff $(SIGNOFF_RUN) \
+	  --views $(VIEW_DIR) --sta $(STA) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR)/compare 2>&1 | tee $(VIEW_CHECK_DIR)_compare.log
 
 .PRECIOUS: $(LAYOUT_DIR)/%.gds
 .SECONDARY: $(foreach stage,$(LATE_STAGES),$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def)

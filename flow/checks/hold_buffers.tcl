@@ -1,0 +1,37 @@
+# Hold buffers by load
+
+source [file join [file dirname [info script]] .. stages common.tcl]
+read_views
+read_db $layout_dir/$::env(HOLD_STAGE).odb
+set block [ord::get_db_block]
+
+# Name each hold buffer by the kinds of pin that its way through repeaters reaches
+set counts [dict create]
+set total 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  incr total
+  set kinds {}
+  foreach sink [sinks_of [[$inst findITerm Y] getNet]] {
+    if {[string match *dbBTerm $sink]} {
+      lappend kinds port
+      continue
+    }
+    set pin [[$sink getMTerm] getName]
+    set master [[[$sink getInst] getMaster] getName]
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      lappend kinds macro
+    } elseif {$pin in {SI D}} {
+      lappend kinds "flip-flop $pin"
+    } else {
+      lappend kinds "gate input"
+    }
+  }
+  dict incr counts [join [lsort -unique $kinds] " + "]
+}
+puts "hold buffers: $total in $::env(HOLD_STAGE).odb"
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+  puts [format "hold buffers: %6d reach %s" $count $kind]
+}
