@@ -92,3 +92,4 @@ Records
 * `route-04 <route-04.rst>`_
 * `signoff-01 <signoff-01.rst>`_
 * `func-02 <func-02.rst>`_
+* `xcheck-01 <xcheck-01.rst>`_
