@@ -28,7 +28,7 @@ Start state
 
 Domains that a case resets start from X, as at power-up. Their ports stay
 released for 20 ns, then the reset falls. Domains that the case does not reset
-start from poppy's random two-state start (``--two-state=random:SEED`` on their
+start from the simulator's random two-state start (seeded by the run, on their
 part), so every one of their registers holds an independent random 0 or 1,
 including states that no traffic reaches (a credit count of 10, for example).
 Their reset synchronizer is held out of reset for its first four edges,
