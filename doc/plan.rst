@@ -335,14 +335,31 @@ flip-flops of ``sensor_ctrl`` head the ``clk_sns`` chain. No chain ends on a
 synchronizer's first stage. Every clock gate has its test enable on
 ``scan_en``, and ``scan_en`` has its own buffer tree.
 
+Once the clock tree is built, the chains are stitched again by clock leaf. The
+``clk`` flip-flops are shared among their 16 chains by whole leaf groups in
+order of x, so a group is cut only where one chain ends and the next begins,
+and the chains stay within one flip-flop of each other. Each chain runs down
+the west half of its slice and back up the east half, group by group, so that
+both ends stay at the north edge beside their ports. A scan link between two
+flip-flops on one leaf buffer sees only the leaf wire's skew, where a link
+between leaves sees about 12 ps after CRPR, and the link's 25 ps of data delay
+at the fast corner must cover that skew, the 8 ps hold uncertainty and the
+scan input's hold time of about 6 ps.
+
+Hold repair aims at 5 ps of slack beyond what the repair foresees of sign-off.
+With no margin, the flow's own timing of the routed block read -2.2 ps of hold
+at the fast corner, and the margin costs only about 300 hold buffers. Flat
+timing of the chip also reads hold inside a block a few picoseconds worse than
+the block's own timing, so the margin is kept for the integration.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 613800a. Its first synthesis gave 35,147 cells with
 ``NUM_CODEBOOKS`` = 8, which is the value nearest to the 48,000-cell estimate
 in the allowed range of 4 to 8, so the parameter stays at 8. With scan, clock
-tree and repair buffers the routed block holds about 55,000 cells, of which
-about 14,000 are hold buffers.
+tree and repair buffers the routed block holds about 48,000 cells, of which
+about 7,400 are hold buffers.
 
 The outline is fixed from the frozen netlist's cell area with scan,
 6,496.8 um2, and the macros' 55,179.4 um2, at 50% utilization and an aspect

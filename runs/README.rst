@@ -82,6 +82,17 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 55,504
      - 8,244
 
+   * - closure-01
+     - RTL 613800a, flow at 12a8bff, chains restitched by clock leaf
+     - routed, full sign-off, all checks but record pass
+     - +87.0
+     - 0
+     - +11.4
+     - 3 gcell edges (derated capacity)
+     - 0
+     - 47,881
+     - 7,660
+
 Records
 -------
 
@@ -93,3 +104,4 @@ Records
 * `signoff-01 <signoff-01.rst>`_
 * `func-02 <func-02.rst>`_
 * `xcheck-01 <xcheck-01.rst>`_
+* `closure-01 <closure-01.rst>`_
