@@ -1,0 +1,52 @@
+# Layout and sign-off pictures
+
+# Name no layout or sign-off file as a prerequisite, so that make never rebuilds the layout for a picture. The
+# scripts read those files as they stand, fail on a missing one, and are run on every call.
+PICTURE_RUN ?= closure-01
+PICTURE_SIGNOFF ?= $(BUILD)/signoff/$(PICTURE_RUN)
+PICTURE_LAYOUT ?= $(LAYOUT_DIR)/final.def
+PICTURE_DIR ?= $(BUILD)/pictures
+PICTURE_THREADS ?= 4
+PICTURE_ENV := OMP_NUM_THREADS=$(PICTURE_THREADS) OPENBLAS_NUM_THREADS=$(PICTURE_THREADS)
+PICTURE_COMMON := flow/pictures/draw.py pictures-force
+
+IR_NETS := VDD VSS VDDS
+IR_LIMIT_VDD := 3
+IR_LIMIT_VSS := 3
+IR_LIMIT_VDDS := 2
+
+PICTURES := doc/figures/layout.png runs/$(PICTURE_RUN)-clock-tree.png runs/$(PICTURE_RUN)-density.png \
+            $(foreach net,$(IR_NETS),runs/$(PICTURE_RUN)-ir-$(net).png)
+
+.PHONY: pictures pictures-clean pictures-force
+.SECONDARY: $(patsubst runs/$(PICTURE_RUN)-%,$(PICTURE_DIR)/%,$(filter runs/%,$(PICTURES)))
+
+pictures: $(PICTURES)
+
+# Draw into the build folder, then copy into the documents
+doc/figures/layout.png: $(PICTURE_DIR)/layout.png
+	mkdir -p $(@D)
+	cp $< $@
+
+runs/$(PICTURE_RUN)-%.png: $(PICTURE_DIR)/%.png
+	cp $< $@
+
+$(PICTURE_DIR)/layout.png: flow/pictures/layout.py $(PICTURE_COMMON)
+	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) --run $(PICTURE_SIGNOFF) --out $@
+
+$(PICTURE_DIR)/density.png: flow/pictures/density.py $(PICTURE_COMMON)
+	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) --plan $(LAYOUT_DIR)/floorplan.json \
+	  --run $(PICTURE_SIGNOFF) --out $@
+
+$(PICTURE_DIR)/clock-tree.png: flow/pictures/clock_tree.py $(PICTURE_COMMON)
+	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) --report $(PICTURE_SIGNOFF)/report.json \
+	  --run $(PICTURE_SIGNOFF) --out $@
+
+$(PICTURE_DIR)/ir-%.png: flow/pictures/ir_map.py $(PICTURE_COMMON)
+	$(PICTURE_ENV) $(PYTHON_EXE) $< --net $* --ir $(PICTURE_SIGNOFF)/ir --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) \
+	  --bumps $(LAYOUT_DIR)/bumps_$*.vsrc --limit $(IR_LIMIT_$*) --run $(PICTURE_SIGNOFF) --out $@
+
+pictures-force:
+
+pictures-clean:
+	rm -rf $(PICTURE_DIR)
