@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tools/synth.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
+-include flow/pictures.mk
 
 .PHONY: help model cases model-test bench signoff ci
 
