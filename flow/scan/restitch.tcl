@@ -267,7 +267,28 @@ foreach chain $new_chains {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
+  # Keep the chain's polarity when the way to scan_out left behind an odd number of inverters
+  set inverters 0
+  set source_net [$tail getNet]
+  while {1} {
+    lassign [net_driver $source_net] kind driver
+    if {$kind ne "pin" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    incr inverters [string match *INV* [[[$driver getInst] getMaster] getName]]
+    set source_net [[[$driver getInst] findITerm A] getNet]
+  }
   $tail disconnect
+  if {$inverters % 2} {
+    set inverter [odb::dbInst_create $::block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] "scan_tail_inverter_$index"]
+    set tail_net [odb::dbNet_create $::block "scan_tail_net_$index"]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $tail_net
+    $inverter setLocation {*}[[lindex $order end] getLocation]
+    $inverter setPlacementStatus PLACED
+    set net $tail_net
+    puts "scan restitch: chain $index ends through a new inverter, since its way to scan_out held $inverters"
+  }
   $tail connect $net
 }
 

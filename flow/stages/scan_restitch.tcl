@@ -11,6 +11,8 @@ read_tree_constraints
 source [file join [file dirname [info script]] .. scan restitch.tcl]
 global_connect
 check_supplies
+detailed_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 report_corner_summary "after the restitch, before repair"
