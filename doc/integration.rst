@@ -1,91 +1,610 @@
-Galax-HARQ integration notes
+Galax-HARQ integration guide
 ============================
 
-You place six copies of ``galax_harq`` on the chip, one beside each decoder
-cluster. Each copy is a hard block with its own views, built by ``make views``
-into ``build/layout/views/``.
+Galax-HARQ is one slice of the hybrid-ARQ soft-combining buffer, laid out flat
+in ASAP7 as the hard block ``galax_harq``. You place six copies on the chip,
+one beside each decoder cluster, chain them on the control ring and feed each
+from the chip's bumps. The block is 488.484 um wide and 259.200 um tall. Its
+16 bank SRAMs stand in one row along the south edge as eight facing pairs, the
+table SRAM sits in the datapath band along the north edge, and the sensor
+splits the bank row at 70% of the width. The timing, clock and IR figures in
+this guide come from sign-off run closure-01, the outline and pin figures from
+the layout that it signed (``build/layout/final.def``), and each picture names
+the commit at which it was drawn.
 
-.. list-table:: Hand-off views
+.. figure:: figures/layout.png
+
+   Placement of run closure-01, drawn at commit 3ffce39 by ``make pictures``.
+   Supply mesh, rails, routing, fill and taps are left out. The hatched ring
+   is the sensor's placement blockage as built.
+
+Outline and keep-out
+--------------------
+
+.. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout
-     - ``galax_harq.gds``
-   * - Abstract
-     - ``galax_harq.lef``
-   * - Timing, one corner a file
-     - ``galax_harq_slow.lib``, ``galax_harq_typical.lib``, ``galax_harq_fast.lib``
-   * - Netlist
-     - ``galax_harq.v``
-   * - Parasitics
-     - ``galax_harq_slow.spef``, ``galax_harq_typical.spef``, ``galax_harq_fast.spef``
-   * - Constraints
-     - ``galax_harq.sdc`` with the block's clocks, budgets and exceptions
-   * - Sensor macro
-     - ``views/pvt_sensor.lef`` and ``views/pvt_sensor_*.lib`` from the
-       repository
+   * - Item
+     - As built
+   * - die
+     - (0, 0) to (488.484, 259.200) um
+   * - core
+     - (2.160, 2.160) to (486.324, 257.040) um
+   * - banks ``fakeram7_2048x39``
+     - 16, from y = 2.16 to 168.76 um, the left bank of each pair mirrored
+   * - table ``fakeram7_64x28``
+     - (84.618, 212.736) to (99.248, 218.736) um, pins facing east
+   * - sensor ``pvt_sensor``
+     - (326.928, 75.744) to (356.928, 105.744) um, centre (341.928, 90.744) um
+   * - sensor placement blockage
+     - (311.928, 60.744) to (371.928, 120.744) um, a 15 um ring around the sensor
+   * - nearest cells to the sensor
+     - standard cell (a tap) 15.02 um, clock buffer 15.22 um, banks 20.8 um
+       west and 28.1 um east
 
-Each timing view is written in a session with only its own corner loaded and
-from constraints without ``set_driving_cell``, so that the fast view carries
-the fast clock-to-output delays. SRAM timing in every view rests on
-typical-only SRAM models with a 10% derate, so the views are estimates for the
-SRAM paths.
+The blockage is a hard placement blockage in the DEF, so no cell of yours can
+be placed there either. The sensor blocks M1 to M4 over its body, its signal
+pins are on M5 at its north edge and its supply pins are M6 straps across it.
 
-Placement and pins
-------------------
+Pins
+----
 
-The block is 488.484 um wide and 259.200 um tall. Place it with the dematcher
-abutting its west edge and the decoder across a channel to its east. Ingress
-pins (``in_*``) are on M4 along the west edge and egress pins (``out_*``) on
-M4 along the east edge, both beside the datapath band in the north of the
-block. The ring, clocks, resets, scan ports and ``sns_alarm`` are on M5 along
-the north edge. ``clk`` enters at the middle of the north edge and ``clk_sns``
-above the sensor. The block uses M1 to M7 for signals and M8 and M9 for
-power, so you can route the top over it on the layers above M7 only.
+Every signal pin sits on the die edge. The west and east pins are 0.084 by
+0.024 um on M4, the north pins 0.024 by 0.084 um on M5. Positions are pin
+centres, in um along the edge. The south edge carries no pin.
 
-Clocks and budgets
-------------------
+.. list-table::
+   :header-rows: 1
 
-The port budgets count from the mean clock arrival at the block's port
-registers. The ingress budget is 355 ps each way, the egress budget 445 ps, the
-ring 1.8 ns and the alarm output 4 ns. Balance the top's clock tree to the
-insertion delay given by the timing views (about 360 ps for ``clk`` at the
-slow corner). ``clk_ring`` and ``clk_sns`` are asynchronous to ``clk`` and to
-each other. In shift mode every clock runs at 10 ns with ``scan_en`` and
-``scan_mode`` high.
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - west
+     - ``in_llr[0]`` to ``in_llr[95]``, in bit order
+     - M4
+     - y = 173.004 to 219.804
+   * - west
+     - ``in_valid``, ``in_sop``, ``in_ready``
+     - M4
+     - y = 220.284, 220.764, 221.292
+   * - west
+     - ``in_hdr[0]`` to ``in_hdr[63]``
+     - M4
+     - y = 221.772 to 252.780
+   * - east
+     - ``out_llr[0]`` to ``out_llr[95]``
+     - M4
+     - y = 173.148 to 244.428
+   * - east
+     - ``out_sop``, ``out_eop``, ``out_id[5:0]``, ``out_valid``,
+       ``out_active``, ``out_credit``
+     - M4
+     - y = 245.148 to 252.684
+   * - north
+     - ``scan_in[n]`` and ``scan_out[n]``, n = 0 to 15, west to east
+     - M5
+     - x = 110.076 to 338.940, a pair about every 15 um
+   * - north
+     - ``scan_mode``, ``scan_en``, ``clk``, ``rst_n``
+     - M5
+     - x = 242.316 to 245.196
+   * - north
+     - ``ring_in[7:0]``, ``ring_in_valid``, ``clk_ring``, ``rst_ring_n``,
+       ``scan_in[16]``, ``scan_out[16]``, ``ring_out_valid``, ``ring_out[7:0]``
+     - M5
+     - x = 287.820 to 298.860
+   * - north
+     - ``scan_in[17]``, ``rst_sns_n``, ``clk_sns``, ``sns_alarm``,
+       ``scan_out[17]``
+     - M5
+     - x = 339.996 to 343.836, above the sensor
 
-Control ring
-------------
+Place the block with the rate dematcher at its west edge and the decoder at
+its east edge, both beside the band between y = 173 and 253 um. The chain
+pair of chain 12 (x = 292.140 and 294.540) straddles the ring group.
 
-Chain the six slices in a ring: ``ring_out`` and ``ring_out_valid`` of one slice
-to ``ring_in`` and ``ring_in_valid`` of the next, with the host closing the
-loop. Each node adds one ``clk_ring`` cycle. The host addresses a slice by the
-hop count, 0 for the first slice after it.
+Supply and bumps
+----------------
+
+The block carries its own mesh on M8 and M9 over the whole die. M9 straps run
+north to south and M8 straps east to west, 1.6 um wide, alternating VDD and
+VSS every 25 um, so each net repeats on a 50 um pitch. Each bump is a 16 um pad
+where an M9 strap crosses an M8 strap of the same net. Below the mesh, VDD and
+VSS have rails on M1 and M2 and straps on M5, M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Centres (um)
+     - Load
+   * - VDD
+     - 45
+     - x = 41.928 + 50 *i* (*i* = 0 to 8), y = 15.744 + 50 *j* (*j* = 0 to 4)
+     - the core
+   * - VSS
+     - 50
+     - x = 16.928 + 50 *i* (*i* = 0 to 9), y = 40.744 + 50 *j* (*j* = 0 to 4)
+     - the core and the sensor
+   * - VDDS
+     - 1
+     - (341.928, 90.744), over the sensor centre
+     - the sensor alone, 1 mA
+
+VDDS is at the core voltage and feeds the sensor alone, through its own
+straps from the bump on M9 down to the sensor's M6 pins. The core straps are
+cut around it and no standard cell sits on it. Supply it from a bump of its
+own, kept apart from the digital VDD, so that core switching noise stays off
+the sensor. The abstract gives every bump as a supply pin of 1.6 by 16 um on
+M9 at the bump centre.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block uses M1 to M7 for its signals (the router's wires lie on M2 to M7,
+and M1 holds the cell pins and rails), and M8 and M9 carry its own supply mesh
+over the whole area. The abstract therefore obstructs M1 to M9 over the whole
+die, with cut-outs only at the pins. You can not route over the block on any
+layer from M1 to M9. What you can do is:
+
+* connect your supply to the block's bumps from above M9, at the bump sites of
+  the table above;
+* route signals around the block and reach its pins at the edges.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+   * - ``clk``
+     - 888.9 ps
+     - 10 ns
+   * - ``clk_ring``
+     - 4 ns
+     - 10 ns
+   * - ``clk_sns``
+     - 10 ns
+     - 10 ns
+
+The three clocks are asynchronous to each other. Uncertainty is 27 ps for
+setup and 8 ps for hold on every clock in both modes. The block is timed at
+the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation for setup, and
+at the fast corner for hold.
+
+Each port budget is the time that your side of the path takes, counted from
+the mean clock arrival at the block's port registers, so the block's own
+insertion delay cancels out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, your side
+     - Load or driver
+   * - ``in_valid``, ``in_sop``, ``in_llr``, ``in_hdr`` (in), ``in_ready`` (out)
+     - ``clk``
+     - 355 ps
+     - ``in_ready`` 4 fF
+   * - ``out_*`` (out), ``out_credit`` (in)
+     - ``clk``
+     - 445 ps
+     - 10 fF
+   * - ``ring_in``, ``ring_in_valid`` (in), ``ring_out``, ``ring_out_valid`` (out)
+     - ``clk_ring``
+     - 1.8 ns
+     - 6 fF
+   * - ``sns_alarm`` (out)
+     - ``clk_sns``
+     - 4 ns
+     - 6 fF
+   * - ``scan_in[0:15]``, ``scan_out[0:15]``
+     - ``clk``
+     - 445 ps
+     - 4 fF
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk_ring``
+     - 1.8 ns
+     - 4 fF
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk_sns``
+     - 4 ns
+     - 4 fF
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_R``. The resets are
+asynchronous and carry no budget. Each is bounded to its synchronizer by
+``set_max_delay`` (800 ps, 3.6 ns and 9 ns in func mode, 9 ns in shift mode).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Balance your tree to the mean clock arrival at the block's registers, counted
+from the clock port. These are the run's figures (``clock_arrival_*``), in
+both modes alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 409.0 ps
+     - 305.1 ps
+     - 246.8 ps
+   * - ``clk_ring``
+     - 161.4 ps
+     - 120.5 ps
+     - 97.4 ps
+   * - ``clk_sns``
+     - 152.3 ps
+     - 115.5 ps
+     - 94.5 ps
+
+The skew of ``clk`` is 32.7 ps over its registers, and its port registers lie
+within 11.3 ps of the mean (the sign-off limit is 44.4 ps). The picture below
+shows the three trees.
+
+.. figure:: ../runs/closure-01-clock-tree.png
+
+   Clock trees of run closure-01 at commit 3ffce39: 1,100 buffers and 138
+   gates on ``clk``, 34 buffers on ``clk_ring``, 13 on ``clk_sns``.
+
+Timing
+------
+
+Setup is given at the slow corner in func mode and hold at the fast corner,
+both as the sign-off run measured them with the parasitics of the final
+layout. Slack is in ps. The worst setup of the block is +87.0 ps and the worst
+hold +11.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, SS
+     - Hold, FF
+     - Worst setup path
+   * - ``in_*`` inputs
+     - +93.5
+     - +34.6
+     - ``in_valid`` to ``u_ingress.port_remaining[1]``
+   * - ``in_ready``
+     - +240.9
+     - +82.5
+     - ``u_rst_core.u_sync.q`` to ``in_ready``
+   * - ``out_*`` outputs
+     - +187.0
+     - +59.9
+     - ``u_egress.out_llr[78]`` to ``out_llr[78]``
+   * - ``out_credit``
+     - +132.0
+     - +44.8
+     - ``out_credit`` to ``u_egress.credit_in``
+   * - ``ring_in*``
+     - +1,672.3
+     - +49.0
+     - ``ring_in[0]`` to ``u_ring.u_node.ring_out[7]``
+   * - ``ring_out*``
+     - +1,896.9
+     - +83.9
+     - ``u_rst_ring.u_sync.q`` to ``ring_out_valid``
+   * - ``sns_alarm``
+     - +5,665.9
+     - +87.1
+     - ``u_rst_sns.u_sync.q`` to ``sns_alarm``
+   * - ``scan_in`` (func)
+     - +87.0
+     - +34.1
+     - ``scan_in[10]`` to ``u_codebook.g_codebook[2].points[159]/SI``
+   * - ``scan_out`` (func)
+     - +190.1
+     - +51.3
+     - ``u_egress.u_words.g_entry[6].value[87]`` to ``scan_out[14]``
+   * - internal, ``clk``
+     - +133.5
+     - +14.5
+     - ``u_compress.distance[3][4][1]`` to ``u_compress.index[12]``
+   * - internal, at SRAM pins (estimate)
+     - +163.9
+     - +29.8
+     - ``u_header.select_entry[0][56]`` to ``u_table.u_ram/addr_in[1]``
+   * - scan links, flip-flop to SI
+     - +512.7
+     - +11.4
+     - hold: ``u_ring.queue[102]`` to ``u_ring.queue[65]/SI``
+   * - crossings (``set_max_delay``)
+     - +604.6
+     - cut
+     - ``u_ring.queue[41]`` to ``u_ring.cmd_write``
+   * - resets (``set_max_delay``)
+     - +720.1
+     - cut
+     - ``rst_n`` to ``u_rst_core.u_sync.capture``
+
+In shift mode every clock runs at 10 ns and the chains are timed as they
+shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths, shift mode
+     - Setup, SS
+     - Hold, FF
+     - Worst setup path
+   * - ``scan_in``
+     - +831.6
+     - +34.1
+     - ``scan_in[17]`` to ``u_sensor_ctrl.pvt_start/SI``
+   * - scan links, flip-flop to SI
+     - +4,851.0
+     - +11.4
+     - ``u_sensor_ctrl.result[7]`` to ``u_sensor_ctrl.pvt_sel[0]/SI``
+   * - ``scan_out``
+     - +5,797.5
+     - +51.3
+     - ``u_rst_sns.u_sync.q`` to ``scan_out[17]``
+
+Lines of the run's timing facts (``timing/func/SS/sta.tsv`` and
+``timing/func/FF/sta.tsv``, columns: side, check, slack in ns, endpoint,
+startpoint)::
+
+    max  setup         0.087037  u_codebook.g_codebook[2].points[159]$_DFF_P_/SI  scan_in[10]
+    max  setup         0.093459  u_ingress.port_remaining[1]$_DFF_P_/D  in_valid
+    max  output setup  0.186973  out_llr[78]  u_egress.out_llr[78]$_DFF_P_/QN
+    max  setup         0.133462  u_compress.index[12]$_DFF_P_/D  u_compress.distance[3][4][1]$_DFF_P_/QN
+    max  setup         1.672311  u_ring.u_node.ring_out[7]$_DFF_P_/D  ring_in[0]
+    min  hold          0.011436  u_ring.queue[65]$_DFFE_PP_/SI  u_ring.queue[102]$_DFFE_PP_/QN
+    min  hold          0.034607  u_ingress.u_skid.g_entry[0].value[85]$_DFF_P_/D  in_llr[85]
+    min  output hold   0.059905  out_llr[55]  u_egress.out_llr[55]$_DFF_P_/QN
+
+Sensor interface
+~~~~~~~~~~~~~~~~
+
+The sensor controller launches ``start`` and ``sel`` on the falling edge of
+``clk_sns`` and captures the 12-bit result when the sensor raises ``valid``.
+The alarm is retimed by two ``clk_sns`` flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (func mode)
+     - Setup, SS
+     - Hold, FF
+   * - ``u_sensor_ctrl.pvt_start`` to ``u_sensor/start``
+     - +3,179.4
+     - +4,804.5
+   * - ``u_sensor_ctrl.pvt_sel`` to ``u_sensor/sel``
+     - +3,194.7 (``sel[1]``)
+     - +4,793.9 (``sel[0]``)
+   * - result capture, ``u_sensor/valid`` to ``u_sensor_ctrl.result``
+     - +6,818.1
+     - +2,303.0 (to ``valid_previous``)
+   * - alarm, ``u_sensor/alarm`` to ``u_sensor_ctrl.alarm_retimed``
+     - +6,996.0
+     -
+
+Static IR drop
+--------------
+
+The sign-off run takes a static drop on each net with ideal supplies at three
+feed points on each bump (135 on VDD, 150 on VSS, 3 on VDDS) at 0.7 V. It puts
+these powers on the macros and takes the cells' power from the workload
+simulation at the typical corner (159.5 mW for the whole block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+   * - each of the 16 banks
+     - 5 mW, which bounds any two active banks
+   * - table SRAM
+     - 1 mW
+   * - sensor, on VDDS
+     - 1 mA at 0.7 V (0.7 mW)
+
+The specification's limits are 3% on VDD and VSS and 2% on VDDS. Drops add
+from the bump down, so what the block does not use is left for your grid
+above its bumps and for the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Block's worst drop
+     - Where
+     - Limit
+     - Left for the levels above
+   * - VDD
+     - 11.2 mV (1.60%)
+     - bank 15 (476.2, 85.5 um)
+     - 3% (21.0 mV)
+     - 9.8 mV (1.40%)
+   * - VSS
+     - 16.6 mV (2.37%)
+     - table SRAM (91.9, 215.5 um)
+     - 3% (21.0 mV)
+     - 4.4 mV (0.63%)
+   * - VDDS
+     - 1.44 mV (0.21%)
+     - sensor pin (341.9, 93.2 um)
+     - 2% (14.0 mV)
+     - 12.6 mV (1.79%)
+
+VSS leaves the least room, 4.4 mV at its worst point, so give the VSS bumps
+near the table SRAM (x = 66.9 to 116.9 um, y = 190.7 to 240.7 um) your
+lowest-resistance connections.
+
+.. figure:: ../runs/closure-01-ir-VDD.png
+
+   VDD drop of run closure-01, drawn at commit 3ffce39. Each 2 um bin shows
+   its worst node, and each macro, which the analysis ties to one node, shows
+   as a square at that node. Open squares are the VDD bumps.
+
+.. figure:: ../runs/closure-01-ir-VSS.png
+
+   VSS rise above 0 V of run closure-01, drawn at commit 3ffce39, in the same
+   form as VDD.
+
+.. figure:: ../runs/closure-01-ir-VDDS.png
+
+   VDDS of run closure-01, drawn at commit 3ffce39. The analysis gives one
+   node on this rail, the sensor pin, so the picture shows the current in each
+   resistor of the rail over its straps in place of a voltage map.
 
 Resets
 ------
 
-Hold each reset port low for at least 100 ns with its clock running. The three
-resets may be released in any order. After ``rst_n`` the decoder must return
-its eight credits once ``out_active`` rises, and the host must allocate the
-table entries and load the codebooks and thresholds again, since a core reset
-loses every stored codeblock.
+Each reset port is asynchronous and active low, and is synchronized to its own
+clock inside. Hold every reset low for at least 100 ns with its clock running.
+A domain enters reset at the second or third rising edge of its clock after
+its port falls and leaves it at the second or third edge after the port rises.
 
-Power
------
+The resets can be released in any order. At power-up, assert all three
+together and release them once the 100 ns have passed with every clock
+running. Send ring frames only when all three domains are out of reset,
+because ring writes and reads that arrive while the core or the sensor domain
+is seen in reset are dropped without an error bit.
 
-The block takes VDD and VSS from an M9 mesh under bumps on a 50 um pitch,
-alternating VDD and VSS. The sensor takes its own rail VDDS, at the core
-voltage, from one bump directly above it, and draws 1 mA. No digital cell sits
-on VDDS, so you supply it from a dedicated quiet bump. The block's own static
-IR drop is held to 3% on VDD and VSS and 2% on VDDS. The chip's budget is shared
-between the levels, because their drops add, so the chip grid above the
-bumps must keep its own part within what is left.
+After a core reset the block's credit counter is 0. ``out_active`` rises in the
+first cycle after the core leaves reset, and the decoder must then return one
+credit for each free entry of its buffer, eight in all, by holding
+``out_credit`` high for one cycle per credit. The block never holds more than
+eight credits and ignores a ninth. For full rate a credit must reach the
+block's credit register by edge *t* + 7, where *t* is the edge at which the
+beat it pays for left the output register.
 
-Alarm
------
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
 
-``sns_alarm`` is the sensor's over-temperature alarm retimed by two
-``clk_sns`` flip-flops. It leaves the north edge with a 4 ns output budget.
-Route it to the chip's alarm collector on the north side.
+   * - Reset
+     - What it does
+     - What you do afterwards
+   * - ``rst_n``
+     - clears every stored codeblock, the allocated and stored flags,
+       reference counts, error bits and credits, and empties the pipeline.
+       Codebooks, thresholds and bank contents keep their values. The ring
+       side empties its queue, cancels a pending core read and sets
+       ``CORE_RESET``.
+     - return the eight credits, allocate the table entries again, and send
+       the codeblocks in flight again as new data
+   * - ``rst_ring_n``
+     - clears the ring node, the queue, ``STATUS``, the staged codebook and the
+       read register, and abandons a pending command, codebook commit and
+       sensor read. Datapath traffic goes on.
+     - read back what you need to know, since a command that had already
+       crossed may still be carried out once
+   * - ``rst_sns_n``
+     - clears the sensor controller, holds ``sns_alarm`` low and cancels a
+       pending sensor read
+     - start the sensor read again
+
+The full rules, including where a reset meets a request in flight, are in the
+interface specification (Galax-HARQ interface, section Resets).
+
+Control ring
+------------
+
+Chain the six slices in one ring on a common ``clk_ring``: ``ring_out`` and
+``ring_out_valid`` of each slice drive ``ring_in`` and ``ring_in_valid`` of the
+next, and the host closes the loop. Each node passes every byte on one
+``clk_ring`` cycle later, so a frame reaches the host again after six cycles.
+Each node decrements the hop count and the node that receives it as 0 takes
+the frame, so the host addresses the first slice after it with hop count 0 and
+the sixth with 5.
+
+A link between two slices is the first slice's output path, the wire and the
+second slice's input path. At SS the slices' own parts are 0.28 ns on
+``ring_out`` and 0.50 ns on ``ring_in`` (4 ns less the 27 ps uncertainty, the
+1.8 ns budget and the slacks of 1.90 and 1.67 ns). The wire and the
+``clk_ring`` skew between the two slices can therefore take up to 1.3 ns while
+both slices stay within their budgets, and about 3.2 ns if you time the ring
+flat.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, on 18 chains that never mix clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 15
+     - ``clk``
+     - 610 or 611 flip-flops
+   * - 16
+     - ``clk_ring``
+     - 468
+   * - 17
+     - ``clk_sns``
+     - 36, the falling-edge flip-flops first
+
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode
+hold ``scan_en`` and ``scan_mode`` high and run every clock at 10 ns, which
+takes 611 cycles to load the longest chain. ``scan_en`` is also the test
+enable of every clock gate, and ``scan_mode`` bypasses the reset
+synchronizers, so the tester drives the resets directly. In functional use
+hold both low.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/layout/views/`` from the final
+database. No record of a views run was available when this guide was written,
+so the list below follows the flow as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - layout
+     - ``galax_harq.gds``, with the SRAMs and the sensor as black boxes
+   * - abstract
+     - ``galax_harq.lef``, supply pins at the bumps and full-layer obstructions
+       opened at the pins
+   * - timing, one corner each
+     - ``galax_harq_slow.lib``, ``galax_harq_typical.lib``,
+       ``galax_harq_fast.lib``
+   * - parasitics
+     - ``galax_harq_slow.spef``, ``galax_harq_typical.spef``,
+       ``galax_harq_fast.spef``
+   * - netlists
+     - ``galax_harq.v`` (logical), ``galax_harq_pg.v`` (with supplies)
+   * - constraints
+     - ``galax_harq_func.sdc``, ``galax_harq_shift.sdc`` as resolved on the
+       layout, and the committed constraints under ``constraints/``
+   * - sensor
+     - ``pvt_sensor.lef``, ``pvt_sensor_slow.lib``,
+       ``pvt_sensor_typical.lib``, ``pvt_sensor_fast.lib``, ``pvt_sensor.sv``
+
+Each timing model is written in a session with its own corner alone, from
+constraints without the port driving cell, so that each view carries that
+corner's own clock-to-output delays.
+
+Estimates
+---------
+
+Two parts of the timing and power rest on views that are not signed-off
+models, and every figure that touches them is an estimate.
+
+* The SRAM Liberty views exist at the typical corner only. Every path that
+  starts or ends at an SRAM pin (the bank read data, address and write data,
+  the table), and the row "internal, at SRAM pins" above, is timed with these
+  views and a 10% derate (0.90 early, 1.10 late) at every corner.
+* The sensor is an abstract model with one figure for every corner and a 10%
+  derate. The sensor interface slacks, the VDDS current and the alarm path
+  rest on it.
+* The macros' power in the IR analysis is only the fixed figures above and
+  what their Liberty views state, so the drops are estimates as well.
