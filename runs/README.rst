@@ -105,3 +105,4 @@ Records
 * `func-02 <func-02.rst>`_
 * `xcheck-01 <xcheck-01.rst>`_
 * `closure-01 <closure-01.rst>`_
+* `pictures-01 <pictures-01.rst>`_
