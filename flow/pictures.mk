@@ -4,7 +4,9 @@
 # scripts read those files as they stand, fail on a missing one, and are run on every call.
 PICTURE_RUN ?= closure-01
 PICTURE_SIGNOFF ?= $(BUILD)/signoff/$(PICTURE_RUN)
-PICTURE_LAYOUT ?= $(LAYOUT_DIR)/final.def
+
+# Draw the run's own copy of the layout, because build/layout moves on with the next layout run
+PICTURE_LAYOUT ?= $(PICTURE_SIGNOFF)/layout/final.def
 PICTURE_DIR ?= $(BUILD)/pictures
 PICTURE_THREADS ?= 4
 PICTURE_ENV := OMP_NUM_THREADS=$(PICTURE_THREADS) OPENBLAS_NUM_THREADS=$(PICTURE_THREADS)

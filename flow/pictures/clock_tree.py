@@ -115,7 +115,7 @@ def main():
                     for clock in DOMAINS), 4.0)
     canvas.text(text, die[0] + 4, die[1] - 32,
                 f"run {run}, commit {draw.commit()}, {args.def_file} (md5 {draw.digest(args.def_file)}); "
-                "wires widened, sinks are flip-flops and SRAM clock pins, drawn at their cell", 3.6)
+                "wires widened, sinks drawn at their cell", 3.6)
     canvas.save(args.out)
 
 

@@ -313,8 +313,8 @@ class Canvas:
         view.show_layout(self.layout, False)
         view.max_hier()
         view.clear_layers()
-        # Insert the last style first, because the view paints the head of its list on top.
-        for number, fill, frame, dither, width in reversed(self.styles):
+        # List the styles in the order they were made, so that the last one paints on top
+        for number, fill, frame, dither, width in self.styles:
             node = lay.LayerPropertiesNode()
             node.source = f"{number}/0@1"
             node.dither_pattern = dither
@@ -325,7 +325,7 @@ class Canvas:
                 node.frame_color = int(frame[1:], 16)
             else:
                 node.frame_color = node.fill_color
-            view.insert_layer(view.begin_layers(), node)
+            view.insert_layer(view.end_layers(), node)
         height_px = round(self.width_px * self.area.height() / self.area.width())
         Path(path).parent.mkdir(parents=True, exist_ok=True)
         view.save_image_with_options(str(path), self.width_px, height_px, 0, 1, 0, self.area, False)
