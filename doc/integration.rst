@@ -9,12 +9,12 @@ from the chip's bumps. The block is 488.484 um wide and 259.200 um tall. Its
 table SRAM sits in the datapath band along the north edge, and the sensor
 splits the bank row at 70% of the width. The timing, clock and IR figures in
 this guide come from sign-off run closure-01, the outline and pin figures from
-the layout that it signed (``build/layout/final.def``), and each picture names
-the commit at which it was drawn.
+the layout that it signed (its copy ``layout/final.def`` in the run's folder),
+and each picture names the commit at which it was drawn.
 
 .. figure:: figures/layout.png
 
-   Placement of run closure-01, drawn at commit 3ffce39 by ``make pictures``.
+   Placement of run closure-01, drawn at commit 44b6ba2 by ``make pictures``.
    Supply mesh, rails, routing, fill and taps are left out. The hatched ring
    is the sensor's placement blockage as built.
 
@@ -254,7 +254,7 @@ shows the three trees.
 
 .. figure:: ../runs/closure-01-clock-tree.png
 
-   Clock trees of run closure-01 at commit 3ffce39: 1,100 buffers and 138
+   Clock trees of run closure-01 at commit 44b6ba2: 1,100 buffers and 138
    gates on ``clk``, 34 buffers on ``clk_ring``, 13 on ``clk_sns``.
 
 Timing
@@ -445,18 +445,18 @@ lowest-resistance connections.
 
 .. figure:: ../runs/closure-01-ir-VDD.png
 
-   VDD drop of run closure-01, drawn at commit 3ffce39. Each 2 um bin shows
+   VDD drop of run closure-01, drawn at commit 44b6ba2. Each 2 um bin shows
    its worst node, and each macro, which the analysis ties to one node, shows
    as a square at that node. Open squares are the VDD bumps.
 
 .. figure:: ../runs/closure-01-ir-VSS.png
 
-   VSS rise above 0 V of run closure-01, drawn at commit 3ffce39, in the same
+   VSS rise above 0 V of run closure-01, drawn at commit 44b6ba2, in the same
    form as VDD.
 
 .. figure:: ../runs/closure-01-ir-VDDS.png
 
-   VDDS of run closure-01, drawn at commit 3ffce39. The analysis gives one
+   VDDS of run closure-01, drawn at commit 44b6ba2. The analysis gives one
    node on this rail, the sensor pin, so the picture shows the current in each
    resistor of the rail over its straps in place of a voltage map.
 

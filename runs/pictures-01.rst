@@ -1,11 +1,16 @@
 pictures-01: pictures of run closure-01
 =======================================
 
-``make pictures`` at commit 3ffce39 drew six pictures of the layout that run
-closure-01 signed and of that run's results. The layout is
-``build/layout/final.def`` (md5 733ff382), the same file as the run's own copy
-in ``build/signoff/closure-01/layout/``. The IR maps read the run's
-``ir/NET.voltage.csv``, ``ir/NET.current.csv`` and ``ir/NET.log``, the clock
+``make pictures`` at commit 44b6ba2 drew six pictures of the layout that run
+closure-01 signed and of that run's results. The layout is the run's own copy,
+``build/signoff/closure-01/layout/final.def`` (md5 733ff382). A first set,
+drawn at commit 3ffce39 from ``build/layout/final.def`` while that file was
+still the same layout, was replaced once a later layout run rewrote that file
+(now md5 8399140e), so that the pictures no longer depend on it.
+The bump files and ``floorplan.json`` still come from ``build/layout``, which
+the later layout run left as they were. The IR maps read the run's
+``ir/NET.voltage.csv`` and ``ir/NET.log`` (and ``ir/VDDS.current.csv`` for the
+sensor rail), the clock
 picture reads the run's ``report.json`` for the clock arrivals, and the density
 map reads the core from ``build/layout/floorplan.json``. Each picture carries
 the run, the commit and its input in its own footer.
@@ -23,28 +28,28 @@ the placement could not be read.
      - Size
      - Shows
    * - ``doc/figures/layout.png``
-     - 89,568 B
+     - 89,875 B
      - standard cells by kind (29,228 logic, 10,278 flip-flops, 1,285 clock
        buffers and gates, 7,090 hold buffers), the 16 banks, the table and the
        sensor named, the sensor's placement blockage (15 um ring) hatched, the
        signal pins by group on their edges
    * - ``runs/closure-01-clock-tree.png``
-     - 83,901 B
+     - 83,778 B
      - routed wires of every clock net, coloured by the clock port at its root,
        buffers and gates as squares, sinks as dots, and the mean arrivals at
        SS and FF
    * - ``runs/closure-01-density.png``
-     - 18,182 B
+     - 18,537 B
      - standard-cell area over free area in 5.4 um bins (mean 11.9%, peak
        92.1% in the datapath band), macros and the blockage in grey and red
    * - ``runs/closure-01-ir-VDD.png``
-     - 27,802 B
+     - 27,852 B
      - worst node drop of each 2 um bin, 11.23 mV (1.60%) at bank 15
    * - ``runs/closure-01-ir-VSS.png``
-     - 26,039 B
+     - 26,074 B
      - the same for VSS, 16.58 mV (2.37%) at the table SRAM
    * - ``runs/closure-01-ir-VDDS.png``
-     - 25,218 B
+     - 25,196 B
      - current in each resistor of the sensor rail over its M6, M7 and M8
        wires and the M9 bump pin, and the one node's drop, 1.44 mV (0.21%)
 
@@ -100,6 +105,7 @@ sensor. Its largest resistor current, 1.01 mA, matches the sensor's 1 mA, and
 the difference in the power line was not traced.
 
 Commit 2528361, after this run, changes the scan restitch at the end of chain
-15, so a layout built from it differs from closure-01 by at least that
-inverter. The pictures and the integration guide's figures must then be drawn
-again from the release run, with ``make pictures PICTURE_RUN=NAME``.
+15, and the layout now in ``build/layout`` differs from closure-01 (29,229
+logic cells and 7,249 hold buffers against 29,228 and 7,090). The pictures and
+the integration guide's figures must be drawn again from the release run, with
+``make pictures PICTURE_RUN=NAME``.
