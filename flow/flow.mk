@@ -238,7 +238,7 @@ VERILATOR ?= verilator
 views-check:
 	mkdir -p $(VIEW_CHECK_DIR)
 	set -o pipefail; $(PYTHON_EXE) flow/checks/views_check.py --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
-	  --plan $(LAYOUT_DIR)/floorplan.json --bumps $(BUMP_FILES) --platform $(PLATFORM_DIR) \
+	  --plan $(LAYOUT_DIR)/floorplan.json --bumps $(BUMP_FILES) --platform $(PLATFORM_DIR) --black-boxes '$(BLACK_BOXES)' \
 	  --sensor $(SENSOR_VIEWS) --sensor-packages rtl/galax_harq_pkg.sv tb/galax_harq_tb_pkg.sv \
 	  --openroad $(OPENROAD) --sta $(STA) --verilator $(VERILATOR) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR) \
 	  2>&1 | tee $(VIEW_CHECK_DIR).log
@@ -247,7 +247,8 @@ views-check:
 views-compare:
 	mkdir -p $(VIEW_CHECK_DIR)
 	set -o pipefail; $(PYTHON_EXE) flow/checks/views_compare.py --check $(VIEW_CHECK_DIR) --signoff $(SIGNOFF_RUN) \
-	  --views $(VIEW_DIR) --sta $(STA) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR)/compare 2>&1 | tee $(VIEW_CHECK_DIR)_compare.log
+	  --views $(VIEW_DIR) --platform $(PLATFORM_DIR) --sta $(STA) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR)/compare \
+	  2>&1 | tee $(VIEW_CHECK_DIR)_compare.log
 
 .PRECIOUS: $(LAYOUT_DIR)/%.gds
 .SECONDARY: $(foreach stage,$(LATE_STAGES),$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def)
