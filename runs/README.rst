@@ -93,6 +93,17 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 47,881
      - 7,660
 
+   * - closure-02
+     - RTL 613800a, flow at 2528361, chain polarity kept
+     - routed, full sign-off with --record, SIGNOFF PASS
+     - +79.1
+     - 0
+     - +12.1
+     - 3 gcell edges (derated capacity)
+     - 0
+     - 48,041
+     - 7,670
+
 Records
 -------
 
@@ -105,4 +116,5 @@ Records
 * `func-02 <func-02.rst>`_
 * `xcheck-01 <xcheck-01.rst>`_
 * `closure-01 <closure-01.rst>`_
+* `closure-02 <closure-02.rst>`_
 * `pictures-01 <pictures-01.rst>`_
