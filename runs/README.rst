@@ -99,7 +99,7 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - +79.1
      - 0
      - +12.1
-     - 3 gcell edges (derated capacity)
+     - 0 in the final congestion report
      - 0
      - 48,041
      - 7,670
