@@ -175,8 +175,8 @@ def check_liberty(path, corner, lef_pins):
     if cells != 1:
         raise ViewError(f"{path} holds {cells} cells")
     if lef_pins is None:
-        print(f"views check: {path} pins not held against the abstract, which could not be read")
-    elif pins != lef_pins:
+        raise ViewError("the abstract could not be read, so the pins were not held against it")
+    if pins != lef_pins:
         raise ViewError(f"{path} pins differ from the abstract's: {sorted(pins ^ lef_pins)[:5]}")
     summary = []
     for clock in CLOCKS:
@@ -486,7 +486,9 @@ def main():
     def netlist():
         ports = netlist_ports(views / f"{TOP}.v")
         write_top(ports, top_netlist)
-        if lef_pins is not None and bit_names(ports) != lef_pins:
+        if lef_pins is None:
+            raise ViewError("the abstract could not be read, so its pins were not held against the ports")
+        if bit_names(ports) != lef_pins:
             raise ViewError(f"ports differ from the abstract's: {sorted(bit_names(ports) ^ lef_pins)[:5]}")
         return f"{len(bit_names(ports))} port bits as in the abstract, top written to {top_netlist}"
     results.step("netlist ports", netlist)

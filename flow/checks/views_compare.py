@@ -11,7 +11,8 @@ from views_check import (COMPARED_PORTS, CORNERS, TOP, Results, ViewError, diges
 
 
 def signoff_slacks(tsv):
-    """Worst sign-off slack in ps of each compared port, by side, from the slack lines of a sign-off timing table."""
+    """Worst listed sign-off slack in ps of each compared port, by side. The table lists each endpoint's worst path
+    alone, so a port whose paths all end where another start is worse has no line, and its figure is then missing."""
     found = {}
     with open(tsv) as handle:
         for line in handle:
@@ -23,9 +24,11 @@ def signoff_slacks(tsv):
             if port in COMPARED_PORTS and (is_input(port) != kind.startswith("output")):
                 key = (port, side)
                 found[key] = min(found.get(key, value), value)
+    if not found:
+        raise ViewError(f"{tsv} lists no slack of the compared ports")
     missing = [f"{port} {side}" for port in COMPARED_PORTS for side in ("max", "min") if (port, side) not in found]
     if missing:
-        raise ViewError(f"{tsv} has no slack for {', '.join(missing)}")
+        print(f"views compare: {tsv} lists no path of {', '.join(missing)}")
     return found
 
 
@@ -80,18 +83,20 @@ def main():
                     lib = model_slack(flat[(port, side)], model[(port, side)], port, side)
                     arrivals = ("", "") if is_input(port) else (
                         f"{float(flat[(port, side)]['end_arrival']):.1f}", f"{float(model[(port, side)]['end_arrival']):.1f}")
-                    rows.append([corner, port, "setup" if side == "max" else "hold", f"{signed[(port, side)]:.1f}",
-                                 f"{float(flat[(port, side)]['slack']):.1f}", f"{lib:.1f}",
-                                 f"{lib - signed[(port, side)]:+.1f}", *arrivals])
+                    listed = f"{signed[(port, side)]:.1f}" if (port, side) in signed else "-"
+                    reference = float(flat[(port, side)]["slack"])
+                    rows.append([corner, port, "setup" if side == "max" else "hold", listed, f"{reference:.1f}",
+                                 f"{lib:.1f}", f"{lib - reference:+.1f}", *arrivals])
             return f"{len(COMPARED_PORTS)} ports"
         results.step(f"timing model {corner} against sign-off {kit}", compare)
 
     if rows:
         with open(out / "compare.tsv", "w") as handle:
-            handle.write("corner\tport\tcheck\tsignoff_slack\tflat_slack\tmodel_slack\tmodel_minus_signoff\t"
+            handle.write("corner\tport\tcheck\tsignoff_listed_slack\tsignoff_parasitics_slack\tmodel_slack\tdifference\t"
                          "flat_arrival\tmodel_arrival\n")
             handle.writelines("\t".join(row) + "\n" for row in rows)
-        print("views compare: slack in ps at the block's port budgets; arrival of the output at the port")
+        print("views compare: slack in ps at the block's port budgets, as the sign-off table lists it, as the timer gives it "
+              "with the sign-off parasitics, and as the timing model gives it; arrival of each output at its port")
         print(f"  {'corner':8} {'port':14} {'check':6} {'sign-off':>9} {'flat':>8} {'model':>8} {'diff':>7} "
               f"{'flat at':>8} {'model at':>8}")
         for row in rows:
