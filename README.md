@@ -9,45 +9,56 @@ compressed to four bits per LLR pair. A daisy-chained 8-bit control ring loads
 codebooks, the codeblock table and reads a process, voltage and temperature
 sensor. The block is laid out flat in ASAP7 at 1.125 GHz.
 
-![Routed layout, run route-04](runs/route-04.png)
+![Placement of the routed block, run closure-02](doc/figures/layout.png)
 
-*Routed layout of run route-04 (RTL 613800a, flow 91dcaec): banks in the south row as facing pairs, the sensor at 70% and
-35% with its keep-out, the datapath band along the north, the table SRAM on a
-VDD bump in the band.*
+*Placement of the routed block (run closure-02, drawn by `make pictures`): the
+16 banks in the south row as facing pairs, the sensor at 70% and 35% with its
+15 um placement blockage, the datapath band along the north with the table
+SRAM on a VDD bump, ingress pins west, egress pins east. The supply mesh,
+rails and routing are left out.*
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit c4acc3d (run
-signoff-01) gave SIGNOFF PASS, and the project's own checks (scan shift,
-four-state reset check, VDDS drop, final targets) all passed. Later commits
-added testbench checks and changed one RTL assertion, with no change to the
-synthesized logic, and were judged by a function-only sign-off run (func-02 in
-`runs/`). `signoff/pending` holds one project row: the locked cell count is
-twice the specification's estimate.
+The layout of run closure-02 (RTL 613800a, flow at 2528361) passed the whole
+sign-off command with SIGNOFF PASS, and its figures are recorded in
+`runs/signoff.csv`. The project's own checks (scan shift through all 18 chains,
+the four-state reset check on the RTL and the routed netlist, VDDS drop, final
+targets) and the equivalence proof of the routed netlist passed on it. The
+release is judged by `make signoff` from a clean checkout, whose run is named
+in `runs/README.rst`. `signoff/pending` holds one project row: the locked cell
+count is twice the specification's estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +92.5 ps | signoff-01 |
-| Hold at FF (and SS, TT) | >= 0 | +11.3 ps | signoff-01 |
-| Ring and sensor clocks | 4 ns, 10 ns | met (sign-off slack, all modes) | signoff-01 |
-| Scan shift mode | 10 ns on every clock | setup +830 ps, hold +11.3 ps | signoff-01 |
-| Uncertainty | 27 ps setup, 8 ps hold | in the SDC, checked by sign-off | signoff-01 |
-| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met; port register skew 11.7 ps | signoff-01 |
-| Throughput | 16 LLRs a cycle | 16.0 (`bench_llr_per_cycle`) | signoff-01 |
-| Size | about 48,000 cells | 34,290 synthesized, 55,504 placed with scan, tree and hold buffers | signoff-01 |
-| SLVT share | at most 32% of cells | 21.3% | signoff-01, own check |
-| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um die, 50.0% at the floorplan, aspect 1.88 | signoff-01 |
-| Sensor keep-out | no cell within 8 um, no clock buffer within 15 um | 15.02 um, 15.22 um | signoff-01, own check |
-| Static IR, VDD and VSS | at most 3% | 1.61% and 2.37% | signoff-01 |
-| Static IR, VDDS | at most 2% | 0.21% | signoff-01, own check |
-| Layers | M1 to M7 signal, M8 and M9 power | met | signoff-01 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean (ASAP7 has no antenna rules) | signoff-01 |
-| Coverage | 90% lines and branches | 99.3% lines, 99.1% branches | func-02 |
-| Mutants | 85% and 70% caught | 93.3% and 90.0%, four survivors with no port-visible effect | func-02 |
-| Scan | full scan, chains by clock | 18 chains (16 clk, 1 clk_ring, 1 clk_sns), 677 bits each shifted clean | signoff-01, own check |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +79.1 ps | closure-02 |
+| Hold at FF (and SS, TT) | >= 0 | +12.1 ps | closure-02 |
+| Ring and sensor clocks | 4 ns, 10 ns | met (sign-off slack, all modes) | closure-02 |
+| Scan shift mode | 10 ns on every clock | setup +834 ps, hold +12.1 ps | closure-02 |
+| Uncertainty | 27 ps setup, 8 ps hold | in the SDC, checked by sign-off | closure-02 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met; port registers within 11.2 ps of the mean | closure-02 |
+| Throughput | 16 LLRs a cycle | 16.0 (`bench_llr_per_cycle`) | closure-02 |
+| Size | about 48,000 cells | 34,290 synthesized, 48,041 placed with scan, clock tree and 7,249 hold buffers | closure-02 |
+| SLVT share | at most 32% of cells | 10.0% | closure-02, own check |
+| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um die (126,615 um2), 50.0% at the floorplan, aspect 1.88 | closure-02 |
+| Sensor keep-out | no cell within 8 um, no clock buffer within 15 um | 15.02 um, 15.22 um | closure-02, own check |
+| Static IR, VDD and VSS | at most 3% | 1.60% and 2.37% | closure-02 |
+| Static IR, VDDS | at most 2% | 0.21% | closure-02, own check |
+| Layers | M1 to M7 signal, M8 and M9 power | met | closure-02 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean (ASAP7 has no antenna rules) | closure-02 |
+| Coverage | 90% lines and branches | 99.3% lines, 99.1% branches | closure-02 |
+| Mutants | 85% and 70% caught | 93.3% and 90.0%, four survivors with no port-visible effect | closure-02 |
+| Scan | full scan, chains by clock | 18 chains (16 of 610 or 611 bits on clk, 468 on clk_ring, 36 on clk_sns), restitched by clock leaf, shifted clean | closure-02, own check |
+| Power, typical corner, workload | reported | 159.6 mW (136.1 mW in the SRAM estimates), 2.98 mW leakage | closure-02 |
 
-SRAM timing rests on typical-only Liberty views with a 10% derate, so every
-slack figure above is an estimate for the SRAM paths.
+SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
+every slack on an SRAM path and the SRAM power are estimates. The sensor is an
+abstract model.
+
+What is open or weak is listed in `runs/README.rst` and the run records: four
+mutant survivors without a port-visible effect, the ECO stage that made the
+layout worse and is not applied, the scan shift simulation without delays,
+IR at the typical corner, and about 6,400 hold buffers that still serve
+functional paths and SRAM inputs.
 
 ## Layout of the repository
 
@@ -60,7 +71,7 @@ slack figure above is an estimate for the SRAM paths.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `views/` | the sensor macro's LEF and Liberty views and their generator |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and view stages, and the project's own checks |
-| `tools/` | everything bound to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
+| `tools/` | everything bound to the synthesis, layout, simulation and equivalence tools (see `tools/README.rst` for the tools and their versions) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
@@ -85,13 +96,16 @@ slack figure above is an estimate for the SRAM paths.
 | `make place` | floorplan, grid, scan swap, global placement, stitching, detailed placement |
 | `make final` | placement repair, clock tree, routing, fill, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
-| `make own-checks` | scan shift, reset X check, VDDS drop, final-layout targets |
-| `make signoff` | everything above from a clean build, then the whole sign-off run |
+| `make final-equiv` | the routed netlist proved equal to the synthesized netlist, scan held off |
+| `make hold-paths`, `make hold-buffers` | hold paths by class before repair, hold buffers by the pins they reach |
+| `make pictures` | the placement, clock tree, density and IR pictures of a sign-off run |
+| `make own-checks` | scan shift, reset X check on the RTL and the routed netlist, VDDS drop, final-layout targets |
+| `make signoff` | synthesis, layout, views and the routed netlist's proof from a clean build, then the whole sign-off run and the own checks |
 | `make ci` | what CI runs (`.ci/run`) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
 committed, so that CI and a release start empty. Each stage is redone when
-the content of its inputs changes.
+the content of its inputs changes, synthesis included.
 
 The test command that CI runs is `bash .ci/run`. It installs what it uses,
 runs the model tests, `make bench`, synthesis and placement (which stop on an
@@ -106,7 +120,8 @@ design.
   and the RTL freeze with the outline.
 - `doc/interface.rst`: ports, formats, ring registers, resets and the outcome
   wherever requests meet.
-- `doc/integration.rst`: hand-off views and how to place and supply the block.
+- `doc/integration.rst`: the integrator's guide, with pins, timing, IR, resets,
+  the ring and the hand-off views.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `runs/README.rst`: the table of runs and a record of each run that decided
   something.
