@@ -8,13 +8,14 @@ from the chip's bumps. The block is 488.484 um wide and 259.200 um tall. Its
 16 bank SRAMs stand in one row along the south edge as eight facing pairs, the
 table SRAM sits in the datapath band along the north edge, and the sensor
 splits the bank row at 70% of the width. The timing, clock and IR figures in
-this guide come from sign-off run closure-01, the outline and pin figures from
+this guide come from sign-off run closure-02, the outline and pin figures from
 the layout that it signed (its copy ``layout/final.def`` in the run's folder),
-and each picture names the commit at which it was drawn.
+and each picture names the commit at which it was drawn. The sign-off command
+recorded this run as record-01, and the pictures' footers give that name.
 
 .. figure:: figures/layout.png
 
-   Placement of run closure-01, drawn at commit 44b6ba2 by ``make pictures``.
+   Placement of run closure-02, drawn at commit a9eb2bf by ``make pictures``.
    Supply mesh, rails, routing, fill and taps are left out. The hatched ring
    is the sensor's placement blockage as built.
 
@@ -236,25 +237,25 @@ both modes alike.
      - TT
      - FF
    * - ``clk``
-     - 409.0 ps
-     - 305.1 ps
-     - 246.8 ps
+     - 405.7 ps
+     - 303.1 ps
+     - 245.3 ps
    * - ``clk_ring``
-     - 161.4 ps
-     - 120.5 ps
+     - 161.5 ps
+     - 120.4 ps
      - 97.4 ps
    * - ``clk_sns``
-     - 152.3 ps
+     - 152.2 ps
      - 115.5 ps
      - 94.5 ps
 
-The skew of ``clk`` is 32.7 ps over its registers, and its port registers lie
-within 11.3 ps of the mean (the sign-off limit is 44.4 ps). The picture below
+The skew of ``clk`` is 32.9 ps over its registers, and its port registers lie
+within 11.2 ps of the mean (the sign-off limit is 44.4 ps). The picture below
 shows the three trees.
 
-.. figure:: ../runs/closure-01-clock-tree.png
+.. figure:: ../runs/closure-02-clock-tree.png
 
-   Clock trees of run closure-01 at commit 44b6ba2: 1,100 buffers and 138
+   Clock trees of run closure-02 at commit a9eb2bf: 1,100 buffers and 138
    gates on ``clk``, 34 buffers on ``clk_ring``, 13 on ``clk_sns``.
 
 Timing
@@ -262,8 +263,8 @@ Timing
 
 Setup is given at the slow corner in func mode and hold at the fast corner,
 both as the sign-off run measured them with the parasitics of the final
-layout. Slack is in ps. The worst setup of the block is +87.0 ps and the worst
-hold +11.4 ps.
+layout. Slack is in ps. The worst setup of the block is +79.1 ps and the worst
+hold +12.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -273,59 +274,59 @@ hold +11.4 ps.
      - Hold, FF
      - Worst setup path
    * - ``in_*`` inputs
-     - +93.5
-     - +34.6
-     - ``in_valid`` to ``u_ingress.port_remaining[1]``
+     - +108.0
+     - +36.9
+     - ``in_hdr[9]`` to ``u_ingress.port_remaining[8]``
    * - ``in_ready``
-     - +240.9
-     - +82.5
+     - +241.1
+     - +75.8
      - ``u_rst_core.u_sync.q`` to ``in_ready``
    * - ``out_*`` outputs
-     - +187.0
-     - +59.9
-     - ``u_egress.out_llr[78]`` to ``out_llr[78]``
+     - +188.1
+     - +59.6
+     - ``u_egress.out_llr[9]`` to ``out_llr[9]``
    * - ``out_credit``
-     - +132.0
-     - +44.8
+     - +116.8
+     - +51.5
      - ``out_credit`` to ``u_egress.credit_in``
    * - ``ring_in*``
-     - +1,672.3
-     - +49.0
+     - +1,676.2
+     - +42.8
      - ``ring_in[0]`` to ``u_ring.u_node.ring_out[7]``
    * - ``ring_out*``
-     - +1,896.9
-     - +83.9
+     - +1,891.9
+     - +82.8
      - ``u_rst_ring.u_sync.q`` to ``ring_out_valid``
    * - ``sns_alarm``
-     - +5,665.9
-     - +87.1
+     - +5,663.6
+     - +87.7
      - ``u_rst_sns.u_sync.q`` to ``sns_alarm``
    * - ``scan_in`` (func)
-     - +87.0
-     - +34.1
-     - ``scan_in[10]`` to ``u_codebook.g_codebook[2].points[159]/SI``
+     - +79.1
+     - +37.8
+     - ``scan_in[15]`` to ``u_egress.out_id[2]/SI``
    * - ``scan_out`` (func)
-     - +190.1
-     - +51.3
+     - +186.3
+     - +53.3
      - ``u_egress.u_words.g_entry[6].value[87]`` to ``scan_out[14]``
    * - internal, ``clk``
-     - +133.5
-     - +14.5
-     - ``u_compress.distance[3][4][1]`` to ``u_compress.index[12]``
+     - +131.0
+     - +17.5
+     - ``u_compress.distance[4][7][1]`` to ``u_compress.index[16]``
    * - internal, at SRAM pins (estimate)
-     - +163.9
-     - +29.8
-     - ``u_header.select_entry[0][56]`` to ``u_table.u_ram/addr_in[1]``
+     - +159.2
+     - +30.2
+     - ``u_ingress.remaining[0]`` to ``u_table.u_ram/addr_in[1]``
    * - scan links, flip-flop to SI
-     - +512.7
-     - +11.4
-     - hold: ``u_ring.queue[102]`` to ``u_ring.queue[65]/SI``
+     - +513.4
+     - +12.1
+     - hold: ``u_ring.queue[97]`` to ``u_ring.queue[96]/SI``
    * - crossings (``set_max_delay``)
-     - +604.6
+     - +585.5
      - cut
-     - ``u_ring.queue[41]`` to ``u_ring.cmd_write``
+     - ``u_ring.queue[29]`` to ``u_ring.cmd_addr[5]``
    * - resets (``set_max_delay``)
-     - +720.1
+     - +719.9
      - cut
      - ``rst_n`` to ``u_rst_core.u_sync.capture``
 
@@ -340,30 +341,30 @@ shift.
      - Hold, FF
      - Worst setup path
    * - ``scan_in``
-     - +831.6
-     - +34.1
+     - +834.3
+     - +37.8
      - ``scan_in[17]`` to ``u_sensor_ctrl.pvt_start/SI``
    * - scan links, flip-flop to SI
-     - +4,851.0
-     - +11.4
+     - +4,853.1
+     - +12.1
      - ``u_sensor_ctrl.result[7]`` to ``u_sensor_ctrl.pvt_sel[0]/SI``
    * - ``scan_out``
-     - +5,797.5
-     - +51.3
+     - +5,796.3
+     - +53.3
      - ``u_rst_sns.u_sync.q`` to ``scan_out[17]``
 
 Lines of the run's timing facts (``timing/func/SS/sta.tsv`` and
 ``timing/func/FF/sta.tsv``, columns: side, check, slack in ns, endpoint,
 startpoint)::
 
-    max  setup         0.087037  u_codebook.g_codebook[2].points[159]$_DFF_P_/SI  scan_in[10]
-    max  setup         0.093459  u_ingress.port_remaining[1]$_DFF_P_/D  in_valid
-    max  output setup  0.186973  out_llr[78]  u_egress.out_llr[78]$_DFF_P_/QN
-    max  setup         0.133462  u_compress.index[12]$_DFF_P_/D  u_compress.distance[3][4][1]$_DFF_P_/QN
-    max  setup         1.672311  u_ring.u_node.ring_out[7]$_DFF_P_/D  ring_in[0]
-    min  hold          0.011436  u_ring.queue[65]$_DFFE_PP_/SI  u_ring.queue[102]$_DFFE_PP_/QN
-    min  hold          0.034607  u_ingress.u_skid.g_entry[0].value[85]$_DFF_P_/D  in_llr[85]
-    min  output hold   0.059905  out_llr[55]  u_egress.out_llr[55]$_DFF_P_/QN
+    max  setup         0.079091  u_egress.out_id[2]$_DFFE_PP_/SI  scan_in[15]
+    max  setup         0.108049  u_ingress.port_remaining[8]$_DFF_P_/D  in_hdr[9]
+    max  output setup  0.188124  out_llr[9]  u_egress.out_llr[9]$_DFF_P_/QN
+    max  setup         0.131044  u_compress.index[16]$_DFF_P_/D  u_compress.distance[4][7][1]$_DFF_P_/QN
+    max  setup         1.676184  u_ring.u_node.ring_out[7]$_DFF_P_/D  ring_in[0]
+    min  hold          0.012144  u_ring.queue[96]$_DFFE_PP_/SI  u_ring.queue[97]$_DFFE_PP_/QN
+    min  hold          0.036854  u_ingress.u_skid.g_entry[1].value[126]$_DFF_P_/D  in_hdr[32]
+    min  output hold   0.059611  out_llr[76]  u_egress.out_llr[76]$_DFF_P_/QN
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
@@ -379,16 +380,16 @@ The alarm is retimed by two ``clk_sns`` flip-flops.
      - Setup, SS
      - Hold, FF
    * - ``u_sensor_ctrl.pvt_start`` to ``u_sensor/start``
-     - +3,179.4
-     - +4,804.5
+     - +3,180.1
+     - +4,804.6
    * - ``u_sensor_ctrl.pvt_sel`` to ``u_sensor/sel``
-     - +3,194.7 (``sel[1]``)
-     - +4,793.9 (``sel[0]``)
+     - +3,190.1 (``sel[1]``)
+     - +4,790.3 (``sel[0]``)
    * - result capture, ``u_sensor/valid`` to ``u_sensor_ctrl.result``
-     - +6,818.1
+     - +6,814.5
      - +2,303.0 (to ``valid_previous``)
    * - alarm, ``u_sensor/alarm`` to ``u_sensor_ctrl.alarm_retimed``
-     - +6,996.0
+     - +7,001.9
      -
 
 Static IR drop
@@ -397,7 +398,7 @@ Static IR drop
 The sign-off run takes a static drop on each net with ideal supplies at three
 feed points on each bump (135 on VDD, 150 on VSS, 3 on VDDS) at 0.7 V. It puts
 these powers on the macros and takes the cells' power from the workload
-simulation at the typical corner (159.5 mW for the whole block).
+simulation at the typical corner (159.6 mW for the whole block).
 
 .. list-table::
    :header-rows: 1
@@ -443,20 +444,20 @@ VSS leaves the least room, 4.4 mV at its worst point, so give the VSS bumps
 near the table SRAM (x = 66.9 to 116.9 um, y = 190.7 to 240.7 um) your
 lowest-resistance connections.
 
-.. figure:: ../runs/closure-01-ir-VDD.png
+.. figure:: ../runs/closure-02-ir-VDD.png
 
-   VDD drop of run closure-01, drawn at commit 44b6ba2. Each 2 um bin shows
+   VDD drop of run closure-02, drawn at commit a9eb2bf. Each 2 um bin shows
    its worst node, and each macro, which the analysis ties to one node, shows
    as a square at that node. Open squares are the VDD bumps.
 
-.. figure:: ../runs/closure-01-ir-VSS.png
+.. figure:: ../runs/closure-02-ir-VSS.png
 
-   VSS rise above 0 V of run closure-01, drawn at commit 44b6ba2, in the same
+   VSS rise above 0 V of run closure-02, drawn at commit a9eb2bf, in the same
    form as VDD.
 
-.. figure:: ../runs/closure-01-ir-VDDS.png
+.. figure:: ../runs/closure-02-ir-VDDS.png
 
-   VDDS of run closure-01, drawn at commit 44b6ba2. The analysis gives one
+   VDDS of run closure-02, drawn at commit a9eb2bf. The analysis gives one
    node on this rail, the sensor pin, so the picture shows the current in each
    resistor of the rail over its straps in place of a voltage map.
 
@@ -524,7 +525,7 @@ the sixth with 5.
 A link between two slices is the first slice's output path, the wire and the
 second slice's input path. At SS the slices' own parts are 0.28 ns on
 ``ring_out`` and 0.50 ns on ``ring_in`` (4 ns less the 27 ps uncertainty, the
-1.8 ns budget and the slacks of 1.90 and 1.67 ns). The wire and the
+1.8 ns budget and the slacks of 1.89 and 1.68 ns). The wire and the
 ``clk_ring`` skew between the two slices can therefore take up to 1.3 ns while
 both slices stay within their budgets, and about 3.2 ns if you time the ring
 flat.

@@ -118,3 +118,4 @@ Records
 * `closure-01 <closure-01.rst>`_
 * `closure-02 <closure-02.rst>`_
 * `pictures-01 <pictures-01.rst>`_
+* `pictures-02 <pictures-02.rst>`_
