@@ -63,3 +63,32 @@ The legalization that the restitch now runs moved a few cells, and the repairs
 behind it added 159 hold buffers. The worst setup path is the ``scan_in[15]``
 input into ``u_egress.out_id[2]`` in func mode, where the scan ports keep the
 core's 445 ps budget.
+
+Hold cells on the scan links
+----------------------------
+
+Hold repair pads with the kit's hold cells (HB1 to HB4: 6,971 of the 7,249
+hold buffers, the rest BUFx2 and BUFx4). ``make hold-buffers`` also counts the
+hold buffers in series ahead of each of the 10,278 scan inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers in series
+     - signoff-01
+     - closure-02
+   * - 0
+     - 4,107
+     - 9,550
+   * - 1
+     - 4,266
+     - 667
+   * - 2
+     - 1,585
+     - 46
+   * - 3 to 5
+     - 320
+     - 15
+
+A link that still needs delay gets one cell in nearly every case. The 61 links
+with two to four cells in series are the longest between leaves.

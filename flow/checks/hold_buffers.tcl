@@ -35,3 +35,26 @@ puts "hold buffers: $total in $::env(HOLD_STAGE).odb"
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "hold buffers: %6d reach %s" $count $kind]
 }
+
+# Count the hold buffers in series ahead of each scan input
+set strings [dict create]
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [$si getNet] eq "NULL"} {
+    continue
+  }
+  set depth 0
+  set net [$si getNet]
+  while {1} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "pin" || ![string match hold* [[$driver getInst] getName]]} {
+      break
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict incr strings $depth
+}
+foreach depth [lsort -integer [dict keys $strings]] {
+  puts [format "hold buffers: %6d scan inputs behind %d in series" [dict get $strings $depth] $depth]
+}
