@@ -91,4 +91,4 @@ hold buffers in series ahead of each of the 10,278 scan inputs:
      - 15
 
 A link that still needs delay gets one cell in nearly every case. The 61 links
-with two to four cells in series are the longest between leaves.
+with two to four cells in series were not looked at one by one.
