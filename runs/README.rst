@@ -119,3 +119,4 @@ Records
 * `closure-02 <closure-02.rst>`_
 * `pictures-01 <pictures-01.rst>`_
 * `pictures-02 <pictures-02.rst>`_
+* `views-01 <views-01.rst>`_
