@@ -13,8 +13,9 @@ record-01's timing::
     views check: 18 passed, 0 failed
     views compare: 7 passed, 0 failed
 
-The views land in ``build/layout/views/``. Its ``work/`` folder holds the constraints copy for the timing models and the router's raw
-abstract, and is not handed off.
+The views land in ``build/layout/views/``. Its ``work/`` folder holds the
+constraints copy for the timing models and the router's raw abstract, and is
+not handed off.
 
 Views
 -----
