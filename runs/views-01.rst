@@ -62,11 +62,10 @@ with the DEF's location and orientation (the left bank of each pair mirrored,
 the table mirrored), with the cell's origin at the LEF origin, so a chip merge
 that reads the macro's own layout under that name drops it in place. The
 block's top cell carries its own wiring over them: over one bank, 92 M4 pin
-wires, 8 M5 straps, wires and straps on M6 to M9, and the die box on 235/0;
-over the sensor, its M5 pin wires, the VDDS straps on M6 and wires on M7 to
-M9. The kit ships no
-SRAM layout, and the sensor's layout comes from its own supplier, so those
-layouts were not merged here.
+wires, 8 M5 straps, wires and straps on M6 to M9, and the die box on 235/0.
+Over the sensor it carries its M5 pin wires, the VDDS straps on M6 and wires
+on M7 to M9. The kit ships no SRAM layout, and the sensor's layout comes from
+its own supplier, so those layouts were not merged here.
 
 The merged layout of the flow also holds the DEF's placement blockage around
 the sensor as one rectangle on layer 31/0, which the kit does not name.
@@ -91,13 +90,13 @@ sensor (x = 341.928 um, y = 65.744 and 115.744 um) meet their strap over 15 um
 only, because the strap is cut for the VDDS window. The script stops if a
 bump stands on no strap of its net or covers metal of another.
 
-Obstructions cover M1 to M9 over the whole die, opened two pitches around
-each signal pin and one M9 pitch around each supply port (467 rectangles).
-The implant layers of the router's abstract are left out. Note that an
-opening of one pitch left ``clk`` with no access point in the detailed
-router, most likely because the obstruction counts as wide metal, which needs
-72 nm of space on M5. You can route over the block on no layer; connect the supplies at the
-bumps only.
+Obstructions cover M1 to M9 over the whole die, opened two pitches around each
+signal pin and one M9 pitch around each supply port (467 rectangles). The
+implant layers of the router's abstract are left out. Note that an opening of
+one pitch left ``clk`` with no access point in the detailed router, most
+likely because the obstruction counts as wide metal, which needs 72 nm of
+space on M5. No wire of yours may cross the block on any layer, and the
+supplies connect at the bumps only.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -144,10 +143,10 @@ Both forms are handed off. The committed constraints are the source, with
 every clock, budget and exception and its reason. They take each port budget
 from the mean clock arrival through the sign-off command's helper
 (``/opt/signoff/sdc.tcl``), which needs ``set ::clock_tree_built 1`` before
-``read_sdc``; without it the budgets count from the clock port. The written
-files name the reference registers (``u_compress.distance[3][0][6]$_DFF_P_``
-for ``clk``, where record-01 took another register near the mean), and keep
-no reasons. Their macro derates name the slow libraries (for example
+``read_sdc``, or the budgets count from the clock port. The written files name
+the reference registers (``u_compress.distance[3][0][6]$_DFF_P_`` for ``clk``,
+where record-01 took another register near the mean), and keep no reasons.
+Their macro derates name the slow libraries (for example
 ``pvt_sensor_SS/pvt_sensor``), so at the typical and fast corners use the
 committed constraints.
 
@@ -170,14 +169,14 @@ any error line, exit code, missing end of a run or missing view.
      - Warnings
    * - abstract, sensor abstract, slow model, top netlist and constraints
      - OpenROAD
-     - one path reported through the model; the block placed on the
+     - one path reported through the model, and the block placed on the
        routing grid of a 680 x 499 um top, and all 333 ports routed to its
        pins with no routing marker
      - none
    * - netlist, each corner's SPEF, committed func constraints, at each
        corner
      - OpenSTA
-     - read; worst setup +80.1 ps at slow, worst hold +12.3 ps at fast
+     - read, worst setup +80.1 ps at slow and worst hold +12.3 ps at fast
      - 30 of the kit's libraries a session (1212, timing group from output
        port, in the SIMPLE libraries), 22 of 1010 (no common period of
        ``clk`` and ``clk_ring``, which the crossing bounds cover)
