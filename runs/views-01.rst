@@ -83,12 +83,12 @@ die, and ``flow/views_lef.py`` then rewrites the supply pins and the
 obstructions. The 333 signal pins stay as the router wrote them, on M4 along
 the west and east edges and on M5 along the north edge, and the check holds
 each against ``build/layout/floorplan.json`` for its layer, edge and place.
-Each supply pin has one port per bump of
-``build/layout/bumps_*.vsrc``: the M9 strap under the 16 um pad, 1.6 um wide.
-That gives 45 VDD, 50 VSS and 1 VDDS ports. The two VDD bumps beside the
-sensor (x = 341.928 um, y = 65.744 and 115.744 um) meet their strap over 15 um
-only, because the strap is cut for the VDDS window. The script stops if a
-bump stands on no strap of its net or covers metal of another.
+Each supply pin has one port per bump of ``build/layout/bumps_*.vsrc``: the M9
+strap under the 16 um pad, 1.6 um wide. That gives 45 VDD, 50 VSS and 1 VDDS
+ports. The two VDD bumps beside the sensor (x = 341.928 um, y = 65.744 and
+115.744 um) meet their strap over 15 um only, because the strap is cut for the
+VDDS window. The script stops if a bump stands on no strap of its net or
+covers metal of another.
 
 Obstructions cover M1 to M9 over the whole die, opened two pitches around each
 signal pin and one M9 pitch around each supply port (467 rectangles). The
@@ -169,17 +169,17 @@ any error line, exit code, missing end of a run or missing view.
      - Warnings
    * - abstract, sensor abstract, slow model, top netlist and constraints
      - OpenROAD
-     - one path reported through the model, and the block placed on the
-       routing grid of a 680 x 499 um top, and all 333 ports routed to its
-       pins with no routing marker
+     - reports a path through the model, places the block on the routing
+       grid of a 680 x 499 um top and routes all 333 ports to its pins with
+       no routing marker
      - none
    * - netlist, each corner's SPEF, committed func constraints, at each
        corner
      - OpenSTA
      - read, worst setup +80.1 ps at slow and worst hold +12.3 ps at fast
-     - 30 of the kit's libraries a session (1212, timing group from output
-       port, in the SIMPLE libraries), 22 of 1010 (no common period of
-       ``clk`` and ``clk_ring``, which the crossing bounds cover)
+     - 30 a session from the kit's SIMPLE libraries (1212, timing group
+       from output port) and 22 of 1010 (no common period of ``clk`` and
+       ``clk_ring``, whose crossings the bounds cover)
    * - committed shift constraints, written func and shift constraints, slow
      - OpenSTA
      - read
