@@ -196,7 +196,7 @@ $(VIEW_TIMING_SDC): constraints/galax_harq_func.sdc constraints/galax_harq_commo
 	grep -v '^\s*set_driving_cell' constraints/galax_harq_common.sdc > $(@D)/galax_harq_common.sdc
 	! grep -n 'set_driving_cell' $(@D)/galax_harq_common.sdc
 
-# Extraction and timing model of one corner; the slow session also writes the raw abstract and the netlists
+# Extraction and timing model of one corner, and from the slow session the raw abstract and the netlists
 $(VIEW_DIR)/galax_harq_%.lib $(VIEW_DIR)/galax_harq_%.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_TIMING_SDC) \
     $(COMMON_INPUTS) $(LATE_INPUTS) | $(LOG_DIR)
 	set -o pipefail; VIEW_CORNER=$* SDC=$(VIEW_TIMING_SDC) $(VIEW_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
@@ -233,7 +233,7 @@ $(SENSOR_COPIES) &: $(SENSOR_VIEWS)
 	mkdir -p $(VIEW_DIR)
 	cp $^ $(VIEW_DIR)/
 
-# Load every view as an integrator would; the views are read as they stand and never rebuilt here
+# Load every view as an integrator would. The views are read as they stand and never rebuilt here.
 VIEW_CHECK_DIR ?= $(BUILD)/checks/views
 VIEW_CHECK_THREADS ?= 4
 STA ?= sta

@@ -28,7 +28,7 @@ if {$corner eq "slow"} {
   # Write the abstract with every used layer blocked, for flow/views_lef.py to open at the pins
   write_abstract_lef -bloat_occupied_layers $work_dir/galax_harq.lef
 
-  # Leave taps, decaps and fillers out of the logical netlist; the netlist with supplies keeps them
+  # Leave taps, decaps and fillers out of the logical netlist, and keep them in the one with supplies
   set physical_cells {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -170,7 +170,8 @@ def main():
         supply_pins[net] = bump_pins(net, read_bumps(path), straps[net], others)
         print(f"views_lef: {net}, {len(supply_pins[net])} pins on {BUMP_LAYER} under its bumps")
 
-    # Obstruct every used routing layer but a pitch around each pin, so the top's router can reach the pins
+    # Obstruct every used routing layer but a little around each pin, so the top's router can reach the pins. Signal
+    # pins get two pitches, because the obstruction counts as wide metal and one pitch left a pin without access.
     layers = [layer for layer in obstructed if layer in pitches]
     skipped = [layer for layer in obstructed if layer not in pitches]
     if skipped:
