@@ -24,6 +24,7 @@ help:
 	@echo "make views        hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make hold-paths   hold paths by class on the clock tree, before and after the scan restitch"
 	@echo "make final-equiv  routed netlist equal to the synthesized one, scan held off"
+	@echo "make views-check  load every hand-off view; views-compare SIGNOFF_RUN=DIR holds the timing views to a run"
 	@echo "make signoff      everything from a clean checkout, then the sign-off run"
 
 # models
@@ -40,14 +41,15 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# Whole sign-off from a clean build: synthesis, layout, views, the routed netlist's equivalence, the sign-off command
-# and the project's own checks
+# Whole sign-off from a clean build: synthesis, layout, views and their load check, the routed netlist's equivalence,
+# the sign-off command, the project's own checks and the timing views against the sign-off run
 signoff:
 	$(MAKE) synth
-	$(MAKE) final views clock-check final-picture hold-paths
-	$(MAKE) final-equiv
+	$(MAKE) final views clock-check final-picture hold-paths hold-buffers
+	$(MAKE) final-equiv views-check
 	signoff run $(CONFIG) --out $(BUILD)/signoff/galax_harq
 	$(MAKE) own-checks SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
+	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
 
 # Continuous integration, as the CI machine runs it
 ci:

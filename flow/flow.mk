@@ -75,9 +75,14 @@ $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/floorplan.json $(LAYOUT_DIR)/power_sou
 	set -o pipefail; python3 flow/floorplan.py --netlist $(NETLIST) --cell-area $(FROZEN_CELL_AREA) --lef $(PLAN_LEFS) --out $(LAYOUT_DIR) \
 	  2>&1 | tee $(LOG_DIR)/plan.log
 
-$(LAYOUT_DIR)/%.odb $(LAYOUT_DIR)/%.def: $(HASH_DIR)/%.inputs | $(LOG_DIR)
+# The DEF is written behind the database by the same stage. A grouped rule for both made make redo a stage whenever
+# one goal named both files.
+$(LAYOUT_DIR)/%.odb: $(HASH_DIR)/%.inputs | $(LOG_DIR)
 	@echo "layout: $* stage, log in $(LOG_DIR)/$*.log"
 	set -o pipefail; $(PNR_RUN) -threads $(LAYOUT_THREADS) $(STAGE_DIR)/$*.tcl 2>&1 | tee $(LOG_DIR)/$*.log
+
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
+	@test -f $@
 
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
