@@ -562,8 +562,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/layout/views/`` from the final
-database. No record of a views run was available when this guide was written,
-so the list below follows the flow as it stands.
+database, and ``make views-check`` loads each of them in the tool that reads
+it. Run views-01 built and loaded them for the closure-02 layout: every view
+loaded, and a small top routed to all 333 pins of the abstract with no DRC
+marker.
 
 .. list-table::
    :header-rows: 1
@@ -571,10 +573,9 @@ so the list below follows the flow as it stands.
    * - View
      - Files
    * - layout
-     - ``galax_harq.gds``, with the SRAMs and the sensor as black boxes
+     - ``galax_harq.gds``, with the kit's standard cells merged
    * - abstract
-     - ``galax_harq.lef``, supply pins at the bumps and full-layer obstructions
-       opened at the pins
+     - ``galax_harq.lef``
    * - timing, one corner each
      - ``galax_harq_slow.lib``, ``galax_harq_typical.lib``,
        ``galax_harq_fast.lib``
@@ -582,17 +583,42 @@ so the list below follows the flow as it stands.
      - ``galax_harq_slow.spef``, ``galax_harq_typical.spef``,
        ``galax_harq_fast.spef``
    * - netlists
-     - ``galax_harq.v`` (logical), ``galax_harq_pg.v`` (with supplies)
+     - ``galax_harq.v`` (logical), ``galax_harq_pg.v`` (with supplies, for LVS)
    * - constraints
-     - ``galax_harq_func.sdc``, ``galax_harq_shift.sdc`` as resolved on the
-       layout, and the committed constraints under ``constraints/``
+     - ``constraints/galax_harq_func.sdc``, ``constraints/galax_harq_shift.sdc``
+       and ``constraints/galax_harq_common.sdc`` as committed, with their
+       reasons, and ``galax_harq_func.sdc``, ``galax_harq_shift.sdc`` as
+       resolved on the layout
    * - sensor
      - ``pvt_sensor.lef``, ``pvt_sensor_slow.lib``,
        ``pvt_sensor_typical.lib``, ``pvt_sensor_fast.lib``, ``pvt_sensor.sv``
 
-Each timing model is written in a session with its own corner alone, from
-constraints without the port driving cell, so that each view carries that
-corner's own clock-to-output delays.
+In the GDS each of the 16 banks, the table and the sensor is an empty cell of
+the macro's own name (``fakeram7_2048x39``, ``fakeram7_64x28``,
+``pvt_sensor``), placed with the DEF's location and orientation. It holds no
+outline, pin or obstruction, so your merge must read each macro's own layout
+under that name. The kit ships no SRAM layout and the sensor's layout comes
+from its supplier, so neither was merged here. The block's own wiring and
+straps lie over those cells in the top cell.
+
+The abstract has the 333 signal pins on M4 (west and east) and M5 (north),
+one supply port per bump on M9 (45 VDD, 50 VSS, 1 VDDS) and obstructions over
+M1 to M9 on the whole die, opened two pitches around each signal pin and one
+M9 pitch around each bump. It has no antenna data and no ``SYMMETRY``, so
+place the block unmirrored.
+
+Each timing model was written in a session with its own corner alone, from
+constraints without ``set_driving_cell``. The clock insertion is inside every
+arc (``clk`` 291.9 to 412.2 ps in the slow model, 181.6 to 249.8 ps in the
+fast one). The models are pessimistic against the block's sign-off timing at
+every compared port but one, by up to 89 ps at the ingress (``in_valid``
+setup) and up to 209 ps on the ring inputs, because the database carries the
+margins that the router adds to foretell sign-off. The one optimistic figure
+is the hold of ``in_ready`` at the slow corner, by 1.2 ps. Time the chip flat
+with the netlist and SPEF where that pessimism costs you. The resolved SDC
+files name the slow libraries in their macro derates, so use the committed
+constraints at the typical and fast corners. No shift-mode timing model was
+written.
 
 Estimates
 ---------
