@@ -104,6 +104,17 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 48,041
      - 7,670
 
+   * - signoff-02
+     - clean clone of 853c1cb, ``make signoff``
+     - synthesis to GDS, views, full sign-off and own checks, SIGNOFF PASS
+     - +79.1
+     - 0
+     - +12.1
+     - 0 in the final congestion report
+     - 0
+     - 48,041
+     - 7,670
+
 Records
 -------
 
@@ -120,3 +131,5 @@ Records
 * `pictures-01 <pictures-01.rst>`_
 * `pictures-02 <pictures-02.rst>`_
 * `views-01 <views-01.rst>`_
+* `signoff-02 <signoff-02.rst>`_
+* `release-1.0 <release-1.0.rst>`_

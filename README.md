@@ -11,7 +11,7 @@ sensor. The block is laid out flat in ASAP7 at 1.125 GHz.
 
 ![Placement of the routed block, run closure-02](doc/figures/layout.png)
 
-*Placement of the routed block (run closure-02, drawn by `make pictures`): the
+*Placement of the routed block (run closure-02, the layout of release 1.0, drawn by `make pictures`): the
 16 banks in the south row as facing pairs, the sensor at 70% and 35% with its
 15 um placement blockage, the datapath band along the north with the table
 SRAM on a VDD bump, ingress pins west, egress pins east. The supply mesh,
@@ -19,36 +19,38 @@ rails and routing are left out.*
 
 ## Status
 
-The layout of run closure-02 (RTL 613800a, flow at 2528361) passed the whole
-sign-off command with SIGNOFF PASS, and its figures are recorded in
-`runs/signoff.csv`. The project's own checks (scan shift through all 18 chains,
-the four-state reset check on the RTL and the routed netlist, VDDS drop, final
-targets) and the equivalence proof of the routed netlist passed on it. The
-release is judged by `make signoff` from a clean checkout, whose run is named
-in `runs/README.rst`. `signoff/pending` holds one project row: the locked cell
-count is twice the specification's estimate.
+**Release 1.0, commit 853c1cb. Signed off.** `make signoff` from a clean
+checkout of that commit (run signoff-02) gave SIGNOFF PASS with all 30 checks,
+the project's own checks (scan shift through all 18 chains, the four-state
+reset check on the RTL and the routed netlist, VDDS drop, final targets) all
+passed, and the hand-off views were built and loaded. `signoff run
+signoff/galax_harq.toml --release` on the same build also gave SIGNOFF PASS.
+The layout is byte for byte that of run closure-02, so the figures below hold
+for both. `runs/release-1.0.rst` records what was run and what was not.
+`signoff/pending` holds one project row: the locked cell count is twice the
+specification's estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured at 853c1cb | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +79.1 ps | closure-02 |
-| Hold at FF (and SS, TT) | >= 0 | +12.1 ps | closure-02 |
-| Ring and sensor clocks | 4 ns, 10 ns | met (sign-off slack, all modes) | closure-02 |
-| Scan shift mode | 10 ns on every clock | setup +834 ps, hold +12.1 ps | closure-02 |
-| Uncertainty | 27 ps setup, 8 ps hold | in the SDC, checked by sign-off | closure-02 |
-| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met; port registers within 11.2 ps of the mean | closure-02 |
-| Throughput | 16 LLRs a cycle | 16.0 (`bench_llr_per_cycle`) | closure-02 |
-| Size | about 48,000 cells | 34,290 synthesized, 48,041 placed with scan, clock tree and 7,249 hold buffers | closure-02 |
-| SLVT share | at most 32% of cells | 10.0% | closure-02, own check |
-| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um die (126,615 um2), 50.0% at the floorplan, aspect 1.88 | closure-02 |
-| Sensor keep-out | no cell within 8 um, no clock buffer within 15 um | 15.02 um, 15.22 um | closure-02, own check |
-| Static IR, VDD and VSS | at most 3% | 1.60% and 2.37% | closure-02 |
-| Static IR, VDDS | at most 2% | 0.21% | closure-02, own check |
-| Layers | M1 to M7 signal, M8 and M9 power | met | closure-02 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean (ASAP7 has no antenna rules) | closure-02 |
-| Coverage | 90% lines and branches | 99.3% lines, 99.1% branches | closure-02 |
-| Mutants | 85% and 70% caught | 93.3% and 90.0%, four survivors with no port-visible effect | closure-02 |
-| Scan | full scan, chains by clock | 18 chains (16 of 610 or 611 bits on clk, 468 on clk_ring, 36 on clk_sns), restitched by clock leaf, shifted clean | closure-02, own check |
-| Power, typical corner, workload | reported | 159.6 mW (136.1 mW in the SRAM estimates), 2.98 mW leakage | closure-02 |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +79.1 ps | signoff-02 |
+| Hold at FF (and SS, TT) | >= 0 | +12.1 ps | signoff-02 |
+| Ring and sensor clocks | 4 ns, 10 ns | met (sign-off slack, all modes) | signoff-02 |
+| Scan shift mode | 10 ns on every clock | setup +834 ps, hold +12.1 ps | signoff-02 |
+| Uncertainty | 27 ps setup, 8 ps hold | in the SDC, checked by sign-off | signoff-02 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met; port registers within 11.2 ps of the mean | signoff-02 |
+| Throughput | 16 LLRs a cycle | 16.0 (`bench_llr_per_cycle`) | signoff-02 |
+| Size | about 48,000 cells | 34,290 synthesized, 48,041 placed with scan, clock tree and 7,249 hold buffers | signoff-02 |
+| SLVT share | at most 32% of cells | 10.0% | signoff-02, own check |
+| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um die (126,615 um2), 50.0% at the floorplan, aspect 1.88 | signoff-02 |
+| Sensor keep-out | no cell within 8 um, no clock buffer within 15 um | 15.02 um, 15.22 um | signoff-02, own check |
+| Static IR, VDD and VSS | at most 3% | 1.60% and 2.37% | signoff-02 |
+| Static IR, VDDS | at most 2% | 0.21% | signoff-02, own check |
+| Layers | M1 to M7 signal, M8 and M9 power | met | signoff-02 |
+| DRC, LVS, antennas | clean | 0 markers judged, LVS clean by metal tracing (ASAP7 has no LVS deck or antenna rules) | signoff-02 |
+| Coverage | 90% lines and branches | 99.3% lines, 99.1% branches | signoff-02 |
+| Mutants | 85% and 70% caught | 93.3% and 90.0%, four survivors with no port-visible effect | signoff-02 |
+| Scan | full scan, chains by clock | 18 chains (16 of 610 or 611 bits on clk, 468 on clk_ring, 36 on clk_sns), restitched by clock leaf, shifted clean | signoff-02, own check |
+| Power, typical corner, workload | reported | 159.6 mW (136.1 mW in the SRAM estimates), 2.98 mW leakage | signoff-02 |
 
 SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path and the SRAM power are estimates. The sensor is an
