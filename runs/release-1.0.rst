@@ -64,10 +64,9 @@ RTL, routed netlist against the synthesized one, both equivalent), the whole
 sign-off command, the own checks (scan shift through all 18 chains, the
 four-state reset check on the RTL and the routed netlist in 24 runs, VDDS
 drop, final targets) and ``make views-compare``. The ``--release`` run
-repeated the whole sign-off command on that build. CI (``bash .ci/run``) passed
-8 of 8 steps from a clean clone of a9eb2bf with an empty HOME; the commits
-after it change no CI step's inputs except documents, the make files and the
-view and picture scripts.
+repeated the whole sign-off command on that build. CI (``bash .ci/run``)
+passed 8 of 8 steps from a clean clone of 0f8311b, the commit that records
+this release, with an empty HOME, in about 5 minutes.
 
 What was not checked
 --------------------
