@@ -32,24 +32,15 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import Netlist, read_model_outputs  # noqa: E402  the netlist reader of the scan shift check
+from scan_shift import CELL_MODELS, MACRO_MODELS, Netlist, read_model_outputs  # noqa: E402  the netlist reader of the scan shift check
 
 BENCH = "tests/xcheck/reset_xcheck_tb.sv"
 TOP = "reset_xcheck_tb"
 DUT = f"{TOP}.dut"
 PLATFORM = "platforms/asap7"
 CLOCK_GATE_MODEL = f"{PLATFORM}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-CELL_MODELS = (
-    "asap7sc7p5t_AO_RVT_TT_201020.v",
-    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-    "asap7sc7p5t_OA_RVT_TT_201020.v",
-    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-    "empty.v",
-)
 # Combinational cell functions for the reset trace of --cut-reset; SEQ is left out
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE")
-MACRO_MODELS = ("tb/models/fakeram7_2048x39.sv", "tb/models/fakeram7_64x28.sv", "tb/models/pvt_sensor.sv")
 
 # Domain, clock port, reset port, as the bench numbers them
 DOMAINS = (("core", "clk", "rst_n"), ("ring", "clk_ring", "rst_ring_n"), ("sensor", "clk_sns", "rst_sns_n"))
