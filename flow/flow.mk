@@ -125,7 +125,6 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 BLACK_BOXES := fakeram7_.*|pvt_sensor
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
-VIEW_SDC := $(VIEW_DIR)/sdc/galax_harq_func.sdc
 
 .PHONY: cts route final views eco clock-check final-picture hold-paths hold-buffers layout-late-clean
 
@@ -219,10 +218,7 @@ $(VIEW_DIR)/galax_harq.lef: $(VIEW_WORK_DIR)/galax_harq.lef flow/views_lef.py $(
 	  --bumps $(BUMP_FILES) --out $@.partial 2>&1 | tee $(LOG_DIR)/views_lef.log
 	mv $@.partial $@
 
-# Bring the merged layout up to date in a make of its own, because naming final.def or final.gds here beside final.odb
-# has make redo the final stage, which writes both
-$(VIEW_DIR)/galax_harq.gds: $(LAYOUT_DIR)/final.odb flow/views_gds.py | $(LOG_DIR)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_DIR)/final.gds
+$(VIEW_DIR)/galax_harq.gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def flow/views_gds.py | $(LOG_DIR)
 	mkdir -p $(@D)
 	set -o pipefail; $(PYTHON_EXE) flow/views_gds.py --gds $(LAYOUT_DIR)/final.gds --def $(LAYOUT_DIR)/final.def --top galax_harq \
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(PLAN_LEFS) --black-boxes '$(BLACK_BOXES)' --out $@.partial \

@@ -68,11 +68,6 @@ proc units_of {flops} {
   return $units
 }
 
-proc location {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc by_leaf {units} {
   set groups [dict create]
   foreach unit $units {
@@ -236,12 +231,8 @@ proc tail_term {name} {
   set term [[ord::get_db_block] findBTerm $name]
   while {1} {
     set net [$term getNet]
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      incr loads [$iterm isInputSignal]
-    }
     lassign [net_driver $net] kind driver
-    if {$loads > 1 || $kind ne "pin" || ![is_repeater [$driver getInst]]} {
+    if {[loads_of $net] > 1 || $kind ne "pin" || ![is_repeater [$driver getInst]]} {
       return $term
     }
     set term [[$driver getInst] findITerm A]
@@ -297,11 +288,7 @@ set removed 0
 set pending $old_nets
 while {[llength $pending]} {
   set pending [lassign $pending net]
-  set loads [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    incr loads [$iterm isInputSignal]
-  }
-  if {$loads} {
+  if {[loads_of $net]} {
     continue
   }
   lassign [net_driver $net] kind driver

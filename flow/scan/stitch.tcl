@@ -12,11 +12,6 @@ proc is_scan_flop {inst} {
   regexp {^SDF[HL]x\d_ASAP7} [[$inst getMaster] getName]
 }
 
-proc location {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Sort the flip-flops by clock domain and edge
 set domain [dict create]
 set falling [dict create]

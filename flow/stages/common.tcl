@@ -97,6 +97,21 @@ proc net_driver {net} {
   return {}
 }
 
+# Centre of a cell in database units
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Count the input pins and output ports on a net
+proc loads_of {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return $loads
+}
+
 # Follow a net forward through buffers and inverters to the pins and ports that it reaches.
 proc sinks_of {net} {
   set sinks {}
