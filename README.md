@@ -30,6 +30,12 @@ for both. `runs/release-1.0.rst` records what was run and what was not.
 `signoff/pending` holds one project row: the locked cell count is twice the
 specification's estimate.
 
+Commits 6bcec5e and fe18244, after the release, share repeated code of the scan
+scripts, the reset check and the view rules. The layout rebuilt from them is
+byte for byte the release layout, and scan shift, the reset check, both
+equivalence proofs and the views check passed on it, but no whole sign-off run
+was made on those commits. CI passed 8 of 8 steps from a clean clone of fe18244.
+
 | Target | Specification | Measured at 853c1cb | Run |
 |---|---|---|---|
 | Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +79.1 ps | signoff-02 |
