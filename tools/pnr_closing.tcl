@@ -25,3 +25,8 @@ proc hook_final_checks {prefix} {
     error "[file tail $prefix]: $faults wiring faults"
   }
 }
+
+# Route the hand-built clock trunk on M6 and M7, whose resistance is about 60% of M4 and M5
+proc hook_clock_trunk_routing {nets} {
+  set_net_routing -layers M6-M7 $nets
+}
