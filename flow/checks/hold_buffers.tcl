@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 
 # Name each hold buffer by the kinds of pin that its way through repeaters reaches
 set counts [dict create]
+set classes [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
@@ -14,7 +15,8 @@ foreach inst [$block getInsts] {
   }
   incr total
   set kinds {}
-  foreach sink [sinks_of [[$inst findITerm Y] getNet]] {
+  set output [[$inst findITerm Y] getNet]
+  foreach sink [expr {$output eq "NULL" ? {} : [sinks_of $output]}] {
     if {[string match *dbBTerm $sink]} {
       lappend kinds port
       continue
@@ -29,12 +31,33 @@ foreach inst [$block getInsts] {
       lappend kinds "gate input"
     }
   }
-  dict incr counts [join [lsort -unique $kinds] " + "]
+  set kinds [lsort -unique $kinds]
+  dict incr counts [join $kinds " + "]
+
+  # Class a buffer that reaches several kinds by the first of SRAM input, port, D pin or gate input, scan link
+  if {"macro" in $kinds} {
+    dict incr classes "SRAM input"
+  } elseif {"port" in $kinds} {
+    dict incr classes port
+  } elseif {[llength [lsearch -all -inline -not -exact $kinds "flip-flop SI"]]} {
+    dict incr classes "D pin or gate input"
+  } elseif {[llength $kinds]} {
+    dict incr classes "scan link"
+  } else {
+    error "hold buffers: [$inst getName] reaches no pin"
+  }
 }
 puts "hold buffers: $total in $::env(HOLD_STAGE).odb"
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "hold buffers: %6d reach %s" $count $kind]
 }
+
+# Count each buffer once in the classes of the hold paths
+foreach class {"scan link" "SRAM input" "D pin or gate input" port} {
+  set count [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
+  puts [format "hold buffers: %6d in class %s" $count $class]
+}
+puts [format "hold buffers: %6d in all classes" $total]
 
 # Count the hold buffers in series ahead of each scan input
 set strings [dict create]

@@ -10,6 +10,16 @@ from collections import Counter, defaultdict
 
 POINT = re.compile(r"^\s+(?:\d+\s+)?(?:-?[\d.]+\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$")
 EDGE = re.compile(r"\((?:rising|falling) edge-triggered flip-flop clocked by (\S+)\)|clocked by (\S+)\)")
+TERM = re.compile(r"^\s+(?:-?[\d.]+\s+){1,2}(?:[\^v]\s+)?(?:clock \S+ \((?:rise|fall) edge\)|clock source latency|"
+                  r"(?:input|output) external delay|clock uncertainty|clock reconvergence pessimism|library hold time|"
+                  r"data (?:arrival|required) time|slack \((?:MET|VIOLATED)\))\s*$")
+START = re.compile(r"^\S+(?: \([^()]+\))?\s*$")
+LAYOUT = re.compile(r"^(?:|-+|\s+Slew\s+Delay\s+Time\s+Description|Path (?:Group|Type): \S+|"
+                    r"Endpoint: \S+(?: \([^()]+\))?|\s+\([^()]+\))\s*$")
+TITLE = re.compile(r"^(?:|hold paths of \S+\.odb, .*|endpoints \d+)$")
+MACRO = re.compile(r"^(?:fakeram7_\S+|pvt_sensor)$")
+CLASSES = ("scan link", "SRAM input", "D pin or gate input", "crossing", "port")
+EARLY, LATE = 0.95, 1.05
 
 
 def parse(path):
@@ -17,7 +27,10 @@ def parse(path):
     header = re.search(r"^endpoints (\d+)$", text, re.M)
     if not header:
         raise ValueError(f"{path}: no endpoint count")
-    blocks = text.split("Startpoint: ")[1:]
+    blocks = text.split("Startpoint: ")
+    for line in blocks.pop(0).splitlines():
+        if not TITLE.match(line):
+            raise ValueError(f"{path}: unread line {line!r}")
     if len(blocks) != int(header.group(1)):
         raise ValueError(f"{path}: {len(blocks)} paths for {header.group(1)} endpoints")
     return [parse_path(block, path) for block in blocks]
@@ -28,6 +41,11 @@ def parse_path(block, path):
     record = {"start": lines[0].split()[0]}
     end_line = next(index for index, line in enumerate(lines) if line.startswith("Endpoint: "))
     record["end"] = lines[end_line].split()[1]
+    if not START.match(lines[0]):
+        raise ValueError(f"{path}: unread start point {lines[0]!r}")
+    for line in lines[1:]:
+        if not (POINT.match(line) or TERM.match(line) or LAYOUT.match(line)):
+            raise ValueError(f"{path}: unread line in the path to {record['end']}: {line!r}")
     clocks = [match.group(1) or match.group(2) for line in lines[:end_line + 2] for match in [EDGE.search(line)] if match]
     record["start_port"] = "input port" in " ".join(lines[0:end_line])
     record["end_port"] = "output port" in " ".join(lines[end_line:end_line + 2])
@@ -40,6 +58,7 @@ def parse_path(block, path):
     capture = [point(line) for line in lines[arrival_at:required_at] if point(line)]
     record["arrival"] = float(lines[arrival_at].split()[0])
     record["end_pin"] = launch[-1][2] if launch else record["end"]
+    record["end_cell"] = launch[-1][3] if launch else None
 
     def clock_pin(points):
         for index, (time, slew, pin, cell) in enumerate(points):
@@ -57,12 +76,15 @@ def parse_path(block, path):
         value = [line.split() for line in lines[arrival_at:required_at] if line.strip().endswith(name)]
         record[key] = float(value[0][0]) if value else 0.0
     slack = [line for line in lines if re.search(r"slack \((MET|VIOLATED)\)", line)]
-    if not slack:
-        raise ValueError(f"{path}: no slack for {record['end']}")
+    if len(slack) != 1:
+        raise ValueError(f"{path}: {len(slack)} slack lines for {record['end']}")
     record["slack"] = float(slack[0].split()[0])
     if launch and record["launch"]:
         record["data_delay"] = record["arrival"] - record["launch"]["time"]
         record["data_cells"] = len(launch) - record["launch"]["index"] - 3
+    if record["launch"] and record["capture"]:
+        record["launch_tree"] = launch[:record["launch"]["index"] + 1]
+        record["capture_tree"] = capture[:record["capture"]["index"] + 1]
     return record
 
 
@@ -79,9 +101,31 @@ def kind(record):
         return "port"
     if record["start_clock"] != record["end_clock"]:
         return "crossing"
+    if MACRO.match(record["end_cell"] or ""):
+        return "SRAM input"
     if record["end_pin"].endswith("/SI") and record["launch"]:
         return "scan link"
-    return "functional"
+    return "D pin or gate input"
+
+
+def uncommon(record, path):
+    launch, capture = record.get("launch_tree"), record.get("capture_tree")
+    if not launch:
+        raise ValueError(f"{path}: no launch and capture clock pins in the path to {record['end']}")
+    shared = 0
+    while shared < min(len(launch), len(capture)) and launch[shared][2] == capture[shared][2]:
+        shared += 1
+    if not shared:
+        raise ValueError(f"{path}: no common clock pin in the path to {record['end']}")
+    common = shared - 1
+    record["common_pin"] = launch[common][2]
+    record["launch_uncommon"] = launch[-1][0] - launch[common][0]
+    record["capture_uncommon"] = capture[-1][0] - capture[common][0]
+    record["common_gap"] = capture[common][0] - launch[common][0]
+
+    # Derate loss = 0.05 * launch uncommon / 0.95 + 0.05 * capture uncommon / 1.05
+    record["derate_loss"] = ((1 - EARLY) * record["launch_uncommon"] / EARLY +
+                             (LATE - 1) * record["capture_uncommon"] / LATE)
 
 
 def summary(values):
@@ -106,11 +150,11 @@ def main():
         for record in records:
             classes[kind(record)].append(record)
         rows = {}
-        print(f"  {'class':<12} {'below target':>12} {'violated':>9}")
-        for name in ("scan link", "functional", "crossing", "port"):
+        print(f"  {'class':<20} {'below target':>12} {'violated':>9}")
+        for name in CLASSES:
             group = classes.get(name, [])
             rows[name] = {"below_target": len(group), "violated": sum(r["slack"] < 0 for r in group)}
-            print(f"  {name:<12} {rows[name]['below_target']:>12} {rows[name]['violated']:>9}")
+            print(f"  {name:<20} {rows[name]['below_target']:>12} {rows[name]['violated']:>9}")
 
         # Split the scan links by what their two flops share
         links = classes.get("scan link", [])
@@ -146,8 +190,45 @@ def main():
             for share, group in sorted(by_share.items()):
                 print(f"  {share:<10} skew {summary([r['capture']['time'] - r['launch']['time'] + r['crpr'] for r in group])},"
                       f" SI hold {summary([r['hold_time'] for r in group])}, slack {summary([r['slack'] for r in group])}")
+
+        # Split the register pairs by their uncommon clock latency and what they share
+        pairs = classes.get("D pin or gate input", [])
+        leaves, gates = Counter(), Counter()
+        terms = defaultdict(list)
+        for record in pairs:
+            uncommon(record, report)
+            launch, capture = record["launch"], record["capture"]
+            leaves["same leaf" if launch["leaf"] == capture["leaf"] else "different leaf"] += 1
+            gates["no gate" if not launch["gate"] and not capture["gate"] else
+                  "same gate" if launch["gate"] == capture["gate"] else "different gate"] += 1
+            terms["slack"].append(record["slack"])
+            terms["launch uncommon"].append(record["launch_uncommon"])
+            terms["capture uncommon"].append(record["capture_uncommon"])
+            terms["uncommon sum"].append(record["launch_uncommon"] + record["capture_uncommon"])
+            terms["derate loss"].append(record["derate_loss"])
+            terms["skew after CRPR"].append(capture["time"] - launch["time"] + record["crpr"])
+            terms["CRPR"].append(record["crpr"])
+            terms["CRPR residual"].append(record["common_gap"] + record["crpr"])
+            terms["hold time"].append(record["hold_time"])
+            terms["uncertainty"].append(record["uncertainty"])
+            terms["data delay"].append(record["data_delay"])
+            terms["data cells"].append(record["data_cells"])
+            terms["slack + derate loss"].append(record["slack"] + record["derate_loss"])
+        clear = sum(r["slack"] + r["derate_loss"] >= args.target for r in pairs)
+        if pairs:
+            print("  D pin or gate input by leaf: " + ", ".join(f"{name} {leaves[name]}" for name in ("same leaf", "different leaf")))
+            print("  D pin or gate input by gate: " +
+                  ", ".join(f"{name} {gates[name]}" for name in ("same gate", "different gate", "no gate")))
+            print(f"  {'D pin part (ps)':<22} min / median / max")
+            for name, values in terms.items():
+                print(f"  {name:<22} {summary(values)}")
+            print(f"  at or above the target without the derate loss: {clear} of {len(pairs)}")
         result[report] = {"classes": rows, "scan_link_shares": dict(shares),
-                          "scan_link_parts": {name: summary(values) for name, values in parts.items() if name != "leaf"}}
+                          "scan_link_parts": {name: summary(values) for name, values in parts.items() if name != "leaf"},
+                          "d_pin_leaves": {name: leaves[name] for name in ("same leaf", "different leaf")},
+                          "d_pin_gates": {name: gates[name] for name in ("same gate", "different gate", "no gate")},
+                          "d_pin_parts": {name: summary(values) for name, values in terms.items()},
+                          "d_pin_clear_without_derate": clear}
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(result, handle, indent=1)
