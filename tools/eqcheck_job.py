@@ -65,6 +65,8 @@ def main():
                         help="a netlist already proved equal to the RTL, compared register by register")
     parser.add_argument("--scan", action="store_true",
                         help="the netlist has stitched chains: compare without the scan outputs")
+    parser.add_argument("--cloned-gates", action="store_true",
+                        help="the netlist holds copies of clock gates, each on the enable of its original")
     parser.add_argument("rtl", nargs="+", type=Path)
     arguments = parser.parse_args()
 
@@ -101,6 +103,7 @@ def main():
             f"verilog_design2_top: '{TOP}'",
             f"liberty_files: {yaml_list(liberty)}",
             "registers: paired",
+            *(["cloned_gates: allow"] if arguments.cloned_gates else []),
             f"clock: {yaml_list(CLOCKS)}",
             "control_rule: off",
             f"constants: {{{held}}}",

@@ -63,6 +63,6 @@ EQUIV_LAYOUT_DIR = $(or $(LAYOUT_DIR),$(BUILD)/layout)
 final-equiv: synth-equiv
 	@echo "=== equivalence of the routed netlist with the synthesized netlist"
 	test -f $(EQUIV_LAYOUT_DIR)/final.v
-	python3 tools/eqcheck_job.py --scan --golden $(SYNTH_NETLIST) --netlist $(EQUIV_LAYOUT_DIR)/final.v \
+	python3 tools/eqcheck_job.py --scan --cloned-gates --golden $(SYNTH_NETLIST) --netlist $(EQUIV_LAYOUT_DIR)/final.v \
 	    --out $(EQUIV_LAYOUT_DIR)/equiv_final --threads $(SYNTH_THREADS) $(RTL_FILES)
 	cd $$(realpath $(EQUIV_LAYOUT_DIR)/equiv_final) && $(EQUIV) --config job.yaml
