@@ -22,6 +22,7 @@ help:
 	@echo "make place        floorplan, grid, scan and placement"
 	@echo "make final        clock tree, routing, fill and GDS"
 	@echo "make views        hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make clock-levels clk tree by level and sink group, SRAM clock lead, before repair and as routed"
 	@echo "make hold-paths   hold paths by class on the clock tree, before and after the scan restitch"
 	@echo "make final-equiv  routed netlist equal to the synthesized one, scan held off"
 	@echo "make views-check  load every hand-off view; views-compare SIGNOFF_RUN=DIR holds the timing views to a run"
@@ -45,7 +46,7 @@ bench:
 # the sign-off command, the project's own checks and the timing views against the sign-off run
 signoff:
 	$(MAKE) synth
-	$(MAKE) final views clock-check final-picture hold-paths hold-buffers
+	$(MAKE) final views clock-check clock-levels final-picture hold-paths hold-buffers
 	$(MAKE) final-equiv views-check
 	signoff run $(CONFIG) --out $(BUILD)/signoff/galax_harq
 	$(MAKE) own-checks SIGNOFF_RUN=$(BUILD)/signoff/galax_harq

@@ -112,7 +112,7 @@ LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detai
 LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
 
 place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
-cts_inputs := $(LAYOUT_DIR)/place_repair.odb $(SDC) $(LATE_INPUTS)
+cts_inputs := $(LAYOUT_DIR)/place_repair.odb $(SDC) $(LATE_INPUTS) $(STAGE_DIR)/clock_groups.tcl
 scan_restitch_inputs := $(LAYOUT_DIR)/cts.odb $(SDC) $(LATE_INPUTS) flow/scan/restitch.tcl
 cts_repair_inputs := $(LAYOUT_DIR)/scan_restitch.odb $(SDC) $(LATE_INPUTS)
 global_route_inputs := $(LAYOUT_DIR)/cts_repair.odb $(SDC) $(LATE_INPUTS)
@@ -126,7 +126,7 @@ BLACK_BOXES := fakeram7_.*|pvt_sensor
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
 
-.PHONY: cts route final views eco clock-check final-picture hold-paths hold-buffers layout-late-clean
+.PHONY: cts route final views eco clock-check clock-levels final-picture hold-paths hold-buffers layout-late-clean
 
 cts: $(LAYOUT_DIR)/cts_repair.odb
 
@@ -158,6 +158,15 @@ clock-check: $(LAYOUT_DIR)/final.odb flow/checks/clock_tree.tcl
 	    | tee $(LAYOUT_DIR)/reports/final.clock_tree.$$corner.rpt || exit 1; \
 	done
 
+# Tree of clk by level and sink group, with the SRAM clock lead, at both corners, before repair and as routed
+clock-levels: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/cts.odb flow/checks/clock_levels.tcl
+	mkdir -p $(LAYOUT_DIR)/reports
+	for stage in cts final; do for corner in slow fast; do \
+	  CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/clock_levels.tcl \
+	    > $(LAYOUT_DIR)/reports/$$stage.clock_levels.$$corner.rpt 2>&1 || exit 1; \
+	  grep '^clock levels: ' $(LAYOUT_DIR)/reports/$$stage.clock_levels.$$corner.rpt; \
+	done; done
+
 # Hold paths at the fast corner in both modes, on the clock tree before and after the restitch, ahead of repair
 HOLD_DIR := $(LAYOUT_DIR)/reports/hold
 hold-paths: $(LAYOUT_DIR)/scan_restitch.odb flow/checks/hold_paths.tcl flow/checks/hold_paths.py
@@ -166,14 +175,14 @@ hold-paths: $(LAYOUT_DIR)/scan_restitch.odb flow/checks/hold_paths.tcl flow/chec
 	  HOLD_STAGE=$$stage HOLD_CORNER=fast HOLD_WINDOW=0 SDC=constraints/galax_harq_$$mode.sdc HOLD_REPORT=$(HOLD_DIR)/$$stage.$$mode.rpt \
 	    $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/hold_paths.tcl > $(HOLD_DIR)/$$stage.$$mode.log 2>&1 || exit 1; \
 	done; done
-	python3 flow/checks/hold_paths.py $(foreach stage,cts scan_restitch,$(foreach mode,func shift,$(HOLD_DIR)/$(stage).$(mode).rpt)) \
+	set -o pipefail; python3 flow/checks/hold_paths.py $(foreach stage,cts scan_restitch,$(foreach mode,func shift,$(HOLD_DIR)/$(stage).$(mode).rpt)) \
 	  --json $(HOLD_DIR)/summary.json | tee $(HOLD_DIR)/summary.txt
 
-# Hold buffers of the final layout by the pins they reach
+# Hold buffers of the final layout by the pins they reach, and each once by the class of hold path
 hold-buffers: $(LAYOUT_DIR)/final.odb flow/checks/hold_buffers.tcl
 	mkdir -p $(HOLD_DIR)
 	set -o pipefail; HOLD_STAGE=final $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/hold_buffers.tcl 2>&1 \
-	  | grep '^hold buffers' | tee $(HOLD_DIR)/final.buffers.txt
+	  | grep -E '^hold buffers|ERROR|Error' | tee $(HOLD_DIR)/final.buffers.txt
 
 # Hand-off views, each timing view in a session of its own, from constraints without the port driving cell
 VIEW_THREADS ?= 4

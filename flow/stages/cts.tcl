@@ -3,6 +3,7 @@
 set stage cts
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 open_corner_stage place_repair
 read_constraints
@@ -11,6 +12,51 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set microns [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set die [$block getDieArea]
+
+# Build the whole clk tree in SLVT, which takes about 15% off its insertion delay for under 2% of the cells
+set clock_vt SL
+
+proc add_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  set held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  [$inst findITerm A] connect $input
+  $input setDoNotTouch $held
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x) - [[$inst getMaster] getWidth] / 2}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Registers behind a clock pin: one for a register, all of its registers for a clock gate
+proc weight_of {pin} {
+  set inst [$pin getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    incr count [$load isInputSignal]
+  }
+  return $count
+}
+
+proc centroid {pins} {
+  set x 0.0
+  set y 0.0
+  set total 0
+  foreach pin $pins {
+    lassign [location [$pin getInst]] pin_x pin_y
+    set weight [weight_of $pin]
+    set x [expr {$x + $weight * $pin_x}]
+    set y [expr {$y + $weight * $pin_y}]
+    incr total $weight
+  }
+  list [expr {$x / $total}] [expr {$y / $total}]
+}
 
 # Find the banks and the channels between facing pairs
 set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
@@ -21,7 +67,7 @@ foreach {west east} $banks {
   if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
     error "cts: [$west getName] and [$east getName] do not face each other"
   }
-  lappend channels [list [[$west getBBox] xMax] [[$east getBBox] xMin]]
+  lappend channels [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
   set bank_top [expr {max($bank_top, [[$west getBBox] yMax], [[$east getBBox] yMax])}]
 }
 stage_message "[llength $channels] bank channels, bank row top at [expr {double($bank_top) / $microns}] um"
@@ -38,142 +84,297 @@ foreach pin [$core_clock getITerms] {
 }
 stage_message "[llength $memory_clocks] SRAM clock pins taken off the tree"
 
-# Lay the trunk along the south edge of the band, one tap over each channel, and a branch head in each channel mouth
-set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set taps {}
-foreach channel $channels {
-  lassign $channel channel_west channel_east
-  set index [llength $taps]
-  set x [expr {($channel_west + $channel_east) / 2}]
-
-  set trunk [odb::dbInst_create $block $tap_master clock_trunk_$index]
-  set trunk_net [odb::dbNet_create $block clock_trunk_net_$index]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $core_clock
-  [$trunk findITerm Y] connect $trunk_net
-  $trunk setLocation $x [expr {$bank_top + 4 * $row_height}]
-  $trunk setPlacementStatus PLACED
-
-  set branch [odb::dbInst_create $block $tap_master clock_branch_$index]
-  set branch_net [odb::dbNet_create $block clock_branch_net_$index]
-  $branch_net setSigType CLOCK
-  [$branch findITerm A] connect $trunk_net
-  [$branch findITerm Y] connect $branch_net
-  $branch setLocation $x [expr {$bank_top - 8 * $row_height}]
-  $branch setPlacementStatus PLACED
-
-  lappend taps [list $x $trunk_net $branch_net]
-}
-
-# Hang every clock sink on its tap: in the bank row on the nearest channel's branch, in the band on the trunk tap above
-set hung [dict create band 0 channel 0]
-foreach pin [$core_clock getITerms] {
-  set inst [$pin getInst]
-  if {[string match clock_trunk_* [$inst getName]]} {
-    continue
+# Cut pins into clusters of equal weight along the longer side of their spread, then settle them by nearest centre
+proc clusters_of {pins count} {
+  set points [lmap pin $pins {concat [location [$pin getInst]] [list $pin [weight_of $pin]]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set total [tcl::mathop::+ {*}[lmap point $points {lindex $point 3}]]
+  set clusters [lrepeat $count {}]
+  set sum 0
+  foreach point $points {
+    set index [expr {min($count - 1, int($sum * $count / $total))}]
+    lset clusters $index [concat [lindex $clusters $index] [list [lindex $point 2]]]
+    incr sum [lindex $point 3]
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest {}
-  set distance 1e12
-  foreach tap $taps {
-    if {abs([lindex $tap 0] - $x) < $distance} {
-      set distance [expr {abs([lindex $tap 0] - $x)}]
-      set nearest $tap
+  for {set round 0} {$round < 4 && $count > 1} {incr round} {
+    set clusters [lmap cluster $clusters {expr {[llength $cluster] ? [list $cluster] : [continue]}}]
+    set clusters [lmap cluster $clusters {lindex $cluster 0}]
+    set count [llength $clusters]
+    set centres [lmap cluster $clusters {centroid $cluster}]
+    set clusters [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y pin
+      set best 0
+      set gap 1e18
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $gap} {
+          set gap $distance
+          set best $index
+        }
+      }
+      lset clusters $best [concat [lindex $clusters $best] [list $pin]]
     }
   }
-  lassign $nearest tap_x trunk_net branch_net
-  $pin disconnect
-  if {[$box yMax] <= $bank_top} {
-    $pin connect $branch_net
-    dict incr hung channel
-  } else {
-    $pin connect $trunk_net
-    dict incr hung band
+  set clusters [lmap cluster $clusters {expr {[llength $cluster] ? [list $cluster] : [continue]}}]
+  lmap cluster $clusters {lindex $cluster 0}
+}
+
+proc spread_of {pins} {
+  set xs [lmap pin $pins {lindex [location [$pin getInst]] 0}]
+  set ys [lmap pin $pins {lindex [location [$pin getInst]] 1}]
+  expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+
+# Split each clock gate with more than 96 registers, or with registers more than 60 um apart, into copies, one per
+# cluster of its registers, so that no gated branch needs more than one leaf level below its gate
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
+set gate_limit 96
+set gate_span [expr {60 * $microns}]
+set gates [lmap pin [$core_clock getITerms] {expr {[string match ICG* [[[$pin getInst] getMaster] getName]] ? [$pin getInst] : [continue]}}]
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [lmap pin [$output getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  set count [expr {max(int(ceil([llength $loads] / double($gate_limit))), int(ceil([spread_of $loads] / double($gate_span))))}]
+  set clusters [clusters_of $loads $count]
+
+  # Move the gate to its first cluster and give every other cluster a copy
+  $gate swapMaster $gate_master
+  lassign [centroid [lindex $clusters 0]] x y
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  for {set index 1} {$index < [llength $clusters]} {incr index} {
+    set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+    set copy_output [odb::dbNet_create $block [$output getName]_copy$index]
+    $copy_output setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_output
+    foreach pin [lindex $clusters $index] {
+      $pin disconnect
+      $pin connect $copy_output
+    }
+    lassign [centroid [lindex $clusters $index]] x y
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    incr copies
   }
 }
-stage_message "[dict get $hung band] band sinks on the trunk, [dict get $hung channel] bank-row sinks on the channel branches"
+stage_message "[llength $gates] clock gates sized to [$gate_master getName] and moved to their registers, $copies copies added"
+
+# Feed four hubs from a root below the clk pin: two over the dense middle of the band and two arms out to its ends
+set column_width [expr {double([$die dx]) / 8}]
+set hub_y [expr {$bank_top + 8 * $microns}]
+set root_x [[[$core_clock getBTerms] getBBox] xMin]
+set root [add_buffer clock_root BUFx24_ASAP7_75t_$clock_vt $root_x [expr {$hub_y + 12 * $microns}] $core_clock]
+
+set hubs {}
+foreach {name x} [list west_arm [expr {2 * $column_width}] west_hub [expr {3 * $column_width}] \
+                       east_hub [expr {5 * $column_width}] east_arm [expr {6 * $column_width}]] {
+  lappend hubs $x [add_buffer clock_$name BUFx24_ASAP7_75t_$clock_vt $x $hub_y $root]
+}
+proc hub_for {x} {
+  set best {}
+  set gap 1e18
+  foreach {hub_x net} $::hubs {
+    if {abs($hub_x - $x) < $gap} {
+      set gap [expr {abs($hub_x - $x)}]
+      set best $net
+    }
+  }
+  return $best
+}
+
+# Hang the bank-row sinks on two heads in each channel, one for each half of its height, behind a mouth buffer
+set band_sinks {}
+set channel_sinks [dict create]
+foreach pin [$core_clock getITerms] {
+  set inst [$pin getInst]
+  if {[$inst getName] eq "clock_root"} {
+    continue
+  }
+  $pin disconnect
+  lassign [location $inst] x y
+  if {$y >= $bank_top} {
+    lappend band_sinks $pin
+    continue
+  }
+  set best 0
+  set gap 1e18
+  for {set index 0} {$index < [llength $channels]} {incr index} {
+    if {abs([lindex $channels $index] - $x) < $gap} {
+      set gap [expr {abs([lindex $channels $index] - $x)}]
+      set best $index
+    }
+  }
+  dict lappend channel_sinks [list $best [expr {$y < $bank_top / 2}]] $pin
+}
+set heads 0
+set mouths {}
+dict for {key pins} $channel_sinks {
+  lassign $key channel lower
+  set x [lindex $channels $channel]
+  if {![dict exists $mouths $channel]} {
+    dict set mouths $channel [add_buffer clock_channel_$channel BUFx16f_ASAP7_75t_$clock_vt $x [expr {$bank_top - 6 * $row_height}] [hub_for $x]]
+  }
+  set net [add_buffer clock_channel_${channel}_$lower BUFx16f_ASAP7_75t_$clock_vt $x [expr {($lower ? 0.25 : 0.75) * $bank_top}] [dict get $mouths $channel]]
+  foreach pin $pins {
+    $pin connect $net
+  }
+  incr heads
+}
+
+# Hang the band sinks on sub-taps of at most 400 sinks each, at the centres of their clusters
+set subtap_limit 400
+set regions [dict create]
+foreach pin $band_sinks {
+  lassign [location [$pin getInst]] x y
+  dict lappend regions [hub_for $x] $pin
+}
+set subtaps 0
+dict for {hub pins} $regions {
+  set weight [tcl::mathop::+ {*}[lmap pin $pins {weight_of $pin}]]
+  foreach cluster [clusters_of $pins [expr {int(ceil($weight / double($subtap_limit)))}]] {
+    lassign [centroid $cluster] x y
+    set net [add_buffer clock_subtap_$subtaps BUFx12f_ASAP7_75t_$clock_vt $x $y $hub]
+    foreach pin $cluster {
+      $pin connect $net
+    }
+    incr subtaps
+  }
+}
+stage_message "[expr {[llength $hubs] / 2}] hubs feed $subtaps sub-taps over the band and $heads channel heads"
 global_connect
 detailed_placement
+run_hook clock_trunk_routing [lmap inst [$block getInsts] {expr {[regexp {^clock_(root|west|east|channel_\d+)$} [$inst getName]] ? [[[$inst findITerm Y] getNet] getName] : [continue]}}]
 
-# Build the trees below the taps, and the local trees of clk_ring and clk_sns
-set tree_options [list -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L]
+# Keep the hand-built levels as they are, and build the trees below them and those of clk_ring and clk_sns
+set trunk_cells [lmap inst [$block getInsts] {expr {[regexp {^clock_(root|west|east|subtap|channel)} [$inst getName]] ? $inst : [continue]}}]
+foreach inst $trunk_cells {
+  $inst setDoNotTouch 1
+  [[$inst findITerm A] getNet] setDoNotTouch 1
+}
+set tree_options [list -buf_list [lmap size {BUFx24 BUFx16f BUFx12f BUFx8 BUFx4f} {format %s_ASAP7_75t_%s $size $clock_vt}]]
 clock_tree_synthesis {*}$tree_options {*}[run_hook clock_tree_options]
-
-# Find the ungated nets of the tree and the time at which each is driven
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set feeds {}
-foreach net [$block getNets] {
-  lassign [net_driver $net] kind driver
-  if {$kind ne "pin" || ![is_repeater [$driver getInst]]} {
-    continue
-  }
-  lassign [source_of $net] source_kind source
-  if {$source_kind ne "port" || [$source getName] ne "clk"} {
-    continue
-  }
-  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  lappend feeds $net [$driver getInst] [get_property $driver_pin arrival_max_rise]
-}
-set register_arrivals {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend register_arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-stage_message "[llength $feeds] ungated nets, registers clocked [format %.1f $register_mean] ps after the edge on average"
 
-# Hang each SRAM clock pin through a leaf buffer of its own on the ungated net near it whose time suits best. The pin is
-# aimed 60 ps ahead of the registers, which covers most of the SRAMs' 50 ps input hold and still leaves the address
-# and write data most of a cycle.
-set memory_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set memory_lead 60.0
-set memory_buffer_delay 40.0
-set reach [expr {80 * $microns}]
-set wanted [expr {$register_mean - $memory_lead - $memory_buffer_delay}]
+# Aim every group at the latest group as the builder left it. Channel heads are aimed 6 ps later than sub-taps,
+# because their long feeds come out about 9 ps faster at the slow corner once routed than the placement estimate
+# says, and relatively slower at the fast corner, where wire delay does not shrink with the cells.
+set channel_bias 6.0
+set groups [dict create]
+foreach inst $trunk_cells {
+  if {[regexp {^clock_(subtap|channel_\d+_)} [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [registers_below $net]]} {
+      dict set groups $net [expr {[string match clock_channel* [$inst getName]] ? -$channel_bias : 0.0}]
+    }
+  }
+}
+set target [tcl::mathfunc::max {*}[lmap {net lead} $groups {expr {[mean_of [registers_below $net]] + $lead}}]]
+stage_message "[dict size $groups] groups aimed at [format %.1f $target] ps, the latest after the builder"
+
+# Hang each SRAM clock pin through a buffer of its own on the nearest hub. The pin is aimed 110 ps ahead of the
+# registers at the slow corner, so that at the fast corner, where the lead shrinks to about 0.65 of it, it still
+# covers the SRAMs' 50 ps input hold and the 8 ps hold uncertainty.
+set memory_lead 110.0
 foreach inst $memory_clocks {
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set feed NULL
-  set best 1e12
-  set nearest NULL
-  set nearest_gap 1e12
-  foreach {net driver arrival} $feeds {
-    lassign [$driver getLocation] x y
-    set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$gap < $nearest_gap} {
-      set nearest_gap $gap
-      set nearest $net
-    }
-    if {$gap <= $reach && abs($arrival - $wanted) < $best} {
-      set best [expr {abs($arrival - $wanted)}]
-      set feed $net
-    }
-  }
-  if {$feed eq "NULL"} {
-    set feed $nearest
-  }
-  if {$feed eq "NULL"} {
-    error "cts: no ungated net of clk for [$inst getName]"
-  }
-
+  set feed [hub_for $pin_x]
   set index [llength [get_cells -quiet memory_clock_*]]
-  set buffer [odb::dbInst_create $block $memory_master memory_clock_$index]
-  set net [odb::dbNet_create $block memory_clock_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
   set side [expr {$pin_x > [[$inst getBBox] xMin] + [[$inst getBBox] dx] / 2 ? 1 : -1}]
-  $buffer setLocation [expr {$pin_x + $side * 2 * $row_height}] [expr {$pin_y - 2 * $row_height}]
-  $buffer setPlacementStatus PLACED
-  stage_message "[$inst getName] clocked through [$buffer getName] from [$feed getName]"
+  set net [add_buffer memory_clock_$index BUFx12f_ASAP7_75t_$clock_vt [expr {$pin_x + $side * 2 * $row_height}] [expr {$pin_y - 2 * $row_height}] $feed]
+  $pin connect $net
+  dict set groups $net $memory_lead
+  stage_message "[$inst getName] clocked through memory_clock_$index from [$feed getName]"
 }
 global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Delay each group that is early by at least half a buffer, one buffer ahead of its driver a round
+set delay_master [$db findMaster BUFx4f_ASAP7_75t_$clock_vt]
+set delay_step 18.0
+for {set round 0} {$round < 16} {incr round} {
+  set added 0
+  set errors {}
+  dict for {net lead} $groups {
+    set error [expr {$target - $lead - [group_time $net]}]
+    lappend errors $error
+    if {$round == 0 && $error < -$delay_step / 2} {
+      stage_message [format "group %s is %.1f ps late" [$net getName] [expr {-$error}]]
+    }
+    if {$error < $delay_step / 2} {
+      continue
+    }
+    set driver [driver_of $net]
+    set input [$driver findITerm A]
+    set feed [$input getNet]
+    set name [$driver getName]_delay$round
+    set inner [odb::dbNet_create $block ${name}_net]
+    $inner setSigType CLOCK
+    foreach object [list $feed $driver] {
+      $object setDoNotTouch 0
+    }
+    $input disconnect
+    $input connect $inner
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $inner
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x [expr {$y + $row_height}]
+    $buffer setPlacementStatus PLACED
+    foreach object [list $feed $inner $driver $buffer] {
+      $object setDoNotTouch 1
+    }
+    incr added
+  }
+  stage_message [format "balancing round %d: groups from %.1f ps early to %.1f ps late, %d delay buffers added" \
+    $round [tcl::mathfunc::max {*}$errors] [expr {-[tcl::mathfunc::min {*}$errors]}] $added]
+  if {!$added} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Trim what is left with the threshold voltage of each group's driver, which keeps its footprint
+foreach net [dict keys $groups] {
+  set driver [driver_of $net]
+  set lead [dict get $groups $net]
+  set best_master [$driver getMaster]
+  set best_error [expr {abs($target - $lead - [group_time $net])}]
+  regexp {^(.*_ASAP7_75t_)[A-Z]+$} [$best_master getName] -> stem
+  foreach flavor {R SL L} {
+    set master [$db findMaster $stem$flavor]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $driver setDoNotTouch 0
+    $driver swapMaster $master
+    $driver setDoNotTouch 1
+    set error [expr {abs($target - $lead - [group_time $net])}]
+    if {$error < $best_error - 0.5} {
+      set best_error $error
+      set best_master $master
+    }
+  }
+  $driver setDoNotTouch 0
+  $driver swapMaster $best_master
+  $driver setDoNotTouch 1
+}
+set errors [lmap {net lead} $groups {expr {$target - $lead - [group_time $net]}}]
+stage_message [format "groups trimmed to within %.1f ps early and %.1f ps late" [tcl::mathfunc::max {*}$errors] [expr {-[tcl::mathfunc::min {*}$errors]}]]
 
 # Legalize the tree
 detailed_placement
