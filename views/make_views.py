@@ -39,11 +39,10 @@ PINS = [
     ("alarm", "output", 1),
 ]
 
-# figures of the analog team, in ps, fF and mA
+# figures of the analog team, in ps and fF
 CLOCK_TO_OUTPUT = 2500.0
 SETUP = 1500.0
 HOLD = 300.0
-SUPPLY_CURRENT = 1.0
 CLOCK_CAPACITANCE = 1.2
 INPUT_CAPACITANCE = 0.8
 OUTPUT_MAX_CAPACITANCE = 46.08
@@ -182,7 +181,8 @@ def output_pin_body():
 def write_liberty(path, role):
     corner, condition, voltage, temperature = CORNERS[role]
     library = f"{CELL}_{corner}"
-    leakage = voltage * SUPPLY_CURRENT * 1e6
+    # Carry no leakage, since the sensor's 1 mA on VDDS is a fixed load of the power analysis, which would count it twice
+    leakage = 0
 
     lines = [
         f"/* PVT sensor timing, {role} corner, written by {GENERATOR} */",

@@ -61,10 +61,10 @@ library (pvt_sensor_FF) {
     area : 900;
     is_macro_cell : true;
     dont_touch : true;
-    cell_leakage_power : 770000;
+    cell_leakage_power : 0;
     leakage_power () {
       related_pg_pin : VDDS;
-      value : 770000;
+      value : 0;
     }
     pg_pin (VDDS) {
       voltage_name : VDDS;
