@@ -4,7 +4,7 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 SIGNOFF_RUN ?= $(BUILD)/signoff/galax_harq
-OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets
+OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets tree-targets
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -32,6 +32,11 @@ final-targets:
 	  > $(CHECKS_DIR)/final.clock_tree.slow.rpt 2>&1 || echo "final targets: the clock tree report ended with exit code $$?"
 	python3 flow/checks/final_targets.py --def $(LAYOUT_DIR)/final.def --plan $(LAYOUT_DIR)/floorplan.json \
 	  --lef $(PLAN_LEFS) --clock-report $(CHECKS_DIR)/final.clock_tree.slow.rpt
+
+# Clock tree and hold repair of a finished sign-off run against the release 1.1 targets, from the reports of make
+# clock-levels and make hold-buffers. A miss whose key signoff/pending lists is open; any other miss fails.
+tree-targets:
+	python3 flow/checks/tree_targets.py --run $(SIGNOFF_RUN) --reports $(LAYOUT_DIR)/reports --pending signoff/pending
 
 # Run every check to its end
 own-checks:
