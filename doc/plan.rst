@@ -298,12 +298,37 @@ sensor.
 Clock structure
 ---------------
 
-``clk`` has a trunk along the band and a branch down each bank channel. The
-SRAM clock pins are taken off the macro tree and hung on the register tree, so
-that the banks are clocked with their slot registers. Clock gates sit on the
-codebook registers, the bank slots and pipeline stages. ``clk_ring`` and
-``clk_sns`` have small local trees, and none of their buffers come within 15 um
-of the sensor.
+``clk`` enters at the middle of the north edge. A root buffer just below the
+band's south edge drives four hubs: two over the dense middle of the band,
+where the datapath crowds between x = 120 and 250 um, and two arms towards its
+ends. The hand-built nets from the root to the hubs and on to the channels are
+routed on M6 and M7.
+
+Each hub feeds sub-taps over its part of the band and the bank channels nearest
+it. A sub-tap stands at the centre of a cluster of about 400 registers, a clock
+gate counting as the registers behind it. Each channel has a mouth buffer at its
+top and two heads, one for each half of its height. The tree builder makes the
+local trees below the sub-taps and heads, and nothing above them. A clock gate
+with more than 96 registers, or with registers more than 60 um apart, is
+copied, one copy for each cluster of its registers, so that no gated branch
+needs more than one leaf level below its gate.
+
+Delay buffers ahead of the sub-taps and heads bring every group to the latest
+one. The channel heads are aimed 6 ps later than the sub-taps, because their
+long feeds come out about 9 ps faster at the slow corner once routed than the
+placement estimate says, and relatively slower at the fast corner, where wire
+delay does not shrink with the cells.
+
+The SRAM clock pins are taken off the macro tree. Each gets a buffer of its own,
+fed from the nearest hub and aimed 110 ps ahead of the registers at the slow
+corner. The lead shrinks to about 0.65 of that at the fast corner, which still
+covers the SRAMs' 50 ps input hold and the 8 ps hold uncertainty, and the SRAM
+inputs keep most of a cycle for setup at the slow corner.
+
+The whole ``clk`` tree is built in SLVT, which takes about 15% off its
+insertion delay for under 2% of the cells. Clock gates sit on the codebook
+registers, the bank slots and pipeline stages. ``clk_ring`` and ``clk_sns``
+have small local trees, and no clock buffer comes within 15 um of the sensor.
 
 Power
 -----

@@ -115,6 +115,29 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 48,041
      - 7,670
 
+   * - tree-02
+     - tries on the clock tree from closure-02's placement, working copies
+       between b652b35 and c0e9e50; the router's figures
+     - routed, no sign-off
+     - +20.5 to +39.3
+     - 0
+     - +5.4 to +6.6
+     - 0 to 12 gcell edges
+     - 0
+     - not read
+     - not read
+
+   * - closure-03
+     - RTL 613800a, flow at b15bef1, rebuilt clock tree
+     - routed, full sign-off with --record, SIGNOFF PASS
+     - +88.1
+     - 0
+     - +11.5
+     - 1 gcell edge on M6 (derated capacity)
+     - 0
+     - 44,810
+     - 7,388
+
 Records
 -------
 
@@ -133,3 +156,6 @@ Records
 * `views-01 <views-01.rst>`_
 * `signoff-02 <signoff-02.rst>`_
 * `release-1.0 <release-1.0.rst>`_
+* `tree-01 <tree-01.rst>`_
+* `tree-02 <tree-02.rst>`_
+* `closure-03 <closure-03.rst>`_
