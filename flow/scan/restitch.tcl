@@ -123,15 +123,19 @@ proc u_order {units} {
   return $order
 }
 
-# Keep the falling-edge flip-flops ahead of the rising ones, as the stitch ordered them
-set falling [lmap cell [all_registers -edge_triggered -fall_clock [all_clocks] -cells] {get_full_name $cell}]
+# Keep the falling-edge flip-flops ahead of the rising ones, as the stitch ordered them. They are looked up as database
+# instances, since the timer's names of bused registers carry escapes that the database's names lack.
+set falling [dict create]
+foreach cell [all_registers -edge_triggered -fall_clock [all_clocks] -cells] {
+  dict set falling [$block findInst [get_full_name $cell]] 1
+}
 
 proc edge_segments {flops} {
   set segments {}
   set segment {}
   set segment_edge {}
   foreach inst $flops {
-    set edge [expr {[lsearch -exact $::falling [$inst getName]] >= 0}]
+    set edge [dict exists $::falling $inst]
     if {$segment ne {} && $edge != $segment_edge} {
       lappend segments $segment
       set segment {}
