@@ -325,8 +325,9 @@ corner. The lead shrinks to about 0.65 of that at the fast corner, which still
 covers the SRAMs' 50 ps input hold and the 8 ps hold uncertainty, and the SRAM
 inputs keep most of a cycle for setup at the slow corner.
 
-The whole ``clk`` tree is built in SLVT, which takes about 15% off its
-insertion delay for under 2% of the cells. Clock gates sit on the codebook
+The ``clk`` tree is built in SLVT, which takes about 15% off its insertion
+delay for under 2% of the cells. Only the driver of a group may end in LVT or
+RVT, where the last trim of the balancing finds that nearer its aim. Clock gates sit on the codebook
 registers, the bank slots and pipeline stages. ``clk_ring`` and ``clk_sns``
 have small local trees, and no clock buffer comes within 15 um of the sensor.
 

@@ -150,10 +150,24 @@ Pictures
 --------
 
 ``make pictures PICTURE_RUN=closure-03 PICTURE_SIGNOFF=build/signoff/record-11``
-drew ``doc/figures/layout.png`` and ``runs/closure-03-clock-tree.png``,
-``-density.png``, ``-ir-VDD.png``, ``-ir-VSS.png`` and ``-ir-VDDS.png`` from
-the run's copy of the layout, committed at a184504.
+drew ``runs/closure-03-clock-tree.png``, ``-density.png``, ``-ir-VDD.png``,
+``-ir-VSS.png`` and ``-ir-VDDS.png`` from the run's copy of the layout, at
+commits b15bef1 (placement, clock tree and density, as their footers say) and
+050f81c (the IR maps), and they were committed at a184504.
 
 .. figure:: closure-03-clock-tree.png
 
-   Clock trees of run closure-03, drawn at commit a184504.
+   Clock trees of run closure-03, drawn at commit b15bef1.
+
+Scan chain 17
+-------------
+
+A later reading of this layout found ``u_sensor_ctrl.pvt_sel[0]`` and
+``pvt_sel[1]``, two of the three falling-edge flip-flops of ``clk_sns``, at
+positions 23 and 24 of chain 17 instead of at its head, and release 1.0's
+chain was the same. The stitch had put them at the head; the restitch took
+them for rising-edge flip-flops, because it compared the timer's names of bused
+registers, which carry escapes, with the database's names. The scan shift
+simulation passed, since it follows the chain as stitched. The restitch now
+looks them up as database instances (commit dd81eb8), which changes the layout
+from the restitch on; see closure-04.
