@@ -197,7 +197,7 @@ requirements and the release 1.0 run records, and gave findings C1 to C5.
      - medium
      - Hold of at least +5 ps at FF and SS in both modes, with the flow's 5 ps
        repair margin kept.
-     - tree-targets on closure-03: +11.5 ps at FF and +32.4 ps at SS in both
+     - tree-targets on closure-04: +11.9 ps at FF and +31.9 ps at SS in both
        modes.
    * - C2
      - Wire delay does not shrink at FF, so a 300 ps tree at SS is about 187 to
@@ -206,7 +206,7 @@ requirements and the release 1.0 run records, and gave findings C1 to C5.
      - medium
      - An FF target of 190 ps beside the SS one; insertion given at SS, TT and
        FF.
-     - closure-03: 284.9, 218.2 and 183.3 ps, in the integration guide.
+     - closure-04: 284.6, 217.6 and 182.4 ps, in the integration guide.
    * - C3
      - Depth alone does not cut 7,249 hold buffers to 3,500: about 830 sit on
        scan links, 1,070 on SRAM inputs and 30 on ports, none of which depend
@@ -214,8 +214,8 @@ requirements and the release 1.0 run records, and gave findings C1 to C5.
      - high
      - The three causes attacked apart (depth, clusters, SRAM aim), and the
        target set at 4,500.
-     - tree-01 and closure-03 by class, before repair and after: 7,249 to
-       4,085 hold buffers.
+     - tree-01 and closure-03 by class, before repair and after; closure-04:
+       7,249 to 4,229 hold buffers.
    * - C4
      - The SRAM clocks aimed 60 ps ahead at SS keep about 36 ps at FF, short of
        the SRAMs' 50 ps hold and 8 ps uncertainty; about 680 SRAM inputs took
@@ -223,8 +223,8 @@ requirements and the release 1.0 run records, and gave findings C1 to C5.
      - high
      - The aim set for FF, with at least 63 ps there (110 ps at SS); SRAM input
        setup at SS checked.
-     - closure-03: 128 hold buffers on SRAM inputs, worst SRAM setup +146.3 ps
-       at SS; the least lead at FF is 54.4 ps and stays open.
+     - closure-04: 121 hold buffers on SRAM inputs, worst SRAM setup +147.1 ps
+       at SS; the least lead at FF is 55.0 ps and stays open.
    * - C5
      - A clock gate is 22 to 41 ps slower than a buffer at SS and 10 to 18 ps
        at FF, so a balance by stage count misses at one corner, and a skew
@@ -232,5 +232,5 @@ requirements and the release 1.0 run records, and gave findings C1 to C5.
      - medium
      - Skew no worse than release 1.0 at SS and FF, and gated and ungated
        groups balanced on delay at both corners.
-     - tree-targets: gated and ungated means within 1.9 ps at SS and 3.0 ps
-       at FF; skew 37.1 and 38.1 ps stays open (tree-02).
+     - tree-targets on closure-04: gated and ungated means within 2.0 ps at SS
+       and 3.1 ps at FF; skew 36.7 and 35.8 ps stays open (tree-02).

@@ -138,6 +138,18 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 44,810
      - 7,388
 
+   * - closure-04
+     - RTL 613800a, flow at dd81eb8, chain 17 led by its falling-edge
+       flip-flops
+     - routed, full sign-off with --record, SIGNOFF PASS
+     - +88.8
+     - 0
+     - +11.9
+     - 1 gcell edge on M6 (derated capacity)
+     - 0
+     - 44,952
+     - 7,392
+
 Records
 -------
 
@@ -159,3 +171,4 @@ Records
 * `tree-01 <tree-01.rst>`_
 * `tree-02 <tree-02.rst>`_
 * `closure-03 <closure-03.rst>`_
+* `closure-04 <closure-04.rst>`_
