@@ -145,7 +145,7 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - +88.8
      - 0
      - +11.9
-     - 1 gcell edge on M6 (derated capacity)
+     - 2 gcell edges, M3 and M4 (derated capacity)
      - 0
      - 44,952
      - 7,392
