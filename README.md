@@ -105,9 +105,10 @@ functional paths and SRAM inputs.
 | `make final` | placement repair, clock tree, routing, fill, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
 | `make final-equiv` | the routed netlist proved equal to the synthesized netlist, scan held off |
-| `make hold-paths`, `make hold-buffers` | hold paths by class before repair, hold buffers by the pins they reach |
+| `make clock-levels` | the `clk` tree by level and sink group, gated and ungated arrival, SRAM clock lead, before repair and as routed, at SS and FF |
+| `make hold-paths`, `make hold-buffers` | hold paths by class before repair, with the register pairs' uncommon clock latency and derate loss; hold buffers by class |
 | `make pictures` | the placement, clock tree, density and IR pictures of a sign-off run |
-| `make own-checks` | scan shift, reset X check on the RTL and the routed netlist, VDDS drop, final-layout targets |
+| `make own-checks` | scan shift, reset X check on the RTL and the routed netlist, VDDS drop, final-layout targets, clock tree and hold repair targets |
 | `make signoff` | synthesis, layout, views and the routed netlist's proof from a clean build, then the whole sign-off run and the own checks |
 | `make ci` | what CI runs (`.ci/run`) |
 
