@@ -8,14 +8,15 @@ from the chip's bumps. The block is 488.484 um wide and 259.200 um tall. Its
 16 bank SRAMs stand in one row along the south edge as eight facing pairs, the
 table SRAM sits in the datapath band along the north edge, and the sensor
 splits the bank row at 70% of the width. The timing, clock and IR figures in
-this guide come from sign-off run closure-02, the outline and pin figures from
+this guide come from sign-off run closure-04, the outline and pin figures from
 the layout that it signed (its copy ``layout/final.def`` in the run's folder),
-and each picture names the commit at which it was drawn. The sign-off command
-recorded this run as record-01, and the pictures' footers give that name.
+and each picture names the commit at which it was drawn. The pictures were
+committed at 8fbddae. The sign-off command recorded this run as record-12, and
+the pictures' footers give that name.
 
 .. figure:: figures/layout.png
 
-   Placement of run closure-02, drawn at commit a9eb2bf by ``make pictures``.
+   Placement of run closure-04, drawn at commit 4e35a6d by ``make pictures``.
    Supply mesh, rails, routing, fill and taps are left out. The hatched ring
    is the sensor's placement blockage as built.
 
@@ -227,7 +228,9 @@ Insertion delay
 
 Balance your tree to the mean clock arrival at the block's registers, counted
 from the clock port. These are the run's figures (``clock_arrival_*``), in
-both modes alike.
+both modes alike. For ``clk`` they are 284.6 ps at SS, 217.6 ps at TT and
+182.4 ps at FF, against 405.7, 303.1 and 245.3 ps in release 1.0, because the
+clock trees were rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -237,34 +240,56 @@ both modes alike.
      - TT
      - FF
    * - ``clk``
-     - 405.7 ps
-     - 303.1 ps
-     - 245.3 ps
+     - 284.6 ps
+     - 217.6 ps
+     - 182.4 ps
    * - ``clk_ring``
-     - 161.5 ps
-     - 120.4 ps
-     - 97.4 ps
+     - 111.0 ps
+     - 86.2 ps
+     - 73.0 ps
    * - ``clk_sns``
-     - 152.2 ps
-     - 115.5 ps
-     - 94.5 ps
+     - 122.5 ps
+     - 94.4 ps
+     - 80.0 ps
 
-The skew of ``clk`` is 32.9 ps over its registers, and its port registers lie
-within 11.2 ps of the mean (the sign-off limit is 44.4 ps). The picture below
+The skew of ``clk`` over its registers is 36.7 ps at SS, 31.7 ps at TT and
+35.8 ps at FF, and its port registers lie within 19.9 ps of the mean at SS
+(the sign-off limit is 44.4 ps).
+
+A BUFx24 root below the ``clk`` pin drives four BUFx24 hubs just above the
+bank row, two at the dense middle of the band and two arms toward its ends.
+Each hub feeds sub-taps over its part of the band and the bank channels
+nearest to it. A sub-tap is placed at the centre of a cluster of about 400
+registers, a clock gate counting as the registers behind it (24 sub-taps in
+all). Each of the seven channels that hold registers has a mouth buffer at its
+top, which feeds two heads, one for each half of the channel. The tree builder
+makes the local trees below the sub-taps and heads. Every clock gate with more
+than 96 registers, or with registers more than 60 um apart, is copied, one
+copy per cluster of its registers, and delay buffers ahead of the sub-taps and
+heads balance their groups. The hand-built nets of the root, the hubs and the
+channel mouths are routed on M6 and M7.
+
+Each SRAM clock pin has a BUFx12f of its own, fed from the nearest hub and
+aimed 110 ps ahead of the registers at SS. At FF the router's clock report
+gives a lead of 55.0 ps at the least, 66.6 ps on average and 74.2 ps at the
+most over the 17 SRAMs. The tree is built in SLVT, and its last step trims the
+driver of each group by threshold voltage, which left 10 sub-taps, 6 heads and
+4 SRAM clock buffers in LVT or RVT. The router counts 672 buffers and 199
+clock gates (138 of the netlist and 61 copies) on ``clk``. The picture below
 shows the three trees.
 
-.. figure:: ../runs/closure-02-clock-tree.png
+.. figure:: ../runs/closure-04-clock-tree.png
 
-   Clock trees of run closure-02 at commit a9eb2bf: 1,100 buffers and 138
-   gates on ``clk``, 34 buffers on ``clk_ring``, 13 on ``clk_sns``.
+   Clock trees of run closure-04 at commit 4e35a6d: 672 buffers and 199
+   gates on ``clk``, 18 buffers on ``clk_ring``, 10 on ``clk_sns``.
 
 Timing
 ------
 
 Setup is given at the slow corner in func mode and hold at the fast corner,
 both as the sign-off run measured them with the parasitics of the final
-layout. Slack is in ps. The worst setup of the block is +79.1 ps and the worst
-hold +12.1 ps.
+layout. Slack is in ps. The worst setup of the block is +88.8 ps and the worst
+hold +11.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -274,61 +299,72 @@ hold +12.1 ps.
      - Hold, FF
      - Worst setup path
    * - ``in_*`` inputs
-     - +108.0
-     - +36.9
-     - ``in_hdr[9]`` to ``u_ingress.port_remaining[8]``
+     - +107.2
+     - +46.2
+     - ``in_valid`` to ``u_ingress.port_remaining[11]``
    * - ``in_ready``
-     - +241.1
-     - +75.8
+     - +223.4
+     - +77.6
      - ``u_rst_core.u_sync.q`` to ``in_ready``
    * - ``out_*`` outputs
-     - +188.1
-     - +59.6
-     - ``u_egress.out_llr[9]`` to ``out_llr[9]``
+     - +169.7
+     - +53.1
+     - ``u_egress.out_llr[58]`` to ``out_llr[58]``
    * - ``out_credit``
-     - +116.8
-     - +51.5
+     - +145.1
+     - +62.3
      - ``out_credit`` to ``u_egress.credit_in``
    * - ``ring_in*``
-     - +1,676.2
-     - +42.8
-     - ``ring_in[0]`` to ``u_ring.u_node.ring_out[7]``
+     - +1,631.7
+     - +59.1
+     - ``ring_in[7]`` to ``u_ring.u_node.frame_collect``
    * - ``ring_out*``
-     - +1,891.9
-     - +82.8
+     - +1,846.3
+     - +84.7
      - ``u_rst_ring.u_sync.q`` to ``ring_out_valid``
    * - ``sns_alarm``
-     - +5,663.6
-     - +87.7
+     - +5,676.5
+     - +82.8
      - ``u_rst_sns.u_sync.q`` to ``sns_alarm``
    * - ``scan_in`` (func)
-     - +79.1
-     - +37.8
-     - ``scan_in[15]`` to ``u_egress.out_id[2]/SI``
+     - +88.8
+     - +37.0
+     - ``scan_in[2]`` to ``u_header.g_id[48].row[21]/SI``
    * - ``scan_out`` (func)
-     - +186.3
-     - +53.3
-     - ``u_egress.u_words.g_entry[6].value[87]`` to ``scan_out[14]``
+     - +209.9
+     - +52.2
+     - ``u_issue.stage_eop[5]`` to ``scan_out[13]``
    * - internal, ``clk``
-     - +131.0
-     - +17.5
-     - ``u_compress.distance[4][7][1]`` to ``u_compress.index[16]``
+     - +140.0
+     - +15.0
+     - ``u_compress.distance[6][6][1]`` to ``u_compress.index[24]``
    * - internal, at SRAM pins (estimate)
-     - +159.2
-     - +30.2
-     - ``u_ingress.remaining[0]`` to ``u_table.u_ram/addr_in[1]``
+     - +147.1
+     - +34.6
+     - ``u_header.select_entry[0][56]`` to ``u_table.u_ram/addr_in[4]``
    * - scan links, flip-flop to SI
-     - +513.4
-     - +12.1
-     - hold: ``u_ring.queue[97]`` to ``u_ring.queue[96]/SI``
+     - +498.9
+     - +11.9
+     - hold: ``u_header.lookup_need[0]`` to ``u_header.check_need[0]/SI``
    * - crossings (``set_max_delay``)
-     - +585.5
+     - +602.0
      - cut
-     - ``u_ring.queue[29]`` to ``u_ring.cmd_addr[5]``
+     - ``u_ring.queue[41]`` to ``u_ring.cmd_write``
    * - resets (``set_max_delay``)
-     - +719.9
+     - +725.6
      - cut
      - ``rst_n`` to ``u_rst_core.u_sync.capture``
+
+The worst setup path of func mode runs from ``scan_in[2]`` to the SI pin of a
+scan flip-flop (+88.8 ps), although ``scan_en`` is held at 0 by case analysis
+in that mode. The flip-flop is an ``SDFHx1`` of the kit's SEQ library, whose
+Liberty view gives the SI pin two setup arcs whose ``when`` conditions need SE
+high and a third with no condition. The timer keeps such a default arc, so the
+case analysis on ``scan_en`` does not disable it. The scan inputs keep their
+input delay in both modes, because the common constraints set it. The worst
+register-to-register path is +140.0 ps (``u_compress.distance[6][6][1]`` to
+``u_compress.index[24]``), and the worst paths at the data ports are +107.2 ps
+from ``in_valid`` and +169.7 ps to ``out_llr[58]``.
 
 In shift mode every clock runs at 10 ns and the chains are timed as they
 shift.
@@ -341,30 +377,30 @@ shift.
      - Hold, FF
      - Worst setup path
    * - ``scan_in``
-     - +834.3
-     - +37.8
-     - ``scan_in[17]`` to ``u_sensor_ctrl.pvt_start/SI``
+     - +836.4
+     - +37.0
+     - ``scan_in[17]`` to ``u_sensor_ctrl.pvt_sel[0]/SI``
    * - scan links, flip-flop to SI
-     - +4,853.1
-     - +12.1
-     - ``u_sensor_ctrl.result[7]`` to ``u_sensor_ctrl.pvt_sel[0]/SI``
+     - +4,822.5
+     - +11.9
+     - ``u_sensor_ctrl.pvt_start`` to ``u_ring.u_sensor_link.receive_ready/SI``
    * - ``scan_out``
-     - +5,796.3
-     - +53.3
+     - +5,759.1
+     - +52.2
      - ``u_rst_sns.u_sync.q`` to ``scan_out[17]``
 
 Lines of the run's timing facts (``timing/func/SS/sta.tsv`` and
 ``timing/func/FF/sta.tsv``, columns: side, check, slack in ns, endpoint,
 startpoint)::
 
-    max  setup         0.079091  u_egress.out_id[2]$_DFFE_PP_/SI  scan_in[15]
-    max  setup         0.108049  u_ingress.port_remaining[8]$_DFF_P_/D  in_hdr[9]
-    max  output setup  0.188124  out_llr[9]  u_egress.out_llr[9]$_DFF_P_/QN
-    max  setup         0.131044  u_compress.index[16]$_DFF_P_/D  u_compress.distance[4][7][1]$_DFF_P_/QN
-    max  setup         1.676184  u_ring.u_node.ring_out[7]$_DFF_P_/D  ring_in[0]
-    min  hold          0.012144  u_ring.queue[96]$_DFFE_PP_/SI  u_ring.queue[97]$_DFFE_PP_/QN
-    min  hold          0.036854  u_ingress.u_skid.g_entry[1].value[126]$_DFF_P_/D  in_hdr[32]
-    min  output hold   0.059611  out_llr[76]  u_egress.out_llr[76]$_DFF_P_/QN
+    max  setup         0.088804  u_header.g_id[48].row[21]$_DFF_P_/SI  scan_in[2]
+    max  setup         0.107191  u_ingress.port_remaining[11]$_DFF_P_/D  in_valid
+    max  output setup  0.169685  out_llr[58]  u_egress.out_llr[58]$_DFF_P_/QN
+    max  setup         0.139981  u_compress.index[24]$_DFF_P_/D  u_compress.distance[6][6][1]$_DFF_P_/QN
+    max  setup         1.631697  u_ring.u_node.frame_collect$_DFFE_PP_/D  ring_in[7]
+    min  hold          0.011855  u_header.check_need[0]$_DFF_P_/SI  u_header.lookup_need[0]$_DFF_P_/QN
+    min  hold          0.046190  u_ingress.u_skid.g_entry[0].value[117]$_DFF_P_/D  in_hdr[23]
+    min  output hold   0.053056  out_valid  u_egress.valid$_DFF_P_/QN
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
@@ -380,14 +416,14 @@ The alarm is retimed by two ``clk_sns`` flip-flops.
      - Setup, SS
      - Hold, FF
    * - ``u_sensor_ctrl.pvt_start`` to ``u_sensor/start``
-     - +3,180.1
-     - +4,804.6
+     - +3,209.7
+     - +4,799.6
    * - ``u_sensor_ctrl.pvt_sel`` to ``u_sensor/sel``
-     - +3,190.1 (``sel[1]``)
-     - +4,790.3 (``sel[0]``)
+     - +3,224.4 (``sel[1]``)
+     - +4,786.5 (``sel[0]``)
    * - result capture, ``u_sensor/valid`` to ``u_sensor_ctrl.result``
-     - +6,814.5
-     - +2,303.0 (to ``valid_previous``)
+     - +6,849.9
+     - +2,291.5 (to ``valid_previous``)
    * - alarm, ``u_sensor/alarm`` to ``u_sensor_ctrl.alarm_retimed``
      - +7,001.9
      -
@@ -396,21 +432,26 @@ Static IR drop
 --------------
 
 The sign-off run takes a static drop on each net with ideal supplies at three
-feed points on each bump (135 on VDD, 150 on VSS, 3 on VDDS) at 0.7 V. It puts
-these powers on the macros and takes the cells' power from the workload
-simulation at the typical corner (159.6 mW for the whole block).
+feed points on each bump (135 on VDD, 150 on VSS, 3 on VDDS) at 0.7 V. It
+takes the power of every cell and macro from the workload simulation at the
+typical corner and adds the fixed figures below on the macros, 157.7 mW for
+the whole block in all. The macros' figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Load
-     - Power
+     - Fixed power
+     - Power in the analysis
    * - each of the 16 banks
      - 5 mW, which bounds any two active banks
+     - 8.16 mW, with 3.16 mW from the bank's Liberty view
    * - table SRAM
      - 1 mW
+     - 4.16 mW, with 3.16 mW from its Liberty view
    * - sensor, on VDDS
      - 1 mA at 0.7 V (0.7 mW)
+     - 0.7 mW, on VDDS and VSS, since its Liberty views carry no power
 
 The specification's limits are 3% on VDD and VSS and 2% on VDDS. Drops add
 from the bump down, so what the block does not use is left for your grid
@@ -435,31 +476,35 @@ above its bumps and for the package.
      - 3% (21.0 mV)
      - 4.4 mV (0.63%)
    * - VDDS
-     - 1.44 mV (0.21%)
+     - 0.72 mV (0.10%)
      - sensor pin (341.9, 93.2 um)
      - 2% (14.0 mV)
-     - 12.6 mV (1.79%)
+     - 13.3 mV (1.90%)
 
 VSS leaves the least room, 4.4 mV at its worst point, so give the VSS bumps
 near the table SRAM (x = 66.9 to 116.9 um, y = 190.7 to 240.7 um) your
 lowest-resistance connections.
 
-.. figure:: ../runs/closure-02-ir-VDD.png
+Release 1.0 gave 1.44 mV on VDDS, because the sensor's Liberty views then
+carried its 0.7 mW as leakage as well and the analysis counted the 1 mA twice.
 
-   VDD drop of run closure-02, drawn at commit a9eb2bf. Each 2 um bin shows
+.. figure:: ../runs/closure-04-ir-VDD.png
+
+   VDD drop of run closure-04, drawn at commit 4e35a6d. Each 2 um bin shows
    its worst node, and each macro, which the analysis ties to one node, shows
    as a square at that node. Open squares are the VDD bumps.
 
-.. figure:: ../runs/closure-02-ir-VSS.png
+.. figure:: ../runs/closure-04-ir-VSS.png
 
-   VSS rise above 0 V of run closure-02, drawn at commit a9eb2bf, in the same
+   VSS rise above 0 V of run closure-04, drawn at commit 4e35a6d, in the same
    form as VDD.
 
-.. figure:: ../runs/closure-02-ir-VDDS.png
+.. figure:: ../runs/closure-04-ir-VDDS.png
 
-   VDDS of run closure-02, drawn at commit a9eb2bf. The analysis gives one
-   node on this rail, the sensor pin, so the picture shows the current in each
-   resistor of the rail over its straps in place of a voltage map.
+   VDDS of run closure-04, drawn at commit 4e35a6d, with the sensor's 0.7 mW
+   counted once. The analysis gives one node on this rail, the sensor pin, so
+   the picture shows the current in each resistor of the rail over its straps
+   in place of a voltage map.
 
 Resets
 ------
@@ -523,11 +568,11 @@ the frame, so the host addresses the first slice after it with hop count 0 and
 the sixth with 5.
 
 A link between two slices is the first slice's output path, the wire and the
-second slice's input path. At SS the slices' own parts are 0.28 ns on
-``ring_out`` and 0.50 ns on ``ring_in`` (4 ns less the 27 ps uncertainty, the
-1.8 ns budget and the slacks of 1.89 and 1.68 ns). The wire and the
+second slice's input path. At SS the slices' own parts are 0.33 ns on
+``ring_out`` and 0.54 ns on ``ring_in`` (4 ns less the 27 ps uncertainty, the
+1.8 ns budget and the slacks of 1.85 and 1.63 ns). The wire and the
 ``clk_ring`` skew between the two slices can therefore take up to 1.3 ns while
-both slices stay within their budgets, and about 3.2 ns if you time the ring
+both slices stay within their budgets, and about 3.1 ns if you time the ring
 flat.
 
 Scan
@@ -543,17 +588,17 @@ Every flip-flop is a scan flip-flop, on 18 chains that never mix clocks.
      - Length
    * - 0 to 15
      - ``clk``
-     - 610 or 611 flip-flops
+     - 610 to 612 flip-flops
    * - 16
      - ``clk_ring``
      - 468
    * - 17
      - ``clk_sns``
-     - 36, the falling-edge flip-flops first
+     - 36, the three falling-edge flip-flops of the sensor controller first
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode
 hold ``scan_en`` and ``scan_mode`` high and run every clock at 10 ns, which
-takes 611 cycles to load the longest chain. ``scan_en`` is also the test
+takes 612 cycles to load the longest chain. ``scan_en`` is also the test
 enable of every clock gate, and ``scan_mode`` bypasses the reset
 synchronizers, so the tester drives the resets directly. In functional use
 hold both low.
@@ -563,9 +608,8 @@ Hand-off views
 
 ``make views`` writes the views into ``build/layout/views/`` from the final
 database, and ``make views-check`` loads each of them in the tool that reads
-it. Run views-01 built and loaded them for the closure-02 layout: every view
-loaded, and a small top routed to all 333 pins of the abstract with no DRC
-marker.
+it. On the closure-04 layout every view loaded, and a small top routed to all
+333 pins of the abstract with no routing marker.
 
 .. list-table::
    :header-rows: 1
@@ -609,16 +653,16 @@ place the block unmirrored.
 
 Each timing model was written in a session with its own corner alone, from
 constraints without ``set_driving_cell``. The clock insertion is inside every
-arc (``clk`` 291.9 to 412.2 ps in the slow model, 181.6 to 249.8 ps in the
-fast one). The models are pessimistic against the block's sign-off timing at
-every compared port but one, by up to 89 ps at the ingress (``in_valid``
-setup) and up to 209 ps on the ring inputs, because the database carries the
-margins that the router adds to foretell sign-off. The one optimistic figure
-is the hold of ``in_ready`` at the slow corner, by 1.2 ps. Time the chip flat
-with the netlist and SPEF where that pessimism costs you. The resolved SDC
-files name the slow libraries in their macro derates, so use the committed
-constraints at the typical and fast corners. No shift-mode timing model was
-written.
+arc (``clk`` 123.6 to 253.1 ps in the slow model, 89.5 to 181.8 ps in the
+fast one). Against the timing of closure-04, the models are pessimistic at
+every compared port and check but one, by up to 101 ps at the ingress
+(``in_valid`` setup) and up to 207 ps on the ring inputs, because the database
+carries the margins that the router adds to foretell sign-off. The one
+optimistic figure is the setup of ``out_valid``, by 10.3 ps at the slow corner,
+7.2 ps at the typical and 4.2 ps at the fast one. Time the chip flat with the
+netlist and SPEF where that pessimism costs you. The resolved SDC files name
+the slow libraries in their macro derates, so use the committed constraints at
+the typical and fast corners. No shift-mode timing model was written.
 
 Estimates
 ---------
