@@ -150,6 +150,18 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 44,952
      - 7,392
 
+   * - signoff-03
+     - clean clone of d21868b, ``make signoff``, then ``--release``
+     - synthesis to GDS, views, full sign-off and own checks, SIGNOFF PASS
+       twice
+     - +88.8
+     - 0
+     - +11.9
+     - 2 gcell edges, M3 and M4 (derated capacity)
+     - 0
+     - 44,952
+     - 7,392
+
 Records
 -------
 
@@ -172,3 +184,4 @@ Records
 * `tree-02 <tree-02.rst>`_
 * `closure-03 <closure-03.rst>`_
 * `closure-04 <closure-04.rst>`_
+* `release-1.1 <release-1.1.rst>`_ (run signoff-03)

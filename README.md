@@ -9,9 +9,9 @@ compressed to four bits per LLR pair. A daisy-chained 8-bit control ring loads
 codebooks, the codeblock table and reads a process, voltage and temperature
 sensor. The block is laid out flat in ASAP7 at 1.125 GHz.
 
-![Placement of the routed block, run closure-02](doc/figures/layout.png)
+![Placement of the routed block, run closure-04](doc/figures/layout.png)
 
-*Placement of the routed block (run closure-02, the layout of release 1.0, drawn by `make pictures`): the
+*Placement of the routed block (run closure-04, the layout of release 1.1, drawn by `make pictures`): the
 16 banks in the south row as facing pairs, the sensor at 70% and 35% with its
 15 um placement blockage, the datapath band along the north with the table
 SRAM on a VDD bump, ingress pins west, egress pins east. The supply mesh,
@@ -19,54 +19,77 @@ rails and routing are left out.*
 
 ## Status
 
-**Release 1.0, commit 853c1cb. Signed off.** `make signoff` from a clean
-checkout of that commit (run signoff-02) gave SIGNOFF PASS with all 30 checks,
+**Release 1.1, commit d21868b. Signed off.** `make signoff` from a clean
+checkout of that commit (run signoff-03) gave SIGNOFF PASS with all 30 checks,
 the project's own checks (scan shift through all 18 chains, the four-state
-reset check on the RTL and the routed netlist, VDDS drop, final targets) all
-passed, and the hand-off views were built and loaded. `signoff run
-signoff/galax_harq.toml --release` on the same build also gave SIGNOFF PASS.
-The layout is byte for byte that of run closure-02, so the figures below hold
-for both. `runs/release-1.0.rst` records what was run and what was not.
-`signoff/pending` holds one project row: the locked cell count is twice the
-specification's estimate.
+reset check on the RTL and the routed netlist, VDDS drop, final targets and
+the clock tree targets) all passed, and the hand-off views were built and
+loaded. `signoff run signoff/galax_harq.toml --release` on the same build also
+gave SIGNOFF PASS. The layout is byte for byte that of run closure-04.
+`runs/release-1.1.rst` records what was run and what was not.
 
-Commits 6bcec5e and fe18244, after the release, share repeated code of the scan
-scripts, the reset check and the view rules. The layout rebuilt from them is
-byte for byte the release layout, and scan shift, the reset check, both
-equivalence proofs and the views check passed on it, but no whole sign-off run
-was made on those commits. CI passed 8 of 8 steps from a clean clone of fe18244.
+Release 1.1 rebuilds the `clk` tree and its hold repair and changes nothing
+else that the block does: the RTL, the function, the outline, the macro and
+pin placement, the limits, the sign-off configuration and the locked testbench
+are those of release 1.0 (commit 853c1cb, tag `release-1.0`, which still
+builds from its own commit). What changed:
 
-| Target | Specification | Measured at 853c1cb | Run |
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| `clk` insertion delay at SS / TT / FF | 405.7 / 303.1 / 245.3 ps | 284.6 / 217.6 / 182.4 ps |
+| Clock buffers on `clk` | 1,100 | 672 |
+| `clk` skew at SS / FF | 32.9 / 18.1 ps | 36.7 / 35.8 ps (open) |
+| Hold buffers | 7,249 | 4,229 |
+| Least SRAM clock lead at FF | 11.5 ps | 55.0 ps (aim 63 ps, open) |
+| Setup at SS, func | +79.1 ps | +88.8 ps |
+| Hold at FF / SS | +12.1 / +34.4 ps | +11.9 / +31.9 ps |
+| Workload power without the macros, TT | 23.5 mW | 22.2 mW |
+| Leakage | 2.98 mW (2.28 mW with the sensor counted once) | 2.31 mW (open) |
+| Cell area | 7,669.7 um2 | 7,392.2 um2 |
+
+The sensor's Liberty views no longer carry leakage, since the power analysis
+adds its 1 mA on VDDS as a fixed load and release 1.0 counted it twice. The
+restitch now keeps all three falling-edge flip-flops of `clk_sns` at the head
+of chain 17, which two of them had left in release 1.0.
+
+`signoff/pending` holds five project rows: the locked cell count, which is
+twice the specification's estimate, and four release 1.1 targets that stay
+open after the tries in `runs/tree-02.rst` (skew at SS and at FF, the SRAM
+clock lead at FF and leakage like for like). None of them is a sign-off check;
+the own check `make tree-targets` reports them as open.
+
+| Target | Specification | Measured at d21868b | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +79.1 ps | signoff-02 |
-| Hold at FF (and SS, TT) | >= 0 | +12.1 ps | signoff-02 |
-| Ring and sensor clocks | 4 ns, 10 ns | met (sign-off slack, all modes) | signoff-02 |
-| Scan shift mode | 10 ns on every clock | setup +834 ps, hold +12.1 ps | signoff-02 |
-| Uncertainty | 27 ps setup, 8 ps hold | in the SDC, checked by sign-off | signoff-02 |
-| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met; port registers within 11.2 ps of the mean | signoff-02 |
-| Throughput | 16 LLRs a cycle | 16.0 (`bench_llr_per_cycle`) | signoff-02 |
-| Size | about 48,000 cells | 34,290 synthesized, 48,041 placed with scan, clock tree and 7,249 hold buffers | signoff-02 |
-| SLVT share | at most 32% of cells | 10.0% | signoff-02, own check |
-| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um die (126,615 um2), 50.0% at the floorplan, aspect 1.88 | signoff-02 |
-| Sensor keep-out | no cell within 8 um, no clock buffer within 15 um | 15.02 um, 15.22 um | signoff-02, own check |
-| Static IR, VDD and VSS | at most 3% | 1.60% and 2.37% | signoff-02 |
-| Static IR, VDDS | at most 2% | 0.21% | signoff-02, own check |
-| Layers | M1 to M7 signal, M8 and M9 power | met | signoff-02 |
-| DRC, LVS, antennas | clean | 0 markers judged, LVS clean by metal tracing (ASAP7 has no LVS deck or antenna rules) | signoff-02 |
-| Coverage | 90% lines and branches | 99.3% lines, 99.1% branches | signoff-02 |
-| Mutants | 85% and 70% caught | 93.3% and 90.0%, four survivors with no port-visible effect | signoff-02 |
-| Scan | full scan, chains by clock | 18 chains (16 of 610 or 611 bits on clk, 468 on clk_ring, 36 on clk_sns), restitched by clock leaf, shifted clean | signoff-02, own check |
-| Power, typical corner, workload | reported | 159.6 mW (136.1 mW in the SRAM estimates), 2.98 mW leakage | signoff-02 |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +88.8 ps | signoff-03 |
+| Hold at FF (and SS, TT) | >= 0 | +11.9 ps | signoff-03 |
+| Ring and sensor clocks | 4 ns, 10 ns | met (sign-off slack, all modes) | signoff-03 |
+| Scan shift mode | 10 ns on every clock | setup +836 ps, hold +11.9 ps | signoff-03 |
+| Uncertainty | 27 ps setup, 8 ps hold | in the SDC, checked by sign-off | signoff-03 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met; port registers within 19.9 ps of the mean | signoff-03 |
+| Throughput | 16 LLRs a cycle | 16.0 (`bench_llr_per_cycle`) | signoff-03 |
+| Size | about 48,000 cells | 34,290 synthesized, 44,952 placed with scan, clock tree and 4,229 hold buffers | signoff-03 |
+| SLVT share | at most 32% of cells | 12.2% | signoff-03, own check |
+| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um die (126,615 um2), 50.0% at the floorplan, aspect 1.88 | signoff-03 |
+| Sensor keep-out | no cell within 8 um, no clock buffer within 15 um | 15.02 um, 15.22 um | signoff-03, own check |
+| Static IR, VDD and VSS | at most 3% | 1.60% and 2.37% | signoff-03 |
+| Static IR, VDDS | at most 2% | 0.10% | signoff-03, own check |
+| Layers | M1 to M7 signal, M8 and M9 power | met | signoff-03 |
+| DRC, LVS, antennas | clean | 0 markers judged, LVS clean by metal tracing (ASAP7 has no LVS deck or antenna rules) | signoff-03 |
+| Coverage | 90% lines and branches | 99.3% lines, 99.1% branches | signoff-03 |
+| Mutants | 85% and 70% caught | 93.3% and 90.0%, four survivors with no port-visible effect | signoff-03 |
+| Scan | full scan, chains by clock | 18 chains (16 of 610 to 612 bits on clk, 468 on clk_ring, 36 on clk_sns led by its falling-edge flip-flops), restitched by clock leaf, shifted clean | signoff-03, own check |
+| Power, typical corner, workload | reported | 157.7 mW (135.4 mW in the SRAM and sensor estimates), 2.31 mW leakage | signoff-03 |
 
 SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path and the SRAM power are estimates. The sensor is an
 abstract model.
 
-What is open or weak is listed in `runs/README.rst` and the run records: four
-mutant survivors without a port-visible effect, the ECO stage that made the
-layout worse and is not applied, the scan shift simulation without delays,
-IR at the typical corner, and about 6,400 hold buffers that still serve
-functional paths and SRAM inputs.
+What is open or weak is listed in `runs/README.rst` and the run records: the
+four open release 1.1 targets, leaf groups that follow the registers'
+locations but not their connections, four mutant survivors without a
+port-visible effect, the ECO stage that made the layout worse and is not
+applied, the scan shift and reset checks without delays, and IR at the typical
+corner.
 
 ## Layout of the repository
 
