@@ -206,7 +206,10 @@ the sign-off command, the five own checks and the views comparison), then
 closure-03 and closure-04 with ``--record``, ``make pictures`` for both, and
 the scan shift, reset and equivalence checks on each layout (closure-03,
 closure-04). CI (``.ci/run``) passed 8 of 8 from a clean clone of 0f4adca
-with an empty HOME; it was run again after this record.
+with an empty HOME, and again from a clean clone of a167f6f, the commit of
+this record, with 8 of 8. A clean clone of release 1.0's commit 853c1cb, built
+with ``make final`` after release 1.1, gave its final DEF byte for byte
+(md5 8399140e), so release 1.0 still builds from its commit.
 
 Not run: a flat timing of several slices, device-level LVS (ASAP7 has no deck;
 the sign-off traces metal to the cells' pins), timing of the scan shift and
