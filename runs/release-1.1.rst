@@ -187,10 +187,13 @@ causes, after the tries recorded in tree-02:
 Two parts of the plan's approach were not built. Leaf groups follow the
 registers' locations, weighted by what each clock gate drives, and not their
 connections, so the register D-pin class keeps 3,502 of the 4,229 hold
-buffers. The clock tree picture of closure-04 shows two long ``clk`` wires
-along the south edge, from channel 0 to channel 1 and from channel 5 towards
-the banks east of the sensor; branches of that kind are the wire-heavy ones
-that come out late at FF, but which groups they serve was not traced.
+buffers. The clock tree picture of closure-04 shows long ``clk`` wires along
+the south edge. They are gated and leaf nets 50 to 66 um wide: one clock
+gate's copy (net ``_10974_``) serves registers in channels 0 and 1, since a
+copy may span up to 60 um, and the heads of channels 5 and 6 reach slot
+registers that placement put below the sensor, near x = 280 to 350 um.
+Branches of that kind are wire-heavy and come out late at FF; how much of the
+FF skew they cause was not measured.
 
 The own check ``make tree-targets`` reports them as open and passes because
 the pending list names them; any other miss would fail it.
