@@ -190,8 +190,8 @@ connections, so the register D-pin class keeps 3,502 of the 4,229 hold
 buffers. The clock tree picture of closure-04 shows long ``clk`` wires along
 the south edge. They are gated and leaf nets 50 to 66 um wide: one clock
 gate's copy (net ``_10974_``) serves registers in channels 0 and 1, since a
-copy may span up to 60 um, and the heads of channels 5 and 6 reach slot
-registers that placement put below the sensor, near x = 280 to 350 um.
+copy may span up to 60 um, and the trees below the lower heads of channels 5
+and 6 run under the sensor, between x = 279 and 409 um, to sinks placed there.
 Branches of that kind are wire-heavy and come out late at FF; how much of the
 FF skew they cause was not measured.
 
