@@ -112,7 +112,7 @@ LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detai
 LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
 
 place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
-cts_inputs := $(LAYOUT_DIR)/place_repair.odb $(SDC) $(LATE_INPUTS) $(STAGE_DIR)/clock_groups.tcl
+cts_inputs := $(LAYOUT_DIR)/place_repair.odb $(SDC) $(LATE_INPUTS)
 scan_restitch_inputs := $(LAYOUT_DIR)/cts.odb $(SDC) $(LATE_INPUTS) flow/scan/restitch.tcl
 cts_repair_inputs := $(LAYOUT_DIR)/scan_restitch.odb $(SDC) $(LATE_INPUTS)
 global_route_inputs := $(LAYOUT_DIR)/cts_repair.odb $(SDC) $(LATE_INPUTS)

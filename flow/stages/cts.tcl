@@ -3,7 +3,6 @@
 set stage cts
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] clock_groups.tcl]
 
 open_corner_stage place_repair
 read_constraints
@@ -264,20 +263,69 @@ clock_tree_synthesis {*}$tree_options {*}[run_hook clock_tree_options]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# Find the register clock pins behind a net of the tree
+proc registers_below {net} {
+  set arrivals {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_repeater $inst] || [string match ICG* $master]} {
+        if {[[$pin getMTerm] getName] in {A CLK}} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend arrivals [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc driver_of {net} {
+  [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst
+}
+
+# Clock arrival of a group: its SRAM clock pin, or the mean over its registers
+proc group_time {net} {
+  set pins [lmap pin [$net getITerms] {expr {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock] ? $pin : [continue]}}]
+  if {[llength $pins]} {
+    return [get_property [get_pins [[[lindex $pins 0] getInst] getName]/clk] arrival_max_rise]
+  }
+  mean_of [registers_below $net]
+}
+
 # Aim every group at the latest group as the builder left it. Channel heads are aimed 6 ps later than sub-taps,
 # because their long feeds come out about 9 ps faster at the slow corner once routed than the placement estimate
 # says, and relatively slower at the fast corner, where wire delay does not shrink with the cells.
 set channel_bias 6.0
 set groups [dict create]
+set aims {}
 foreach inst $trunk_cells {
   if {[regexp {^clock_(subtap|channel_\d+_)} [$inst getName]]} {
     set net [[$inst findITerm Y] getNet]
-    if {[llength [registers_below $net]]} {
-      dict set groups $net [expr {[string match clock_channel* [$inst getName]] ? -$channel_bias : 0.0}]
+    set arrivals [registers_below $net]
+    if {[llength $arrivals]} {
+      set lead [expr {[string match clock_channel* [$inst getName]] ? -$channel_bias : 0.0}]
+      dict set groups $net $lead
+      lappend aims [expr {[mean_of $arrivals] + $lead}]
     }
   }
 }
-set target [tcl::mathfunc::max {*}[lmap {net lead} $groups {expr {[mean_of [registers_below $net]] + $lead}}]]
+set target [tcl::mathfunc::max {*}$aims]
 stage_message "[dict size $groups] groups aimed at [format %.1f $target] ps, the latest after the builder"
 
 # Hang each SRAM clock pin through a buffer of its own on the nearest hub. The pin is aimed 110 ps ahead of the
