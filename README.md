@@ -28,6 +28,12 @@ loaded. `signoff run signoff/galax_harq.toml --release` on the same build also
 gave SIGNOFF PASS. The layout is byte for byte that of run closure-04.
 `runs/release-1.1.rst` records what was run and what was not.
 
+Commit f1ef273, after the release, folds the clock tree stage's group procs
+back into the stage and drops one that no stage used. The layout rebuilt from
+it has the same final DEF as release 1.1, and the five own checks passed on it
+against the closure-04 run; no whole sign-off run was made on it. The other
+commits after a167f6f change only `runs/`.
+
 Release 1.1 rebuilds the `clk` tree and its hold repair and changes nothing
 else that the block does: the RTL, the function, the outline, the macro and
 pin placement, the limits, the sign-off configuration and the locked testbench
