@@ -51,6 +51,25 @@ def without_scan_outputs(text):
     return re.sub(rf"\n(\s*)output(\s+\[17:0\]\s+{SCAN_OUTPUT}\s*;)", r"\n\1wire\2", text, count=1)
 
 
+def instance_pin(text, spec, value, what):
+    # Put VALUE on one pin of one instance: a constant for --tie, a net for --rewire.
+    target, _, _ = spec.partition("=")
+    instance, _, pin = target.rpartition("/")
+    if not instance or not pin:
+        sys.exit(f"eqcheck_job: {what} {spec} is not INSTANCE/PIN=VALUE")
+    name = re.escape(instance if instance.isidentifier() else "\\" + instance)
+    match = re.search(rf"\n\s*\w+\s+{name}\s*\((.*?)\);", text, re.S)
+    if not match:
+        sys.exit(f"eqcheck_job: no instance {instance} for {what} {spec}")
+    body = match.group(1)
+    connection = re.search(rf"\.{pin}\(([^()]*)\)", body)
+    if not connection:
+        sys.exit(f"eqcheck_job: instance {instance} has no pin {pin} for {what} {spec}")
+    print(f"eqcheck_job: {what} {instance}/{pin}, was {connection.group(1).strip()}, now {value}")
+    body = body[:connection.start(1)] + value + body[connection.end(1):]
+    return text[:match.start(1)] + body + text[match.end(1):]
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -67,8 +86,16 @@ def main():
                         help="the netlist has stitched chains: compare without the scan outputs")
     parser.add_argument("--cloned-gates", action="store_true",
                         help="the netlist holds copies of clock gates, each on the enable of its original")
-    parser.add_argument("rtl", nargs="+", type=Path)
+    parser.add_argument("--free-scan", action="store_true",
+                        help="hold no input and compare the scan outputs, so that the chains are proved too")
+    parser.add_argument("--tie", action="append", default=[], metavar="INSTANCE/PIN=0|1",
+                        help="hold one pin of the candidate at a constant")
+    parser.add_argument("--rewire", action="append", default=[], metavar="INSTANCE/PIN=NET",
+                        help="move one pin of the candidate to another net, to see the proof fail")
+    parser.add_argument("rtl", nargs="*", type=Path)
     arguments = parser.parse_args()
+    if arguments.free_scan and arguments.scan:
+        parser.error("--free-scan compares the scan outputs, which --scan takes off")
 
     # Work in the real folder with the inputs one level below, because eqcheck refuses linked paths.
     work = arguments.out.resolve()
@@ -83,6 +110,13 @@ def main():
     text = arguments.netlist.read_text()
     if arguments.scan:
         text = without_scan_outputs(text)
+    for spec in arguments.tie:
+        value = spec.partition("=")[2]
+        if value not in ("0", "1"):
+            sys.exit(f"eqcheck_job: --tie {spec} needs 0 or 1")
+        text = instance_pin(text, spec, f"1'b{value}", "tie")
+    for spec in arguments.rewire:
+        text = instance_pin(text, spec, spec.partition("=")[2], "rewire")
     netlist.write_text(text)
     print(f"eqcheck_job: candidate {arguments.netlist}")
 
@@ -94,7 +128,8 @@ def main():
             text = without_scan_outputs(text)
         golden.write_text(text)
         print(f"eqcheck_job: golden {arguments.golden}, registers paired")
-        held = ", ".join(f"{name}: {value}" for name, value in HELD_INPUTS.items())
+        held = {} if arguments.free_scan else HELD_INPUTS
+        held = ", ".join(f"{name}: {value}" for name, value in held.items())
         lines = [
             "input_paths:",
             "  - ['in/golden.v']",
@@ -106,7 +141,7 @@ def main():
             *(["cloned_gates: allow"] if arguments.cloned_gates else []),
             f"clock: {yaml_list(CLOCKS)}",
             "control_rule: off",
-            f"constants: {{{held}}}",
+            *([f"constants: {{{held}}}"] if held else []),
             f"threads: {arguments.threads}",
             f"budget_wall_s: {WALL_SECONDS}",
             "report_json: 'report.json'",
@@ -116,6 +151,9 @@ def main():
         job.write_text("\n".join(lines) + "\n")
         print(f"eqcheck_job: wrote {job}")
         return 0
+
+    if not arguments.rtl:
+        sys.exit("eqcheck_job: give the RTL files, or a golden netlist")
 
     # write the reference from the RTL
     reference = inputs / "ref.v"

@@ -78,14 +78,13 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
 
 
-def file_list(root):
+def file_list(root, design_path):
     """The RTL and the bench's macro models, each model in place of an RTL module of its name."""
-    design_path = root / "design.json"
     if not design_path.is_file():
         raise CannotRun(f"{design_path} is missing")
     design = json.loads(design_path.read_text())
     rtl = [root / name for name in design["files"]]
-    bench = [root / name for name in design["bench"]["files"] if name.startswith("tb/models/") or name.endswith("_pkg.sv")]
+    bench = [root / name for name in design["bench"]["files"] if "tb/models/" in name or name.endswith("_pkg.sv")]
     for path in rtl + bench + [root / BENCH]:
         if not path.is_file():
             raise CannotRun(f"{path} is missing")
@@ -618,6 +617,8 @@ def run(args, design, case, seed, files, scopes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--root", type=Path, default=ROOT, help="project tree whose design.json, RTL and models are simulated")
+    parser.add_argument("--design", type=Path, default=None,
+                        help="design description, default design.json under the root; its paths count from the root")
     parser.add_argument("--netlist", type=Path, default=ROOT / "build/layout/final.v", help="routed netlist, read as it stands")
     parser.add_argument("--designs", nargs="+", choices=("rtl", "netlist"), default=["rtl", "netlist"])
     parser.add_argument("--cases", nargs="+", choices=tuple(CASES), default=list(CASES))
@@ -639,8 +640,9 @@ def main():
         args.designs = ["netlist"]
         args.cut_reset = args.cut_reset.lstrip("\\").strip()
 
-    say(f"design from {args.root / 'design.json'}")
-    design, rtl_files = file_list(args.root)
+    design_path = args.root / (args.design or "design.json")
+    say(f"design from {design_path}")
+    design, rtl_files = file_list(args.root, design_path)
     instances, rtl_hooks, rtl_cases, stateless = rtl_setup(design, args.root)
     rtl_paths = {domain: name.split(".")[1] for domain, (name, _) in rtl_hooks.items()}
     args.out.mkdir(parents=True, exist_ok=True)

@@ -4,16 +4,17 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_THREADS ?= 8
 SYNTH_SDC := constraints/galax_harq_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/galax_harq.v
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SENSOR_VIEWS := views/pvt_sensor.lef views/pvt_sensor_slow.lib
 
-.PHONY: synth synth-equiv synth-early place-equiv final-equiv
+.PHONY: synth synth-equiv synth-early place-equiv final-equiv eco-proof eco-proof-wrong
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/reports/slvt_share.txt
 
 # Redo synthesis when the content of its inputs or its settings change, whatever the file dates say
-SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) $(SENSOR_VIEWS) tools/synth.tcl design.json
+SYNTH_INPUTS := $(RTL_FILES) $(CONSTRAINTS) $(SENSOR_VIEWS) tools/synth.tcl $(DESIGN)
 SYNTH_SETTINGS = $(SYNTH_THREADS) $(SYNTH_SDC) $(shell $(SYNTH) --version 2>&1 | head -1)
 
 $(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) synth-force
@@ -66,3 +67,31 @@ final-equiv: synth-equiv
 	python3 tools/eqcheck_job.py --scan --cloned-gates --golden $(SYNTH_NETLIST) --netlist $(EQUIV_LAYOUT_DIR)/final.v \
 	    --out $(EQUIV_LAYOUT_DIR)/equiv_final --threads $(SYNTH_THREADS) $(RTL_FILES)
 	cd $$(realpath $(EQUIV_LAYOUT_DIR)/equiv_final) && $(EQUIV) --config job.yaml
+
+# Release 1.2: the ECO netlist equal to release 1.1's routed netlist with the patch's erase input inactive. The flag's
+# flop has only an inverted output, so the erase input is active low and is held at 1. No input is held and the scan
+# outputs are compared, so the chains are proved unchanged too.
+ECO_ERASE_PIN := eco_erase_select/B
+eco-proof:
+	@echo "=== equivalence of the ECO netlist with release 1.1's routed netlist, erase input held inactive"
+	test -f $(EQUIV_LAYOUT_DIR)/final.v && test -f $(EQUIV_LAYOUT_DIR)/eco_erasure.v
+	python3 tools/eqcheck_job.py --free-scan --tie $(ECO_ERASE_PIN)=1 --golden $(EQUIV_LAYOUT_DIR)/final.v \
+	    --netlist $(EQUIV_LAYOUT_DIR)/eco_erasure.v --out $(EQUIV_LAYOUT_DIR)/equiv_eco --threads $(SYNTH_THREADS)
+	cd $$(realpath $(EQUIV_LAYOUT_DIR)/equiv_eco) && $(EQUIV) --config job.yaml
+
+# The same proof on a wrong patch, whose gate takes the select flop's inverted output past the inverter, must find the
+# difference. A scan input left on the patched select differs only while the erase input is active, so the scan shift
+# simulation of the ECO netlist, and not this proof, covers that fault.
+ECO_SELECT_NET := _01086_
+eco-proof-wrong:
+	@echo "=== equivalence of a wrong patch, expected to fail"
+	python3 tools/eqcheck_job.py --free-scan --tie $(ECO_ERASE_PIN)=1 --rewire 'eco_erase_select/A=$(ECO_SELECT_NET)' \
+	    --golden $(EQUIV_LAYOUT_DIR)/final.v --netlist $(EQUIV_LAYOUT_DIR)/eco_erasure.v \
+	    --out $(EQUIV_LAYOUT_DIR)/equiv_eco_wrong --threads $(SYNTH_THREADS)
+	cd $$(realpath $(EQUIV_LAYOUT_DIR)/equiv_eco_wrong) && { $(EQUIV) --config job.yaml; echo $$? > exit_code; }
+	@code=$$(cat $(EQUIV_LAYOUT_DIR)/equiv_eco_wrong/exit_code); \
+	if [ "$$code" = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_LAYOUT_DIR)/equiv_eco_wrong/eqcheck.log; then \
+	  echo "eco-proof-wrong: the wrong patch was found (exit 1, NOT-EQUIVALENT)"; \
+	else \
+	  echo "eco-proof-wrong: exit $$code without a NOT-EQUIVALENT verdict, so the proof did not find the wrong patch"; exit 1; \
+	fi
