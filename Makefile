@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks/checks.mk
 -include flow/pictures.mk
+-include eco/eco.mk
 
 .PHONY: help model cases model-test bench signoff ci
 

@@ -284,12 +284,69 @@ check bits:
      - none (a check bit was wrong)
      - ``ECC_CORRECTED``
    * - any other value
-     - the data bits are used as read
+     - the word is erased (release 1.2); release 1.1 uses the data bits as read
      - ``ECC_UNCORRECTABLE``
 
 The error bits come only from stored words whose data is used. A read whose
 data is replaced by forwarding, and the words of a ``new_data`` codeblock,
 which are not read, set no error bit.
+
+Erasure of uncorrectable words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 a stored word with an uncorrectable syndrome is taken as an
+erasure. Its eight pairs decompress to zero, so the combined word is the input
+LLRs alone, with the usual saturation and lane masking. That word is sent to the
+decoder and written back through the new codebook with fresh check bits, which
+also scrubs the faulty word. ``ECC_UNCORRECTABLE`` is still set. Two or more bit
+errors decode to wrong indices, up to 31 away in each lane, and adding them
+would give the decoder confident wrong soft bits. Zero is the neutral LLR, so
+for those 16 LLRs the decoder sees the new transmission only.
+
+Release 1.1 adds the uncorrected indices instead. Nothing else changes between
+the two releases: ports, timing, throughput, the ring map, the stored magnitude,
+the codebook select and the reference counts are the same.
+
+.. list-table:: Outcome of one word, release 1.2
+   :header-rows: 1
+
+   * - Stored word
+     - Old LLRs
+     - Error bit
+     - Written back
+   * - clean
+     - decompressed as stored
+     -
+     - combined word, new check bits
+   * - one data bit wrong
+     - decompressed after correction
+     - ``ECC_CORRECTED``
+     - combined word, new check bits
+   * - one check bit wrong
+     - decompressed as stored
+     - ``ECC_CORRECTED``
+     - combined word, new check bits
+   * - uncorrectable syndrome
+     - zero (erased)
+     - ``ECC_UNCORRECTABLE``
+     - input LLRs alone, new check bits
+   * - three bits wrong, syndrome equal to a data bit's column
+     - decompressed after a wrong correction
+     - ``ECC_CORRECTED``
+     - combined word, new check bits
+   * - read replaced by forwarding (any fault in the bank)
+     - the forwarded write-back, never erased
+     -
+     - combined word, new check bits
+   * - ``new_data`` version (the bank is not read)
+     - zero
+     -
+     - input LLRs alone, new check bits
+
+A three-bit error whose syndrome equals a data bit's column cannot be told from
+a single error, so it is corrected at the wrong bit and not erased. A read whose
+data forwarding replaces is not used, so a fault in it neither erases the word
+nor sets an error bit.
 
 Codebooks
 ~~~~~~~~~
