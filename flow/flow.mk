@@ -108,7 +108,7 @@ HOLD_MARGIN ?= 5
 ECO_SPEF_DIR ?= $(BUILD)/signoff/galax_harq/parasitics
 export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR HOLD_MARGIN
 
-LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco
+LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco eco_erasure
 LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
 
 place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
@@ -120,13 +120,15 @@ fill_inputs := $(LAYOUT_DIR)/global_route.odb $(LATE_INPUTS)
 detail_route_inputs := $(LAYOUT_DIR)/fill.odb $(SDC) $(LATE_INPUTS)
 final_inputs := $(LAYOUT_DIR)/detail_route.odb $(SDC) $(LATE_INPUTS)
 eco_inputs := $(LAYOUT_DIR)/final.odb $(SDC) $(LATE_INPUTS)
+eco_erasure_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SDC) $(LATE_INPUTS)
 
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BLACK_BOXES := fakeram7_.*|pvt_sensor
-VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_DIR ?= $(LAYOUT_DIR)/views
+VIEW_STAGE ?= final
 VIEW_CORNERS := slow typical fast
 
-.PHONY: cts route final views eco clock-check clock-levels final-picture hold-paths hold-buffers layout-late-clean
+.PHONY: cts route final views eco eco-erasure clock-check clock-levels final-picture hold-paths hold-buffers layout-late-clean
 
 cts: $(LAYOUT_DIR)/cts_repair.odb
 
@@ -136,12 +138,19 @@ final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $
 
 eco: $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/eco.v
 
+# Release 1.2: the erasure patch on release 1.1's routed layout
+eco-erasure: $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.gds $(LAYOUT_DIR)/eco_erasure.v
+
 final-picture: $(LAYOUT_DIR)/final.png
 
 # The netlist and constraints are written by the stage that writes the database
 $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.sdc: $(LAYOUT_DIR)/final.odb
 	@test -f $@
 $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/eco.sdc: $(LAYOUT_DIR)/eco.odb
+	@test -f $@
+$(LAYOUT_DIR)/eco_erasure.v $(LAYOUT_DIR)/eco_erasure.sdc $(LAYOUT_DIR)/eco_erasure.spef: $(LAYOUT_DIR)/eco_erasure.odb
+	@test -f $@
+$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb
 	@test -f $@
 
 # Merge the layout with the kit's cell layouts; the SRAMs and the sensor stay black boxes
@@ -196,7 +205,7 @@ VIEW_FILES := $(VIEW_DIR)/galax_harq.gds $(VIEW_DIR)/galax_harq.lef $(VIEW_DIR)/
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/galax_harq_$(corner).lib $(VIEW_DIR)/galax_harq_$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/galax_harq_$(mode).sdc) \
               $(addprefix $(VIEW_DIR)/,$(VIEW_CONSTRAINTS)) $(SENSOR_COPIES)
-VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) $(PNR_RUN) -threads $(VIEW_THREADS)
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) -threads $(VIEW_THREADS)
 
 .PHONY: views-check views-compare
 
@@ -210,7 +219,7 @@ $(VIEW_TIMING_SDC): constraints/galax_harq_func.sdc constraints/galax_harq_commo
 	! grep -n 'set_driving_cell' $(@D)/galax_harq_common.sdc
 
 # Extraction and timing model of one corner, and from the slow session the raw abstract and the netlists
-$(VIEW_DIR)/galax_harq_%.lib $(VIEW_DIR)/galax_harq_%.spef &: $(LAYOUT_DIR)/final.odb flow/views.tcl $(VIEW_TIMING_SDC) \
+$(VIEW_DIR)/galax_harq_%.lib $(VIEW_DIR)/galax_harq_%.spef &: $(LAYOUT_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(VIEW_TIMING_SDC) \
     $(COMMON_INPUTS) $(LATE_INPUTS) | $(LOG_DIR)
 	set -o pipefail; VIEW_CORNER=$* SDC=$(VIEW_TIMING_SDC) $(VIEW_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 
@@ -227,9 +236,9 @@ $(VIEW_DIR)/galax_harq.lef: $(VIEW_WORK_DIR)/galax_harq.lef flow/views_lef.py $(
 	  --bumps $(BUMP_FILES) --out $@.partial 2>&1 | tee $(LOG_DIR)/views_lef.log
 	mv $@.partial $@
 
-$(VIEW_DIR)/galax_harq.gds: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def flow/views_gds.py | $(LOG_DIR)
+$(VIEW_DIR)/galax_harq.gds: $(LAYOUT_DIR)/$(VIEW_STAGE).gds $(LAYOUT_DIR)/$(VIEW_STAGE).def flow/views_gds.py | $(LOG_DIR)
 	mkdir -p $(@D)
-	set -o pipefail; $(PYTHON_EXE) flow/views_gds.py --gds $(LAYOUT_DIR)/final.gds --def $(LAYOUT_DIR)/final.def --top galax_harq \
+	set -o pipefail; $(PYTHON_EXE) flow/views_gds.py --gds $(LAYOUT_DIR)/$(VIEW_STAGE).gds --def $(LAYOUT_DIR)/$(VIEW_STAGE).def --top galax_harq \
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(PLAN_LEFS) --black-boxes '$(BLACK_BOXES)' --out $@.partial \
 	  2>&1 | tee $(LOG_DIR)/views_gds.log
 	mv $@.partial $@
@@ -250,7 +259,7 @@ STA ?= sta
 VERILATOR ?= verilator
 views-check:
 	mkdir -p $(VIEW_CHECK_DIR)
-	set -o pipefail; $(PYTHON_EXE) flow/checks/views_check.py --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
+	set -o pipefail; $(PYTHON_EXE) flow/checks/views_check.py --views $(VIEW_DIR) --def $(LAYOUT_DIR)/$(VIEW_STAGE).def \
 	  --plan $(LAYOUT_DIR)/floorplan.json --bumps $(BUMP_FILES) --platform $(PLATFORM_DIR) --black-boxes '$(BLACK_BOXES)' \
 	  --sensor $(SENSOR_VIEWS) --sensor-packages rtl/galax_harq_pkg.sv tb/galax_harq_tb_pkg.sv \
 	  --openroad $(OPENROAD) --sta $(STA) --verilator $(VERILATOR) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR) \

@@ -10,7 +10,7 @@ set work_dir $::env(VIEW_WORK_DIR)
 file mkdir $view_dir $work_dir
 
 # Read the final layout with this corner alone, so the timing model takes no other corner's clock-to-output
-open_corner_stage final [list $corner]
+open_corner_stage $::env(VIEW_STAGE) [list $corner]
 read_tree_constraints
 
 # Extract the wires

@@ -8,7 +8,7 @@ set mode $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
 
 # Read the slow corner's extraction first, so the port budgets take the register nearest the mean arrival as sign-off does
-open_corner_stage final {slow}
+open_corner_stage $::env(VIEW_STAGE) {slow}
 read_spef $view_dir/galax_harq_slow.spef
 read_tree_constraints
 

@@ -5,18 +5,20 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 SIGNOFF_RUN ?= $(BUILD)/signoff/galax_harq
 OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets tree-targets
+CHECK_STAGE ?= final
+CHECK_DESIGN ?= design.json
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks eco-own-checks $(OWN_CHECKS)
 
 # Shift every chain of the final netlist at the shift clock
 scan-shift:
-	python3 tools/scan_shift.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.json \
+	python3 tools/scan_shift.py --netlist $(LAYOUT_DIR)/$(CHECK_STAGE).v --chains $(LAYOUT_DIR)/scan_chains.json \
 	  --out $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS) --simulator $(SIM)
 
 # Control outputs known after the minimum reset of each domain alone and of all three, in four states on the
 # RTL and on the final netlist as it stands. Bad input: tools/reset_xcheck.py --cut-reset INSTANCE must fail.
 reset-xcheck:
-	python3 tools/reset_xcheck.py --netlist $(LAYOUT_DIR)/final.v --out $(CHECKS_DIR)/xcheck --seeds 1 2 3 \
+	python3 tools/reset_xcheck.py --design $(CHECK_DESIGN) --netlist $(LAYOUT_DIR)/$(CHECK_STAGE).v --out $(CHECKS_DIR)/xcheck --seeds 1 2 3 \
 	  --timeout 300 --threads $(CHECKS_THREADS) --simulator $(SIM)
 
 # Sensor rail drop of a finished sign-off run (SIGNOFF_RUN=build/signoff/NAME)
@@ -27,16 +29,22 @@ vdds-drop:
 # failure, which clock-check judges; final_targets.py reads only its keep-out line and fails without it.
 final-targets:
 	mkdir -p $(CHECKS_DIR)
-	@echo "final targets: clock tree report of $(LAYOUT_DIR)/final.odb at the slow corner"
-	CLOCK_STAGE=final CLOCK_CORNER=slow $(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/clock_tree.tcl \
-	  > $(CHECKS_DIR)/final.clock_tree.slow.rpt 2>&1 || echo "final targets: the clock tree report ended with exit code $$?"
-	python3 flow/checks/final_targets.py --def $(LAYOUT_DIR)/final.def --plan $(LAYOUT_DIR)/floorplan.json \
-	  --lef $(PLAN_LEFS) --clock-report $(CHECKS_DIR)/final.clock_tree.slow.rpt
+	@echo "final targets: clock tree report of $(LAYOUT_DIR)/$(CHECK_STAGE).odb at the slow corner"
+	CLOCK_STAGE=$(CHECK_STAGE) CLOCK_CORNER=slow $(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/clock_tree.tcl \
+	  > $(CHECKS_DIR)/$(CHECK_STAGE).clock_tree.slow.rpt 2>&1 || echo "final targets: the clock tree report ended with exit code $$?"
+	python3 flow/checks/final_targets.py --def $(LAYOUT_DIR)/$(CHECK_STAGE).def --plan $(LAYOUT_DIR)/floorplan.json \
+	  --lef $(PLAN_LEFS) --clock-report $(CHECKS_DIR)/$(CHECK_STAGE).clock_tree.slow.rpt
 
 # Clock tree and hold repair of a finished sign-off run against the release 1.1 targets, from the reports of make
 # clock-levels and make hold-buffers. A miss whose key signoff/pending lists is open; any other miss fails.
 tree-targets:
 	python3 flow/checks/tree_targets.py --run $(SIGNOFF_RUN) --reports $(LAYOUT_DIR)/reports --pending signoff/pending
+
+# Release 1.2: the checks that read the layout, on the ECO's netlist and layout, and the ECO's own proof
+ECO_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets eco-proof eco-proof-wrong
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_STAGE=eco_erasure \
+	  CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECKS_DIR=$(BUILD)/checks/eco SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_eco
 
 # Run every check to its end
 own-checks:
