@@ -128,7 +128,7 @@ VIEW_DIR ?= $(LAYOUT_DIR)/views
 VIEW_STAGE ?= final
 VIEW_CORNERS := slow typical fast
 
-.PHONY: cts route final views eco eco-erasure clock-check clock-levels final-picture hold-paths hold-buffers layout-late-clean
+.PHONY: cts route final views eco eco-erasure clock-check clock-levels final-picture hold-paths hold-buffers hold-library layout-late-clean
 
 cts: $(LAYOUT_DIR)/cts_repair.odb
 
@@ -186,6 +186,18 @@ hold-paths: $(LAYOUT_DIR)/scan_restitch.odb flow/checks/hold_paths.tcl flow/chec
 	done; done
 	set -o pipefail; python3 flow/checks/hold_paths.py $(foreach stage,cts scan_restitch,$(foreach mode,func shift,$(HOLD_DIR)/$(stage).$(mode).rpt)) \
 	  --json $(HOLD_DIR)/summary.json | tee $(HOLD_DIR)/summary.txt
+
+# Library hold time of each hold path beside its Liberty table value, at the fast corner in func mode, ahead of repair
+hold-library: $(LAYOUT_DIR)/scan_restitch.odb flow/checks/hold_library.tcl flow/checks/hold_library.py
+	mkdir -p $(HOLD_DIR)
+	set -o pipefail; for stage in cts scan_restitch; do \
+	  HOLD_STAGE=$$stage HOLD_CORNER=fast HOLD_WINDOW=0 SDC=constraints/galax_harq_func.sdc \
+	    HOLD_REPORT=$(HOLD_DIR)/$$stage.func.library.tsv \
+	    $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/hold_library.tcl > $(HOLD_DIR)/$$stage.func.library.log 2>&1 || exit 1; \
+	done
+	set -o pipefail; python3 flow/checks/hold_library.py $(foreach stage,cts scan_restitch,$(HOLD_DIR)/$(stage).func.library.tsv) \
+	  --liberty $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+	  --json $(HOLD_DIR)/library.json | tee $(HOLD_DIR)/library.txt
 
 # Hold buffers of the final layout by the pins they reach, and each once by the class of hold path
 hold-buffers: $(LAYOUT_DIR)/final.odb flow/checks/hold_buffers.tcl
