@@ -16,7 +16,7 @@ the run record-11), which wrote the new figures to ``runs/signoff.csv``::
     SIGNOFF PASS galax_harq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 ``make final-equiv`` proved the routed netlist equal to the synthesized one
-with the eqcheck setting that lets copies of a clock gate pair with their
+with the equivalence checker's setting that lets copies of a clock gate pair with their
 original, and failed (``clock differs``) on a copy of the netlist in which one
 copy of ``u_compress.u_distance_gate`` took another gate's enable.
 ``make scan-shift`` passed all 18 chains and ``make reset-xcheck`` passed.
