@@ -34,19 +34,19 @@ runs/$(PICTURE_RUN)-%.png: $(PICTURE_DIR)/%.png
 	cp $< $@
 
 $(PICTURE_DIR)/layout.png: flow/pictures/layout.py $(PICTURE_COMMON)
-	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) --run $(PICTURE_SIGNOFF) --out $@
+	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out $@
 
 $(PICTURE_DIR)/density.png: flow/pictures/density.py $(PICTURE_COMMON)
 	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) --plan $(LAYOUT_DIR)/floorplan.json \
-	  --run $(PICTURE_SIGNOFF) --out $@
+	  --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out $@
 
 $(PICTURE_DIR)/clock-tree.png: flow/pictures/clock_tree.py $(PICTURE_COMMON)
 	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) --report $(PICTURE_SIGNOFF)/report.json \
-	  --run $(PICTURE_SIGNOFF) --out $@
+	  --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out $@
 
 $(PICTURE_DIR)/ir-%.png: flow/pictures/ir_map.py $(PICTURE_COMMON)
 	$(PICTURE_ENV) $(PYTHON_EXE) $< --net $* --ir $(PICTURE_SIGNOFF)/ir --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) \
-	  --bumps $(LAYOUT_DIR)/bumps_$*.vsrc --limit $(IR_LIMIT_$*) --run $(PICTURE_SIGNOFF) --out $@
+	  --bumps $(LAYOUT_DIR)/bumps_$*.vsrc --limit $(IR_LIMIT_$*) --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out $@
 
 pictures-force:
 

@@ -24,9 +24,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", required=True, help="floorplan.json, for the core")
     parser.add_argument("--run", required=True, help="the sign-off run's folder")
+    parser.add_argument("--name", help="the run's name in the records, where its folder has another")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    run = draw.run_name(args.run)
+    run = draw.run_name(args.run, args.name)
 
     # Read the layout
     plan = json.loads(draw.need(args.plan).read_text())

@@ -37,9 +37,9 @@ def commit():
     return result.stdout.strip()
 
 
-def run_name(folder):
+def run_name(folder, name=None):
     need(Path(folder) / "report.json")
-    return Path(folder).name
+    return name or Path(folder).name
 
 
 def digest(path):

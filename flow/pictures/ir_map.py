@@ -74,9 +74,10 @@ def main():
     parser.add_argument("--bumps", required=True)
     parser.add_argument("--limit", type=float, required=True, help="the specification's limit in percent")
     parser.add_argument("--run", required=True, help="the sign-off run's folder")
+    parser.add_argument("--name", help="the run's name in the records, where its folder has another")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    run = draw.run_name(args.run)
+    run = draw.run_name(args.run, args.name)
 
     # Read the analysis and the layout
     ir = Path(args.ir)

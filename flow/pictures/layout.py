@@ -21,9 +21,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--run", required=True, help="the sign-off run's folder")
+    parser.add_argument("--name", help="the run's name in the records, where its folder has another")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    run = draw.run_name(args.run)
+    run = draw.run_name(args.run, args.name)
 
     # Read the layout
     sizes = draw.read_lef_sizes(args.lef)
