@@ -10,9 +10,9 @@ table SRAM sits in the datapath band along the north edge, and the sensor
 splits the bank row at 70% of the width. The timing, clock and IR figures in
 this guide come from sign-off run closure-04, the outline and pin figures from
 the layout that it signed (its copy ``layout/final.def`` in the run's folder),
-and each picture names the commit at which it was drawn. The pictures were
-committed at 8fbddae. The sign-off command recorded this run as record-12, and
-the pictures' footers give that name.
+and each picture names the run and the commit at which it was drawn. They
+were drawn at aa17eac from a sign-off run of the same layout rebuilt from the
+checkout (final DEF md5 c7a37629).
 
 .. figure:: figures/layout.png
 

@@ -68,8 +68,10 @@ restitch added 144 buffers. This is the layout for release 1.1.
 
 ``make pictures PICTURE_RUN=closure-04 PICTURE_SIGNOFF=build/signoff/record-12``
 drew the placement, clock tree, density and IR pictures from the run's copy of
-the layout; they were committed at 8fbddae, and the integration guide's
-captions give the commit at which each was drawn.
+the layout, and they were committed at 8fbddae. Their footers named the run's
+folder, record-12. They were drawn again at aa17eac, labelled closure-04, from
+the sign-off run signoff-04 of the same layout rebuilt from the checkout (final
+DEF md5 c7a37629, the same figures within the record check's 2%).
 
 .. figure:: closure-04-clock-tree.png
 
