@@ -27,7 +27,10 @@ help:
 	@echo "make hold-paths   hold paths by class on the clock tree, before and after the scan restitch"
 	@echo "make final-equiv  routed netlist equal to the synthesized one, scan held off"
 	@echo "make views-check  load every hand-off view; views-compare SIGNOFF_RUN=DIR holds the timing views to a run"
-	@echo "make signoff      everything from a clean checkout, then the sign-off run"
+	@echo "make eco-copy     release 1.2: patched copy of the sources (eco-bench, eco-synth on it)"
+	@echo "make eco-erasure  release 1.2: the erasure ECO on release 1.1's routed layout"
+	@echo "make eco-proof    release 1.2: ECO netlist equal to release 1.1's with the erase input inactive"
+	@echo "make signoff      both releases from a clean checkout, then the sign-off runs and own checks"
 
 # models
 model:
@@ -43,15 +46,25 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# Whole sign-off from a clean build: synthesis, layout, views and their load check, the routed netlist's equivalence,
-# the sign-off command, the project's own checks and the timing views against the sign-off run
+# Whole sign-off of both releases from a clean build. Release 1.1: synthesis, layout, views and their load check, the
+# routed netlist's equivalence. Release 1.2: the patched copy, its synthesis, the ECO on release 1.1's layout and its
+# views. Then the sign-off command on both, the project's own checks of both, the timing views against each sign-off
+# run, and the two releases' views side by side.
+ECO_VIEWS := VIEW_STAGE=eco_erasure VIEW_DIR=$(BUILD)/eco/views VIEW_CHECK_DIR=$(BUILD)/checks/eco-views
 signoff:
 	$(MAKE) synth
 	$(MAKE) final views clock-check clock-levels final-picture hold-paths hold-buffers
 	$(MAKE) final-equiv views-check
+	$(MAKE) eco-copy eco-synth
+	$(MAKE) eco-erasure
+	$(MAKE) views views-check $(ECO_VIEWS)
 	signoff run $(CONFIG) --out $(BUILD)/signoff/galax_harq
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/galax_harq_eco
 	$(MAKE) own-checks SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
+	$(MAKE) eco-own-checks
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
+	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_eco $(ECO_VIEWS)
+	$(MAKE) views-diff
 
 # Continuous integration, as the CI machine runs it
 ci:

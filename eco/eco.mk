@@ -6,7 +6,7 @@ ECO_CONFIG := signoff/galax_harq_eco.toml
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
 ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv tests/cases/* model/*.py model/*.rst model/Makefile)
 
-.PHONY: eco-copy eco-bench eco-model-test eco-synth
+.PHONY: eco-copy eco-bench eco-bench-ci eco-model-test eco-synth
 
 eco-copy: $(ECO_SRC)/design.json
 
@@ -17,6 +17,10 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) eco/make_copy.py $(ECO_SOURCES)
 # Function checks of the patched copy
 eco-bench: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-bench
+
+# The patched copy's lock, design and bench, as CI runs them
+eco-bench-ci: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-bench-ci
 
 eco-model-test: eco-copy
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model

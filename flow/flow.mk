@@ -219,7 +219,7 @@ VIEW_FILES := $(VIEW_DIR)/galax_harq.gds $(VIEW_DIR)/galax_harq.lef $(VIEW_DIR)/
               $(addprefix $(VIEW_DIR)/,$(VIEW_CONSTRAINTS)) $(SENSOR_COPIES)
 VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) -threads $(VIEW_THREADS)
 
-.PHONY: views-check views-compare
+.PHONY: views-check views-compare views-diff
 
 views: $(VIEW_FILES)
 
@@ -283,6 +283,12 @@ views-compare:
 	set -o pipefail; $(PYTHON_EXE) flow/checks/views_compare.py --check $(VIEW_CHECK_DIR) --signoff $(SIGNOFF_RUN) \
 	  --views $(VIEW_DIR) --platform $(PLATFORM_DIR) --sta $(STA) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR)/compare \
 	  2>&1 | tee $(VIEW_CHECK_DIR)_compare.log
+
+# Release 1.2's views against release 1.1's: ports, pins, outline, arcs and constraints the same, the rest listed
+views-diff:
+	mkdir -p $(BUILD)/checks
+	set -o pipefail; $(PYTHON_EXE) flow/checks/views_diff.py --base $(LAYOUT_DIR)/views --new $(BUILD)/eco/views \
+	  --json $(BUILD)/checks/views_diff.json 2>&1 | tee $(BUILD)/checks/views_diff.log
 
 .PRECIOUS: $(LAYOUT_DIR)/%.gds
 .SECONDARY: $(foreach stage,$(LATE_STAGES),$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def)

@@ -20,7 +20,7 @@ IR_LIMIT_VDDS := 2
 PICTURES := doc/figures/layout.png runs/$(PICTURE_RUN)-clock-tree.png runs/$(PICTURE_RUN)-density.png \
             $(foreach net,$(IR_NETS),runs/$(PICTURE_RUN)-ir-$(net).png)
 
-.PHONY: pictures pictures-clean pictures-force
+.PHONY: pictures pictures-clean pictures-force eco-picture
 .SECONDARY: $(patsubst runs/$(PICTURE_RUN)-%,$(PICTURE_DIR)/%,$(filter runs/%,$(PICTURES)))
 
 pictures: $(PICTURES)
@@ -47,6 +47,12 @@ $(PICTURE_DIR)/clock-tree.png: flow/pictures/clock_tree.py $(PICTURE_COMMON)
 $(PICTURE_DIR)/ir-%.png: flow/pictures/ir_map.py $(PICTURE_COMMON)
 	$(PICTURE_ENV) $(PYTHON_EXE) $< --net $* --ir $(PICTURE_SIGNOFF)/ir --def $(PICTURE_LAYOUT) --lef $(PLAN_LEFS) \
 	  --bumps $(LAYOUT_DIR)/bumps_$*.vsrc --limit $(IR_LIMIT_$*) --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out $@
+
+# Release 1.2: the erasure patch with the nets whose pins it changed, against release 1.1's wires
+ECO_PICTURE_NETS := _01086_ _10237_ net10472 eco_read eco_word_read_n
+eco-picture: flow/pictures/eco_patch.py $(PICTURE_COMMON)
+	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(LAYOUT_DIR)/eco_erasure.def --base $(LAYOUT_DIR)/final.def --lef $(PLAN_LEFS) \
+	  --nets $(ECO_PICTURE_NETS) --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out runs/$(PICTURE_RUN)-patch.png
 
 pictures-force:
 

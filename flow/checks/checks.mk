@@ -8,7 +8,7 @@ OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets tree-targets
 CHECK_STAGE ?= final
 CHECK_DESIGN ?= design.json
 
-.PHONY: own-checks eco-own-checks $(OWN_CHECKS)
+.PHONY: own-checks eco-own-checks patch-paths $(OWN_CHECKS)
 
 # Shift every chain of the final netlist at the shift clock
 scan-shift:
@@ -40,8 +40,25 @@ final-targets:
 tree-targets:
 	python3 flow/checks/tree_targets.py --run $(SIGNOFF_RUN) --reports $(LAYOUT_DIR)/reports --pending signoff/pending
 
+# Release 1.2: every path through the patch cells, in both modes at SS and FF, on a sign-off run's netlist and
+# parasitics
+PATCH_LIB_GROUPS := AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
+                    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz
+patch-paths:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; for corner in SS FF; do for mode in func shift; do \
+	  libs=""; for vt in RVT LVT SLVT; do for group in $(PATCH_LIB_GROUPS); do \
+	    libs="$$libs $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$$(printf $$group $$vt $$corner)"; done; done; \
+	  sensor=$$( [ $$corner = SS ] && echo views/pvt_sensor_slow.lib || echo views/pvt_sensor_fast.lib ); \
+	  PATCH_RUN=$(SIGNOFF_RUN) PATCH_CORNER=$$corner PATCH_MODE=$$mode \
+	    PATCH_LIBS="$$libs $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $$sensor" \
+	    $(STA) -no_init -exit -threads $(CHECKS_THREADS) flow/checks/patch_paths.tcl > $(CHECKS_DIR)/patch_paths.$$mode.$$corner.rpt 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/patch_paths.$$mode.$$corner.rpt; exit 1; }; \
+	  grep '^patch slack:' $(CHECKS_DIR)/patch_paths.$$mode.$$corner.rpt; \
+	done; done
+
 # Release 1.2: the checks that read the layout, on the ECO's netlist and layout, and the ECO's own proof
-ECO_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets eco-proof eco-proof-wrong
+ECO_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets eco-proof eco-proof-wrong patch-paths
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_STAGE=eco_erasure \
 	  CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECKS_DIR=$(BUILD)/checks/eco SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_eco
