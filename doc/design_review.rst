@@ -234,3 +234,78 @@ requirements and the release 1.0 run records, and gave findings C1 to C5.
        groups balanced on delay at both corners.
      - tree-targets on closure-04: gated and ungated means within 2.0 ps at SS
        and 3.1 ps at FF; skew 36.7 and 35.8 ps stays open (tree-02).
+
+Release 1.2: uncorrectable words as erasures
+--------------------------------------------
+
+The plan for release 1.2, the erasure of uncorrectable stored words as a
+functional ECO on release 1.1's routed layout, was read the same way against
+the requirements and release 1.1's RTL, testbench, flow and sign-off
+configuration, and gave findings E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A patch taken from the resynthesized cone is the whole loop cycle 5
+       cone. Only the 96 combine sum flops change next state, but their fan-in
+       (point selects, saturating adders, lane mask, about a thousand repaired
+       cells) differs by name from the base, so the patch removes start cells,
+       breaks the frozen placement and lands unsized on the loop's critical
+       cycle.
+     - high
+     - The patch is written at net level: an inverter and a NAND2 make the
+       new select from the existing stage-4 ``stage_read`` and
+       ``uncorrectable`` flops at the root of the select's buffer tree. The
+       cells and nets were stated before the run.
+     - signoff-06: frozen (cells added 2, removed 0, moved 0, nets rerouted
+       5 as stated), equiv against the resynthesized patched RTL, and the
+       paths through the new cells (make patch-paths).
+   * - E2
+     - Holding the ``uncorrectable`` flop at 0 in the ECO netlist alone breaks
+       the unchanged ``ERROR[9]`` path, and holding it in both drops that path
+       from the proof.
+     - medium
+     - The own proof holds the patch gate's erase input, a pin that exists
+       only in the ECO netlist, at its inactive level.
+     - make eco-proof (equivalent) and make eco-proof-wrong (the same proof on
+       a patch that bypasses the inverter fails).
+   * - E3
+     - The chain's scan input sits in the select's tree. A patch that takes
+       all of the tree's loads corrupts shift whenever ``uncorrectable`` holds
+       1, and equiv, rtl, the proof with the erase input held and checks on
+       the base netlist all miss it.
+     - medium
+     - The scan input leaves the tree for the select flop's own output. The
+       own proof runs with scan enable free and the scan outputs compared,
+       and the scan shift, reset and final-target checks and the views read
+       the ECO database.
+     - make scan-shift on the ECO netlist (18 chains pass); on a copy with the
+       scan input left on the patched select it fails chain 10.
+   * - E4
+     - Editing ``tb/`` in place fails CI on the 1.1 RTL, and editing ``rtl/``
+       makes ``make final`` lay out a new base with the erasure, so the frozen
+       check passes against a layout that is not release 1.1's.
+     - medium
+     - RTL, testbench, model and case changes are patches in ``eco/`` that
+       make applies to a copy. The testbench lock is kept, and the ECO stage
+       stops unless the base DEF's md5 is c7a37629.
+     - signoff-05: release 1.1's configuration gives SIGNOFF PASS on DEF md5
+       c7a37629; lock passes in both configurations; CI runs the benches of
+       both.
+   * - E5
+     - With every read of the faulty row flipped, the second version's stale
+       read is flipped too and the reference erases it, while the RTL forwards
+       the first version's write-back. With stale-only flips the first version
+       is never erased.
+     - low
+     - A one-shot flip (one read of a row only) in the SRAM model and the
+       reference of the patched copy.
+     - The secded run's erasure tests: a one-word codeblock erased, then a
+       second version back to back that forwards its write-back.

@@ -14,6 +14,18 @@ and each picture names the run and the commit at which it was drawn. They
 were drawn at aa17eac from a sign-off run of the same layout rebuilt from the
 checkout (final DEF md5 c7a37629).
 
+Release 1.2 takes a stored word with an uncorrectable syndrome as an erasure.
+Its old LLRs are zero, so the decoder gets the new LLRs alone for that word,
+and ``ECC_UNCORRECTABLE`` is still set (interface specification, section
+"Erasure of uncorrectable words"). The change was made as a functional ECO on
+release 1.1's routed layout: an inverter and a NAND2 at the root of the
+word-read select's buffer tree, five nets routed again and 60 cells on paths
+through the new cells taken to SLVT in place. Ports, pins, pin order, the
+outline, the placement of every other cell and the clock tree are those of
+release 1.1, and the timing models have the same pins and arcs. Section
+"Release 1.2 views" lists what differs in the hand-off views. Every other
+figure in this guide holds for both releases.
+
 .. figure:: figures/layout.png
 
    Placement of run closure-04, drawn at commit 4e35a6d by ``make pictures``.
@@ -663,6 +675,45 @@ optimistic figure is the setup of ``out_valid``, by 10.3 ps at the slow corner,
 netlist and SPEF where that pessimism costs you. The resolved SDC files name
 the slow libraries in their macro derates, so use the committed constraints at
 the typical and fast corners. No shift-mode timing model was written.
+
+Release 1.2 views
+-----------------
+
+``make views VIEW_STAGE=eco_erasure VIEW_DIR=build/eco/views`` writes release
+1.2's views from the ECO database, and ``make views-diff`` holds them against
+release 1.1's. Ports, LEF pins and obstructions, the outline, the Liberty pins,
+arcs and pin capacitances and all constraint files are the same. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+     - Reason
+   * - netlists
+     - ``eco_erase_read`` (``INVx2_ASAP7_75t_SL``) and ``eco_erase_select``
+       (``NAND2x1_ASAP7_75t_SL``) added, 60 cells changed to their SLVT
+       version; the netlist with supplies also has two decap fillers
+       replaced by smaller ones around the new cells
+     - the patch and its setup repair
+   * - parasitics
+     - two new nets (``eco_read``, ``eco_word_read_n``); other nets' totals
+       move by coupling to the new wires
+     - five nets routed again
+   * - timing models
+     - the ``minimum_period`` arc of ``clk``, and small changes of values
+     - the router's timer reads the paths through the patch as the block's
+       worst (see below)
+   * - GDS
+     - the new cells, wires and fill
+     - the patch
+
+The ``minimum_period`` of ``clk`` in each model is the router's own reading of
+the worst internal path, which carries its margins over sign-off. The router
+read the worst path through the patch 34 ps short of the period before the
+repair, while sign-off timed the same path with over 100 ps to spare, and the
+repair took the cells on the failing paths to SLVT until the router met the
+period too. Use the sign-off figures for the block's internal timing.
 
 Estimates
 ---------

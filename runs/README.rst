@@ -161,6 +161,51 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,952
      - 7,392
+   * - signoff-04
+     - ``make signoff`` on the working tree of f335986 with the sign-off
+       configuration split as in 7c13bb6
+     - release 1.1 rebuilt from synthesis to GDS (DEF md5 c7a37629), views,
+       full sign-off and own checks, SIGNOFF PASS
+     - +88.8
+     - 0
+     - +11.9
+     - 2 gcell edges, M3 and M4 (derated capacity)
+     - 0
+     - 44,952
+     - 7,392
+   * - hold-01
+     - scripts of c95db2a on the cts and scan_restitch databases of
+       signoff-04
+     - measurement only: library hold times of the hold paths
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-01
+     - ECO stage and configuration of 667a2d6 on the working tree
+     - erasure ECO on release 1.1's layout, full sign-off: record failed (no
+       row for the new configuration), every other check passed
+     - +88.8
+     - 0
+     - +11.9
+     - none rerouted but the five stated nets
+     - 0
+     - 44,954
+     - 7,392
+   * - eco-02
+     - the same build as eco-01, ``--record``
+     - full sign-off of the ECO, SIGNOFF PASS, wrote its rows of
+       ``signoff.csv``
+     - +88.8
+     - 0
+     - +11.9
+     - as eco-01
+     - 0
+     - 44,954
+     - 7,392
 
 Records
 -------
@@ -185,3 +230,5 @@ Records
 * `closure-03 <closure-03.rst>`_
 * `closure-04 <closure-04.rst>`_
 * `release-1.1 <release-1.1.rst>`_ (run signoff-03)
+* `hold-01 <hold-01.rst>`_
+* `release-1.2 <release-1.2.rst>`_ (runs signoff-04, eco-01, eco-02)

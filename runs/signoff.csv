@@ -16,3 +16,20 @@ galax_harq,setup_slack_ns,0.088804
 galax_harq,synth_cells,34290
 galax_harq,timed_endpoints,43527
 galax_harq,wire_length_um,460227
+galax_harq_eco,bench_cycles,15112
+galax_harq_eco,bench_llr_per_cycle,16
+galax_harq_eco,bench_workload_end_ns,9807.9
+galax_harq_eco,bench_workload_start_ns,6131.9
+galax_harq_eco,cell_area_um2,7392.35
+galax_harq_eco,core_area_um2,123404
+galax_harq_eco,die_area_um2,126615
+galax_harq_eco,excepted_endpoints,8046
+galax_harq_eco,exceptions,32
+galax_harq_eco,hold_slack_ns,0.011855
+galax_harq_eco,max_delays_ns,13.4
+galax_harq_eco,period_ns,0.8889
+galax_harq_eco,power_mw,157.677
+galax_harq_eco,setup_slack_ns,0.088804
+galax_harq_eco,synth_cells,34240
+galax_harq_eco,timed_endpoints,43527
+galax_harq_eco,wire_length_um,460237

@@ -19,6 +19,59 @@ rails and routing are left out.*
 
 ## Status
 
+**Release 1.2 is built from this checkout as a functional ECO on release 1.1's
+routed layout.** A stored word with an uncorrectable syndrome is now taken as
+an erasure: its old LLRs are zero, so the decoder gets the new transmission
+alone for those 16 LLRs, and `ECC_UNCORRECTABLE` is still set
+(`doc/interface.rst`, section "Erasure of uncorrectable words"). The base is
+release 1.1, commit d21868b, whose final DEF (md5 c7a37629) make rebuilds byte
+for byte. `runs/release-1.2.rst` records the prediction, the result and what
+was and was not run.
+
+Release 1.1's RTL, testbench, cases, model, design description and every
+layout stage up to `final` are unchanged, so `make` rebuilds release 1.1 and
+`signoff/galax_harq.toml` still signs it off. The RTL, testbench, model and
+case changes of release 1.2 are patches in `eco/`, which `make eco-copy`
+applies to a copy under `build/eco/src` with its own design description. The
+ECO stage (`make eco-erasure`) stops unless the base DEF is release 1.1's. It
+adds an inverter and a NAND2 at the root of the word-read select's buffer
+tree, moves the one scan input in that tree back onto the select flop's own
+output, routes the five nets whose pins changed with every other wire held, and
+takes 60 cells on paths through the patch to their SLVT version in place.
+`signoff/galax_harq_eco.toml` signs it off with the same locked limits, a
+`[frozen]` table against release 1.1's final DEF (ports, pins, pin order,
+outline, placement, clock tree), its own slack goals and two planted faults.
+
+| Figure | Release 1.1 (signoff-04) | Release 1.2 (eco-02) |
+|---|---|---|
+| Setup at SS, func / shift | +88.8 / +836.4 ps | +88.8 / +836.4 ps |
+| Hold at FF / SS, both modes | +11.9 / +31.9 ps | +11.9 / +31.9 ps |
+| Worst setup / hold through the patch, sign-off parasitics | - | +150.7 ps at SS / +117.9 ps at FF |
+| Cells added, removed, resized, moved; nets rerouted | - | 2, 0, 60 (to SLVT), 0; 5 (stated: 2, 0, -, 0; 5) |
+| Ports, pins, pin order, outline, placement, clock tree | - | unchanged (`[frozen]`) |
+| Synthesized cells (standard cells) | 34,290 | 34,240 (the patched RTL resynthesized) |
+| Placed cells, cell area | 44,952, 7,392.2 um2 | 44,954, 7,392.4 um2 |
+| Power at TT, leakage | 157.67 mW, 2.3113 mW | 157.68 mW, 2.3118 mW |
+| Bench, coverage, mutants | 16.0 LLRs a cycle, 99.3% / 99.1%, 28 of 30 and 18 of 20 | 16.0, 99.3% / 99.1%, 28 of 30 and 18 of 20 |
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 32 checks with frozen and faults |
+
+No spare cells were placed in release 1.1, so the patch adds base-layer cells
+and is an all-layer change. A metal-only version of the same patch would have
+needed one spare inverter and one spare 2-input NAND (in practice a small mix
+of INV, NAND2 and NOR2 spares with tied inputs and `dont_touch`) in the
+datapath band near the select's root buffer `rebuffer10650` at
+(200.4, 183.6) um, which stands 1.4 um from the select flop and about 12 um
+from the flag flop. Here the two cells went into decap gaps one row above
+the select flop and beside the root buffer. Even so the router's timer read the worst path through the
+patch 34 ps short of the period, and its repair took 60 cells to SLVT, which
+changes their implant layers. A metal-only patch could not have made that
+repair. It would have stood on sign-off's reading alone (+111 ps on that path
+before the repair, with the spares as close as these cells), with the timing
+models' `minimum_period` of `clk` above the period. How far from the root a
+spare pair could sit before sign-off's margin is spent was not measured.
+
+### Release 1.1
+
 **Release 1.1, commit d21868b. Signed off.** `make signoff` from a clean
 checkout of that commit (run signoff-03) gave SIGNOFF PASS with all 30 checks,
 the project's own checks (scan shift through all 18 chains, the four-state
@@ -37,8 +90,8 @@ commits after a167f6f change only `runs/`.
 Release 1.1 rebuilds the `clk` tree and its hold repair and changes nothing
 else that the block does: the RTL, the function, the outline, the macro and
 pin placement, the limits, the sign-off configuration and the locked testbench
-are those of release 1.0 (commit 853c1cb, tag `release-1.0`, which still
-builds from its own commit). What changed:
+are those of release 1.0 (commit 853c1cb, which still builds from its own
+commit). What changed:
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -138,7 +191,12 @@ corner.
 | `make hold-paths`, `make hold-buffers` | hold paths by class before repair, with the register pairs' uncommon clock latency and derate loss; hold buffers by class |
 | `make pictures` | the placement, clock tree, density and IR pictures of a sign-off run |
 | `make own-checks` | scan shift, reset X check on the RTL and the routed netlist, VDDS drop, final-layout targets, clock tree and hold repair targets |
-| `make signoff` | synthesis, layout, views and the routed netlist's proof from a clean build, then the whole sign-off run and the own checks |
+| `make hold-library` | library hold time of each hold path against its Liberty table value (run hold-01) |
+| `make eco-copy`, `make eco-bench`, `make eco-synth` | release 1.2: the patched copy of the sources, its function checks and its synthesis |
+| `make eco-erasure` | release 1.2: the erasure ECO on release 1.1's routed layout, with its own database, DEF, netlist and GDS |
+| `make eco-own-checks` | release 1.2: scan shift, reset X check, VDDS drop and final targets on the ECO, the ECO's own proof and its failing twin, and the paths through the patch |
+| `make views-diff` | release 1.2's hand-off views against release 1.1's |
+| `make signoff` | both releases from a clean build (synthesis, layout, ECO, views, proofs), then both sign-off runs, the own checks of both and the view comparisons |
 | `make ci` | what CI runs (`.ci/run`) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never
@@ -146,7 +204,9 @@ committed, so that CI and a release start empty. Each stage is redone when
 the content of its inputs changes, synthesis included.
 
 The test command that CI runs is `bash .ci/run`. It installs what it uses,
-runs the model tests, `make bench`, synthesis and placement (which stop on an
+runs the model tests and `make bench`, the same two on release 1.2's patched
+copy (`make eco-model-test`, `make eco-bench-ci` with lock, design and bench),
+synthesis and placement (which stop on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), the equivalence proof of the placed netlist, the
 floorplan and scan target check and sign-off's early checks on the placed
