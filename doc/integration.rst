@@ -701,7 +701,9 @@ arcs and pin capacitances and all constraint files are the same. What differs:
        move by coupling to the new wires
      - five nets routed again
    * - timing models
-     - the ``minimum_period`` arc of ``clk``, and small changes of values
+     - the ``minimum_period`` of ``clk`` only: 850.3 to 872.4 ps in the slow
+       model, 605.8 to 622.4 ps in the typical, 490.0 to 492.2 ps in the fast;
+       every other arc has the same values
      - the router's timer reads the paths through the patch as the block's
        worst (see below)
    * - GDS
@@ -711,9 +713,10 @@ arcs and pin capacitances and all constraint files are the same. What differs:
 The ``minimum_period`` of ``clk`` in each model is the router's own reading of
 the worst internal path, which carries its margins over sign-off. The router
 read the worst path through the patch 34 ps short of the period before the
-repair, while sign-off timed the same path with over 100 ps to spare, and the
-repair took the cells on the failing paths to SLVT until the router met the
-period too. Use the sign-off figures for the block's internal timing.
+repair, while sign-off timed the same path with 111 ps to spare. The repair
+took the cells on the failing paths to SLVT until the router met the period
+too, so the slow model's 872.4 ps stays below the 888.9 ps period. Use the
+sign-off figures for the block's internal timing.
 
 Estimates
 ---------

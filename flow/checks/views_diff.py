@@ -47,6 +47,21 @@ def lef_pins(path):
     return size.group(1), pins, shapes
 
 
+def braced(text, start):
+    """The text from just past an opening brace to its matching closing brace."""
+    depth = 1
+    position = start
+    while depth and position < len(text):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+        position += 1
+    if depth:
+        raise ViewError("unbalanced braces")
+    return text[start:position - 1]
+
+
 def liberty_arcs(path):
     """Pin directions and capacitances, and each timing arc's tables as flat lists of numbers."""
     text = read(path)
@@ -54,20 +69,12 @@ def liberty_arcs(path):
     arcs = {}
     for pin_match in re.finditer(r"\n\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
         name = pin_match.group(1)
-        depth = 1
-        position = pin_match.end()
-        while depth and position < len(text):
-            if text[position] == "{":
-                depth += 1
-            elif text[position] == "}":
-                depth -= 1
-            position += 1
-        body = text[pin_match.end():position]
+        body = braced(text, pin_match.end())
         direction = re.search(r"direction\s*:\s*(\w+)", body)
         capacitance = re.search(r"\n\s*capacitance\s*:\s*([-\d.e]+)", body)
         pins[name] = (direction.group(1) if direction else "", float(capacitance.group(1)) if capacitance else None)
-        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{(.*?)\n\s{4}\}", body, re.S):
-            group = timing.group(1)
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+            group = braced(body, timing.end())
             related = re.search(r"related_pin\s*:\s*\"?([^\";]+)\"?", group)
             kind = re.search(r"timing_type\s*:\s*\"?(\w+)", group)
             sense = re.search(r"timing_sense\s*:\s*\"?(\w+)", group)
