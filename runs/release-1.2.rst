@@ -59,3 +59,205 @@ were stated) unless every other net is held by ``dont_touch``, and that the
 router's timer, with its margins over sign-off, read the worst path through
 the patch at -34.1 ps where sign-off read +111.2 ps. The stage therefore holds
 every other wire and repairs to the router's reading.
+
+Result
+------
+
+``make eco-erasure`` placed ``eco_erase_read`` at (199.098, 183.870) um, one
+row above the select flop, and ``eco_erase_select`` at (201.042, 183.330) um,
+beside the root buffer, each in place of one DECAPx4 filler, and filled the
+rest of the two gaps with a DECAPx1 and a DECAPx2. The pins of exactly the five
+stated nets changed, and the router laid those five and no other, with no
+routing marker and no antenna violation (the kit's LEF has no antenna rules).
+
+From the stage log, the router's own timer (with its margins over sign-off) at
+the slow corner::
+
+    patch paths before the ECO: setup at slow through rebuffer10650/A ... 26.4 slack (MET)
+    patch paths after routing: setup at slow through eco_erase_select/B ... -34.1 slack (VIOLATED)
+    eco_erasure: setup repair round 1: worst path through the patch -34.1 ps, 6 cells to SLVT
+    ...
+    eco_erasure: setup repair round 9: worst path through the patch -3.6 ps, 2 cells to SLVT
+    eco_erasure: setup through the patch 0.4 ps, 60 cells taken to SLVT
+    eco_erasure: hold through the repaired cells 14.4 ps at the fast corner
+
+The late input is the flag: its flop's inverted output already drives long
+wires to the ``ERROR[9]`` logic and a scan input, and reaches the NAND2 about
+30 ps after the select. The repair took every LVT cell on the worst path
+through the patch to SLVT, nine times, 60 cells in all: 24 FAx1, 9 AO32x1, 4
+AO332x1, 4 AO221x1, 3 BUFx2 (one of them the hold buffer ``hold14980``), 2 each
+of AO331x1, AO222x2, AND3x1 and AND2x2, and one each of OR5x1, OR3x1, OA331x1,
+NOR2x1, INVx1, AOI21x1, AO21x2 and AND4x1, all in the combine cone behind the
+select (the stage log lists each by name). Their pins and places are unchanged,
+so no wire moved.
+
+.. figure:: eco-02-patch.png
+
+   The patch cells (red), the five nets that the router laid again, release
+   1.1's wires of the three changed nets (grey) and the cells taken to SLVT
+   (orange). Drawn by ``make eco-picture`` from run eco-02; the footer gives
+   the commit and the DEF's md5.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+Sign-off's ``[frozen]`` check against release 1.1's final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stated
+     - Result (eco-02)
+   * - cells_added
+     - 2
+     - 2
+   * - cells_removed
+     - 0
+     - 0
+   * - cells_resized
+     - not stated (repair only if needed)
+     - 60, all to SLVT in place
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - 5
+     - 5
+   * - ports, pins, pin order, outline, placement, clock tree
+     - unchanged
+     - unchanged (6 of 6 items)
+
+Sign-off does not count the two decap fillers under the new cells as removed
+cells.
+
+Paths through the new cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make patch-paths`` times the run's netlist with sign-off's parasitics (worst
+path through each pin, in ps). In shift mode every flop takes its scan input,
+so no path through the patch is timed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup, SS func
+     - Hold, SS func
+     - Hold, FF func
+   * - ``eco_erase_read/A`` (select)
+     - +164.4
+     - +226.9
+     - +117.9
+   * - ``eco_erase_select/A`` (select, inverted)
+     - +164.4
+     - +226.9
+     - +117.9
+   * - ``eco_erase_select/B`` (flag)
+     - +150.7
+     - +237.9
+     - +121.5
+   * - ``u_issue.stage_valid[6]$_DFF_P_/SI`` (moved scan input), func and
+       shift
+     - -
+     - +46.5
+     - +18.1
+
+Before the repair, on trial run eco-timing-1 of the same patch, the flag path
+read +111.2 ps at SS.
+
+Sign-off of both configurations
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-04)
+     - Release 1.2 (eco-02)
+   * - Setup at SS, func / shift
+     - +88.8 / +836.4 ps
+     - +88.8 / +836.4 ps
+   * - Hold at FF / SS, func and shift
+     - +11.9 / +31.9 ps
+     - +11.9 / +31.9 ps
+   * - Synthesized standard cells
+     - 34,290
+     - 34,240 (patched RTL)
+   * - Placed cells, cell area
+     - 44,952, 7,392.2 um2
+     - 44,954, 7,392.4 um2
+   * - Power at TT (leakage)
+     - 157.67 mW (2.3113 mW)
+     - 157.68 mW (2.3118 mW)
+   * - Bench, coverage, mutants
+     - 16.0 LLRs a cycle, 99.3% and 99.1%, 28 of 30 and 18 of 20
+     - 16.0 LLRs a cycle, 99.25% and 99.05%, 28 of 30 and 18 of 20
+   * - Planted faults
+     - none
+     - 2 of 2 caught (``no_erase`` by the secded run, ``erase_forwarded`` by
+       the short run)
+   * - Verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks and record (eco-01 passed every check but
+       record, which had no row before eco-02's ``--record``)
+
+The resynthesized patched RTL has 50 fewer cells than release 1.1's netlist;
+sign-off's equiv check proves the ECO's routed netlist equal to it, and the rtl
+check proves it equal to the patched RTL.
+
+Own checks on the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-own-checks`` passed 7 of 7 against eco-01's run folder: scan shift
+through all 18 chains of the ECO netlist, the four-state reset check on the
+patched RTL and the ECO netlist, the VDDS drop, the final-layout targets, the
+ECO proof, its failing twin and the patch paths. The ECO proof
+(``make eco-proof``)::
+
+    eqcheck_job: tie eco_erase_select/B, was _10237_, now 1'b1
+    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming control_rule: off ...
+
+It holds no input, so the scan chains and shift paths are proved unchanged
+with the erase input inactive. Its twin with the NAND2's select input taken
+past the inverter gives ``Verdict: NOT-EQUIVALENT (exit 1)``. The scan shift
+simulation on a copy of the ECO netlist whose moved scan input was left on the
+patched select failed::
+
+    scan shift: FAIL chain 10: after u_issue.stage_read[4]$_DFF_P_ the chain reaches no scan input
+
+Views
+~~~~~
+
+The views of release 1.2 were built from the ECO database
+(``make views VIEW_STAGE=eco_erasure VIEW_DIR=build/eco/views``), loaded by
+``make views-check`` (18 of 18) and held to eco-02 by ``make views-compare``
+(7 of 7). ``make views-diff`` held them to release 1.1's: ports, LEF pins and
+obstructions, outline, Liberty pins and all 524 arcs and pin capacitances, and
+every constraint file are the same. Only the ``minimum_period`` of ``clk``
+changed, from 850.3 to 872.4 ps in the slow model (typical 605.8 to 622.4 ps,
+fast 490.0 to 492.2 ps), because the router's timer reads the paths through
+the patch as the block's worst. The netlists add the two cells and change the
+60 repaired cells, the netlist with supplies also replaces the two fillers,
+and the SPEF adds the two new nets, with 161 other nets changed in total
+capacitance by coupling to the new wires (at most 0.89 fF, on ``_10237_``).
+``views-diff`` was seen to fail on a copy of the views with one LEF pin
+rectangle moved and one line added to an SDC.
+
+Not run or weak
+---------------
+
+* The setup repair served the router's timer, which read the patch paths
+  34 ps short, while sign-off read them with 111 ps to spare. It changed 60
+  cells where sign-off needed none, so that the timing models' minimum period
+  stays below the clock period.
+* The own proof holds the erase input inactive, so it cannot see a fault that
+  shows only while the flag is set. The scan shift simulation covers the
+  scan input, and sign-off's equiv and rtl checks the function.
+* No case file holds a faulty word, so the cases run never exercises the
+  erasure, and the ``no_erase`` fault is caught by the secded run alone.
+* The one-shot fault of the bank model assumes that the spoilt read is not a
+  stale one; the tests arm it only with the pipeline idle.
+* How far a spare cell for a metal-only version could sit from the select's
+  root before sign-off's margin is spent was not measured.
+* SRAM timing and power are typical-only estimates, as in release 1.1.
