@@ -206,6 +206,31 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,954
      - 7,392
+   * - signoff-05
+     - clean clone of 3f4238b, ``make signoff``, release 1.1's configuration;
+       then ``--release`` from a checkout beside the locked files
+     - release 1.1 rebuilt (DEF md5 c7a37629), views, full sign-off and own
+       checks, SIGNOFF PASS (29 checks, lock not applicable in the clone);
+       ``--release`` SIGNOFF PASS (30 checks)
+     - +88.8
+     - 0
+     - +11.9
+     - 2 gcell edges, M3 and M4 (derated capacity)
+     - 0
+     - 44,952
+     - 7,392
+   * - signoff-06
+     - the same clone and build, release 1.2's configuration; then
+       ``--release`` likewise
+     - ECO (DEF md5 cb280c86), its views, full sign-off and own checks,
+       SIGNOFF PASS (31 checks with frozen, faults and record); ``--release`` SIGNOFF PASS (32 checks)
+     - +88.8
+     - 0
+     - +11.9
+     - only the five stated nets rerouted
+     - 0
+     - 44,954
+     - 7,392
 
 Records
 -------
@@ -231,4 +256,4 @@ Records
 * `closure-04 <closure-04.rst>`_
 * `release-1.1 <release-1.1.rst>`_ (run signoff-03)
 * `hold-01 <hold-01.rst>`_
-* `release-1.2 <release-1.2.rst>`_ (runs signoff-04, eco-01, eco-02)
+* `release-1.2 <release-1.2.rst>`_ (runs signoff-04, eco-01, eco-02, signoff-05, signoff-06)

@@ -244,6 +244,43 @@ capacitance by coupling to the new wires (at most 0.89 fF, on ``_10237_``).
 ``views-diff`` was seen to fail on a copy of the views with one LEF pin
 rectangle moved and one line added to an SDC.
 
+Release run
+-----------
+
+``make signoff`` from a clean clone of 3f4238b rebuilt release 1.1 (final DEF
+md5 c7a37629) and release 1.2 (ECO DEF md5 cb280c86, the same as eco-02's),
+and ran the sign-off command on both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+   * - signoff-05
+     - ``signoff/galax_harq.toml``
+     - SIGNOFF PASS, 29 passed (lock not applicable: the clone stands away from
+       the locked files); own checks 5 of 5
+   * - signoff-06
+     - ``signoff/galax_harq_eco.toml``
+     - SIGNOFF PASS, 31 passed, with frozen, faults and record; own checks 7
+       of 7
+
+Both views checks passed 18 of 18, both view comparisons 7 of 7, and
+``views-diff`` passed. Every figure of both runs equals those of signoff-04
+and eco-02 but the bench's simulation time. ``signoff run --release`` on the
+same build, from a checkout of 3f4238b beside the locked files:
+
+::
+
+    SIGNOFF PASS galax_harq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS galax_harq_eco: 32 passed; not applicable: antenna, levels
+
+CI passed 10 of 10 from a clean clone of 3f4238b with an empty HOME, the
+copy's model tests and lock, design and bench among them (43 s). A clean clone
+of 853c1cb still rebuilds release 1.0's final DEF byte for byte (md5
+8399140e).
+
 Not run or weak
 ---------------
 

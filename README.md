@@ -19,14 +19,25 @@ rails and routing are left out.*
 
 ## Status
 
-**Release 1.2 is built from this checkout as a functional ECO on release 1.1's
-routed layout.** A stored word with an uncorrectable syndrome is now taken as
-an erasure: its old LLRs are zero, so the decoder gets the new transmission
-alone for those 16 LLRs, and `ECC_UNCORRECTABLE` is still set
-(`doc/interface.rst`, section "Erasure of uncorrectable words"). The base is
-release 1.1, commit d21868b, whose final DEF (md5 c7a37629) make rebuilds byte
-for byte. `runs/release-1.2.rst` records the prediction, the result and what
-was and was not run.
+**Release 1.2, commit 3f4238b. Signed off.** A stored word with an
+uncorrectable syndrome is now taken as an erasure: its old LLRs are zero, so
+the decoder gets the new transmission alone for those 16 LLRs, and
+`ECC_UNCORRECTABLE` is still set (`doc/interface.rst`, section "Erasure of
+uncorrectable words"). The change is a functional ECO on release 1.1 (commit
+d21868b), whose final DEF (md5 c7a37629) make rebuilds byte for byte.
+`make signoff` from a clean clone of 3f4238b built both releases and gave
+SIGNOFF PASS on both configurations: release 1.1 (run signoff-05, 29 checks)
+and release 1.2 (run signoff-06, 31 checks with frozen, faults and record).
+The own checks passed, 5 of 5 for release 1.1 and 7 of 7 for release 1.2,
+and so did both views checks (18 of 18), both view comparisons (7 of 7) and
+the comparison of the two releases' views. The ECO's DEF (md5 cb280c86) was
+the same as in the working tree's runs. `signoff run --release` on the same
+build, from a checkout beside the locked files so that the lock check is
+judged, gave SIGNOFF PASS on both (30 and 32 checks). CI passed 10 of 10 from a clean clone of 3f4238b with
+an empty HOME, and a clean clone of 853c1cb still rebuilds release 1.0's
+layout byte for byte (md5 8399140e). The commits after 3f4238b change only
+`README.md`, `runs/` and `tools/README.rst`. `runs/release-1.2.rst` records the
+prediction, the result and what was and was not run.
 
 Release 1.1's RTL, testbench, cases, model, design description and every
 layout stage up to `final` are unchanged, so `make` rebuilds release 1.1 and
@@ -42,7 +53,7 @@ takes 60 cells on paths through the patch to their SLVT version in place.
 `[frozen]` table against release 1.1's final DEF (ports, pins, pin order,
 outline, placement, clock tree), its own slack goals and two planted faults.
 
-| Figure | Release 1.1 (signoff-04) | Release 1.2 (eco-02) |
+| Figure | Release 1.1 (signoff-05) | Release 1.2 (signoff-06) |
 |---|---|---|
 | Setup at SS, func / shift | +88.8 / +836.4 ps | +88.8 / +836.4 ps |
 | Hold at FF / SS, both modes | +11.9 / +31.9 ps | +11.9 / +31.9 ps |
@@ -53,7 +64,7 @@ outline, placement, clock tree), its own slack goals and two planted faults.
 | Placed cells, cell area | 44,952, 7,392.2 um2 | 44,954, 7,392.4 um2 |
 | Power at TT, leakage | 157.67 mW, 2.3113 mW | 157.68 mW, 2.3118 mW |
 | Bench, coverage, mutants | 16.0 LLRs a cycle, 99.3% / 99.1%, 28 of 30 and 18 of 20 | 16.0, 99.3% / 99.1%, 28 of 30 and 18 of 20 |
-| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 32 checks with frozen and faults |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, with frozen, faults and record |
 
 No spare cells were placed in release 1.1, so the patch adds base-layer cells
 and is an all-layer change. A metal-only version of the same patch would have
