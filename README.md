@@ -33,8 +33,8 @@ and so did both views checks (18 of 18), both view comparisons (7 of 7) and
 the comparison of the two releases' views. The ECO's DEF (md5 cb280c86) was
 the same as in the working tree's runs. `signoff run --release` on the same
 build, from a checkout beside the locked files so that the lock check is
-judged, gave SIGNOFF PASS on both (30 and 32 checks). CI passed 10 of 10 from a clean clone of 3f4238b with
-an empty HOME, and a clean clone of 853c1cb still rebuilds release 1.0's
+judged, gave SIGNOFF PASS on both (30 and 32 checks). CI passed 10 of 10
+from a clean clone of 3f4238b with an empty HOME, and a clean clone of 853c1cb still rebuilds release 1.0's
 layout byte for byte (md5 8399140e). The commits after 3f4238b change only
 `README.md`, `runs/` and `tools/README.rst`. `runs/release-1.2.rst` records the
 prediction, the result and what was and was not run.
@@ -66,6 +66,12 @@ outline, placement, clock tree), its own slack goals and two planted faults.
 | Bench, coverage, mutants | 16.0 LLRs a cycle, 99.3% / 99.1%, 28 of 30 and 18 of 20 | 16.0, 99.3% / 99.1%, 28 of 30 and 18 of 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, with frozen, faults and record |
 
+![The erasure patch, run eco-02](runs/eco-02-patch.png)
+
+*The patch cells (red), the five nets laid again, release 1.1's wires of the
+changed nets (grey) and the cells taken to SLVT (orange), run eco-02 (the same
+ECO DEF as signoff-06), drawn at commit 3f4238b by `make eco-picture`.*
+
 No spare cells were placed in release 1.1, so the patch adds base-layer cells
 and is an all-layer change. A metal-only version of the same patch would have
 needed one spare inverter and one spare 2-input NAND (in practice a small mix
@@ -80,6 +86,19 @@ repair. It would have stood on sign-off's reading alone (+111 ps on that path
 before the repair, with the spares as close as these cells), with the timing
 models' `minimum_period` of `clk` above the period. How far from the root a
 spare pair could sit before sign-off's margin is spent was not measured.
+
+Open or weak in release 1.2, each with its reason in `runs/release-1.2.rst`:
+the setup repair served the router's timer, which read the patch paths 34 ps
+short where sign-off gave them 111 ps, and took 60 cells to SLVT so that the
+timing models' minimum period stays below the clock period; the own proof holds
+the erase input inactive, so a fault seen only while the flag is set is left
+to the scan shift simulation and sign-off's equivalence checks; no case file
+holds a faulty word, so the erasure is tested by the secded run alone; and how
+far a metal-only spare could sit from the select's root was not measured.
+`make hold-library` (run hold-01) found that the larger hold times of release
+1.1's D-pin hold class come from the router timer's crosstalk estimate, a
+median of 17.2 ps over the Liberty tables' 4.9 ps, and not from the flop
+type, the slews or the threshold voltage. No layout was changed for it.
 
 ### Release 1.1
 
