@@ -69,6 +69,8 @@ beside the root buffer, each in place of one DECAPx4 filler, and filled the
 rest of the two gaps with a DECAPx1 and a DECAPx2. The pins of exactly the five
 stated nets changed, and the router laid those five and no other, with no
 routing marker and no antenna violation (the kit's LEF has no antenna rules).
+On a copy of the base whose final DEF had one byte changed, the stage stopped
+at once (``final.def has md5 7d0159af..., not release 1.1's c7a37629...``).
 
 From the stage log, the router's own timer (with its margins over sign-off) at
 the slow corner::
