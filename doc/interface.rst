@@ -330,8 +330,9 @@ the codebook select and the reference counts are the same.
      - zero (erased)
      - ``ECC_UNCORRECTABLE``
      - input LLRs alone, new check bits
-   * - three bits wrong, syndrome equal to a data bit's column
-     - decompressed after a wrong correction
+   * - three bits wrong, syndrome equal to a data bit's column or with one
+       bit set
+     - decompressed after a wrong correction, or as stored
      - ``ECC_CORRECTED``
      - combined word, new check bits
    * - read replaced by forwarding (any fault in the bank)
@@ -343,8 +344,8 @@ the codebook select and the reference counts are the same.
      -
      - input LLRs alone, new check bits
 
-A three-bit error whose syndrome equals a data bit's column cannot be told from
-a single error, so it is corrected at the wrong bit and not erased. A read whose
+A three-bit error whose syndrome equals a data bit's column or has one bit set
+cannot be told from a single error, so it is taken for one and not erased. A read whose
 data forwarding replaces is not used, so a fault in it neither erases the word
 nor sets an error bit.
 
