@@ -36,7 +36,8 @@ build, from a checkout beside the locked files so that the lock check is
 judged, gave SIGNOFF PASS on both (30 and 32 checks). CI passed 10 of 10
 from a clean clone of 3f4238b with an empty HOME, and a clean clone of 853c1cb still rebuilds release 1.0's
 layout byte for byte (md5 8399140e). The commits after 3f4238b change only
-`README.md`, `runs/` and `tools/README.rst`. `runs/release-1.2.rst` records the
+documents: `README.md`, `runs/`, `tools/README.rst` and one row of the
+outcome table in `doc/interface.rst`. `runs/release-1.2.rst` records the
 prediction, the result and what was and was not run.
 
 Release 1.1's RTL, testbench, cases, model, design description and every
