@@ -227,6 +227,7 @@ corner.
 | `make eco-erasure` | release 1.2: the erasure ECO on release 1.1's routed layout, with its own database, DEF, netlist and GDS |
 | `make eco-own-checks` | release 1.2: scan shift, reset X check, VDDS drop and final targets on the ECO, the ECO's own proof and its failing twin, and the paths through the patch |
 | `make views-diff` | release 1.2's hand-off views against release 1.1's |
+| `make patch-paths SIGNOFF_RUN=DIR`, `make eco-picture PICTURE_RUN=NAME PICTURE_SIGNOFF=DIR` | release 1.2: the worst path through each pin of the patch with a sign-off run's parasitics, and the picture of the patch |
 | `make signoff` | both releases from a clean build (synthesis, layout, ECO, views, proofs), then both sign-off runs, the own checks of both and the view comparisons |
 | `make ci` | what CI runs (`.ci/run`) |
 
