@@ -61,8 +61,8 @@ layout-early: $(LAYOUT_DIR)/detail_place.odb
 
 # A stage is redone when the content of what it reads changes, whatever the file dates say.
 .SECONDEXPANSION:
-$(HASH_DIR)/%.inputs: $$(if $$(filter plan,$$*),,$$(STAGE_DIR)/$$*.tcl $$(COMMON_INPUTS)) $$($$*_inputs) layout-force | $(HASH_DIR)
-	@md5sum $(if $(filter plan,$*),,$(STAGE_DIR)/$*.tcl $(COMMON_INPUTS)) $($*_inputs) > $@.new
+$(HASH_DIR)/%.inputs: $$(if $$(filter plan spares_plan,$$*),,$$(STAGE_DIR)/$$*.tcl $$(COMMON_INPUTS)) $$($$*_inputs) layout-force | $(HASH_DIR)
+	@md5sum $(if $(filter plan spares_plan,$*),,$(STAGE_DIR)/$*.tcl $(COMMON_INPUTS)) $($*_inputs) > $@.new
 	@echo "settings $(LAYOUT_SETTINGS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
 
@@ -108,7 +108,7 @@ HOLD_MARGIN ?= 5
 ECO_SPEF_DIR ?= $(BUILD)/signoff/galax_harq/parasitics
 export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR HOLD_MARGIN
 
-LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco eco_erasure
+LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco eco_erasure spares
 LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
 
 place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
@@ -121,6 +121,9 @@ detail_route_inputs := $(LAYOUT_DIR)/fill.odb $(SDC) $(LATE_INPUTS)
 final_inputs := $(LAYOUT_DIR)/detail_route.odb $(SDC) $(LATE_INPUTS)
 eco_inputs := $(LAYOUT_DIR)/final.odb $(SDC) $(LATE_INPUTS)
 eco_erasure_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SDC) $(LATE_INPUTS)
+spares_plan_inputs := flow/spares/plan.py flow/spares/regions.py $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/floorplan.json
+spares_inputs := $(LAYOUT_DIR)/eco_erasure.odb $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.spef \
+                 $(LAYOUT_DIR)/spares_plan.tcl flow/spares/routing_diff.py $(SDC) $(LATE_INPUTS)
 
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BLACK_BOXES := fakeram7_.*|pvt_sensor
@@ -128,7 +131,7 @@ VIEW_DIR ?= $(LAYOUT_DIR)/views
 VIEW_STAGE ?= final
 VIEW_CORNERS := slow typical fast
 
-.PHONY: cts route final views eco eco-erasure clock-check clock-levels final-picture hold-paths hold-buffers hold-library layout-late-clean
+.PHONY: cts route final views eco eco-erasure spares spares-plan clock-check clock-levels final-picture hold-paths hold-buffers hold-library layout-late-clean
 
 cts: $(LAYOUT_DIR)/cts_repair.odb
 
@@ -141,6 +144,18 @@ eco: $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco.gds $(LAYOUT_DIR)/eco.v
 # Release 1.2: the erasure patch on release 1.1's routed layout
 eco-erasure: $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.gds $(LAYOUT_DIR)/eco_erasure.v
 
+# Release 1.3: spare cell groups on release 1.2's routed layout
+spares: $(LAYOUT_DIR)/spares.def $(LAYOUT_DIR)/spares.gds $(LAYOUT_DIR)/spares.v
+
+# The plan states the groups, cells and tie nets before the stage runs
+SPARE_BASE_MD5 := cb280c86ef1babc365f6bdc675e31076
+spares-plan: $(LAYOUT_DIR)/spares_plan.tcl
+	@cat $(LAYOUT_DIR)/spares_plan.txt
+
+$(LAYOUT_DIR)/spares_plan.tcl: $(HASH_DIR)/spares_plan.inputs | $(LOG_DIR)
+	set -o pipefail; python3 flow/spares/plan.py --def $(LAYOUT_DIR)/eco_erasure.def --layout $(LAYOUT_DIR) --lef $(PLAN_LEFS) \
+	  --md5 $(SPARE_BASE_MD5) --out $@ 2>&1 | tee $(LOG_DIR)/spares_plan.log
+
 final-picture: $(LAYOUT_DIR)/final.png
 
 # The netlist and constraints are written by the stage that writes the database
@@ -149,6 +164,8 @@ $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.sdc: $(LAYOUT_DIR)/final.odb
 $(LAYOUT_DIR)/eco.v $(LAYOUT_DIR)/eco.sdc: $(LAYOUT_DIR)/eco.odb
 	@test -f $@
 $(LAYOUT_DIR)/eco_erasure.v $(LAYOUT_DIR)/eco_erasure.sdc $(LAYOUT_DIR)/eco_erasure.spef: $(LAYOUT_DIR)/eco_erasure.odb
+	@test -f $@
+$(LAYOUT_DIR)/spares.v $(LAYOUT_DIR)/spares.sdc $(LAYOUT_DIR)/spares.spef: $(LAYOUT_DIR)/spares.odb
 	@test -f $@
 $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb
 	@test -f $@

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Held wiring against the base layout"""
+
+import argparse
+import re
+import sys
+
+
+def fail(text):
+    print(f"routing diff: FAIL {text}")
+    sys.exit(1)
+
+
+def section(path, name):
+    """Statements of a DEF section, by net name."""
+    statements = {}
+    inside = False
+    current = []
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith(f"{name} "):
+                inside = True
+                continue
+            if line.startswith(f"END {name}"):
+                break
+            if not inside:
+                continue
+            current.append(line.strip())
+            if line.rstrip().endswith(";"):
+                text = " ".join(current)
+                current = []
+                words = text.split()
+                if words[0] != "-":
+                    fail(f"unparsed line in {name} of {path}: {text[:80]}")
+                statements[words[1]] = text
+    if not inside:
+        fail(f"{path} has no {name} section")
+    if current:
+        fail(f"{path}: {name} ends inside a statement")
+    return statements
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--nets", required=True, help="file with the nets that may be added, one a line")
+    parser.add_argument("--layers", nargs="+", required=True, help="routing layers the added nets may use")
+    args = parser.parse_args()
+
+    allowed = set(open(args.nets).read().split())
+    for name in ("SPECIALNETS", "NETS"):
+        base = section(args.base, name)
+        new = section(args.new, name)
+        print(f"routing diff: {name} {len(base)} in the base, {len(new)} after")
+        changed = [net for net in base if new.get(net) != base[net]]
+        if changed:
+            fail(f"{len(changed)} {name} changed or lost, such as {changed[:5]}")
+        added = sorted(set(new) - set(base))
+        if name == "SPECIALNETS" and added:
+            fail(f"supply nets added: {added}")
+        stray = [net for net in added if net not in allowed]
+        if stray:
+            fail(f"{len(stray)} nets added that the plan does not state, such as {stray[:5]}")
+        missing = sorted(allowed - set(new)) if name == "NETS" else []
+        if missing:
+            fail(f"{len(missing)} stated nets are missing, such as {missing[:5]}")
+        for net in added:
+            layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", new[net]))
+            if not layers:
+                fail(f"{net} has no wiring")
+            if layers - set(args.layers):
+                fail(f"{net} is routed on {sorted(layers - set(args.layers))}")
+        if added:
+            print(f"routing diff: {len(added)} nets added, all stated, on {' '.join(args.layers)} alone")
+    print("routing diff: PASS every net of the base keeps its pins and wiring")
+
+
+if __name__ == "__main__":
+    main()
