@@ -103,3 +103,10 @@ to excuse:
   specification's estimate of 48,000 cells, so the size check allows 144,000
   synthesized cells where the specification's figure would allow 72,000.
   Synthesis gives 34,290 cells and the routed block 48,041, within either.
+
+Rebuilding
+----------
+
+Release 1.0 builds from its own commit. After release 1.1, a clean clone of
+853c1cb built with ``make final`` gave its final DEF byte for byte (md5
+8399140e), and a clean clone gave it again at release 1.2.

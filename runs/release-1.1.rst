@@ -140,6 +140,9 @@ leakage that the power analysis also adds as a fixed load, so release 1.0
 counted the sensor's 1 mA twice. Like for like, the standard cells leak
 0.028 mW more, from the SLVT clock tree.
 
+The scan restitch now keeps all three falling-edge flip-flops of ``clk_sns``
+at the head of chain 17. Two of them had moved away from it in release 1.0.
+
 Worst paths
 -----------
 
@@ -172,6 +175,82 @@ keeps such default arcs, so the case analysis does not switch it off; the scan
 inputs keep their input delay in both modes because the common constraints set
 it. The path is false in func mode and still met.
 
+Targets
+-------
+
+The table gives the specification's targets against release 1.1 at d21868b.
+Every slack on an SRAM path and the SRAM power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured (signoff-03)
+   * - clock ``clk`` at SS, 0.63 V, 100 C, 5% OCV
+     - 888.9 ps, setup slack at least 0
+     - +88.8 ps
+   * - hold at FF (and SS, TT)
+     - at least 0
+     - +11.9 ps
+   * - ring and sensor clocks
+     - 4 ns, 10 ns
+     - met, sign-off slack in all modes
+   * - scan shift mode
+     - 10 ns on every clock
+     - setup +836 ps, hold +11.9 ps
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+     - in the SDC, checked by sign-off
+   * - port budgets
+     - in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns
+     - met, port registers within 19.9 ps of the mean
+   * - throughput
+     - 16 LLRs a cycle
+     - 16.0 (``bench_llr_per_cycle``)
+   * - size
+     - about 48,000 cells
+     - 34,290 synthesized, 44,952 placed with scan, clock tree and 4,229 hold
+       buffers
+   * - SLVT share (own check)
+     - at most 32% of cells
+     - 12.2%
+   * - outline
+     - 50% start, aspect 1.0 to 2.0
+     - 488.484 x 259.200 um die (126,615 um2), 50.0% at the floorplan, aspect
+       1.88
+   * - sensor keep-out (own check)
+     - no cell within 8 um, no clock buffer within 15 um
+     - 15.02 um, 15.22 um
+   * - static IR, VDD and VSS
+     - at most 3%
+     - 1.60% and 2.37%
+   * - static IR, VDDS (own check)
+     - at most 2%
+     - 0.10%
+   * - layers
+     - M1 to M7 signal, M8 and M9 power
+     - met
+   * - DRC, LVS, antennas
+     - clean
+     - 0 markers judged, LVS clean by metal tracing (ASAP7 has no LVS deck or
+       antenna rules)
+   * - coverage
+     - 90% of lines and branches
+     - 99.3% of lines, 99.1% of branches
+   * - mutants
+     - 85% and 70% caught
+     - 93.3% and 90.0%, four survivors with no port-visible effect
+   * - scan (own check)
+     - full scan, chains by clock
+     - 18 chains (16 of 610 to 612 bits on ``clk``, 468 bits on
+       ``clk_ring``, 36 bits on ``clk_sns`` led by its falling-edge
+       flip-flops), restitched by clock leaf, shifted clean
+   * - power at the typical corner, workload
+     - reported
+     - 157.7 mW (135.4 mW of it in the SRAM and sensor estimates), 2.31 mW
+       leakage
+
 Open
 ----
 
@@ -196,7 +275,9 @@ Branches of that kind are wire-heavy and come out late at FF; how much of the
 FF skew they cause was not measured.
 
 The own check ``make tree-targets`` reports them as open and passes because
-the pending list names them; any other miss would fail it.
+the pending list names them; any other miss would fail it. With release 1.0's
+``limit-cells`` row, the pending list holds five project rows, and none of
+them is a sign-off check.
 
 What was run and what was not
 -----------------------------
@@ -221,4 +302,15 @@ lengths or more than three seeds. The sign-off DRC judges the rules that it
 lists (258 here), not the whole stock deck. SRAM timing, power and IR rest on
 typical-only views and fixed loads and are estimates; the sensor is an
 abstract model. The router's clock figures (clock buffers, gated balance, SRAM
-lead) are its own and read about 8% above sign-off.
+lead) are its own and read about 8% above sign-off. Static IR was analysed at
+the typical corner only. No ECO was applied: the ECO stage (``make eco``) made
+an earlier layout worse and is not applied.
+
+After the release
+-----------------
+
+Commit f1ef273 folds the clock tree stage's group procs back into the stage
+and drops one that no stage used. The layout rebuilt from it has the same
+final DEF as release 1.1, and the five own checks passed on it against the
+closure-04 run. No whole sign-off run was made on it. The other commits after
+a167f6f up to f335986 change only this record and the README.

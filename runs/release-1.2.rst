@@ -2,13 +2,21 @@ release-1.2: uncorrectable words as erasures, by functional ECO
 ===============================================================
 
 Release 1.2 takes a stored word with an uncorrectable syndrome as an erasure
-(interface specification, section "Erasure of uncorrectable words"). It is a
+(interface specification, section "Erasure of uncorrectable words"). The
+word's old LLRs are taken as zero, so the decoder gets the new transmission
+alone for those 16 LLRs, and ``ECC_UNCORRECTABLE`` is still set. It is a
 functional ECO on release 1.1's routed layout: commit d21868b, sign-off run
 signoff-03, final DEF md5 c7a37629. The RTL, testbench, model and case
-changes are patches in ``eco/`` on a copy of the sources, and ``rtl/``,
-``tb/``, ``tests/cases/``, the model, ``design.json`` and every layout stage up
-to ``final`` are those of release 1.1, so make still rebuilds release 1.1's
-database and its configuration still signs it off.
+changes are patches in ``eco/``, which ``make eco-copy`` applies to a copy of
+the sources under ``build/eco/src`` with its own design description. The
+``rtl/``, ``tb/``, ``tests/cases/``, the model, ``design.json`` and every
+layout stage up to ``final`` are those of release 1.1, so make still rebuilds
+release 1.1's database and its configuration still signs it off.
+
+The ECO's configuration, ``signoff/galax_harq_eco.toml``, keeps release 1.1's
+locked limits and adds a ``[frozen]`` table against release 1.1's final DEF
+(ports, pins, pin order, outline, placement, clock tree), its own slack goals
+and two planted faults.
 
 The patch as stated before the run
 ----------------------------------
@@ -215,14 +223,12 @@ Own checks on the ECO
 through all 18 chains of the ECO netlist, the four-state reset check on the
 patched RTL and the ECO netlist, the VDDS drop, the final-layout targets, the
 ECO proof, its failing twin and the patch paths. The ECO proof
-(``make eco-proof``)::
-
-    eqcheck_job: tie eco_erase_select/B, was _10237_, now 1'b1
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming control_rule: off ...
-
-It holds no input, so the scan chains and shift paths are proved unchanged
-with the erase input inactive. Its twin with the NAND2's select input taken
-past the inverter gives ``Verdict: NOT-EQUIVALENT (exit 1)``. The scan shift
+(``make eco-proof``) ties ``eco_erase_select/B`` (net ``_10237_``) to 1 and
+proves the ECO netlist equal to release 1.1's, register by register, in the
+equivalence checker's strict mode (exit code 0). It holds no other input, so
+the scan chains and shift paths are proved unchanged with the erase input
+inactive. Its twin, with the NAND2's select input taken past the inverter, is
+found not equivalent (exit code 1). The scan shift
 simulation on a copy of the ECO netlist whose moved scan input was left on the
 patched select failed::
 
@@ -271,7 +277,8 @@ and ran the sign-off command on both configurations:
 Both views checks passed 18 of 18, both view comparisons 7 of 7, and
 ``views-diff`` passed. Every figure of both runs equals those of signoff-04
 and eco-02 but the bench's simulation time. ``signoff run --release`` on the
-same build, from a checkout of 3f4238b beside the locked files:
+same build, from a checkout of 3f4238b beside the locked files so that the
+lock check is judged:
 
 ::
 
@@ -282,6 +289,29 @@ CI passed 10 of 10 from a clean clone of 3f4238b with an empty HOME, the
 copy's model tests and lock, design and bench among them (43 s). A clean clone
 of 853c1cb still rebuilds release 1.0's final DEF byte for byte (md5
 8399140e).
+
+Up to f81bbbc, the commits after 3f4238b change only documents: the README,
+the run records, the tools guide and one row of the outcome table in the
+interface specification.
+
+Metal-only version
+------------------
+
+No spare cells were placed in release 1.1, so the patch adds base-layer cells
+and is an all-layer change. A metal-only version of the same patch would have
+needed one spare inverter and one spare 2-input NAND in the datapath band near
+the select's root buffer ``rebuffer10650`` at (200.4, 183.6) um, which stands
+1.4 um from the select flop and about 12 um from the flag flop. In practice
+that means a small mix of INV, NAND2 and NOR2 spares with tied inputs and
+``dont_touch``. Here the two cells went into decap gaps one row above the
+select flop and beside the root buffer.
+
+Even so, the router's timer read the worst path through the patch 34 ps short
+of the period, and its repair took 60 cells to SLVT, which changes their
+implant layers. A metal-only patch could not have made that repair. It would
+have stood on sign-off's reading alone (+111 ps on that path before the
+repair, with the spares as close as these cells), with the ``minimum_period``
+of ``clk`` in the timing models above the clock period.
 
 Not run or weak
 ---------------
@@ -299,4 +329,9 @@ Not run or weak
   stale one; the tests arm it only with the pipeline idle.
 * How far a spare cell for a metal-only version could sit from the select's
   root before sign-off's margin is spent was not measured.
+* The larger hold times of the D-pin hold class, which release 1.2 keeps from
+  release 1.1, come from the router timer's crosstalk estimate, a median of
+  17.2 ps over the Liberty tables' 4.9 ps, and not from the flop type, the
+  slews or the threshold voltage (run hold-01, measurement only). No layout
+  was changed for it.
 * SRAM timing and power are typical-only estimates, as in release 1.1.
