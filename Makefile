@@ -11,6 +11,8 @@ include tools/tools.mk
 -include flow/checks/checks.mk
 -include flow/pictures.mk
 -include eco/eco.mk
+-include flow/spares/spares.mk
+-include flow/checks/timers.mk
 
 .PHONY: help model cases model-test bench signoff ci
 

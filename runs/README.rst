@@ -231,6 +231,18 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,954
      - 7,392
+   * - timers-01
+     - scripts of bc0fa6a's working tree on release 1.2's ECO DEF (md5
+       cb280c86) and the parasitics of sign-off run galax_harq_eco
+     - measurement only: the router's timer against sign-off's on the patch
+       path and the 20 worst setup paths at SS, func mode
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -257,3 +269,4 @@ Records
 * `release-1.1 <release-1.1.rst>`_ (run signoff-03)
 * `hold-01 <hold-01.rst>`_
 * `release-1.2 <release-1.2.rst>`_ (runs signoff-04, eco-01, eco-02, signoff-05, signoff-06)
+* `timers-01 <timers-01.rst>`_
