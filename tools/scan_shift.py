@@ -2,6 +2,7 @@
 """Scan shift simulation of the final netlist"""
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -208,6 +209,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--simulator", default=os.environ.get("SIM", "poppy"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--spare", help="name pattern (fnmatch) of spare flip-flops, which are on no chain")
     args = parser.parse_args()
     args.out = args.out.resolve()
 
@@ -274,6 +276,12 @@ def main():
     # Count the scan flip-flops left off the chains
     listed_all = {plain(name) for chain in chains for name in chain.get("flops", [])}
     left_out = sorted(name for name, master in netlist.master.items() if SCAN_FLOP.match(master) and name not in listed_all)
+    if args.spare:
+        spares = [name for name in left_out if fnmatch.fnmatchcase(name, args.spare)]
+        left_out = [name for name in left_out if name not in spares]
+        say(f"{len(spares)} spare flip-flops ({args.spare}) are on no chain by design and are left out of this count")
+        if not spares:
+            raise CannotRun(f"no spare flip-flop matches {args.spare}")
     if left_out:
         failures.append(f"{len(left_out)} scan flip-flops are on no listed chain, such as {left_out[0]}")
     say(f"{len(listed_all)} flip-flops listed on chains, {len(left_out)} scan flip-flops left out")
