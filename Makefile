@@ -32,7 +32,9 @@ help:
 	@echo "make eco-copy     release 1.2: patched copy of the sources (eco-bench, eco-synth on it)"
 	@echo "make eco-erasure  release 1.2: the erasure ECO on release 1.1's routed layout"
 	@echo "make eco-proof    release 1.2: ECO netlist equal to release 1.1's with the erase input inactive"
-	@echo "make signoff      both releases from a clean checkout, then the sign-off runs and own checks"
+	@echo "make spares-plan  release 1.3: the spare groups, cells and tie nets, stated before the stage runs"
+	@echo "make spares       release 1.3: spare cell groups on release 1.2's routed layout"
+	@echo "make signoff      releases 1.1, 1.2 and 1.3 from a clean checkout, then the sign-off runs and own checks"
 
 # models
 model:
@@ -48,11 +50,14 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# Whole sign-off of both releases from a clean build. Release 1.1: synthesis, layout, views and their load check, the
-# routed netlist's equivalence. Release 1.2: the patched copy, its synthesis, the ECO on release 1.1's layout and its
-# views. Then the sign-off command on both, the project's own checks of both, the timing views against each sign-off
-# run, and the two releases' views side by side.
+# Whole sign-off of releases 1.1, 1.2 and 1.3 from a clean build. Release 1.1: synthesis, layout, views and their load
+# check, the routed netlist's equivalence. Release 1.2: the patched copy, its synthesis, the ECO on release 1.1's
+# layout and its views. Then the sign-off command on both, the project's own checks of both, the timing views against
+# each sign-off run, and the two releases' views side by side. Release 1.3: the spares on release 1.2's layout, its
+# views and spare list, its sign-off, own checks and views against release 1.2's.
 ECO_VIEWS := VIEW_STAGE=eco_erasure VIEW_DIR=$(BUILD)/eco/views VIEW_CHECK_DIR=$(BUILD)/checks/eco-views
+SPARE_VIEWS := VIEW_STAGE=spares VIEW_DIR=$(BUILD)/spares/views VIEW_CHECK_DIR=$(BUILD)/checks/spare-views
+SPARE_CONFIG := signoff/galax_harq_spares.toml
 signoff:
 	$(MAKE) synth
 	$(MAKE) final views clock-check clock-levels final-picture hold-paths hold-buffers
@@ -67,6 +72,12 @@ signoff:
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_eco $(ECO_VIEWS)
 	$(MAKE) views-diff
+	$(MAKE) spares
+	$(MAKE) views views-check spare-list $(SPARE_VIEWS)
+	signoff run $(SPARE_CONFIG) --out $(BUILD)/signoff/galax_harq_spares
+	$(MAKE) spare-own-checks
+	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_spares $(SPARE_VIEWS)
+	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/eco/views VIEWS_DIFF_NEW=$(BUILD)/spares/views VIEWS_DIFF_NAME=spare_views_diff
 
 # Continuous integration, as the CI machine runs it
 ci:

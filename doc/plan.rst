@@ -378,6 +378,103 @@ at the fast corner, and the margin costs only about 300 hold buffers. Flat
 timing of the chip also reads hold inside a block a few picoseconds worse than
 the block's own timing, so the margin is kept for the integration.
 
+Spare cells
+-----------
+
+Release 1.3 adds spare cell groups to release 1.2's routed layout, so that a
+later fix can be made in metal alone. A group holds the cells below, within a
+10 x 10 um window, so that one patch can use several of them with short wires.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Threshold voltage
+     - Use
+   * - ``TIELOx1``
+     - 1
+     - LVT
+     - ties every input of the group
+   * - ``INVx2``
+     - 2
+     - SLVT
+     - inversion on a critical path
+   * - ``NAND2x1``
+     - 2
+     - SLVT
+     - gating on a critical path
+   * - ``NOR2x1``
+     - 2
+     - LVT
+     - gating
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - LVT
+     - a two-input mux with an inverter
+   * - ``XOR2xp5``
+     - 1
+     - LVT
+     - compare
+   * - ``BUFx4f``
+     - 1
+     - LVT
+     - repeater or a small drive fix
+   * - ``HB4xp67``
+     - 1
+     - LVT
+     - hold delay for a new short path
+   * - ``SDFHx1``
+     - 1
+     - LVT
+     - a new register, the design's scan flip-flop
+
+The inverters and NAND2 gates are SLVT because a metal-only change cannot
+change an implant, and the datapath, which is mostly LVT, needs its fastest
+cells on the critical path. Every input of a group, including the flip-flop's
+clock, scan enable and scan input, is tied to the group's ``TIELOx1``, and every
+output is left open. The spares carry ``dont_touch``. A group has 13 cells, so
+the 151 groups hold 1,963 cells, about 4% of the placed cells.
+
+Spacing follows from the wire delay of a patch against the slack of the
+register loops. At SS a detour to a spare 40 um away and back is two wires of
+about 14 fF, which costs about 75 ps, about half of the worst
+register-to-register slack of +140 ps. At 20 um it costs about 35 ps. The band
+therefore gets a grid of about 20 x 20 um (24 columns and four rows over the
+band's 484 x 86 um), which leaves every cell within about 21 um of a group
+centre. Each bank channel gets one group every 40 um (four along its 167 um),
+which keeps every cell of a 10 um wide channel within about 24 um. The sensor's
+surround (between banks 11 and 12) gets the band's 20 um grid outside the
+sensor clearance, 23 groups. The distance check holds at least 95% of the logic
+cells and flip-flops of every region within 25 um of a complete group, and
+every one within 50 um.
+
+A spare replaces filler and decap cells only, never a cell of the design, and
+stays out of the SRAM halos, 15 um clear of the sensor's edge (a spare buffer
+can become a clock buffer, which the sensor keep-out bars) and 2 um clear of
+any clock buffer or clock gate, so that the leaf clusters keep their decap and
+pin access. Within about 6 um of its target (8 um along a channel) a group
+takes the window with the least M2 and M3 wire around it, and each cell takes
+a place whose tie pins have a free M2 track overhead, because the router may
+move no held wire to make room.
+
+The tie nets are routed on M2 and M3 only. The router moves neighbouring wires
+to make way even under ``dont_touch``, so the tie nets are routed in a scratch
+copy of the layout in which every other net is special wiring, and their wires
+are spliced into the layout. The stage then compares every net, wire and cell
+with release 1.2's DEF and stops on any difference but the spares, their tie
+nets and the fill around them.
+
+A spare flip-flop is brought into use on the ungated ``clk`` leaf net that
+drives the registers it will talk to, not on a gated leaf (the codebook
+registers) or a ``clk_ring`` leaf that happens to be nearer, because a gated
+leaf captures only while its enable is high and another clock makes a
+crossing. The change that uses it lists it under the clock tree in its frozen
+exceptions, checks hold at FF in both modes (with the group's ``HB4xp67`` where
+the new path is short), and runs the crossing check and the scan shift
+simulation. The spare list that comes with the hand-off views names, for each
+spare flip-flop, the nearest ungated ``clk`` leaf net and its distance.
+
 RTL freeze
 ----------
 

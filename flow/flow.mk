@@ -108,7 +108,7 @@ HOLD_MARGIN ?= 5
 ECO_SPEF_DIR ?= $(BUILD)/signoff/galax_harq/parasitics
 export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR HOLD_MARGIN
 
-LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco eco_erasure spares
+LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco eco_erasure spares_place spares_route spares
 LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
 
 place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
@@ -122,8 +122,11 @@ final_inputs := $(LAYOUT_DIR)/detail_route.odb $(SDC) $(LATE_INPUTS)
 eco_inputs := $(LAYOUT_DIR)/final.odb $(SDC) $(LATE_INPUTS)
 eco_erasure_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SDC) $(LATE_INPUTS)
 spares_plan_inputs := flow/spares/plan.py flow/spares/regions.py $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/floorplan.json
-spares_inputs := $(LAYOUT_DIR)/eco_erasure.odb $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.spef \
-                 $(LAYOUT_DIR)/spares_plan.tcl flow/spares/routing_diff.py $(SDC) $(LATE_INPUTS)
+spares_place_inputs := $(LAYOUT_DIR)/eco_erasure.odb $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.spef \
+                       $(LAYOUT_DIR)/spares_plan.tcl $(SDC) $(LATE_INPUTS)
+spares_route_inputs := $(LAYOUT_DIR)/spares_place.odb flow/spares/held_def.py $(LATE_INPUTS)
+spares_inputs := $(LAYOUT_DIR)/spares_route.odb $(LAYOUT_DIR)/spares_plan.tcl $(LAYOUT_DIR)/eco_erasure.def \
+                 flow/spares/routing_diff.py $(SDC) $(LATE_INPUTS)
 
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BLACK_BOXES := fakeram7_.*|pvt_sensor
@@ -301,11 +304,15 @@ views-compare:
 	  --views $(VIEW_DIR) --platform $(PLATFORM_DIR) --sta $(STA) --threads $(VIEW_CHECK_THREADS) --out $(VIEW_CHECK_DIR)/compare \
 	  2>&1 | tee $(VIEW_CHECK_DIR)_compare.log
 
-# Release 1.2's views against release 1.1's: ports, pins, outline, arcs and constraints the same, the rest listed
+# A release's views against the one before: ports, pins, outline, arcs and constraints the same, the rest listed.
+# By default release 1.2's against release 1.1's.
+VIEWS_DIFF_BASE ?= $(LAYOUT_DIR)/views
+VIEWS_DIFF_NEW ?= $(BUILD)/eco/views
+VIEWS_DIFF_NAME ?= views_diff
 views-diff:
 	mkdir -p $(BUILD)/checks
-	set -o pipefail; $(PYTHON_EXE) flow/checks/views_diff.py --base $(LAYOUT_DIR)/views --new $(BUILD)/eco/views \
-	  --json $(BUILD)/checks/views_diff.json 2>&1 | tee $(BUILD)/checks/views_diff.log
+	set -o pipefail; $(PYTHON_EXE) flow/checks/views_diff.py --base $(VIEWS_DIFF_BASE) --new $(VIEWS_DIFF_NEW) \
+	  --json $(BUILD)/checks/$(VIEWS_DIFF_NAME).json 2>&1 | tee $(BUILD)/checks/$(VIEWS_DIFF_NAME).log
 
 .PRECIOUS: $(LAYOUT_DIR)/%.gds
 .SECONDARY: $(foreach stage,$(LATE_STAGES),$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def)

@@ -8,12 +8,24 @@ OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets tree-targets
 CHECK_STAGE ?= final
 CHECK_DESIGN ?= design.json
 
-.PHONY: own-checks eco-own-checks patch-paths $(OWN_CHECKS)
+.PHONY: own-checks eco-own-checks spare-own-checks scan-shift-spare-bad patch-paths $(OWN_CHECKS)
 
-# Shift every chain of the final netlist at the shift clock
+# Shift every chain of the final netlist at the shift clock. Spare flip-flops (SCAN_SPARE, a name pattern) are on no
+# chain and are counted apart.
 scan-shift:
 	python3 tools/scan_shift.py --netlist $(LAYOUT_DIR)/$(CHECK_STAGE).v --chains $(LAYOUT_DIR)/scan_chains.json \
-	  --out $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS) --simulator $(SIM)
+	  --out $(CHECKS_DIR)/scan --threads $(CHECKS_THREADS) --simulator $(SIM) $(if $(SCAN_SPARE),--spare '$(SCAN_SPARE)')
+
+# Bad input: one spare flip-flop renamed as a flop of the design must fail the count of flops off the chains
+SCAN_BAD_DIR = $(CHECKS_DIR)/scan-bad
+scan-shift-spare-bad:
+	mkdir -p $(SCAN_BAD_DIR)
+	sed 's/\bspare_band_r0c00_flop\b/u_ingress_unchained_flop/g' $(LAYOUT_DIR)/$(CHECK_STAGE).v > $(SCAN_BAD_DIR)/netlist.v
+	grep -q u_ingress_unchained_flop $(SCAN_BAD_DIR)/netlist.v
+	python3 tools/scan_shift.py --netlist $(SCAN_BAD_DIR)/netlist.v --chains $(LAYOUT_DIR)/scan_chains.json \
+	  --out $(SCAN_BAD_DIR)/run --threads $(CHECKS_THREADS) --simulator $(SIM) --spare '$(SCAN_SPARE)' \
+	  > $(SCAN_BAD_DIR)/log 2>&1; test $$? -eq 1
+	grep 'on no listed chain, such as u_ingress_unchained_flop' $(SCAN_BAD_DIR)/log
 
 # Control outputs known after the minimum reset of each domain alone and of all three, in four states on the
 # RTL and on the final netlist as it stands. Bad input: tools/reset_xcheck.py --cut-reset INSTANCE must fail.
@@ -62,6 +74,12 @@ ECO_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets eco-proof eco-
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_STAGE=eco_erasure \
 	  CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECKS_DIR=$(BUILD)/checks/eco SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_eco
+
+# Release 1.3: the checks that read the layout, on the spare layout, with the spare check and its failing run
+SPARE_OWN_CHECKS := scan-shift scan-shift-spare-bad reset-xcheck vdds-drop final-targets spare-distance spare-distance-bad
+spare-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SPARE_OWN_CHECKS)" CHECK_STAGE=spares SCAN_SPARE='spare_*' \
+	  CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECKS_DIR=$(BUILD)/checks/spares SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_spares
 
 # Run every check to its end
 own-checks:

@@ -161,6 +161,14 @@ def main():
     check.result("standard cells off the sensor", not near,
                  f"{len(near)} of {len(gaps)} within {plan_check.CELL_KEEPOUT:g} um, the nearest {nearest[1]} at {nearest[0]:.2f} um")
 
+    # Spares off the sensor, since a spare buffer can become a clock buffer
+    spare_gaps = [entry for entry in gaps if entry[1].startswith("spare_")]
+    if spare_gaps:
+        nearest_spare = min(spare_gaps)
+        check.result("spare cells off the sensor", nearest_spare[0] >= plan_check.CLOCK_KEEPOUT,
+                     f"{len(spare_gaps)} spares, the nearest {nearest_spare[1]} at {nearest_spare[0]:.2f} um, "
+                     f"at least {plan_check.CLOCK_KEEPOUT:g} um")
+
     # Clock cells off the sensor, from the clock tree report
     clock = clock_clearance(args.clock_report)
     check.result("clock cells off the sensor", clock["passed"] and clock["limit"] >= plan_check.CLOCK_KEEPOUT,

@@ -11,6 +11,7 @@ from pathlib import Path
 
 LIMITS_PERCENT = {"VDDS": 2.0, "VDD": 3.0, "VSS": 3.0}
 JUDGED = "VDDS"
+SENSOR = "u_sensor"
 GROUND = "VSS"
 COLUMNS = ("Instance", "Voltage", "X location", "Y location")
 
@@ -93,6 +94,13 @@ def main():
     for net in LIMITS_PERCENT:
         rows = read_voltages(args.run / "ir" / f"{net}.voltage.csv")
         say(f"{net}: {len(rows)} instance pins")
+        if net == JUDGED:
+            others = sorted({row[0] for row in rows} - {SENSOR})
+            spares = [name for name in others if name.startswith("spare_")]
+            say(f"{net}: {len(others)} instances other than {SENSOR}, {len(spares)} of them spares")
+            if others:
+                say(f"FAIL {net} feeds {len(others)} instances other than the sensor, such as {others[0]}")
+                return 1
         if net == GROUND:
             instance, volts, x, y = max(rows, key=lambda row: row[1])
             drop = volts

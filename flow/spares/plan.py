@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -15,6 +16,14 @@ COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\
 CLOCK_CELL = re.compile(r"^(clkbuf|clock_|memory_clock|cts)")
 CLOCK_CLEARANCE = 2.0
 MAX_SHIFT = 20.0
+SEARCH_RADIUS = {"band": 6, "sensor": 6, "chan": 8}
+USAGE_BIN = 2.0
+M2_TRACKS = (45, 81, 117, 153, 189, 225)
+M2_LANDING = 14 + 18
+M2_SHAPE = re.compile(r"(?:\+ ROUTED|NEW) M2 \( (\S+) (\S+) \) (.*)")
+M1_VIA = re.compile(r"(?:\+ ROUTED|NEW) M1 \( (\S+) (\S+) \) VIA12")
+ROUTE = re.compile(r"(?:\+ ROUTED|NEW) (M2|M3) (.*)")
+POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
 
 
 def fail(text):
@@ -60,6 +69,166 @@ def read_components(path, units):
     if not cells:
         fail(f"{path} has no components")
     return cells
+
+
+def wire_usage(path, units):
+    """Length of M2 and M3 wire in each bin of the base layout, in um."""
+    usage = defaultdict(float)
+    size = round(USAGE_BIN * units)
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            match = ROUTE.match(line.strip()) if inside else None
+            if not match:
+                continue
+            previous = None
+            for x, y in POINT.findall(match.group(2)):
+                if previous is None:
+                    previous = (int(x), int(y))
+                    continue
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                (x0, x1), (y0, y1) = sorted((previous[0], x)), sorted((previous[1], y))
+                if y0 == y1:
+                    for column in range(x0 // size, x1 // size + 1):
+                        usage[column, y0 // size] += max(0, min(x1, (column + 1) * size) - max(x0, column * size)) / units
+                else:
+                    for row in range(y0 // size, y1 // size + 1):
+                        usage[x0 // size, row] += max(0, min(y1, (row + 1) * size) - max(y0, row * size)) / units
+                previous = (x, y)
+    if not usage:
+        fail(f"{path} has no M2 or M3 wiring")
+    return usage
+
+
+def on_track(y):
+    return y % 270 in M2_TRACKS
+
+
+def lef_pins(paths, masters):
+    """M1 shapes of the pins that a tie net reaches, and all M2 shapes, of the spare masters, in database units from
+    the cell's origin."""
+    pins = defaultdict(dict)
+    metal2 = defaultdict(list)
+    for path in paths:
+        macro = pin = layer = None
+        tied = False
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1] if words[1] in masters else None
+                pin = None
+            elif not macro:
+                continue
+            elif words[:1] in (["PIN"], ["OBS"]):
+                pin = words[1] if words[0] == "PIN" else "OBS"
+                tied = False
+            elif words[:1] == ["DIRECTION"]:
+                tied = words[1] == "INPUT" or macro.startswith("TIELO")
+            elif words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and words[:1] == ["RECT"]:
+                box = [round(float(value) * 1000) for value in words[1:5]]
+                if layer == "M2":
+                    metal2[macro].append(box)
+                elif layer == "M1" and tied and pin != "OBS":
+                    pins[macro].setdefault(pin, []).append(box)
+            elif words == ["END", macro]:
+                macro = None
+    return pins, metal2
+
+
+def m2_tracks(path, windows, units):
+    """Held M2 metal, by track, inside the windows where spares may go."""
+    tracks = defaultdict(list)
+
+    def keep(x0, x1, y):
+        return any(box[0] <= x1 and x0 <= box[2] and box[1] <= y <= box[3] for box in windows)
+
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            text = line.strip()
+            match = M2_SHAPE.match(text)
+            if match:
+                x, y = int(match.group(1)), int(match.group(2))
+                rest = match.group(3)
+                end = POINT.match(rest)
+                rect = re.match(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", rest)
+                if end:
+                    x2 = x if end.group(1) == "*" else int(end.group(1))
+                    y2 = y if end.group(2) == "*" else int(end.group(2))
+                    if y2 == y:
+                        spans = [(min(x, x2) - 9, max(x, x2) + 9, y)]
+                    else:
+                        spans = [(x - 9, x + 9, track) for track in range(min(y, y2) - 27, max(y, y2) + 28) if on_track(track)]
+                elif rect:
+                    dx1, dy1, dx2, dy2 = map(int, rect.groups())
+                    spans = [(x + dx1, x + dx2, track) for track in range(y + dy1 - 18, y + dy2 + 19) if on_track(track)]
+                    spans = spans or [(x + dx1, x + dx2, y)]
+                else:
+                    spans = [(x - 14, x + 14, y)]
+                for x0, x1, track in spans:
+                    if keep(x0 / units, x1 / units, track / units):
+                        tracks[track].append((x0, x1))
+                continue
+            match = M1_VIA.match(text)
+            if match:
+                x, y = int(match.group(1)), int(match.group(2))
+                if keep(x / units - 0.02, x / units + 0.02, y / units):
+                    tracks[y].append((x - 14, x + 14))
+    return tracks
+
+
+def pins_open(tracks, pins, metal2, master, x, y, orient, height):
+    """Whether a cell placed here leaves every held M2 wire clear and has a free M2 track over each tied pin."""
+    for x0, y0, x1, y1 in metal2[master]:
+        if orient in ("FS", "S"):
+            y0, y1 = height - y1, height - y0
+        for track in range(y + y0 - 18, y + y1 + 19):
+            if on_track(track) and any(end >= x + x0 - 18 and start <= x + x1 + 18 for start, end in tracks.get(track, ())):
+                return False
+    for shapes in pins[master].values():
+        reachable = False
+        for x0, y0, x1, y1 in shapes:
+            if x1 - x0 > 20:
+                continue
+            if orient in ("FS", "S"):
+                y0, y1 = height - y1, height - y0
+            centre = x + (x0 + x1) // 2
+            for track in range(y + y0, y + y1 + 1):
+                if on_track(track) and all(end < centre - M2_LANDING or start > centre + M2_LANDING for start, end in tracks.get(track, ())):
+                    reachable = True
+                    break
+            if reachable:
+                break
+        if not reachable:
+            return False
+    return True
+
+
+def crowding(usage, members, sizes):
+    """Wire on M2 and M3 around a group's cells, where its tie net must find tracks."""
+    total = 0.0
+    for _, master, x, y, _ in members:
+        column = int((x + sizes[master][0] / 2) // USAGE_BIN)
+        row = int(y // USAGE_BIN)
+        total += sum(usage.get((column + i, row + j), 0.0) for i in (-1, 0, 1) for j in (-1, 0, 1))
+    return total
 
 
 class Rows:
@@ -152,7 +321,21 @@ def main():
     print(f"spare plan: {len(cells)} components, {len(fillers)} fillers and decaps, "
           f"{sum(len(spans) for spans in rows.spans.values())} free spans")
 
-    # Place each group in the window around its target, or the nearest window that holds it
+    # Place each group in the least crowded window near its target, or the nearest window that holds it, with a free
+    # M2 track over every pin that its tie net reaches, since the router may move no held wire to make room
+    usage = wire_usage(args.def_path, units)
+    reach = MAX_SHIFT + regions.GROUP_SPAN
+    windows = [[x - reach, y - reach, x + reach, y + reach] for _, _, x, y in regions.targets(plan)]
+    tracks = m2_tracks(args.def_path, windows, units)
+    pins, metal2 = lef_pins(args.lef, {master for _, master in regions.GROUP})
+    for _, master in regions.GROUP:
+        if not pins[master]:
+            fail(f"no tied pin of {master} in the LEFs")
+    height = round(row_height * units)
+
+    def access(master, x, y, orient):
+        return pins_open(tracks, pins, metal2, master, round(x * units), round(y * units), orient, height)
+
     half = regions.GROUP_SPAN / 2
     placed = []
     removed = {}
@@ -167,14 +350,20 @@ def main():
                     if region.startswith("chan") and offset[0] != 0:
                         continue
                     offsets.append(offset)
+        radius = SEARCH_RADIUS["chan" if region.startswith("chan") else region]
+        best = None
         for dx, dy in offsets:
-            centre_x, centre_y = target_x + dx, target_y + dy
-            trial = try_group(rows, sizes, group, centre_x, centre_y, half, row_height, site)
-            if trial:
+            if best and abs(dx) + abs(dy) > radius:
                 break
-        else:
+            trial = try_group(rows, sizes, group, target_x + dx, target_y + dy, half, row_height, site, False, access)
+            if trial:
+                cost = crowding(usage, trial[0], sizes)
+                if best is None or cost < best[0] - 1e-6:
+                    best = (cost, dx, dy)
+        if best is None:
             fail(f"group {group} finds no window within {MAX_SHIFT} um of ({target_x:.1f}, {target_y:.1f})")
-        members, taken = trial
+        cost, dx, dy = best
+        members, taken = try_group(rows, sizes, group, target_x + dx, target_y + dy, half, row_height, site, True, access)
         for name, master, x, y, orient in members:
             placed.append((name, master, x, y, orient, group, region))
         for filler in taken:
@@ -182,7 +371,7 @@ def main():
         xs = [x for _, _, x, _, _ in members] + [x + sizes[m][0] for _, m, x, _, _ in members]
         ys = [y for _, _, _, y, _ in members]
         groups.append({"group": group, "region": region, "target": [round(target_x, 3), round(target_y, 3)],
-                       "shift": [dx, dy], "span": [round(max(xs) - min(xs), 3), round(max(ys) - min(ys) + row_height, 3)]})
+                       "shift": [dx, dy], "crowding": round(cost, 1), "span": [round(max(xs) - min(xs), 3), round(max(ys) - min(ys) + row_height, 3)]})
 
     # Summarise
     per_region = Counter(group["region"] for group in groups)
@@ -198,7 +387,7 @@ def main():
         lines.append(f"region {region}: {per_region[region]} groups, {per_region[region] * len(regions.GROUP)} cells")
     lines.append(f"fillers and decaps taken out: {len(removed)}, decap area {removed_area['decap']:.3f} um2, "
                  f"filler area {removed_area['filler']:.3f} um2")
-    lines.append(f"groups moved off their target: {len(shifted)}")
+    lines.append(f"groups moved off their target to less crowded M2 and M3: {len(shifted)}")
     for group in shifted:
         lines.append(f"  {group['group']} by {group['shift'][0]} {group['shift'][1]} um")
     for line in lines:
@@ -224,8 +413,9 @@ def main():
     print(f"spare plan: wrote {out}")
 
 
-def try_group(rows, sizes, group, centre_x, centre_y, half, row_height, site):
-    """Place one group's cells in free spans of the window, nearest the centre first."""
+def try_group(rows, sizes, group, centre_x, centre_y, half, row_height, site, commit, access):
+    """Place one group's cells in free spans of the window, nearest the centre first, where every pin that the tie
+    net must reach has a free M2 track, and keep them on commit."""
     window = (centre_x - half, centre_x + half, centre_y - half, centre_y + half - row_height)
     saved = {}
     members = []
@@ -238,15 +428,21 @@ def try_group(rows, sizes, group, centre_x, centre_y, half, row_height, site):
             high = min(span[1], window[1]) - width
             if high < low - 1e-9:
                 continue
-            x = min(max(centre_x - width / 2, low), high)
-            x = span[0] + round((x - span[0]) / site) * site
-            if x < low - 1e-9:
-                x += site
-            if x > high + 1e-9 or x + width > span[1] + 1e-9:
+            first = span[0] + math.ceil((low - span[0]) / site - 1e-9) * site
+            last = span[0] + math.floor((high - span[0]) / site + 1e-9) * site
+            if last < first - 1e-9:
                 continue
-            distance = abs(x + width / 2 - centre_x) + abs(y + row_height / 2 - centre_y)
-            if best is None or distance < best[0]:
-                best = (distance, x, y, span)
+            steps = round((last - first) / site)
+            nearest = min(max(round((centre_x - width / 2 - first) / site), 0), steps)
+            order = sorted(range(steps + 1), key=lambda step: abs(step - nearest))
+            for step in order:
+                x = first + step * site
+                distance = abs(x + width / 2 - centre_x) + abs(y + row_height / 2 - centre_y)
+                if best is not None and distance >= best[0]:
+                    break
+                if access(master, x, y, span[2]):
+                    best = (distance, x, y, span)
+                    break
         if best is None:
             for y, spans in saved.items():
                 rows.spans[y] = spans
@@ -263,6 +459,9 @@ def try_group(rows, sizes, group, centre_x, centre_y, half, row_height, site):
         if span[1] - (x + width) > 1e-9:
             rows.spans[y].append([x + width, span[1], span[2], [f for f in span[3] if f[1] > x + width + 1e-9]])
         members.append((f"spare_{group}_{role}", master, x, y, span[2]))
+    if not commit:
+        for y, spans in saved.items():
+            rows.spans[y] = spans
     return members, taken
 
 

@@ -2,6 +2,7 @@
 """Held wiring against the base layout"""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -46,7 +47,29 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--nets", required=True, help="file with the nets that may be added, one a line")
     parser.add_argument("--layers", nargs="+", required=True, help="routing layers the added nets may use")
+    parser.add_argument("--removed", help="file with the cells that may be taken out, one a line")
+    parser.add_argument("--added", nargs="*", default=[], help="name patterns of the cells that may be added")
     args = parser.parse_args()
+
+    # Cells: the base's stay as they were, but for the stated fillers
+    if args.removed:
+        removable = set(open(args.removed).read().split())
+        base = section(args.base, "COMPONENTS")
+        new = section(args.new, "COMPONENTS")
+        changed = [name for name in base if name in new and " ".join(new[name].split()) != " ".join(base[name].split())]
+        if changed:
+            fail(f"{len(changed)} cells changed master, place or orientation, such as {changed[:5]}")
+        removed = set(base) - set(new)
+        if removed - removable:
+            fail(f"{len(removed - removable)} cells removed that the plan does not take out, such as {sorted(removed - removable)[:5]}")
+        if removable - removed:
+            fail(f"{len(removable - removed)} planned fillers are still there, such as {sorted(removable - removed)[:5]}")
+        added = sorted(set(new) - set(base))
+        stray = [name for name in added if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.added)]
+        if stray:
+            fail(f"{len(stray)} cells added outside {args.added}, such as {stray[:5]}")
+        print(f"routing diff: COMPONENTS {len(base)} in the base, {len(removed)} fillers out, {len(added)} cells added, "
+              f"none moved or changed")
 
     allowed = set(open(args.nets).read().split())
     for name in ("SPECIALNETS", "NETS"):

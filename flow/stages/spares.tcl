@@ -1,4 +1,4 @@
-# Spare cells on release 1.2's routed layout
+# Spare cell layout, filled, checked and extracted
 
 set stage spares
 source [file join [file dirname [info script]] common.tcl]
@@ -10,134 +10,39 @@ proc fail {text} {
   error "$::stage: $text"
 }
 
-# Stop unless the base is release 1.2's layout and the plan was made from it
-set base_md5 cb280c86ef1babc365f6bdc675e31076
-set found_md5 [lindex [exec md5sum $layout_dir/eco_erasure.def] 0]
-if {$found_md5 ne $base_md5} {
-  fail "eco_erasure.def has md5 $found_md5, not release 1.2's $base_md5"
-}
-source $layout_dir/spares_plan.tcl
-if {$spare_base_md5 ne $base_md5} {
-  fail "spares_plan.tcl was made from a DEF with md5 $spare_base_md5"
-}
-stage_message "eco_erasure.def is release 1.2's layout (md5 $found_md5)"
-stage_message "plan: [llength $spare_cells] spare cells in [llength $spare_tie_nets] groups, [llength $spare_fillers] fillers out"
-
-open_corner_stage eco_erasure
+# Read the placed layout with the routed tie nets
+read_corner_views {slow fast}
+read_def $layout_dir/spares_spliced.def
 read_tree_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/eco_erasure.spef
-}
-set db [ord::get_db]
 set block [ord::get_db_block]
-report_corner_summary "before the spares"
+source $layout_dir/spares_plan.tcl
 
-proc pin_name {pin} {
-  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-
-proc net_pins {net} {
-  return [lsort [lmap pin [$net getITerms] {pin_name $pin}]]
-}
-
-# Note every cell's master and place, and every signal net's pins
-set cells_before [dict create]
+# Hold the spares and their tie nets
+set spares 0
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets_before [$net getName] [net_pins $net]
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spares
   }
 }
-
-# Take out the planned fillers and decaps
-global_route -start_incremental
-foreach item $spare_fillers {
-  lassign $item name master_name
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
-    fail "no filler $name ($master_name) where the plan has one"
-  }
-  odb::dbInst_destroy $inst
-}
-
-# Make one tie net a group
-foreach net_name $spare_tie_nets {
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType SIGNAL
-}
-
-# Place the spares and hold them. The tie cell drives its group's net, and every input of the group's other cells
-# takes it, so that no input floats and every output stays open.
-foreach item $spare_cells {
-  lassign $item name master_name x y orient group
-  set master [$db findMaster $master_name]
-  if {$master eq "NULL"} {
-    fail "no master $master_name"
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient [string map {N R0 FS MX S R180 FN MY} $orient]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
-  set net [$block findNet spare_${group}_tie]
-  if {$net eq "NULL"} {
-    fail "no tie net for $name"
-  }
-  if {$name eq "spare_${group}_tie"} {
-    [$inst findITerm L] connect $net
-    continue
-  }
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-      [$inst findITerm [$mterm getName]] connect $net
-    }
-  }
-}
-global_connect
-
-# Stop unless only the tie nets changed
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    lappend touched $name
-  }
-}
-if {[lsort $touched] ne [lsort $spare_tie_nets]} {
-  fail "the spares changed the pins of [llength $touched] nets, not of the [llength $spare_tie_nets] tie nets"
-}
-set tie_pins 0
 foreach name $spare_tie_nets {
-  incr tie_pins [llength [[$block findNet $name] getITerms]]
-}
-stage_message "[llength $touched] tie nets with $tie_pins pins, no other net changed"
-
-# Route the tie nets on M2 and M3 alone, every other net held where it is
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getName] ni $spare_tie_nets} {
-    lappend held [$net getName]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    fail "tie net $name is missing or not routed"
   }
+  $net setDoNotTouch 1
 }
-set_dont_touch [get_nets $held]
-stage_message "holding the wires of [llength $held] nets"
-set_routing_layers -signal M2-M3
-global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
-stage_message "routing in detail"
-detailed_route -output_drc $reports/$stage.route.rpt -verbose 1
-unset_dont_touch [get_nets $held]
-foreach name $spare_tie_nets {
-  [$block findNet $name] setDoNotTouch 1
+if {$spares != [llength $spare_cells]} {
+  fail "$spares spares in the layout, [llength $spare_cells] in the plan"
 }
+stage_message "$spares spares and [llength $spare_tie_nets] routed tie nets"
 
-# Fill the rest of the gaps
+# Fill the rest of the gaps. A DEF carries no global connection rules, so they are set again as the grid stage sets
+# them.
 filler_placement -prefix FILLER_SPARE_ $filler_masters
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDS -inst_pattern {^u_sensor$} -pin_pattern {^VDDS$} -power
 global_connect
 check_supplies
 check_placement -verbose
@@ -157,54 +62,14 @@ if {$markers > 0} {
 }
 stage_message "no routing marker, no antenna violation"
 
-# List what changed against the base
-set added 0
-set added_fill 0
-set resized {}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    if {[string match FILLER_SPARE_* $name]} {
-      incr added_fill
-    } elseif {[string match spare_* $name]} {
-      incr added
-    } else {
-      fail "unplanned cell $name"
-    }
-    continue
-  }
-  lassign [dict get $cells_before $name] master x y
-  if {$master ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    lappend moved $name
-  }
-}
-set removed 0
-dict for {name value} $cells_before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts "spare cells added: $added, fill added: $added_fill"
-puts "cells removed: $removed (the planned fillers and decaps: [llength $spare_fillers])"
-puts "cells resized: [llength $resized] [lrange $resized 0 9]"
-puts "cells moved: [llength $moved] [lrange $moved 0 9]"
-if {$added != [llength $spare_cells] || $removed != [llength $spare_fillers] || [llength $resized] || [llength $moved]} {
-  fail "the cells changed other than by the plan"
-}
-
-# Hold the wiring of every base net to the base DEF
+# Hold every cell, net and wire of the base to the base DEF
 write_def $layout_dir/$stage.check.def
-set tie_file $layout_dir/$stage.tie_nets
-set handle [open $tie_file w]
-puts $handle [join $spare_tie_nets \n]
+set filler_file $layout_dir/$stage.fillers
+set handle [open $filler_file w]
+puts $handle [join [lmap item $spare_fillers {lindex $item 0}] \n]
 close $handle
-set diff_log [exec python3 flow/spares/routing_diff.py --base $layout_dir/eco_erasure.def --new $layout_dir/$stage.check.def \
-  --nets $tie_file --layers M1 M2 M3]
-puts $diff_log
+exec python3 flow/spares/routing_diff.py --base $layout_dir/eco_erasure.def --new $layout_dir/$stage.check.def \
+  --nets $layout_dir/spares.tie_nets --layers M1 M2 M3 --removed $filler_file --added spare_* FILLER_SPARE_* >@ stdout
 file delete $layout_dir/$stage.check.def
 
 save_stage

@@ -1,0 +1,557 @@
+#!/usr/bin/env python3
+"""Spare cell distance check"""
+
+import argparse
+import fnmatch
+import hashlib
+import json
+import re
+import sys
+import time
+import traceback
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import regions
+
+NEAR = 25.0
+FAR = 50.0
+NEAR_SHARE = 0.95
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+FLOP = re.compile(r"^((ASYNC_)?S?DFF|SDF)")
+THRESHOLDS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+ROLES = dict(regions.GROUP)
+TURNED = {"E", "W", "FE", "FW"}
+PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def say(message):
+    print(f"spare distance: {message}", flush=True)
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def threshold(master):
+    suffix = master.rsplit("_", 1)[-1]
+    return THRESHOLDS.get(suffix, "-")
+
+
+def need(path, what):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Unreadable(f"missing or empty {what} {path}")
+    return path
+
+
+def md5(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+class Library:
+    """Sizes, classes and pin directions of the LEF macros."""
+
+    def __init__(self, paths):
+        self.sizes = {}
+        self.classes = {}
+        self.directions = {}
+        for path in paths:
+            macro = pin = None
+            for line in need(path, "LEF").read_text().splitlines():
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, pin = words[1], None
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None and macro not in self.classes:
+                    self.classes[macro] = words[1]
+                elif words[0] == "SIZE" and pin is None:
+                    self.sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    self.directions[(macro, pin)] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+        if not self.sizes:
+            raise Unreadable("the LEFs give no macro sizes")
+
+    def box(self, cell):
+        if cell.master not in self.sizes:
+            raise Unreadable(f"no LEF gives the size of {cell.master} ({clean(cell.name)})")
+        width, height = self.sizes[cell.master]
+        if cell.orient in TURNED:
+            width, height = height, width
+        return (cell.x, cell.y, cell.x + width, cell.y + height)
+
+    def centre(self, cell):
+        x0, y0, x1, y1 = self.box(cell)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    def is_macro(self, master):
+        return self.classes.get(master) == "BLOCK"
+
+    def is_output(self, master, pin):
+        return self.directions.get((master, pin)) == "OUTPUT"
+
+
+class Cell:
+    __slots__ = ("name", "master", "x", "y", "orient")
+
+    def __init__(self, name, master, x, y, orient):
+        self.name, self.master, self.x, self.y, self.orient = name, master, x, y, orient
+
+
+class Design:
+    """Components and, where asked for, the connections of every net of a DEF, in um."""
+
+    def __init__(self, path, nets=False):
+        self.path = need(path, "DEF")
+        self.units = None
+        self.die = None
+        self.components = []
+        self.nets = {}
+        declared = {}
+        section = None
+        statement = []
+        net = None
+        in_header = False
+        with open(self.path) as stream:
+            for number, line in enumerate(stream, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if section is None:
+                    if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                        self.units = float(words[3])
+                    elif words[0] == "DIEAREA":
+                        numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                        self.die = numbers[:4]
+                    elif words[0] in ("COMPONENTS", "NETS") and len(words) >= 2:
+                        if self.units is None:
+                            raise Unreadable(f"{path} gives no UNITS before {words[0]}")
+                        section = words[0]
+                        declared[section] = int(words[1])
+                        if section == "NETS" and not nets:
+                            break
+                    continue
+                if words[0] == "END" and words[1:2] == [section]:
+                    if statement:
+                        raise Unreadable(f"{path}:{number}: statement left open before END {section}")
+                    section = None
+                    continue
+                if section == "COMPONENTS":
+                    if words[0] == "-":
+                        if statement:
+                            raise Unreadable(f"{path}:{number}: component statement left open")
+                        statement = [line.strip()]
+                    elif statement:
+                        statement.append(line.strip())
+                    else:
+                        raise Unreadable(f"{path}:{number}: unparsed line in COMPONENTS: {line.strip()[:80]}")
+                    if line.rstrip().endswith(";"):
+                        self.components.append(self.component(" ".join(statement), path, number))
+                        statement = []
+                else:
+                    stripped = line.strip()
+                    if words[0] == "-":
+                        if len(words) < 2:
+                            raise Unreadable(f"{path}:{number}: unparsed net line: {stripped[:80]}")
+                        net = []
+                        self.nets[words[1]] = net
+                        in_header = True
+                        stripped = stripped[2 + len(words[1]):]
+                    elif net is None:
+                        raise Unreadable(f"{path}:{number}: unparsed line in NETS: {stripped[:80]}")
+                    if in_header:
+                        head, plus, _ = stripped.partition("+")
+                        net.extend(CONNECTION.findall(head))
+                        if plus or stripped.endswith(";"):
+                            in_header = False
+        if "COMPONENTS" not in declared:
+            raise Unreadable(f"{path} has no COMPONENTS section")
+        if section == "COMPONENTS":
+            raise Unreadable(f"{path} ends inside COMPONENTS")
+        if len(self.components) != declared["COMPONENTS"]:
+            raise Unreadable(f"{path}: COMPONENTS declares {declared['COMPONENTS']} and lists {len(self.components)}")
+        if nets:
+            if "NETS" not in declared:
+                raise Unreadable(f"{path} has no NETS section")
+            if len(self.nets) != declared["NETS"]:
+                raise Unreadable(f"{path}: NETS declares {declared['NETS']} and lists {len(self.nets)}")
+
+    def component(self, text, path, number):
+        words = text.split()
+        if len(words) < 3:
+            raise Unreadable(f"{path}:{number}: unparsed component: {text[:80]}")
+        placed = PLACEMENT.search(text)
+        if placed:
+            x, y = int(placed.group(2)) / self.units, int(placed.group(3)) / self.units
+            return Cell(words[1], words[2], x, y, placed.group(4))
+        if not re.search(r"\+ (PLACED|FIXED|COVER)\b", text):
+            return Cell(words[1], words[2], None, None, None)
+        raise Unreadable(f"{path}:{number}: unparsed component: {text[:80]}")
+
+
+def group_region(group):
+    if group.startswith("band_"):
+        return "band"
+    if group.startswith("sensor_"):
+        return "sensor"
+    return group.split("_")[0]
+
+
+class Group:
+    def __init__(self, name):
+        self.name = name
+        self.region = group_region(name)
+        self.cells = {}
+        self.box = None
+        self.place = None
+        self.reasons = []
+
+    @property
+    def complete(self):
+        return not self.reasons
+
+
+def spare_groups(design, library, region_names):
+    """Spare cells by group, each group judged complete or not, and the spare cells that fit no group."""
+    groups = {}
+    misnamed = []
+    for cell in design.components:
+        if not fnmatch.fnmatchcase(cell.name, regions.SPARE_PATTERN):
+            continue
+        match = regions.NAME.match(cell.name)
+        if not match or match["role"] not in ROLES or group_region(match["group"]) not in region_names:
+            misnamed.append(cell)
+            continue
+        group = groups.setdefault(match["group"], Group(match["group"]))
+        group.cells[match["role"]] = cell
+
+    for group in groups.values():
+        placed = {role: cell for role, cell in group.cells.items() if cell.x is not None}
+        missing = [role for role, _ in regions.GROUP if role not in group.cells]
+        unplaced = [role for role in group.cells if role not in placed]
+        if missing:
+            group.reasons.append("missing " + " ".join(missing))
+        if unplaced:
+            group.reasons.append("not placed " + " ".join(unplaced))
+        wrong = [f"{role} {cell.master}" for role, cell in placed.items() if cell.master != ROLES[role]]
+        if wrong:
+            group.reasons.append("wrong master " + ", ".join(wrong))
+        if placed:
+            boxes = [library.box(cell) for cell in placed.values()]
+            group.box = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                         max(b[2] for b in boxes), max(b[3] for b in boxes))
+            group.place = ((group.box[0] + group.box[2]) / 2, (group.box[1] + group.box[3]) / 2)
+            span_x, span_y = group.box[2] - group.box[0], group.box[3] - group.box[1]
+            if span_x > regions.GROUP_SPAN + 1e-6 or span_y > regions.GROUP_SPAN + 1e-6:
+                group.reasons.append(f"span {span_x:.2f} x {span_y:.2f} um over {regions.GROUP_SPAN:g} um")
+    return groups, misnamed
+
+
+def nearest(places, x, y):
+    best, where = float("inf"), None
+    for place_x, place_y, name in places:
+        distance = abs(place_x - x) + abs(place_y - y)
+        if distance < best:
+            best, where = distance, name
+    return best, where
+
+
+def fill_area(design, library, region_list):
+    area = Counter()
+    for cell in design.components:
+        if cell.x is None or not FILL.match(cell.master):
+            continue
+        x0, y0, x1, y1 = library.box(cell)
+        area[regions.region_of(region_list, (x0 + x1) / 2, (y0 + y1) / 2) or "outside"] += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def write_without(design, region, out):
+    """Copies the DEF without the spare cells of one region's groups, their connections and their emptied nets."""
+    dropped = set()
+    for cell in design.components:
+        match = regions.NAME.match(cell.name)
+        if match and group_region(match["group"]) == region:
+            dropped.add(cell.name)
+    if not dropped:
+        raise Unreadable(f"{design.path} has no spare cell in {region}")
+    emptied = {name for name, pins in design.nets.items()
+               if pins and all(instance in dropped for instance, _ in pins)}
+
+    def keep(match):
+        return "" if match.group(1) in dropped else match.group(0)
+
+    out = Path(out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    section = None
+    skipping = False
+    in_header = False
+    with open(design.path) as source, open(out, "w") as target:
+        for line in source:
+            words = line.split()
+            if section is None and words[:1] in (["COMPONENTS"], ["NETS"], ["GROUPS"]) and len(words) >= 2:
+                section = words[0]
+                if section == "COMPONENTS":
+                    line = f"COMPONENTS {len(design.components) - len(dropped)} ;\n"
+                elif section == "NETS":
+                    line = f"NETS {len(design.nets) - len(emptied)} ;\n"
+            elif words[:1] == ["END"] and words[1:2] == [section]:
+                section = None
+            elif section == "COMPONENTS":
+                if words[:1] == ["-"]:
+                    skipping = words[1] in dropped
+                if skipping:
+                    skipping = not line.rstrip().endswith(";")
+                    continue
+            elif section == "NETS":
+                if words[:1] == ["-"]:
+                    skipping = words[1] in emptied
+                    in_header = True
+                if skipping:
+                    skipping = not line.rstrip().endswith(";")
+                    continue
+                if in_header:
+                    head, plus, rest = line.partition("+")
+                    line = CONNECTION.sub(keep, head) + plus + rest
+                    in_header = not plus and not line.rstrip().endswith(";")
+            elif section == "GROUPS" and dropped.intersection(words):
+                line = "    " + " ".join(word for word in words if word not in dropped) + "\n"
+            target.write(line)
+    return dropped, emptied
+
+
+def judge(args, design, library, plan):
+    """Sorts the cells by region, measures the distances and writes the summary."""
+    region_list = regions.regions(plan)
+    region_names = [name for name, _ in region_list]
+    groups, misnamed = spare_groups(design, library, region_names)
+    complete = [group for group in groups.values() if group.complete]
+    places = [(group.place[0], group.place[1], group.name) for group in complete]
+    say(f"{len(groups)} spare groups, {len(complete)} complete, "
+        f"{sum(len(group.cells) for group in groups.values())} spare cells")
+
+    # Sort the logic cells by region
+    started = time.time()
+    logic = defaultdict(list)
+    outside = []
+    for cell in design.components:
+        if library.is_macro(cell.master) or PHYSICAL.match(cell.master):
+            continue
+        if fnmatch.fnmatchcase(cell.name, regions.SPARE_PATTERN):
+            continue
+        if cell.x is None:
+            raise Unreadable(f"logic cell {clean(cell.name)} is not placed")
+        x, y = library.centre(cell)
+        region = regions.region_of(region_list, x, y)
+        if region is None:
+            outside.append((cell, x, y))
+        else:
+            logic[region].append((cell, x, y))
+    empty = [name for name in region_names if not logic[name]]
+    if empty:
+        raise Unreadable(f"no logic cell in {', '.join(empty)}")
+
+    # Measure every logic cell against the complete groups
+    summary = {}
+    for name, box in region_list:
+        within = 0
+        worst = (-1.0, None, None)
+        flops = 0
+        for cell, x, y in logic[name]:
+            distance, group = nearest(places, x, y)
+            within += distance <= NEAR
+            flops += bool(FLOP.match(cell.master))
+            if distance > worst[0]:
+                worst = (distance, cell, group)
+        count = len(logic[name])
+        share = within / count
+        members = sorted((group for group in groups.values() if group.region == name), key=lambda group: group.name)
+        spares = [cell for group in members for cell in group.cells.values()]
+        summary[name] = {
+            "box": [round(value, 3) for value in box],
+            "logic_cells": count,
+            "flip_flops": flops,
+            "groups_complete": [group.name for group in members if group.complete],
+            "groups_incomplete": {group.name: group.reasons for group in members if not group.complete},
+            "spare_cells": len(spares),
+            "slvt_spares": sorted(cell.name for cell in spares if threshold(cell.master) == "SLVT"),
+            "within_near": within,
+            "share_near": round(share, 5),
+            "worst_um": None if worst[0] == float("inf") else round(worst[0], 3),
+            "worst_cell": None if worst[2] is None else clean(worst[1].name),
+            "worst_cell_master": None if worst[2] is None else worst[1].master,
+            "worst_cell_nearest_group": worst[2],
+            "pass": share >= NEAR_SHARE and worst[0] <= FAR,
+        }
+    say(f"distances measured in {time.time() - started:.1f} s")
+
+    # Compare the fill with the base
+    if args.base:
+        say(f"reading the base {args.base}")
+        base = Design(args.base)
+        before, after = fill_area(base, library, region_list), fill_area(design, library, region_list)
+        for name in summary:
+            summary[name]["fill_removed_um2"] = round(before[name] - after[name], 3)
+        fill_outside = round(before["outside"] - after["outside"], 3)
+        say(f"fill and decap area removed against the base: {sum(before.values()) - sum(after.values()):.3f} um2 "
+            f"({fill_outside:.3f} um2 outside the regions)")
+
+    # Print the table
+    say(f"{'region':8} {'logic':>6} {'flops':>6} {'groups':>6} {'incompl':>7} {'<=25um':>7} {'worst um':>8} "
+        f"{'fill out um2':>12}  worst cell")
+    for name, row in summary.items():
+        worst = "none" if row["worst_um"] is None else f"{row['worst_um']:.2f}"
+        fill = f"{row['fill_removed_um2']:.3f}" if "fill_removed_um2" in row else "-"
+        say(f"{name:8} {row['logic_cells']:6d} {row['flip_flops']:6d} {len(row['groups_complete']):6d} "
+            f"{len(row['groups_incomplete']):7d} {row['share_near']:7.1%} {worst:>8} {fill:>12}  "
+            f"{row['worst_cell'] or '-'} ({row['worst_cell_nearest_group'] or 'no complete group'})")
+    for name, row in summary.items():
+        slvt_roles = sorted({regions.NAME.match(cell)["role"] for cell in row["slvt_spares"]})
+        say(f"{name}: {len(row['groups_complete']) + len(row['groups_incomplete'])} groups, {row['spare_cells']} spare cells, "
+            f"{len(row['slvt_spares'])} SLVT ({' '.join(slvt_roles) or 'none'})")
+        for group, reasons in row["groups_incomplete"].items():
+            say(f"{name}: incomplete {group}: {'; '.join(reasons)}")
+    for group in complete:
+        where = regions.region_of(region_list, *group.place)
+        if where != group.region:
+            say(f"note: {group.name} is placed in {where or 'no region'} at ({group.place[0]:.1f}, {group.place[1]:.1f})")
+
+    # Judge each region
+    failed = []
+    for name, row in summary.items():
+        worst = "no complete group anywhere" if row["worst_um"] is None else f"worst {row['worst_um']:.2f} um"
+        text = f"{name}: {row['share_near']:.1%} of {row['logic_cells']} logic cells within {NEAR:g} um, {worst}"
+        if row["pass"]:
+            say(f"PASS {text}")
+        else:
+            failed.append(name)
+            where = "" if row["worst_um"] is None else f", at {row['worst_cell']} ({row['worst_cell_master']})"
+            say(f"FAIL {text} (at least {NEAR_SHARE:.0%} within {NEAR:g} um and every one within {FAR:g} um){where}")
+    if outside:
+        cell, x, y = outside[0]
+        say(f"FAIL {len(outside)} logic cells lie in no region, the first {clean(cell.name)} at ({x:.2f}, {y:.2f})")
+    if misnamed:
+        say(f"FAIL {len(misnamed)} spare cells fit no spare_<group>_<role> name of a region, the first "
+            f"{clean(misnamed[0].name)}")
+    passed = not failed and not outside and not misnamed
+    if passed:
+        say(f"PASS every one of the {len(summary)} regions")
+    elif failed:
+        say(f"FAIL {len(failed)} of {len(summary)} regions miss: {' '.join(failed)}")
+    else:
+        say(f"FAIL every region meets the distances, but cells outside the regions or misnamed spares remain")
+
+    result = {
+        "def": str(args.def_file),
+        "def_md5": md5(args.def_file),
+        "base": str(args.base) if args.base else None,
+        "limits": {"near_um": NEAR, "far_um": FAR, "near_share": NEAR_SHARE, "group_span_um": regions.GROUP_SPAN},
+        "status": "PASS" if passed else "FAIL",
+        "groups": len(groups),
+        "groups_complete": len(complete),
+        "regions": summary,
+        "outside": [clean(cell.name) for cell, _, _ in outside],
+        "misnamed": [clean(cell.name) for cell in misnamed],
+    }
+    return result, groups
+
+
+def write_listing(path, result, groups, library):
+    lines = []
+    for name, row in result["regions"].items():
+        members = sorted((group for group in groups.values() if group.region == name), key=lambda group: group.name)
+        lines.append(f"region {name}: {len(members)} groups, {row['spare_cells']} spare cells, "
+                     f"{len(row['slvt_spares'])} SLVT")
+        for group in members:
+            state = "complete" if group.complete else "incomplete, " + "; ".join(group.reasons)
+            place = f"({group.place[0]:.3f}, {group.place[1]:.3f})" if group.place else "(not placed)"
+            lines.append(f"  group {group.name} at {place}: {state}")
+            for role, _ in regions.GROUP:
+                cell = group.cells.get(role)
+                if cell is None:
+                    continue
+                where = "not placed" if cell.x is None else "{:.3f} {:.3f}".format(*library.centre(cell))
+                lines.append(f"    {cell.name:28} {cell.master:22} {threshold(cell.master):5} {where}")
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--layout", required=True, type=Path, help="folder with floorplan.json and floorplan.tcl")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--base", type=Path, help="DEF before the spares, for the fill and decap area removed")
+    parser.add_argument("--json", type=Path)
+    parser.add_argument("--listing", type=Path, help="groups and spare cells by region")
+    parser.add_argument("--drop", metavar="REGION", help="write a copy without the spare cells of REGION, then stop")
+    parser.add_argument("--copy", type=Path, help="the copy that --drop writes")
+    args = parser.parse_args()
+    if bool(args.drop) != bool(args.copy):
+        parser.error("--drop and --copy go together")
+
+    try:
+        # Read the inputs
+        plan = regions.load(args.layout)
+        library = Library(args.lef)
+        started = time.time()
+        say(f"reading {args.def_file}")
+        design = Design(args.def_file, nets=bool(args.drop))
+        say(f"{len(design.components)} components read in {time.time() - started:.1f} s")
+
+        if args.drop:
+            if args.drop not in [name for name, _ in regions.regions(plan)]:
+                raise Unreadable(f"no region {args.drop}")
+            dropped, emptied = write_without(design, args.drop, args.copy)
+            say(f"wrote {args.copy} without the {len(dropped)} spare cells of {args.drop} and {len(emptied)} nets "
+                f"left without pins")
+            return 0
+
+        result, groups = judge(args, design, library, plan)
+    except (Unreadable, OSError, ValueError, KeyError) as error:
+        say(f"ERROR {error}")
+        if args.json:
+            args.json.parent.mkdir(parents=True, exist_ok=True)
+            args.json.write_text(json.dumps({"def": str(args.def_file), "status": "ERROR", "error": str(error)}) + "\n")
+        return 2
+
+    # Write the summary and the listing
+    if args.json:
+        args.json.parent.mkdir(parents=True, exist_ok=True)
+        args.json.write_text(json.dumps(result, indent=1) + "\n")
+        say(f"wrote {args.json}")
+    if args.listing:
+        write_listing(args.listing, result, groups, library)
+        say(f"wrote {args.listing}")
+    return 0 if result["status"] == "PASS" else 1
+
+
+if __name__ == "__main__":
+    # A crash is a check that could not run, never a miss
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        say("ERROR the check crashed")
+        sys.exit(2)

@@ -1,0 +1,52 @@
+# Spare cell checks, list and picture
+
+# These read the layout as it stands and name no layout file as a prerequisite, so that make never rebuilds the
+# layout for them. A missing DEF fails the target.
+SPARE_STAGE ?= spares
+SPARE_DEF ?= $(LAYOUT_DIR)/$(SPARE_STAGE).def
+SPARE_BASE ?= $(LAYOUT_DIR)/eco_erasure.def
+SPARE_CHECK_DIR ?= $(BUILD)/checks/spares
+SPARE_BAD_REGION ?= chan3
+SPARE_NAME = $(notdir $(basename $(SPARE_DEF)))
+SPARE_READ = --layout $(LAYOUT_DIR) --lef $(PLAN_LEFS)
+
+# flow.mk sets VIEW_DIR to release 1.1's views, so the list takes its own folder unless VIEW_DIR is given on the
+# command line
+SPARE_VIEW_DIR ?= $(if $(filter command line,$(origin VIEW_DIR)),$(VIEW_DIR),$(BUILD)/spares/views)
+
+.PHONY: spare-distance spare-distance-bad spare-list spare-picture
+
+# Every logic cell near a complete spare group, region by region, and the fill taken out against the base
+spare-distance:
+	mkdir -p $(SPARE_CHECK_DIR)
+	set -o pipefail; python3 flow/spares/distance.py --def $(SPARE_DEF) $(SPARE_READ) $(if $(SPARE_BASE),--base $(SPARE_BASE)) \
+	  --json $(SPARE_CHECK_DIR)/$(SPARE_NAME).distance.json --listing $(SPARE_CHECK_DIR)/$(SPARE_NAME).groups.txt \
+	  2>&1 | tee $(SPARE_CHECK_DIR)/$(SPARE_NAME).distance.log
+
+# The same check on a copy without one region's groups must fail with exit code 1 and name that region. Exit code 2
+# means that the check could not run, which is no pass. The copy is deleted once the check was seen to fail.
+SPARE_BAD_DIR = $(SPARE_CHECK_DIR)/bad
+SPARE_BAD_DEF = $(SPARE_BAD_DIR)/$(SPARE_NAME)_without_$(SPARE_BAD_REGION).def
+SPARE_BAD_LOG = $(SPARE_BAD_DIR)/$(SPARE_NAME)_without_$(SPARE_BAD_REGION).distance.log
+spare-distance-bad:
+	mkdir -p $(SPARE_BAD_DIR)
+	python3 flow/spares/distance.py --def $(SPARE_DEF) $(SPARE_READ) --drop $(SPARE_BAD_REGION) --copy $(SPARE_BAD_DEF)
+	python3 flow/spares/distance.py --def $(SPARE_BAD_DEF) $(SPARE_READ) \
+	  --json $(SPARE_BAD_DIR)/$(SPARE_NAME)_without_$(SPARE_BAD_REGION).distance.json > $(SPARE_BAD_LOG) 2>&1; \
+	status=$$?; \
+	grep -E 'ERROR|FAIL' $(SPARE_BAD_LOG); \
+	if [ $$status -ne 1 ]; then echo "spare distance bad: FAIL the check ended with exit code $$status, not 1"; exit 1; fi; \
+	if ! grep -q '^spare distance: FAIL $(SPARE_BAD_REGION): ' $(SPARE_BAD_LOG); then \
+	  echo "spare distance bad: FAIL no FAIL line names $(SPARE_BAD_REGION)"; exit 1; fi
+	rm -f $(SPARE_BAD_DEF)
+	@echo "spare distance bad: PASS the check failed on $(SPARE_DEF) without $(SPARE_BAD_REGION)'s groups and named it, log in $(SPARE_BAD_LOG)"
+
+# Spares with their place, threshold voltage and nearest ungated clk leaf net, for the hand-off views
+spare-list:
+	mkdir -p $(SPARE_CHECK_DIR)
+	set -o pipefail; python3 flow/spares/spare_list.py --def $(SPARE_DEF) $(SPARE_READ) \
+	  --out $(SPARE_VIEW_DIR)/galax_harq_spares.tsv 2>&1 | tee $(SPARE_CHECK_DIR)/$(SPARE_NAME).spare_list.log
+
+spare-picture:
+	$(PICTURE_ENV) $(PYTHON_EXE) flow/pictures/spare_map.py --def $(SPARE_DEF) $(SPARE_READ) --name $(PICTURE_RUN) \
+	  --out $(PICTURE_DIR)/spare-map.png
