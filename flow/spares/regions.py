@@ -31,7 +31,7 @@ NAME = re.compile(r"^spare_(?P<group>(band|sensor)_r\d+c\d+|chan\d+_\d+)_(?P<rol
 
 
 def tie_net(group):
-    return f"spare_{group}_tie"
+    return f"spare_{group}_low"
 
 
 def load(layout_dir):

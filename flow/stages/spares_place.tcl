@@ -80,7 +80,7 @@ foreach item $spare_cells {
   $inst setOrient [string map {N R0 FS MX S R180 FN MY} $orient]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [$block findNet spare_${group}_tie]
+  set net [$block findNet spare_${group}_low]
   if {$net eq "NULL"} {
     fail "no tie net for $name"
   }
