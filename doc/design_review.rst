@@ -309,3 +309,66 @@ configuration, and gave findings E1 to E5.
        reference of the patched copy.
      - The secded run's erasure tests: a one-word codeblock erased, then a
        second version back to back that forwards its write-back.
+
+Release 1.3: spare cells for metal-only changes
+-----------------------------------------------
+
+The plan for release 1.3, spare cell groups added to release 1.2's routed
+layout, was read the same way against the requirements and release 1.2's
+layout, and gave findings S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Spares barred from the clock trunk channels leave the eight bank
+       channels, which hold the slot registers, muxes and SRAM-input hold
+       buffers, without spares. A slot mux at y = 20 um is 147 um from the
+       band's nearest group, a detour of about 360 ps at SS against +140 ps of
+       worst register-to-register slack.
+     - high
+     - A group every 40 um along each channel, 2 um clear of every clock
+       buffer and clock gate, moved at most 1 um along the channel. 151
+       groups, 1,963 cells.
+     - make spare-distance on release 1.3's layout, region by region (band,
+       each channel, the sensor's surround); make spare-distance-bad fails
+       with chan3's groups removed.
+   * - S2
+     - A spare flip-flop joined to the nearest leaf clock net is often on a
+       gated codebook leaf or on ``clk_ring``, so a new state bit captures
+       only while a codebook loads, or crosses domains; with its common point
+       near the root a new short path reads about -8 ps of hold at FF.
+     - high
+     - The flop is joined to the ungated leaf of its own domain that drives
+       its partner registers; each group has an ``HB4xp67``; the spare list
+       names each spare flop's nearest ungated ``clk`` leaf net.
+     - The spare list of the release 1.3 views (make spare-list). The change
+       that uses a spare flop runs FF hold in both modes, the crossing check
+       and the scan shift simulation.
+   * - S3
+     - With one group centred in each 40 um band tile only 72% of a tile lies
+       within 25 um (Manhattan), two groups a tile give 93.75%, and a corner
+       cell is 40 um away, about 75 ps of detour at SS.
+     - medium
+     - A band grid of about 20 x 20 um (24 by 4 groups), every cell within
+       about 21 um of a group's target.
+     - make spare-distance on release 1.3's layout.
+   * - S4
+     - An incremental route moves neighbouring nets and clock trunks, which
+       the frozen clock tree item (cells, places, sinks) does not see, and a
+       stop rule on every net trips on the spares' 3,926 new supply pins.
+     - medium
+     - The tie nets are routed on M2 and M3 in a scratch copy in which every
+       other net is special wiring, then spliced in; the stage stops if any
+       signal net's pins or wiring, or any cell of the base, differs from
+       release 1.2's DEF. M4 to M9 and V3 to V8 are held by the frozen
+       layers item.
+     - The spare stage's comparison (every base net unchanged, 151 tie nets
+       added on M1 to M3); sign-off's frozen figures; ``clk`` insertion delay
+       and skew at SS, TT and FF against release 1.2's.

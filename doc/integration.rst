@@ -733,3 +733,41 @@ models, and every figure that touches them is an estimate.
   rest on it.
 * The macros' power in the IR analysis is only the fixed figures above and
   what their Liberty views state, so the drops are estimates as well.
+
+Release 1.3 spares and views
+----------------------------
+
+Release 1.3 adds 151 spare cell groups to release 1.2's routed layout, so that
+a later change can be made in metal alone. It changes no function, port, pin,
+arc or the outline. The groups, their spacing and their tie rule are set out in
+the plan (Galax-HARQ plan, section "Spare cells"). Every input of a group is on
+its tie net ``spare_<group>_low`` (a ``TIELOx1``), every output is open, and
+every spare carries ``dont_touch``.
+
+``make views VIEW_STAGE=spares VIEW_DIR=build/spares/views`` writes release
+1.3's views from the spare database, and ``make spare-list`` writes
+``galax_harq_spares.tsv`` beside them, one spare a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``, ``master``, ``vt``
+     - instance, cell and threshold voltage (LVT or SLVT)
+   * - ``x_um``, ``y_um``, ``centre_x_um``, ``centre_y_um``, ``orient``
+     - lower-left corner and centre in um, and orientation
+   * - ``group``, ``region``
+     - the group (``band_r<row>c<column>``, ``chan<k>_<index>`` or
+       ``sensor_r<row>c<column>``) and its region (band, bank channel 0 to 7,
+       sensor surround)
+   * - ``clock_leaf_net``, ``clock_leaf_driver``, ``clock_leaf_distance_um``
+     - for a spare flip-flop only, the nearest ungated ``clk`` leaf net, its
+       driver and the Manhattan distance to its nearest pin
+
+To use a spare, find it by region and distance in the list, connect its
+inputs in metal and take them off the tie net. A spare flip-flop goes on the
+ungated ``clk`` leaf that drives the registers it talks to, whatever leaf is
+nearer, and the change then needs FF hold in both modes, the crossing check and
+the scan shift simulation (the flop joins no chain unless the change stitches
+it in).

@@ -453,7 +453,8 @@ A spare replaces filler and decap cells only, never a cell of the design, and
 stays out of the SRAM halos, 15 um clear of the sensor's edge (a spare buffer
 can become a clock buffer, which the sensor keep-out bars) and 2 um clear of
 any clock buffer or clock gate, so that the leaf clusters keep their decap and
-pin access. Within about 6 um of its target (8 um along a channel) a group
+pin access. Within about 6 um of its target (1 um along a channel, whose 40 um pitch
+leaves no more margin on the 25 um distance) a group
 takes the window with the least M2 and M3 wire around it, and each cell takes
 a place whose tie pins have a free M2 track overhead, because the router may
 move no held wire to make room.
