@@ -21,6 +21,7 @@ flip-flop no longer sees its reset, as a bad input that must fail.
 """
 
 import argparse
+import fnmatch
 import gzip
 import json
 import os
@@ -349,11 +350,16 @@ class NetlistCopy:
             net = self.netlist.input_of(source[0])
         return None
 
-    def domains(self):
-        """Every cell that holds state (flip-flops, clock gates, macros), by the domain of its clock port."""
+    def domains(self, spare=None):
+        """Every cell that holds state (flip-flops, clock gates, macros), by the domain of its clock port. Spare
+        flip-flops, whose clock is tied off, are counted apart."""
         by_domain = {name: [] for name, _, _ in DOMAINS}
+        self.spares = []
         for instance, pins in self.netlist.pins.items():
             if "CLK" not in pins and "clk" not in pins:
+                continue
+            if spare and fnmatch.fnmatchcase(instance, spare):
+                self.spares.append(instance)
                 continue
             port = self.clock_port(instance)
             if port not in DOMAIN_OF_CLOCK:
@@ -521,7 +527,11 @@ def netlist_setup(args, models, rtl_paths):
     for port in ("scan_en", "scan_mode", "rst_n", "rst_ring_n", "rst_sns_n"):
         if netlist.ports.get(port, ("",))[0] != "input":
             raise CannotRun(f"the netlist has no input {port}")
-    by_domain = copy.domains()
+    by_domain = copy.domains(args.spare)
+    if args.spare:
+        if not copy.spares:
+            raise CannotRun(f"no clocked cell matches the spare pattern {args.spare}")
+        say(f"{len(copy.spares)} spare flip-flops ({args.spare}) have their clock tied off and join no domain")
     say("state-holding cells by clock: " + ", ".join(f"{name} {len(cells)}" for name, cells in by_domain.items()))
 
     hooks, sync = {}, {}
@@ -627,6 +637,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--simulator", default=os.environ.get("SIM", "poppy"))
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each simulation")
+    parser.add_argument("--spare", help="name pattern (fnmatch) of spare flip-flops, whose clock is tied off")
     parser.add_argument("--cut-reset", metavar="INSTANCE",
                         help="bad input: simulate a copy of the netlist in which this flip-flop's reset is tied off (netlist only; "
                              "the check should fail)")
