@@ -31,7 +31,7 @@ scan-shift-spare-bad:
 # RTL and on the final netlist as it stands. Bad input: tools/reset_xcheck.py --cut-reset INSTANCE must fail.
 reset-xcheck:
 	python3 tools/reset_xcheck.py --design $(CHECK_DESIGN) --netlist $(LAYOUT_DIR)/$(CHECK_STAGE).v --out $(CHECKS_DIR)/xcheck --seeds 1 2 3 \
-	  --timeout 300 --threads $(CHECKS_THREADS) --simulator $(SIM)
+	  --timeout 300 --threads $(CHECKS_THREADS) --simulator $(SIM) $(if $(SCAN_SPARE),--spare '$(SCAN_SPARE)')
 
 # Sensor rail drop of a finished sign-off run (SIGNOFF_RUN=build/signoff/NAME)
 vdds-drop:
