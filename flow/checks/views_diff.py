@@ -62,9 +62,62 @@ def braced(text, start):
     return text[start:position - 1]
 
 
+def numbers(text):
+    return [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", text)]
+
+
+def templates(text):
+    """Index vectors of each lookup table template."""
+    found = {}
+    for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{", text):
+        body = braced(text, match.end())
+        first = re.search(r"index_1\s*\((.*?)\)", body, re.S)
+        second = re.search(r"index_2\s*\((.*?)\)", body, re.S)
+        found[match.group(1)] = (numbers(first.group(1)) if first else [0.0], numbers(second.group(1)) if second else None)
+    return found
+
+
+def interpolate(index_1, index_2, values, x, y):
+    """Bilinear interpolation in a table, one- or two-dimensional."""
+    def locate(axis, value):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        for position in range(len(axis) - 1):
+            if value <= axis[position + 1] or position == len(axis) - 2:
+                span = axis[position + 1] - axis[position]
+                return position, position + 1, (value - axis[position]) / span if span else 0.0
+    columns = len(index_2) if index_2 else 1
+    row_low, row_high, row_weight = locate(index_1, x)
+    if not index_2:
+        return values[row_low] + (values[row_high] - values[row_low]) * row_weight
+    column_low, column_high, column_weight = locate(index_2, y)
+    def at(row, column):
+        return values[row * columns + column]
+    low = at(row_low, column_low) + (at(row_low, column_high) - at(row_low, column_low)) * column_weight
+    high = at(row_high, column_low) + (at(row_high, column_high) - at(row_high, column_low)) * column_weight
+    return low + (high - low) * row_weight
+
+
+def table_delta(old, new):
+    """Largest difference between two tables, on the union of their breakpoints inside both ranges."""
+    (old_1, old_2, old_values), (new_1, new_2, new_values) = old, new
+    if (old_2 is None) != (new_2 is None):
+        return None
+    if old_1 == new_1 and old_2 == new_2:
+        return max((abs(a - b) for a, b in zip(old_values, new_values)), default=0.0)
+    def union(first, second):
+        low, high = max(first[0], second[0]), min(first[-1], second[-1])
+        return sorted(value for value in set(first) | set(second) if low <= value <= high)
+    points_1 = union(old_1, new_1)
+    points_2 = union(old_2, new_2) if old_2 else [0.0]
+    return max(abs(interpolate(old_1, old_2, old_values, x, y) - interpolate(new_1, new_2, new_values, x, y))
+               for x in points_1 for y in points_2)
+
+
 def liberty_arcs(path):
-    """Pin directions and capacitances, and each timing arc's tables as flat lists of numbers."""
+    """Pin directions and capacitances, and each timing arc's tables with their breakpoints."""
     text = read(path)
+    shapes = templates(text)
     pins = {}
     arcs = {}
     for pin_match in re.finditer(r"\n\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
@@ -80,9 +133,22 @@ def liberty_arcs(path):
             sense = re.search(r"timing_sense\s*:\s*\"?(\w+)", group)
             key = (name, related.group(1) if related else "", kind.group(1) if kind else "combinational",
                    sense.group(1) if sense else "")
-            values = [float(number) for block in re.findall(r"values\s*\((.*?)\)\s*;", group, re.S)
-                      for number in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", block)]
-            arcs.setdefault(key, []).extend(values)
+            tables = []
+            for table in re.finditer(r"(\w+)\s*\(\s*(\w*)\s*\)\s*\{", group):
+                table_body = braced(group, table.end())
+                values = re.search(r"values\s*\((.*?)\)\s*;", table_body, re.S)
+                if not values:
+                    continue
+                index_1, index_2 = shapes.get(table.group(2), ([0.0], None))
+                inline_1 = re.search(r"index_1\s*\((.*?)\)", table_body, re.S)
+                inline_2 = re.search(r"index_2\s*\((.*?)\)", table_body, re.S)
+                index_1 = numbers(inline_1.group(1)) if inline_1 else index_1
+                index_2 = numbers(inline_2.group(1)) if inline_2 else index_2
+                flat = numbers(values.group(1))
+                if len(flat) != len(index_1) * (len(index_2) if index_2 else 1):
+                    raise ViewError(f"{path}: table {table.group(1)} of {key} has {len(flat)} values for its breakpoints")
+                tables.append((table.group(1), (index_1, index_2, flat)))
+            arcs.setdefault(key, []).extend(tables)
     if not pins:
         raise ViewError(f"{path}: no pin groups")
     return pins, arcs
@@ -148,22 +214,31 @@ def main():
                 lost = sorted(set(base_arcs) - set(new_arcs))
                 faults.append(f"{corner} Liberty arcs differ: {len(gained)} gained, {len(lost)} lost, e.g. {(gained + lost)[:3]}")
             changed = []
+            resampled = []
             for key in sorted(set(base_arcs) & set(new_arcs)):
                 old, new = base_arcs[key], new_arcs[key]
-                if len(old) != len(new):
-                    faults.append(f"{corner} Liberty arc {key} has tables of another size")
+                if [kind for kind, _ in old] != [kind for kind, _ in new]:
+                    faults.append(f"{corner} Liberty arc {key} has other tables")
                     continue
-                delta = max((abs(a - b) for a, b in zip(old, new)), default=0.0)
+                deltas = [table_delta(first, second) for (_, first), (_, second) in zip(old, new)]
+                if None in deltas:
+                    faults.append(f"{corner} Liberty arc {key} has a table of another dimension")
+                    continue
+                if any(first[0] != second[0] or first[1] != second[1] for (_, first), (_, second) in zip(old, new)):
+                    resampled.append(key)
+                delta = max(deltas, default=0.0)
                 if delta > 0:
                     changed.append((delta, key))
             capacitance = sorted(pin for pin in base_lib_pins if base_lib_pins[pin] != new_lib_pins.get(pin))
             changed.sort(reverse=True)
             result["liberty"][corner] = {"pins": len(new_lib_pins), "arcs": len(new_arcs), "arcs_changed": len(changed),
                                          "largest": [[round(delta, 3), *key] for delta, key in changed[:5]],
-                                         "capacitance_changed": capacitance}
+                                         "capacitance_changed": capacitance,
+                                         "resampled": [list(key) for key in resampled]}
             largest = ", ".join(f"{key[0]} from {key[1]} ({key[2]}) {delta:.3f} ps" for delta, key in changed[:3])
             say(f"{corner} Liberty: {len(new_lib_pins)} pins, {len(new_arcs)} arcs, {len(changed)} with other values"
-                f"{'; largest ' + largest if changed else ''}; {len(capacitance)} pin capacitances changed")
+                f"{'; largest ' + largest if changed else ''}; {len(capacitance)} pin capacitances changed; "
+                f"{len(resampled)} with other breakpoints, compared on the union of both")
 
         # constraints as the router resolves them, and the committed ones
         result["sdc"] = {}
