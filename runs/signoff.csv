@@ -33,3 +33,20 @@ galax_harq_eco,setup_slack_ns,0.088804
 galax_harq_eco,synth_cells,34240
 galax_harq_eco,timed_endpoints,43527
 galax_harq_eco,wire_length_um,460237
+galax_harq_spares,bench_cycles,15112
+galax_harq_spares,bench_llr_per_cycle,16
+galax_harq_spares,bench_workload_end_ns,9807.9
+galax_harq_spares,bench_workload_start_ns,6131.9
+galax_harq_spares,cell_area_um2,7621.32
+galax_harq_spares,core_area_um2,123404
+galax_harq_spares,die_area_um2,126615
+galax_harq_spares,excepted_endpoints,8046
+galax_harq_spares,exceptions,32
+galax_harq_spares,hold_slack_ns,0.011855
+galax_harq_spares,max_delays_ns,13.4
+galax_harq_spares,period_ns,0.8889
+galax_harq_spares,power_mw,157.683
+galax_harq_spares,setup_slack_ns,0.088804
+galax_harq_spares,synth_cells,34240
+galax_harq_spares,timed_endpoints,43527
+galax_harq_spares,wire_length_um,461172

@@ -13,7 +13,8 @@ gds = "build/layout/spares.gds"
 start = "build/layout/eco_erasure.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.3 adds spare cells to release 1.2's routed layout and changes no function"
+except = ["spare_*_flop"]
+reason = "release 1.3 adds spare cells to release 1.2's routed layout and changes no function; the clock tree and logic items count the 151 spare flip-flops as added registers, although each has its clock, data, scan enable and scan input tied low and drives nothing, so they are excepted by name"
 
 # Targets of release 1.2: setup met at SS, and 5 ps of hold at FF and SS, in both modes
 [[goal]]

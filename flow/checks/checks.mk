@@ -76,7 +76,8 @@ eco-own-checks:
 	  CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECKS_DIR=$(BUILD)/checks/eco SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_eco
 
 # Release 1.3: the checks that read the layout, on the spare layout, with the spare check and its failing run
-SPARE_OWN_CHECKS := scan-shift scan-shift-spare-bad reset-xcheck vdds-drop final-targets spare-distance spare-distance-bad
+SPARE_OWN_CHECKS := scan-shift scan-shift-spare-bad reset-xcheck vdds-drop final-targets spare-distance spare-distance-bad \
+                    spare-clock-compare
 spare-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SPARE_OWN_CHECKS)" CHECK_STAGE=spares SCAN_SPARE='spare_*' \
 	  CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECKS_DIR=$(BUILD)/checks/spares SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_spares

@@ -50,3 +50,24 @@ spare-list:
 spare-picture:
 	$(PICTURE_ENV) $(PYTHON_EXE) flow/pictures/spare_map.py --def $(SPARE_DEF) $(SPARE_READ) --name $(PICTURE_RUN) \
 	  --out $(PICTURE_DIR)/spare-map.png
+
+# The clock trees of two layouts side by side at both corners, from the router's own extraction: sinks, insertion
+# delay and skew of every clock must be the same, which shows that no trunk or leaf wire moved. The clock report's
+# exit code is not judged here; its table lines are.
+SPARE_CLOCK_BASE ?= eco_erasure
+.PHONY: spare-clock-compare
+spare-clock-compare:
+	mkdir -p $(SPARE_CHECK_DIR)
+	for stage in $(SPARE_CLOCK_BASE) $(SPARE_STAGE); do for corner in slow fast; do \
+	  CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/clock_tree.tcl \
+	    > $(SPARE_CHECK_DIR)/$$stage.clock_tree.$$corner.rpt 2>&1; \
+	done; done
+	for corner in slow fast; do \
+	  base=$$(grep -E '^clk(_ring|_sns)? ' $(SPARE_CHECK_DIR)/$(SPARE_CLOCK_BASE).clock_tree.$$corner.rpt); \
+	  new=$$(grep -E '^clk(_ring|_sns)? ' $(SPARE_CHECK_DIR)/$(SPARE_STAGE).clock_tree.$$corner.rpt); \
+	  echo "$$new" | sed "s/^/spare clock compare: $(SPARE_STAGE) $$corner: /"; \
+	  if [ $$(echo "$$base" | grep -c .) -ne 3 ] || [ "$$base" != "$$new" ]; then \
+	    echo "spare clock compare: FAIL $$corner: the clock trees of $(SPARE_CLOCK_BASE) and $(SPARE_STAGE) differ or a clock is missing"; \
+	    echo "$$base" | sed "s/^/spare clock compare: $(SPARE_CLOCK_BASE) $$corner: /"; exit 1; fi; \
+	done
+	@echo "spare clock compare: PASS every clock of $(SPARE_STAGE) has the sinks, insertion delay and skew of $(SPARE_CLOCK_BASE) at both corners"
