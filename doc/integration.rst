@@ -771,3 +771,35 @@ ungated ``clk`` leaf that drives the registers it talks to, whatever leaf is
 nearer, and the change then needs FF hold in both modes, the crossing check and
 the scan shift simulation (the flop joins no chain unless the change stitches
 it in).
+
+``make views-diff`` holds release 1.3's views against release 1.2's (run
+signoff-07). Ports, LEF pins and obstructions, the outline, the Liberty pins and
+arcs, the ``clk`` minimum period (872.4 ps in the slow model) and every
+constraint file are the same. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+     - Reason
+   * - netlists
+     - 1,963 spare cells added; the netlist with supplies also has 1,637
+       decap and filler cells taken out and 3,113 new ones in the gaps around
+       the spares
+     - the spares, which replace fill only
+   * - parasitics
+     - 151 new tie nets; 1,257 other nets change their total capacitance by
+       at most 0.17 fF
+     - coupling to the tie wires on M2 and M3
+   * - timing models
+     - 494 of 524 arcs in the slow model move, the largest 12.6 ps faster
+       (``clk`` to ``out_llr[39]``, the slower of its two arcs), 6.2 ps in the
+       fast model; 11 pin capacitances move by at most 0.02 fF; 19 arcs have
+       other load breakpoints and are compared on the union of both
+     - the router's timer writes the models, and its crosstalk estimate
+       follows the neighbouring wires; sign-off's timing of the same layout
+       gives every slack of release 1.2 unchanged
+   * - GDS
+     - other content
+     - the spare cells, their tie wires and the new fill

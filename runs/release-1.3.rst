@@ -105,3 +105,183 @@ five of the eight channels (chan0 74.9% within 25 um, worst 30.5 um): groups
 moved up to 8 um along a channel, where the 40 um pitch leaves only about
 1.3 um of margin on the 25 um distance. The channel search radius became
 1 um.
+
+Result
+------
+
+``make spares`` on the working tree of a0000fa (the plan and stages of
+7d372ca) wrote the spare layout (DEF md5 c65e3a0e). The plan::
+
+    groups 151, spare cells 1963 (604 SLVT), tie nets 151
+    fillers and decaps taken out: 1637, decap area 483.269 um2, filler area 1.371 um2
+    groups moved off their target to less crowded M2 and M3: 111
+
+The scratch route left no marker on a tie net or a spare, and the full check
+of the spliced layout found none::
+
+    [INFO DRT-9903] check_drc: 0 violations.
+    routing diff: COMPONENTS 260610 in the base, 1637 fillers out, 5076 cells added, none moved or changed
+    routing diff: NETS 48680 in the base, 48831 after
+    routing diff: 151 nets added, all stated, on M1 M2 M3 alone
+    routing diff: PASS every net of the base keeps its pins and wiring
+
+The 5,076 cells added are the 1,963 spares and 3,113 new fill cells in the
+gaps left around them. The scratch route reported 842 markers between held
+wires and none on a tie net or a spare; those come from drawing the held nets
+as special wiring with their ends drawn out and their clock wires widened, and
+the full check of the spliced layout, which has the real geometry, found none.
+
+Sign-off run signoff-07 of ``signoff/galax_harq_spares.toml`` on that build,
+with ``--record``, gave ``SIGNOFF PASS galax_harq_spares: 30 passed; not
+applicable: antenna, levels, faults, record``. A first run (without the
+``except``) failed only the frozen clock tree and logic items, each on the 151
+spare flip-flops as added registers::
+
+    fail clock_tree: 151 changes: spare_band_r0c00_flop (added), ...
+    fail logic: 151 changes: spare_band_r0c00_flop (added), ...
+
+The spare flops have their clock, data, scan enable and scan input tied low
+and drive nothing, so they are excepted by the pattern ``spare_*_flop`` with
+that reason; no other spare was counted by either item, and the layers item
+holds M4 to M9 and V3 to V8.
+
+.. list-table:: Prediction and result
+   :header-rows: 1
+
+   * - Figure
+     - Predicted
+     - Release 1.3 (signoff-07)
+     - Release 1.2 (signoff-06)
+   * - cells added, removed, resized, moved
+     - 1,963, 0, 0, 0
+     - 1,963, 0, 0, 0
+     - 2, 0, 60, 0
+   * - nets rerouted
+     - 151 (the tie nets)
+     - 151
+     - 5
+   * - setup at SS, func / shift
+     - within 1 ps of 1.2
+     - +88.8 / +836.4 ps
+     - +88.8 / +836.4 ps
+   * - hold at FF and SS, both modes
+     - at least +5 ps
+     - +11.9 / +31.9 ps
+     - +11.9 / +31.9 ps
+   * - ``clk`` insertion at SS / TT / FF (mean at the port registers)
+     - equal to 1.2
+     - 284.6 / 217.6 / 182.4 ps
+     - 284.6 / 217.6 / 182.4 ps
+   * - ``clk`` skew at SS (sign-off)
+     - equal to 1.2
+     - 36.7 ps
+     - 36.7 ps
+   * - leakage and total power at TT (estimates)
+     - measured
+     - 2.3175 mW, 157.683 mW
+     - 2.3118 mW, 157.677 mW
+   * - SLVT share
+     - about 13.5%
+     - 13.12% (6,154 cells)
+     - 12.2% before the ECO (signoff-03)
+   * - decap area
+     - stated
+     - 49,903.1 um2, 256.3 um2 less
+     - 50,159.4 um2
+
+Every setup and hold figure of the record is the same as release 1.2's to the
+femtosecond, because sign-off's extraction gives the tie nets' coupling to
+their neighbours no effect on any worst path. ``make spare-clock-compare``
+holds the router's own clock report of both layouts at both corners, and every
+line is the same (``clk`` 9,774 sinks, insertion 259.8 / 282.3 / 299.6 ps and
+skew 39.8 ps at slow, 164.4 / 180.0 / 197.9 ps and 33.5 ps at fast). Against
+the tree before routing (``cts``) the same comparison fails. The leakage grows
+by 5.8 uW, mostly the 604 SLVT spares.
+
+Spares by region
+----------------
+
+``make spare-distance`` on the spare DEF (every logic cell and flip-flop to the
+nearest complete group, Manhattan, from cell centre to group centre):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic cells (flops)
+     - Groups, cells
+     - Within 25 um
+     - Worst
+   * - band
+     - 40,521 (8,972)
+     - 96, 1,248
+     - 99.9%
+     - 26.89 um
+   * - chan0 to chan7
+     - 65 to 763 each (0 to 222)
+     - 4, 52 each
+     - 100% each
+     - 23.17 to 24.57 um
+   * - sensor surround
+     - 265 (33)
+     - 23, 299
+     - 100%
+     - 23.30 um
+
+The 38 band cells beyond 25 um lie in the crowded middle of the band, where
+groups moved up to 6 um off their targets to find free M2 tracks. On a copy of
+the spare DEF without chan3's four groups the check fails, as ``make
+spare-distance-bad`` requires::
+
+    spare distance: FAIL chan3: 5.2% of 743 logic cells within 25 um, worst 71.52 um
+
+.. figure:: signoff-07-spare-map.png
+
+   Spare groups over the placement by region, run signoff-07, drawn by
+   ``make spare-picture`` from the spare DEF (md5 c65e3a0e) at commit e01b15c.
+
+Own checks
+----------
+
+All on the spare layout and netlist, with the release 1.2 copy's design
+description, on the working tree of a0000fa:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - PASS, 18 chains shift as stitched; 151 spare flops (``spare_*``) on
+       no chain, left out by pattern and said so, 0 other flops off a chain
+   * - scan shift, bad input
+     - fails as required: a spare flop renamed as a flop of the design is
+       reported on no listed chain
+   * - reset four-state check
+     - PASS, 24 runs; the 151 spare flops are counted apart. Without the
+       pattern the check stops on the first spare flop
+       (``clocked from no clock port``)
+   * - VDDS
+     - PASS, 0.103% drop; no instance but the sensor on VDDS. A copy of the
+       run's VDDS node file with a spare added fails
+   * - final targets
+     - PASS; SLVT 13.12%; the nearest spare 15.80 um from the sensor, the
+       nearest standard cell 15.02 um, the nearest clock cell 15.22 um
+   * - spare distance, and its failing run
+     - PASS in every region; FAIL on the copy without chan3, as required
+   * - clock compare
+     - PASS at slow and fast; FAIL against ``cts``
+
+Views
+-----
+
+``make views views-check spare-list`` with ``VIEW_STAGE=spares
+VIEW_DIR=build/spares/views`` wrote release 1.3's views and spare list and
+loaded every view (18 of 18). The spare list has 1,963 spares (1,359 LVT, 604
+SLVT); the median spare flop lies 29.8 um from the nearest ungated ``clk``
+leaf net and the worst 121.9 um (``spare_chan7_2_flop``), because only 99 of
+the clock's leaf nets are ungated, with 1,348 cells; the rest sit behind clock
+gates. ``make views-diff`` against release 1.2's views passed: ports, LEF pins,
+obstructions, outline, Liberty pins and arcs and every constraint file are the
+same. What differs is explained in the integration guide, section "Release 1.3
+spares and views".

@@ -11,51 +11,57 @@ and the codeblock table and reads a process, voltage and temperature sensor.
 The block is laid out flat in ASAP7 at 1.125 GHz. Its plan, specification,
 integration guide and design review are in `doc/`.
 
-![Placement of the routed block, run closure-04](doc/figures/layout.png)
+![Spare groups over the placement, run signoff-07](runs/signoff-07-spare-map.png)
 
-*Run closure-04, release 1.1's layout (final DEF md5 c7a37629), drawn by
-`make pictures` at commit aa17eac. The banks sit in the south row as facing
-pairs, the sensor at 70% and 35% with its 15 um blockage, the datapath band
-along the north with the table SRAM on a VDD bump. Ingress pins are west,
-egress pins east. Release 1.2 adds two cells.*
+*Run signoff-07, release 1.3's layout (spare DEF md5 c65e3a0e), drawn by
+`make spare-picture` at commit e01b15c. The banks sit in the south row as
+facing pairs with the eight bank channels between them, the sensor at 70% and
+35% of the die, the datapath band along the north. Each square is a group of
+13 spare cells, coloured by region; logic cells are grey, and the 38 more than
+25 um from a group are red. The placement alone, with the macros and keep-out,
+is in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
-**Release 1.2, commit 3f4238b, signed off.** It adds the erasure (interface
-specification, section "Erasure of uncorrectable words") as a functional ECO
-on release 1.1's routed layout. Sign-off run signoff-06 of its configuration,
-on a clean clone of 3f4238b, gave SIGNOFF PASS with 31 checks (frozen layout,
-planted faults and record among them), and the own checks passed 7 of 7.
+**Release 1.3, signed off on the working tree (run signoff-07); the release
+commit follows the clean-clone run below.** It adds 151 groups of spare cells
+(1,963 cells) to release 1.2's routed layout for metal-only changes, and
+changes no function (plan, section "Spare cells"). Sign-off run signoff-07 of
+`signoff/galax_harq_spares.toml` gave SIGNOFF PASS with 30 checks (frozen
+layout with M4 to M9 held, goals and `--record`), and the own checks passed 8
+of 8, the spare distance check among them.
 
-| Target | Required | Release 1.2 | Run |
+| Target | Required | Release 1.3 | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +88.8 ps | signoff-06 |
-| Hold at FF and SS | >= 0 | +11.9 ps and +31.9 ps | signoff-06 |
-| Paths through the patch | >= 0 | setup +150.7 ps, hold +117.9 ps | eco-02 |
-| Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +836.4 ps | signoff-06 |
-| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met, port registers 19.9 ps from the mean | signoff-06, signoff-03 |
-| Throughput | 16 LLRs a cycle | 16.0 | signoff-06 |
-| Size | about 48,000 cells | 34,240 synthesized, 44,954 placed | signoff-06 |
-| ECO | release 1.1 frozen | 2 cells added, 5 nets rerouted, 60 cells to SLVT in place | signoff-06 |
-| SLVT share | at most 32% of cells | 12.2% before the ECO | signoff-03 |
-| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um, 50.0%, aspect 1.88 | signoff-03, signoff-06 |
-| Sensor keep-out, cells / clock cells | 8 um / 15 um | 15.02 um / 15.22 um | signoff-03 |
-| Static IR, VDD / VSS / VDDS | 3% / 3% / 2% | 1.60% / 2.37% / 0.10% (estimates) | signoff-03 |
-| Layers, DRC, LVS | M1 to M7 signal, clean | met, 0 markers, LVS by metal tracing | signoff-03, signoff-06 |
-| Coverage | 90% of lines and branches | 99.25% and 99.05% | signoff-06 |
-| Mutants, planted faults | 85% and 70%, all | 28 of 30 and 18 of 20, 2 of 2 | signoff-06 |
-| Scan | full scan, chains by clock | 18 chains, shifted clean on the ECO netlist | signoff-06 |
-| Power at TT, workload | reported | 157.68 mW, 2.312 mW leakage (estimate) | signoff-06 |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0, within 1 ps of 1.2 | +88.8 ps, as 1.2 | signoff-07 |
+| Hold at FF and SS | >= +5 ps | +11.9 ps and +31.9 ps, as 1.2 | signoff-07 |
+| Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +836.4 ps | signoff-07 |
+| `clk` insertion at SS / TT / FF, skew at SS | equal to 1.2 | 284.6 / 217.6 / 182.4 ps, 36.7 ps, as 1.2 | signoff-07 |
+| Spares | release 1.2 frozen, tie nets only | 1,963 cells added, 0 removed, resized or moved, 151 tie nets routed | signoff-07 |
+| Spare distance | 95% within 25 um, all within 50 um, every region | band 99.9% (worst 26.9 um), channels and sensor 100% (worst 24.6 um) | signoff-07 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met, port registers 19.9 ps from the mean | signoff-07 |
+| Throughput | 16 LLRs a cycle | 16.0 | signoff-07 |
+| Size | about 48,000 cells | 34,240 synthesized, 46,917 placed with spares | signoff-07 |
+| SLVT share | at most 32% of cells | 13.12% | signoff-07 |
+| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um, 50.0%, aspect 1.88 | signoff-07 |
+| Sensor keep-out, cells / clock cells / spares | 8 um / 15 um / 15 um | 15.02 um / 15.22 um / 15.80 um | signoff-07 |
+| Static IR, VDD / VSS / VDDS | 3% / 3% / 2% | 1.60% / 2.37% / 0.10% (estimates) | signoff-07 |
+| Layers, DRC, LVS | M1 to M7 signal, clean | met, 0 markers, LVS by metal tracing | signoff-07 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-07 |
+| Scan | full scan, chains by clock | 18 chains shifted clean, spare flops on no chain | signoff-07 |
+| Power at TT, workload | reported | 157.68 mW, 2.318 mW leakage (estimates) | signoff-07 |
 
-A row that names signoff-03 gives release 1.1's figure, not recorded again
-for release 1.2, whose ECO kept that outline, placement and clock tree. SRAM
-timing and power rest on typical-only Liberty views with a 10% derate, so
+SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path, the SRAM power and the IR drops are estimates.
-The sensor is an abstract model.
+The sensor is an abstract model. Coverage and planted faults are those of
+release 1.2's patched copy (signoff-06), whose function release 1.3 keeps.
 
 What was run and what was not is in each release's record
-([1.2](runs/release-1.2.rst), [1.1](runs/release-1.1.rst),
-[1.0](runs/release-1.0.rst)) and the [Runs](runs/README.rst) table.
+([1.3](runs/release-1.3.rst), [1.2](runs/release-1.2.rst),
+[1.1](runs/release-1.1.rst), [1.0](runs/release-1.0.rst)) and the
+[Runs](runs/README.rst) table. The router's timer reads paths up to 136 ps
+worse than sign-off because of its sign-off aim (run timers-01); sign-off's
+reading gates a metal-only change.
 
 ## Open items
 
@@ -71,12 +77,23 @@ What was run and what was not is in each release's record
 
 Also open or weak:
 
+- A spare flip-flop lies a median 29.8 um and at worst 121.9 um from the
+  nearest ungated `clk` leaf net, since only 99 leaf nets are ungated.
+- 38 band cells lie more than 25 um from a group (worst 26.9 um), in the
+  crowded middle of the band where groups moved for free M2 tracks.
+- The hand-off timing models of release 1.3 move by up to 12.6 ps against
+  1.2's through the router's crosstalk estimate; the cause was not traced
+  further, and sign-off's timing did not move.
+- The router moves held wires under `dont_touch`, so tie nets are routed in a
+  scratch copy with held nets as special wiring; that copy reports 842
+  markers between held wires, drawn out there, and only the spliced layout's
+  full check is clean.
 - The ECO's setup repair took 60 cells to SLVT for the router's timer, which
   read the patch paths 34 ps short where sign-off gave +111 ps.
 - The ECO's own proof holds the erase input inactive.
 - No case file holds a faulty word, so only the secded run tests the erasure.
-- How far a metal-only spare could sit from the select's root was not
-  measured.
+- The erasure patch's select gate, `eco_erase_select`, now has a complete
+  spare group 15.3 um away (`band_r0c09`); no change through it was tried.
 - Leaf groups follow the registers' locations, not their connections.
 - The D-pin class's larger hold times come from the router timer's crosstalk
   estimate (run hold-01). No layout was changed for it.
@@ -95,6 +112,7 @@ never committed, so that every release build starts empty.
 | 1.0 | 853c1cb | `make signoff` (signoff-02), or `make final` for the layout (DEF md5 8399140e) | `signoff/galax_harq.toml` |
 | 1.1 | d21868b | `make signoff` (signoff-03). At 3f4238b, `make synth` and `make final` give the same DEF (md5 c7a37629) | `signoff/galax_harq.toml` |
 | 1.2 | 3f4238b | `make signoff` builds release 1.1, then the patched copy, the ECO (DEF md5 cb280c86) and its views | `signoff/galax_harq_eco.toml` |
+| 1.3 | this branch | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
 
 The release verdict is `signoff run CONFIG --release` on the same build, from
 a checkout beside the locked files so that the lock check is judged.
@@ -117,9 +135,12 @@ a checkout beside the locked files so that the lock check is judged.
 | `make eco-copy`, `eco-bench`, `eco-synth` | release 1.2's patched sources, their function checks and synthesis |
 | `make eco-erasure` | the erasure ECO on release 1.1's routed layout |
 | `make eco-own-checks` | own checks, proof, failing twin and patch paths of the ECO |
-| `make views-diff` | release 1.2's hand-off views against release 1.1's |
+| `make views-diff` | release 1.2's hand-off views against release 1.1's (`VIEWS_DIFF_BASE`, `VIEWS_DIFF_NEW` for others) |
+| `make spares-plan`, `spares` | release 1.3's spare plan, stated before the stage, and the spare stages on release 1.2's layout |
+| `make spare-own-checks`, `spare-distance`, `spare-list`, `spare-picture` | release 1.3's own checks, the distance check, the spare list and map |
+| `make timer-compare` | the router's timer against sign-off's on release 1.2 (run timers-01) |
 | `make patch-paths SIGNOFF_RUN=DIR`, `make eco-picture PICTURE_RUN=NAME PICTURE_SIGNOFF=DIR` | patch paths with a sign-off run's parasitics, and the patch picture |
-| `make signoff` | both releases from a clean build, their sign-off runs, own checks and view comparisons |
+| `make signoff` | releases 1.1, 1.2 and 1.3 from a clean build, their sign-off runs, own checks and view comparisons |
 
 Each stage is redone when the content of its inputs changes. `make ci` runs
 CI's `bash .ci/run`: the model tests and `make bench` on the RTL and the
