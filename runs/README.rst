@@ -231,6 +231,30 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,954
      - 7,392
+   * - spares-01
+     - spare stage of c4f63d5 to 7d372ca on the working tree
+     - trial runs of the spare stage: routing in place moved 23 held nets or
+       left 87 markers; the scratch route left shorts with spare flops and one
+       end-of-line marker; channel groups moved 8 um missed the distance
+       target; each cause fixed in the plan (release-1.3)
+     - +88.8
+     - 0
+     - +11.9
+     - -
+     - 0 in the last trial
+     - 46,917
+     - 7,621
+   * - signoff-07
+     - working tree of a0000fa (stages of 7d372ca)
+     - release 1.3: spare layout (DEF md5 c65e3a0e), views, spare list, full
+       sign-off with ``--record``, SIGNOFF PASS (30 checks); own checks 8 of 8
+     - +88.8
+     - 0
+     - +11.9
+     - 151 tie nets rerouted alone
+     - 0
+     - 46,917
+     - 7,621
    * - timers-01
      - scripts of bc0fa6a's working tree on release 1.2's ECO DEF (md5
        cb280c86) and the parasitics of sign-off run galax_harq_eco
@@ -270,3 +294,4 @@ Records
 * `hold-01 <hold-01.rst>`_
 * `release-1.2 <release-1.2.rst>`_ (runs signoff-04, eco-01, eco-02, signoff-05, signoff-06)
 * `timers-01 <timers-01.rst>`_
+* `release-1.3 <release-1.3.rst>`_ (runs spares-01, signoff-07)
