@@ -336,9 +336,10 @@ layout, and gave findings S1 to S4.
      - A group every 40 um along each channel, 2 um clear of every clock
        buffer and clock gate, moved at most 1 um along the channel. 151
        groups, 1,963 cells.
-     - make spare-distance on release 1.3's layout, region by region (band,
-       each channel, the sensor's surround); make spare-distance-bad fails
-       with chan3's groups removed.
+     - signoff-07: make spare-distance on release 1.3's layout, region by
+       region (band 99.9% within 25 um, each channel and the sensor's
+       surround 100%); make spare-distance-bad fails with chan3's groups
+       removed.
    * - S2
      - A spare flip-flop joined to the nearest leaf clock net is often on a
        gated codebook leaf or on ``clk_ring``, so a new state bit captures
@@ -348,9 +349,10 @@ layout, and gave findings S1 to S4.
      - The flop is joined to the ungated leaf of its own domain that drives
        its partner registers; each group has an ``HB4xp67``; the spare list
        names each spare flop's nearest ungated ``clk`` leaf net.
-     - The spare list of the release 1.3 views (make spare-list). The change
-       that uses a spare flop runs FF hold in both modes, the crossing check
-       and the scan shift simulation.
+     - signoff-07: the spare list of the release 1.3 views (make spare-list),
+       every spare flop with its nearest ungated leaf (median 29.8 um). The
+       change that uses a spare flop runs FF hold in both modes, the crossing
+       check and the scan shift simulation; no such change was made.
    * - S3
      - With one group centred in each 40 um band tile only 72% of a tile lies
        within 25 um (Manhattan), two groups a tile give 93.75%, and a corner
@@ -358,7 +360,8 @@ layout, and gave findings S1 to S4.
      - medium
      - A band grid of about 20 x 20 um (24 by 4 groups), every cell within
        about 21 um of a group's target.
-     - make spare-distance on release 1.3's layout.
+     - signoff-07: make spare-distance on release 1.3's layout (band worst
+       26.9 um, 99.9% within 25 um).
    * - S4
      - An incremental route moves neighbouring nets and clock trunks, which
        the frozen clock tree item (cells, places, sinks) does not see, and a
@@ -369,6 +372,7 @@ layout, and gave findings S1 to S4.
        signal net's pins or wiring, or any cell of the base, differs from
        release 1.2's DEF. M4 to M9 and V3 to V8 are held by the frozen
        layers item.
-     - The spare stage's comparison (every base net unchanged, 151 tie nets
-       added on M1 to M3); sign-off's frozen figures; ``clk`` insertion delay
-       and skew at SS, TT and FF against release 1.2's.
+     - signoff-07: the spare stage's comparison (every base net unchanged,
+       151 tie nets added on M1 to M3); frozen with M4 to M9 held, nets
+       rerouted 151; ``clk`` insertion at SS, TT and FF and skew at SS equal to
+       release 1.2's; make spare-clock-compare equal at slow and fast.
