@@ -285,3 +285,22 @@ gates. ``make views-diff`` against release 1.2's views passed: ports, LEF pins,
 obstructions, outline, Liberty pins and arcs and every constraint file are the
 same. What differs is explained in the integration guide, section "Release 1.3
 spares and views".
+
+Checks seen to fail
+-------------------
+
+* On a copy of release 1.2's DEF with one byte of a filler's place changed,
+  ``spares_place`` stopped at once (``eco_erasure.def has md5 4bff2677...,
+  not release 1.2's cb280c86...``), and so did the plan
+  (``spare plan: FAIL ... has md5 4bff2677...``).
+* The stage's comparison with release 1.2's DEF stopped the second trial run
+  on the 23 held nets that the router had touched (``routing diff: FAIL 23
+  NETS changed or lost``).
+* The spare distance check on release 1.2's DEF (no spares) fails every
+  region, and on the spare DEF without chan3's groups it fails chan3.
+* The scan shift check fails a netlist in which one spare flop is renamed as
+  a flop of the design; the reset check stops on the spare flops unless it is
+  given their pattern; the VDDS check fails a node file with a spare on VDDS;
+  the clock comparison fails against the tree before routing.
+* The views diff fails on a copy of the release 1.3 views with one arc's
+  related pin renamed.
