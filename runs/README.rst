@@ -255,6 +255,20 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 46,917
      - 7,621
+   * - signoff-08
+     - clean clone of a0000fa beside the locked files, ``make signoff``;
+       then ``--release`` on each configuration
+     - releases 1.1, 1.2 and 1.3 rebuilt (DEF md5 c7a37629, cb280c86,
+       c65e3a0e), views, full sign-off and own checks of each: SIGNOFF PASS
+       30, 32 and 31 checks, own checks 5, 7 and 8 of 8; ``--release``
+       SIGNOFF PASS on all three (30, 32 and 31 checks)
+     - +88.8
+     - 0
+     - +11.9
+     - 151 tie nets rerouted alone (release 1.3)
+     - 0
+     - 46,917
+     - 7,621
    * - timers-01
      - scripts of bc0fa6a's working tree on release 1.2's ECO DEF (md5
        cb280c86) and the parasitics of sign-off run galax_harq_eco
@@ -294,4 +308,4 @@ Records
 * `hold-01 <hold-01.rst>`_
 * `release-1.2 <release-1.2.rst>`_ (runs signoff-04, eco-01, eco-02, signoff-05, signoff-06)
 * `timers-01 <timers-01.rst>`_
-* `release-1.3 <release-1.3.rst>`_ (runs spares-01, signoff-07)
+* `release-1.3 <release-1.3.rst>`_ (runs spares-01, signoff-07, signoff-08)

@@ -304,3 +304,63 @@ Checks seen to fail
   the clock comparison fails against the tree before routing.
 * The views diff fails on a copy of the release 1.3 views with one arc's
   related pin renamed.
+
+Release run
+-----------
+
+Release 1.3 is commit a0000fa; the commits after it change only documents.
+Run signoff-08 was ``make signoff`` on a clean clone of a0000fa, standing
+beside the locked files so that the lock check is judged, with ``build/``
+linked to an empty folder. It built all three releases from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout (DEF md5)
+     - ``make signoff``
+     - Own checks
+     - ``--release``
+   * - 1.1
+     - c7a37629, as signoff-03
+     - SIGNOFF PASS, 30 checks
+     - 5 of 5, views check 18 of 18, views compare 7 of 7
+     - SIGNOFF PASS, 30 checks
+   * - 1.2
+     - cb280c86, as signoff-06
+     - SIGNOFF PASS, 32 checks
+     - 7 of 7, views check 18 of 18, views compare 7 of 7, views diff
+       against 1.1 passed
+     - SIGNOFF PASS, 32 checks
+   * - 1.3
+     - c65e3a0e, as signoff-07
+     - SIGNOFF PASS, 31 checks (record compared with signoff-07's rows)
+     - 8 of 8, views check 18 of 18, views compare 7 of 7, views diff
+       against 1.2 passed
+     - SIGNOFF PASS, 31 checks
+
+Every figure of signoff-07 came back in signoff-08. CI passed 10 of 10 from a
+clean clone of ad7619e with an empty HOME.
+
+Not run or weak
+---------------
+
+* No metal-only change through a spare was made. The hold, crossing and scan
+  checks that a spare flop needs belong to the change that uses it.
+* A spare flop lies a median 29.8 um and at worst 121.9 um from the nearest
+  ungated ``clk`` leaf net, because only 99 leaf nets are ungated; joining one
+  may need a longer clock wire than the group spacing suggests.
+* 38 band cells lie more than 25 um from a group (worst 26.9 um).
+* The release 1.3 timing models move by up to 12.6 ps against release 1.2's
+  through the router's crosstalk estimate. The cause was not traced further;
+  sign-off's timing of both layouts is the same.
+* The scratch route draws held wires as special wiring with their ends drawn
+  out and clock wires widened, and reports 842 markers between them; only the
+  full check of the spliced layout judges the real geometry.
+* The plan takes about eight minutes on one core, most of it in the M2 track
+  search.
+* Release 1.0 (853c1cb) was not rebuilt this time.
+* Duplicates left: the DEF readers of ``flow/spares/plan.py`` repeat each
+  other and ``flow/spares/distance.py``'s, and the net snapshot and the
+  antenna and DRC steps of the spare stages repeat ``eco_erasure.tcl``;
+  sharing them means ``common.tcl``, which every stage hashes.

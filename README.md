@@ -23,13 +23,13 @@ is in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
-**Release 1.3, signed off on the working tree (run signoff-07); the release
-commit follows the clean-clone run below.** It adds 151 groups of spare cells
-(1,963 cells) to release 1.2's routed layout for metal-only changes, and
-changes no function (plan, section "Spare cells"). Sign-off run signoff-07 of
-`signoff/galax_harq_spares.toml` gave SIGNOFF PASS with 30 checks (frozen
-layout with M4 to M9 held, goals and `--record`), and the own checks passed 8
-of 8, the spare distance check among them.
+**Release 1.3, commit a0000fa, signed off.** It adds 151 groups of spare
+cells (1,963 cells) to release 1.2's routed layout for metal-only changes, and
+changes no function (plan, section "Spare cells"). `make signoff` on a clean
+clone of a0000fa (run signoff-08) rebuilt releases 1.1, 1.2 and 1.3 and gave
+SIGNOFF PASS on each (30, 32 and 31 checks), with own checks 5, 7 and 8 of 8;
+`--release` gave SIGNOFF PASS on all three on the same build. Release 1.3's figures were recorded by run
+signoff-07 (`--record`) and came back the same in signoff-08.
 
 | Target | Required | Release 1.3 | Run |
 |---|---|---|---|
@@ -112,7 +112,7 @@ never committed, so that every release build starts empty.
 | 1.0 | 853c1cb | `make signoff` (signoff-02), or `make final` for the layout (DEF md5 8399140e) | `signoff/galax_harq.toml` |
 | 1.1 | d21868b | `make signoff` (signoff-03). At 3f4238b, `make synth` and `make final` give the same DEF (md5 c7a37629) | `signoff/galax_harq.toml` |
 | 1.2 | 3f4238b | `make signoff` builds release 1.1, then the patched copy, the ECO (DEF md5 cb280c86) and its views | `signoff/galax_harq_eco.toml` |
-| 1.3 | this branch | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
+| 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
 
 The release verdict is `signoff run CONFIG --release` on the same build, from
 a checkout beside the locked files so that the lock check is judged.
