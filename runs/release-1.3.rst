@@ -1,5 +1,5 @@
 release-1.3: spare cell groups for metal-only changes
-====================================================
+=====================================================
 
 Release 1.3 adds spare cell groups to release 1.2's routed layout (commit
 3f4238b, sign-off run signoff-06, ECO DEF md5 cb280c86), so that the next
