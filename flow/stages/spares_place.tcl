@@ -40,11 +40,7 @@ proc net_pins {net} {
   return [lsort [lmap pin [$net getITerms] {pin_name $pin}]]
 }
 
-# Note every cell's master and place, and every signal net's pins
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# Note every signal net's pins
 set nets_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {

@@ -13,7 +13,9 @@ exec python3 flow/spares/held_def.py hold --def $layout_dir/spares_place.def --n
 read_views
 read_def $layout_dir/spares_held.def
 set block [ord::get_db_block]
-set tie_nets [split [string trim [read [open $layout_dir/spares.tie_nets]]] \n]
+set handle [open $layout_dir/spares.tie_nets]
+set tie_nets [split [string trim [read $handle]] \n]
+close $handle
 stage_message "[llength [$block getNets]] nets: [llength $tie_nets] tie nets to route, the rest held as special wiring"
 
 # Route the tie nets on M2 and M3
