@@ -308,7 +308,11 @@ Checks seen to fail
 Release run
 -----------
 
-Release 1.3 is commit a0000fa; the commits after it change only documents.
+Release 1.3 is commit a0000fa. The commits after it change documents, and
+2eb2edb drops an unused cell snapshot from ``spares_place`` and closes a file
+in ``spares_route``; rebuilt after it, ``spares_place.def``,
+``spares_spliced.def``, ``spares_route.odb`` and ``spares.def`` are byte for
+byte those of signoff-08.
 Run signoff-08 was ``make signoff`` on a clean clone of a0000fa, standing
 beside the locked files so that the lock check is judged, with ``build/``
 linked to an empty folder. It built all three releases from the RTL:
@@ -357,8 +361,9 @@ Not run or weak
 * The scratch route draws held wires as special wiring with their ends drawn
   out and clock wires widened, and reports 842 markers between them; only the
   full check of the spliced layout judges the real geometry.
-* The plan takes about eight minutes on one core, most of it in the M2 track
-  search.
+* The plan takes about eight minutes on one core. A profile put about 60% of
+  it in checking candidate places against the held M2 tracks (a linear scan
+  of each track's wire list) and most of the rest in sorting candidates.
 * Release 1.0 (853c1cb) was not rebuilt this time.
 * Duplicates left: the DEF readers of ``flow/spares/plan.py`` repeat each
   other and ``flow/spares/distance.py``'s, and the net snapshot and the
