@@ -451,7 +451,9 @@ with ``ring_out_valid`` high. A frame is a run of consecutive cycles with
      - Contents
    * - 0
      - Hop count. Each node decrements it (modulo 256) on its way through. The
-       node that receives it as 0 takes the frame.
+       node that receives it as 0 takes the frame. From release 1.4 every
+       node that receives a count in 0x80 to 0xBF takes the frame too
+       (broadcast, below).
    * - 1
      - Command
    * - 2, 3
@@ -485,6 +487,60 @@ unknown command, is discarded and sets ``FRAME_ERROR``. Bytes past those needed
 are ignored. Every frame, taken or not, is passed on. After a ring reset the node
 takes and passes on nothing until ``ring_in_valid`` has been low for one cycle,
 so that the tail of a cut frame is never read as a new frame.
+
+Broadcast
+~~~~~~~~~
+
+Release 1.4 adds a broadcast, so that the host can load the same codebooks,
+thresholds and stage points into every slice of a ring, and start every
+sensor, with one frame. A frame whose hop count lies in 0x80 to 0xBF (bits 7:6
+are 10) is taken by every node that receives it, and it is passed on with the
+count decremented, as every frame is. A count of 0 is still taken, and every
+other count is passed on without being taken. The host sends a broadcast with
+count 0xBF, which stays in the range across up to 64 nodes.
+
+A unicast frame leaves the node that takes it with count 0xFF and runs down
+through 0xC0 before it could reach 0xBF, so no later node of a ring of up to 64
+nodes takes it. This is why the range ends at 0xBF: a range that included 0xFF
+would turn every unicast frame into a broadcast after its target.
+
+.. list-table:: Hop count at a node
+   :header-rows: 1
+
+   * - Count received
+     - Taken
+     - Count passed on
+   * - 0x00
+     - yes
+     - 0xFF
+   * - 0x01 to 0x7F
+     - no
+     - count - 1
+   * - 0x80 to 0xBF
+     - yes, from release 1.4
+     - count - 1
+   * - 0xC0 to 0xFF
+     - no
+     - count - 1
+
+Any command may be broadcast. A ``WRITE`` or ``READ`` acts in every node. A
+``COLLECT`` is answered by each node in turn, since each replaces bytes 4 to 9
+on their way through, so the host receives the last node's reply only. A
+broadcast frame that ends early, or that has an unknown command, sets
+``FRAME_ERROR`` in every node.
+
+The last node's reply cannot pace a broadcast, because another node may still
+have writes queued or a codebook commit pending. The host paces a broadcast by
+every node:
+
+#. Read each node's ``STATUS0`` by unicast ``COLLECT``.
+#. Send at most 4 - *d* broadcast writes and reads of core registers, where *d*
+   is the largest queue depth that any node reported.
+#. Before broadcasting ``STAGE`` writes, wait until no node reports a codebook
+   commit pending (``STATUS0`` bit 7).
+#. After the broadcast, check every node's sticky bits (``OVERFLOW``,
+   ``CORE_RESET`` and ``FRAME_ERROR`` in ``STATUS0``, and ``ERROR``) by unicast
+   frames.
 
 Write queue and reads
 ~~~~~~~~~~~~~~~~~~~~~
