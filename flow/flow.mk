@@ -124,9 +124,9 @@ eco_erasure_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_D
 spares_plan_inputs := flow/spares/plan.py flow/spares/regions.py $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/floorplan.json
 spares_place_inputs := $(LAYOUT_DIR)/eco_erasure.odb $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.spef \
                        $(LAYOUT_DIR)/spares_plan.tcl $(SDC) $(LATE_INPUTS)
-spares_route_inputs := $(LAYOUT_DIR)/spares_place.odb flow/spares/held_def.py $(LATE_INPUTS)
+spares_route_inputs := $(LAYOUT_DIR)/spares_place.odb flow/spares/held_def.py flow/spares/def_file.py $(LATE_INPUTS)
 spares_inputs := $(LAYOUT_DIR)/spares_route.odb $(LAYOUT_DIR)/spares_plan.tcl $(LAYOUT_DIR)/eco_erasure.def \
-                 flow/spares/routing_diff.py $(SDC) $(LATE_INPUTS)
+                 flow/spares/routing_diff.py flow/spares/def_file.py $(SDC) $(LATE_INPUTS)
 
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BLACK_BOXES := fakeram7_.*|pvt_sensor

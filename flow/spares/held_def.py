@@ -4,8 +4,10 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
-POINT = re.compile(r"\( (\S+) (\S+) \)")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import def_file
 
 
 def fail(text):
@@ -13,32 +15,11 @@ def fail(text):
     sys.exit(1)
 
 
-def split_sections(path):
-    """The DEF as text before NETS, the NETS statements by name in order, and the text after."""
-    head, statements, tail = [], {}, []
-    part = head
-    current = []
-    with open(path) as stream:
-        for line in stream:
-            if part is head and line.startswith("NETS "):
-                head.append(line)
-                part = statements
-                continue
-            if part is statements:
-                if line.startswith("END NETS"):
-                    part = tail
-                    tail.append(line)
-                    continue
-                current.append(line)
-                if line.rstrip().endswith(";"):
-                    name = current[0].split()[1]
-                    statements[name] = "".join(current)
-                    current = []
-                continue
-            part.append(line)
-    if part is not tail or current:
-        fail(f"{path} has no complete NETS section")
-    return "".join(head), statements, "".join(tail)
+def split_nets(path):
+    try:
+        return def_file.split(path, "NETS")
+    except def_file.DefError as error:
+        fail(str(error))
 
 
 def layer_widths(lef_path):
@@ -69,12 +50,11 @@ def special(statement, widths, rules):
     text = " ".join(statement.split())
     if "+ ROUTED" not in text:
         return None
-    connections, wiring = text.split("+ ROUTED", 1)
+    connections = text.split("+ ROUTED", 1)[0]
     connections = connections.split("+ USE")[0].split("+ NONDEFAULTRULE")[0].strip()
     rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
-    wiring = wiring.rstrip(" ;")
     parts = []
-    for element in wiring.split(" NEW "):
+    for element in def_file.wiring(text):
         tapered = " TAPER" in element
         element = element.replace(" TAPER", "").strip()
         layer = element.split()[0]
@@ -113,7 +93,7 @@ def special(statement, widths, rules):
 
 
 def hold(args):
-    head, statements, tail = split_sections(args.def_path)
+    head, statements, tail = split_nets(args.def_path)
     ties = set(open(args.nets).read().split())
     missing = ties - set(statements)
     if missing:
@@ -141,8 +121,8 @@ def hold(args):
 
 
 def splice(args):
-    head, statements, tail = split_sections(args.def_path)
-    _, routed, _ = split_sections(args.routed)
+    head, statements, tail = split_nets(args.def_path)
+    _, routed, _ = split_nets(args.routed)
     ties = open(args.nets).read().split()
     for name in ties:
         if name not in statements or name not in routed:

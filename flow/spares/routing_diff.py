@@ -5,6 +5,10 @@ import argparse
 import fnmatch
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import def_file
 
 
 def fail(text):
@@ -13,32 +17,10 @@ def fail(text):
 
 
 def section(path, name):
-    """Statements of a DEF section, by net name."""
-    statements = {}
-    inside = False
-    current = []
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith(f"{name} "):
-                inside = True
-                continue
-            if line.startswith(f"END {name}"):
-                break
-            if not inside:
-                continue
-            current.append(line.strip())
-            if line.rstrip().endswith(";"):
-                text = " ".join(current)
-                current = []
-                words = text.split()
-                if words[0] != "-":
-                    fail(f"unparsed line in {name} of {path}: {text[:80]}")
-                statements[words[1]] = text
-    if not inside:
-        fail(f"{path} has no {name} section")
-    if current:
-        fail(f"{path}: {name} ends inside a statement")
-    return statements
+    try:
+        return def_file.statements(path, name)
+    except def_file.DefError as error:
+        fail(str(error))
 
 
 def main():
@@ -56,7 +38,7 @@ def main():
         removable = set(open(args.removed).read().split())
         base = section(args.base, "COMPONENTS")
         new = section(args.new, "COMPONENTS")
-        changed = [name for name in base if name in new and " ".join(new[name].split()) != " ".join(base[name].split())]
+        changed = [name for name in base if name in new and new[name] != base[name]]
         if changed:
             fail(f"{len(changed)} cells changed master, place or orientation, such as {changed[:5]}")
         removed = set(base) - set(new)
