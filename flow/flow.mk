@@ -121,7 +121,8 @@ detail_route_inputs := $(LAYOUT_DIR)/fill.odb $(SDC) $(LATE_INPUTS)
 final_inputs := $(LAYOUT_DIR)/detail_route.odb $(SDC) $(LATE_INPUTS)
 eco_inputs := $(LAYOUT_DIR)/final.odb $(SDC) $(LATE_INPUTS)
 eco_erasure_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SDC) $(LATE_INPUTS)
-spares_plan_inputs := flow/spares/plan.py flow/spares/regions.py $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/floorplan.json
+spares_plan_inputs := flow/spares/plan.py flow/spares/regions.py flow/spares/def_file.py $(LAYOUT_DIR)/eco_erasure.def \
+                      $(LAYOUT_DIR)/floorplan.json
 spares_place_inputs := $(LAYOUT_DIR)/eco_erasure.odb $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.spef \
                        $(LAYOUT_DIR)/spares_plan.tcl $(SDC) $(LATE_INPUTS)
 spares_route_inputs := $(LAYOUT_DIR)/spares_place.odb flow/spares/held_def.py flow/spares/def_file.py $(LATE_INPUTS)

@@ -10,9 +10,9 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+import def_file
 import regions
 
-COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;")
 CLOCK_CELL = re.compile(r"^(clkbuf|clock_|memory_clock|cts)")
 CLOCK_CLEARANCE = 2.0
 MAX_SHIFT = 20.0
@@ -20,9 +20,9 @@ SEARCH_RADIUS = {"band": 6, "sensor": 6, "chan": 1}
 USAGE_BIN = 2.0
 M2_TRACKS = (45, 81, 117, 153, 189, 225)
 M2_LANDING = 14 + 18
-M2_SHAPE = re.compile(r"(?:\+ ROUTED|NEW) M2 \( (\S+) (\S+) \) (.*)")
-M1_VIA = re.compile(r"(?:\+ ROUTED|NEW) M1 \( (\S+) (\S+) \) VIA12")
-ROUTE = re.compile(r"(?:\+ ROUTED|NEW) (M2|M3) (.*)")
+M2_SHAPE = re.compile(r"M2 \( (\S+) (\S+) \) ?(.*)")
+M1_VIA = re.compile(r"M1 \( (\S+) (\S+) \) VIA12")
+ROUTE = re.compile(r"(M2|M3) (.*)")
 POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
 
 
@@ -51,39 +51,32 @@ def lef_sizes(paths):
 
 def read_components(path, units):
     cells = []
-    inside = False
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if not inside or not line.strip().startswith("- "):
-                continue
-            match = COMPONENT.match(line)
-            if not match:
-                fail(f"unparsed component line: {line.strip()}")
-            name, master, x, y, orient = match.groups()
-            cells.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+    try:
+        for cell in def_file.components(path):
+            if cell.status not in ("PLACED", "FIXED"):
+                fail(f"component {cell.name} is not placed")
+            cells.append((cell.name.replace("\\", ""), cell.master, cell.x / units, cell.y / units, cell.orient))
+    except def_file.DefError as error:
+        fail(str(error))
     if not cells:
         fail(f"{path} has no components")
     return cells
+
+
+def net_wiring(path):
+    try:
+        yield from def_file.net_wiring(path)
+    except def_file.DefError as error:
+        fail(str(error))
 
 
 def wire_usage(path, units):
     """Length of M2 and M3 wire in each bin of the base layout, in um."""
     usage = defaultdict(float)
     size = round(USAGE_BIN * units)
-    inside = False
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            match = ROUTE.match(line.strip()) if inside else None
+    for _, elements in net_wiring(path):
+        for element in elements:
+            match = ROUTE.match(element)
             if not match:
                 continue
             previous = None
@@ -152,17 +145,8 @@ def m2_tracks(path, windows, units):
     def keep(x0, x1, y):
         return any(box[0] <= x1 and x0 <= box[2] and box[1] <= y <= box[3] for box in windows)
 
-    inside = False
-    with open(path) as stream:
-        for line in stream:
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            text = line.strip()
+    for _, elements in net_wiring(path):
+        for text in elements:
             match = M2_SHAPE.match(text)
             if match:
                 x, y = int(match.group(1)), int(match.group(2))
