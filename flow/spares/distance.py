@@ -13,6 +13,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import def_file
 import regions
 
 NEAR = 25.0
@@ -24,8 +25,6 @@ FLOP = re.compile(r"^((ASYNC_)?S?DFF|SDF)")
 THRESHOLDS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 ROLES = dict(regions.GROUP)
 TURNED = {"E", "W", "FE", "FW"}
-PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
-CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 
 
 class Unreadable(Exception):
@@ -124,90 +123,15 @@ class Design:
 
     def __init__(self, path, nets=False):
         self.path = need(path, "DEF")
-        self.units = None
-        self.die = None
-        self.components = []
-        self.nets = {}
-        declared = {}
-        section = None
-        statement = []
-        net = None
-        in_header = False
-        with open(self.path) as stream:
-            for number, line in enumerate(stream, 1):
-                words = line.split()
-                if not words:
-                    continue
-                if section is None:
-                    if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                        self.units = float(words[3])
-                    elif words[0] == "DIEAREA":
-                        numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                        self.die = numbers[:4]
-                    elif words[0] in ("COMPONENTS", "NETS") and len(words) >= 2:
-                        if self.units is None:
-                            raise Unreadable(f"{path} gives no UNITS before {words[0]}")
-                        section = words[0]
-                        declared[section] = int(words[1])
-                        if section == "NETS" and not nets:
-                            break
-                    continue
-                if words[0] == "END" and words[1:2] == [section]:
-                    if statement:
-                        raise Unreadable(f"{path}:{number}: statement left open before END {section}")
-                    section = None
-                    continue
-                if section == "COMPONENTS":
-                    if words[0] == "-":
-                        if statement:
-                            raise Unreadable(f"{path}:{number}: component statement left open")
-                        statement = [line.strip()]
-                    elif statement:
-                        statement.append(line.strip())
-                    else:
-                        raise Unreadable(f"{path}:{number}: unparsed line in COMPONENTS: {line.strip()[:80]}")
-                    if line.rstrip().endswith(";"):
-                        self.components.append(self.component(" ".join(statement), path, number))
-                        statement = []
-                else:
-                    stripped = line.strip()
-                    if words[0] == "-":
-                        if len(words) < 2:
-                            raise Unreadable(f"{path}:{number}: unparsed net line: {stripped[:80]}")
-                        net = []
-                        self.nets[words[1]] = net
-                        in_header = True
-                        stripped = stripped[2 + len(words[1]):]
-                    elif net is None:
-                        raise Unreadable(f"{path}:{number}: unparsed line in NETS: {stripped[:80]}")
-                    if in_header:
-                        head, plus, _ = stripped.partition("+")
-                        net.extend(CONNECTION.findall(head))
-                        if plus or stripped.endswith(";"):
-                            in_header = False
-        if "COMPONENTS" not in declared:
-            raise Unreadable(f"{path} has no COMPONENTS section")
-        if section == "COMPONENTS":
-            raise Unreadable(f"{path} ends inside COMPONENTS")
-        if len(self.components) != declared["COMPONENTS"]:
-            raise Unreadable(f"{path}: COMPONENTS declares {declared['COMPONENTS']} and lists {len(self.components)}")
-        if nets:
-            if "NETS" not in declared:
-                raise Unreadable(f"{path} has no NETS section")
-            if len(self.nets) != declared["NETS"]:
-                raise Unreadable(f"{path}: NETS declares {declared['NETS']} and lists {len(self.nets)}")
+        self.units, self.die = def_file.header(self.path)
+        self.components = [self.cell(component) for component in def_file.components(self.path)]
+        self.nets = def_file.connections(self.path) if nets else {}
 
-    def component(self, text, path, number):
-        words = text.split()
-        if len(words) < 3:
-            raise Unreadable(f"{path}:{number}: unparsed component: {text[:80]}")
-        placed = PLACEMENT.search(text)
-        if placed:
-            x, y = int(placed.group(2)) / self.units, int(placed.group(3)) / self.units
-            return Cell(words[1], words[2], x, y, placed.group(4))
-        if not re.search(r"\+ (PLACED|FIXED|COVER)\b", text):
-            return Cell(words[1], words[2], None, None, None)
-        raise Unreadable(f"{path}:{number}: unparsed component: {text[:80]}")
+    def cell(self, component):
+        if component.x is None:
+            return Cell(component.name, component.master, None, None, None)
+        return Cell(component.name, component.master, component.x / self.units, component.y / self.units,
+                    component.orient)
 
 
 def group_region(group):
@@ -333,7 +257,7 @@ def write_without(design, region, out):
                     continue
                 if in_header:
                     head, plus, rest = line.partition("+")
-                    line = CONNECTION.sub(keep, head) + plus + rest
+                    line = def_file.CONNECTION.sub(keep, head) + plus + rest
                     in_header = not plus and not line.rstrip().endswith(";")
             elif section == "GROUPS" and dropped.intersection(words):
                 line = "    " + " ".join(word for word in words if word not in dropped) + "\n"
