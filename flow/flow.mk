@@ -120,14 +120,15 @@ fill_inputs := $(LAYOUT_DIR)/global_route.odb $(LATE_INPUTS)
 detail_route_inputs := $(LAYOUT_DIR)/fill.odb $(SDC) $(LATE_INPUTS)
 final_inputs := $(LAYOUT_DIR)/detail_route.odb $(SDC) $(LATE_INPUTS)
 eco_inputs := $(LAYOUT_DIR)/final.odb $(SDC) $(LATE_INPUTS)
-eco_erasure_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SDC) $(LATE_INPUTS)
+eco_erasure_inputs := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(SDC) $(LATE_INPUTS) \
+                      $(STAGE_DIR)/eco_steps.tcl
 spares_plan_inputs := flow/spares/plan.py flow/spares/regions.py flow/spares/def_file.py $(LAYOUT_DIR)/eco_erasure.def \
                       $(LAYOUT_DIR)/floorplan.json
 spares_place_inputs := $(LAYOUT_DIR)/eco_erasure.odb $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.spef \
-                       $(LAYOUT_DIR)/spares_plan.tcl $(SDC) $(LATE_INPUTS)
+                       $(LAYOUT_DIR)/spares_plan.tcl $(SDC) $(LATE_INPUTS) $(STAGE_DIR)/eco_steps.tcl
 spares_route_inputs := $(LAYOUT_DIR)/spares_place.odb flow/spares/held_def.py flow/spares/def_file.py $(LATE_INPUTS)
 spares_inputs := $(LAYOUT_DIR)/spares_route.odb $(LAYOUT_DIR)/spares_plan.tcl $(LAYOUT_DIR)/eco_erasure.def \
-                 flow/spares/routing_diff.py flow/spares/def_file.py $(SDC) $(LATE_INPUTS)
+                 flow/spares/routing_diff.py flow/spares/def_file.py $(SDC) $(LATE_INPUTS) $(STAGE_DIR)/eco_steps.tcl
 
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BLACK_BOXES := fakeram7_.*|pvt_sensor

@@ -3,6 +3,7 @@
 set stage eco_erasure
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
 set reports $layout_dir/reports
 file mkdir $reports
 
@@ -33,18 +34,6 @@ proc instance {name} {
     error "$::stage: no instance $name"
   }
   return $inst
-}
-
-proc pin_name {pin} {
-  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-
-proc net_pins {net} {
-  return [lsort [lmap pin [$net getITerms] {pin_name $pin}]]
-}
-
-proc fail {text} {
-  error "$::stage: $text"
 }
 
 # Find the select's tree: the flop's inverted output, the one buffer that it drives, and the scan inputs inside the
@@ -109,12 +98,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
+set nets_before [signal_net_pins]
 
 # Find a row gap of filler and decap cells for a new cell as close as possible to a point. Returns the x, the row's
 # y and orientation, and the fillers to take out.
@@ -213,17 +197,11 @@ foreach pin $scan_pins {
 global_connect
 
 # Take the wires off every net whose pins changed, so the router lays them again
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    lappend touched $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+set touched [changed_nets $nets_before]
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 stage_message "nets whose pins changed: [lsort $touched]"
@@ -252,17 +230,9 @@ global_connect
 check_supplies
 check_placement -verbose
 
-# Check antennas and wiring. The kit states no antenna rules and has no diode cell, so a violation means that the
-# wrong LEF was read.
-set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
-if {$antennas > 0} {
-  fail "$antennas antenna violations"
-}
-drt::check_drc -output_file $reports/$stage.drc.rpt
-set handle [open $reports/$stage.drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-stage_message "$markers routing markers, no antenna violations"
+# Check antennas and wiring
+set markers [routing_markers]
+stage_message "$markers routing markers, $antenna_note"
 
 # Time the extracted layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -3,12 +3,9 @@
 set stage spares
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
 set reports $layout_dir/reports
 file mkdir $reports
-
-proc fail {text} {
-  error "$::stage: $text"
-}
 
 # Read the placed layout with the routed tie nets
 read_corner_views {slow fast}
@@ -47,20 +44,12 @@ global_connect
 check_supplies
 check_placement -verbose
 
-# Check antennas and wiring. The kit states no antenna rules and has no diode cell, so a violation means that the
-# wrong LEF was read.
-set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
-if {$antennas > 0} {
-  fail "$antennas antenna violations"
-}
-drt::check_drc -output_file $reports/$stage.drc.rpt
-set handle [open $reports/$stage.drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
+# Check antennas and wiring
+set markers [routing_markers]
 if {$markers > 0} {
   fail "$markers routing markers"
 }
-stage_message "no routing marker, no antenna violation"
+stage_message "no routing marker, $antenna_note"
 
 # Hold every cell, net and wire of the base to the base DEF
 write_def $layout_dir/$stage.check.def

@@ -3,12 +3,9 @@
 set stage spares_place
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
 set reports $layout_dir/reports
 file mkdir $reports
-
-proc fail {text} {
-  error "$::stage: $text"
-}
 
 # Stop unless the base is release 1.2's layout and the plan was made from it
 set base_md5 cb280c86ef1babc365f6bdc675e31076
@@ -32,21 +29,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 report_corner_summary "before the spares"
 
-proc pin_name {pin} {
-  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-}
-
-proc net_pins {net} {
-  return [lsort [lmap pin [$net getITerms] {pin_name $pin}]]
-}
-
 # Note every signal net's pins
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
+set nets_before [signal_net_pins]
 
 # Take out the planned fillers and decaps
 foreach item $spare_fillers {
@@ -94,16 +78,7 @@ foreach item $spare_cells {
 global_connect
 
 # Stop unless only the tie nets changed
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    lappend touched $name
-  }
-}
+set touched [changed_nets $nets_before]
 if {[lsort $touched] ne [lsort $spare_tie_nets]} {
   fail "the spares changed the pins of [llength $touched] nets, not of the [llength $spare_tie_nets] tie nets"
 }
