@@ -8,7 +8,7 @@ OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets tree-targets
 CHECK_STAGE ?= final
 CHECK_DESIGN ?= design.json
 
-.PHONY: own-checks eco-own-checks spare-own-checks scan-shift-spare-bad patch-paths $(OWN_CHECKS)
+.PHONY: own-checks eco-own-checks spare-own-checks broadcast-own-checks scan-shift-spare-bad patch-paths $(OWN_CHECKS)
 
 # Shift every chain of the final netlist at the shift clock. Spare flip-flops (SCAN_SPARE, a name pattern) are on no
 # chain and are counted apart.
@@ -81,6 +81,31 @@ SPARE_OWN_CHECKS := scan-shift scan-shift-spare-bad reset-xcheck vdds-drop final
 spare-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SPARE_OWN_CHECKS)" CHECK_STAGE=spares SCAN_SPARE='spare_*' \
 	  CHECK_DESIGN=$(BUILD)/eco/src/design.json CHECKS_DIR=$(BUILD)/checks/spares SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_spares
+
+# Release 1.4: sign-off's clock arrival of clk and clk_ring at SS, TT and FF and the skew, against run signoff-07's
+# recorded figures. Bad input: the same figures with clk's arrival at TT moved by 1 ps must fail.
+CLOCK_REFERENCE ?= runs/signoff-07-clock-arrival.json
+.PHONY: clock-arrival-compare clock-arrival-compare-bad
+clock-arrival-compare:
+	python3 flow/checks/clock_arrival.py --run $(SIGNOFF_RUN) --reference $(CLOCK_REFERENCE)
+
+clock-arrival-compare-bad:
+	mkdir -p $(CHECKS_DIR)
+	python3 -c "import json,sys; data = json.load(open('$(CLOCK_REFERENCE)')); \
+	  data['figures']['clock_arrival_clk_func_TT_ns'] += 0.001; json.dump(data, open(sys.argv[1], 'w'))" $(CHECKS_DIR)/clock-arrival-bad.json
+	python3 flow/checks/clock_arrival.py --run $(SIGNOFF_RUN) --reference $(CHECKS_DIR)/clock-arrival-bad.json \
+	  > $(CHECKS_DIR)/clock-arrival-bad.log 2>&1; test $$? -eq 1
+	grep 'FAIL 1 figures differ' $(CHECKS_DIR)/clock-arrival-bad.log
+
+# Release 1.4: the same checks on the broadcast layout, the clock trees against release 1.3's, sign-off's clock
+# arrival against signoff-07's, and the spare distance over the groups still complete
+BROADCAST_OWN_CHECKS := scan-shift scan-shift-spare-bad reset-xcheck vdds-drop final-targets spare-distance \
+                        spare-distance-bad spare-clock-compare clock-arrival-compare clock-arrival-compare-bad
+broadcast-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(BROADCAST_OWN_CHECKS)" CHECK_STAGE=broadcast SCAN_SPARE='spare_*' \
+	  CHECK_DESIGN=$(BUILD)/broadcast/src/design.json CHECKS_DIR=$(BUILD)/checks/broadcast \
+	  SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast SPARE_STAGE=broadcast SPARE_BASE=$(LAYOUT_DIR)/spares.def \
+	  SPARE_CLOCK_BASE=spares SPARE_CHECK_DIR=$(BUILD)/checks/broadcast
 
 # Run every check to its end
 own-checks:
