@@ -20,7 +20,7 @@ IR_LIMIT_VDDS := 2
 PICTURES := doc/figures/layout.png runs/$(PICTURE_RUN)-clock-tree.png runs/$(PICTURE_RUN)-density.png \
             $(foreach net,$(IR_NETS),runs/$(PICTURE_RUN)-ir-$(net).png)
 
-.PHONY: pictures pictures-clean pictures-force eco-picture
+.PHONY: pictures pictures-clean pictures-force eco-picture broadcast-picture
 .SECONDARY: $(patsubst runs/$(PICTURE_RUN)-%,$(PICTURE_DIR)/%,$(filter runs/%,$(PICTURES)))
 
 pictures: $(PICTURES)
@@ -53,6 +53,13 @@ ECO_PICTURE_NETS := _01086_ _10237_ net10472 eco_read eco_word_read_n
 eco-picture: flow/pictures/eco_patch.py $(PICTURE_COMMON)
 	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(LAYOUT_DIR)/eco_erasure.def --base $(LAYOUT_DIR)/final.def --lef $(PLAN_LEFS) \
 	  --nets $(ECO_PICTURE_NETS) --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out runs/$(PICTURE_RUN)-patch.png
+
+# Release 1.4: the spare in use and the nets whose pins changed, over release 1.3's wires
+BROADCAST_PICTURE_NETS = $(shell python3 -c "import json; print(' '.join(json.load(open('$(LAYOUT_DIR)/broadcast_plan.json'))['nets']))")
+broadcast-picture: flow/pictures/eco_patch.py $(PICTURE_COMMON)
+	$(PICTURE_ENV) $(PYTHON_EXE) $< --def $(LAYOUT_DIR)/broadcast.def --base $(LAYOUT_DIR)/spares.def --lef $(PLAN_LEFS) \
+	  --nets $(BROADCAST_PICTURE_NETS) --cells spare_band_r3c09_oai22 --base-name "release 1.3" \
+	  --run $(PICTURE_SIGNOFF) --name $(PICTURE_RUN) --out runs/$(PICTURE_RUN)-broadcast-patch.png
 
 pictures-force:
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Galax-HARQ erasure ECO picture"""
+"""Galax-HARQ ECO patch picture"""
 
 import argparse
 import re
@@ -7,7 +7,7 @@ import re
 import draw
 
 PATCH_CELLS = ("eco_erase_read", "eco_erase_select")
-NET_COLOURS = ("#d62728", "#1f77b4", "#2ca02c", "#9467bd", "#ff7f0e", "#8c564b", "#17becf")
+NET_COLOURS = ("#d62728", "#1f77b4", "#2ca02c", "#9467bd", "#ff7f0e", "#8c564b", "#17becf", "#e377c2", "#bcbd22")
 
 
 def routed_nets(path, names):
@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--nets", nargs="+", required=True, help="the nets whose pins the patch changed")
     parser.add_argument("--run", required=True, help="the sign-off run's folder")
     parser.add_argument("--name", help="the run's name in the records, where its folder has another")
+    parser.add_argument("--cells", nargs="+", default=list(PATCH_CELLS), help="the patch cells, drawn in red")
+    parser.add_argument("--base-name", default="release 1.1", help="the base layout's release, for the legend")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     run = draw.run_name(args.run, args.name)
@@ -55,7 +57,7 @@ def main():
     masters = {name: master for name, master, *_ in base["components"]}
     cells = {name: (master, draw.footprint(master, x, y, orient, sizes))
              for name, master, x, y, orient in design["components"]}
-    missing = [name for name in PATCH_CELLS if name not in cells]
+    missing = [name for name in args.cells if name not in cells]
     if missing:
         draw.fail(f"{args.def_file} has no patch cell {', '.join(missing)}")
     nets = routed_nets(args.def_file, args.nets)
@@ -73,7 +75,7 @@ def main():
                 box = cells[inst][1]
                 xs += [box[0], box[2]]
                 ys += [box[1], box[3]]
-    area = [min(xs) - 2.5, min(ys) - 4.5, max(xs) + 2.5, max(ys) + 2.5]
+    area = [min(xs) - 2.5, min(ys) - 2.5 - 1.0 * (2 + (len(nets) + 3) // 4), max(xs) + 2.5, max(ys) + 2.5]
     spare = (area[3] - area[1]) - (area[2] - area[0])
     if spare > 0:
         area = [area[0] - spare / 2, area[1], area[2] + spare / 2, area[3]]
@@ -90,7 +92,7 @@ def main():
     for name, (master, box) in cells.items():
         if box[2] < area[0] or box[0] > area[2] or box[3] < area[1] or box[1] > area[3]:
             continue
-        if name in PATCH_CELLS:
+        if name in args.cells:
             continue
         layer = repaired if name in swapped else filler if master.startswith(("FILLER", "DECAP", "TAP")) else logic
         canvas.box(layer, box)
@@ -103,17 +105,18 @@ def main():
         for _, start, end in net["segments"]:
             canvas.line(layer, [start, end], 0.03)
         entries.append((layer, name))
-    for name in PATCH_CELLS:
+    for name in args.cells:
         canvas.box(patch, cells[name][1])
         box = cells[name][1]
         canvas.text(text, (box[0] + box[2]) / 2, box[3] + 0.1, name, 0.35, align="center")
 
     # Legend and source
     size = 0.5
-    draw.legend(canvas, area[0] + 0.3, area[1] + 2.6, entries, size * 0.8, text)
-    draw.legend(canvas, area[0] + 0.3, area[1] + 1.6,
-                [(patch, "patch cells"), (repaired, f"{len(swapped)} cells taken to SLVT"), (old_wire, "release 1.1 wires")],
-                size * 0.8, text)
+    rows = [entries[index:index + 4] for index in range(0, len(entries), 4)]
+    for number, row in enumerate(rows):
+        draw.legend(canvas, area[0] + 0.3, area[1] + 1.6 + (len(rows) - number) * 1.0, row, size * 0.8, text)
+    keys = [(patch, "patch cells")] + ([(repaired, f"{len(swapped)} cells taken to SLVT")] if swapped else [])
+    draw.legend(canvas, area[0] + 0.3, area[1] + 1.6, keys + [(old_wire, f"{args.base_name} wires")], size * 0.8, text)
     canvas.text(text, area[0] + 0.3, area[1] + 0.4,
                 f"run {run}, commit {draw.commit()}, {args.def_file} (md5 {draw.digest(args.def_file)})", size * 0.7)
     canvas.save(args.out)
