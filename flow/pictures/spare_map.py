@@ -29,7 +29,7 @@ def main():
     try:
         plan = regions.load(draw.need(args.layout + "/floorplan.json").parent)
         library = distance.Library(args.lef)
-        design = distance.Design(args.def_file)
+        design = distance.Design(args.def_file, nets=True)
         region_list = regions.regions(plan)
         groups, misnamed = distance.spare_groups(design, library, [name for name, _ in region_list])
     except (distance.Unreadable, OSError, ValueError) as error:

@@ -170,7 +170,12 @@ def spare_groups(design, library, region_names):
         group = groups.setdefault(match["group"], Group(match["group"]))
         group.cells[match["role"]] = cell
 
+    # A spare whose pins are on any net but its group's tie net is in use, and its group is no longer complete
+    in_use = spares_in_use(design)
     for group in groups.values():
+        used = sorted(role for role, cell in group.cells.items() if cell.name in in_use)
+        if used:
+            group.reasons.append("in use " + " ".join(used))
         placed = {role: cell for role, cell in group.cells.items() if cell.x is not None}
         missing = [role for role, _ in regions.GROUP if role not in group.cells]
         unplaced = [role for role in group.cells if role not in placed]
@@ -190,6 +195,19 @@ def spare_groups(design, library, region_names):
             if span_x > regions.GROUP_SPAN + 1e-6 or span_y > regions.GROUP_SPAN + 1e-6:
                 group.reasons.append(f"span {span_x:.2f} x {span_y:.2f} um over {regions.GROUP_SPAN:g} um")
     return groups, misnamed
+
+
+def spares_in_use(design):
+    """Spare cells with a pin on a net other than their group's tie net, with those nets."""
+    if not design.nets:
+        raise Unreadable(f"the nets of {design.path} were not read, so spares in use cannot be told apart")
+    used = defaultdict(set)
+    for net, pins in design.nets.items():
+        for instance, _ in pins:
+            match = regions.NAME.match(instance)
+            if match and net != regions.tie_net(match["group"]):
+                used[instance].add(net)
+    return used
 
 
 def nearest(places, x, y):
@@ -441,7 +459,7 @@ def main():
         library = Library(args.lef)
         started = time.time()
         say(f"reading {args.def_file}")
-        design = Design(args.def_file, nets=bool(args.drop))
+        design = Design(args.def_file, nets=True)
         say(f"{len(design.components)} components read in {time.time() - started:.1f} s")
 
         if args.drop:

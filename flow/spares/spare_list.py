@@ -20,7 +20,7 @@ TREE_CELL = re.compile(r"^(BUF|INV|CKINV)")
 GATE = re.compile(r"^ICG")
 LEAF_FLOP = re.compile(r"^(SDF|DFF)")
 COLUMNS = ("name", "master", "vt", "x_um", "y_um", "centre_x_um", "centre_y_um", "orient", "group", "region",
-           "clock_leaf_net", "clock_leaf_driver", "clock_leaf_distance_um")
+           "clock_leaf_net", "clock_leaf_driver", "clock_leaf_distance_um", "in_use_on")
 
 
 def say(message):
@@ -113,17 +113,27 @@ def main():
     signal_pins = defaultdict(list)
     for (master, pin), way in library.directions.items():
         signal_pins[master, way].append(pin)
+    # A spare in use is on nets of the design: it is listed with them and its other inputs stay tied
+    in_use = distance.spares_in_use(design)
+    for name, nets in sorted(in_use.items()):
+        say(f"{name} is in use on {' '.join(sorted(distance.clean(net) for net in nets))}")
     untied = []
     for cell, group, role in named:
+        if cell.name in in_use:
+            floating = [pin for pin in signal_pins[cell.master, "INPUT"] if pin not in pins_on.get(cell.name, {})]
+            if floating:
+                untied.append(cell.name)
+            continue
         way = "OUTPUT" if role == "tie" else "INPUT"
         wanted = {pin: regions.tie_net(group) for pin in signal_pins[cell.master, way]}
         if pins_on.get(cell.name, {}) != wanted:
             untied.append(cell.name)
     if untied:
         failures.append(f"{len(untied)} spares are not tied to their group's {regions.tie_net('<group>')} net alone, "
-                        f"the first {untied[0]}")
+                        f"or have an input left open in use, the first {untied[0]}")
     else:
-        say("every spare input is on its group's tie net and every other output is open")
+        say(f"every input of a spare not in use is on its group's tie net and every other output is open; the "
+            f"{len(in_use)} spares in use have no open input")
 
     # Trace the ungated clock tree
     roots, tree_nets, leaves = clock_leaves(design, library, masters)
@@ -146,7 +156,7 @@ def main():
         x0, y0, x1, y1 = library.box(cell)
         centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
         clock = ("-", "-", "-")
-        if role == "flop":
+        if role == "flop" and cell.name not in in_use:
             best = (float("inf"), None)
             for net, points in leaf_cells.items():
                 for x, y in points:
@@ -158,8 +168,10 @@ def main():
             else:
                 clock = (distance.clean(best[1]), leaves[best[1]], f"{best[0]:.3f}")
                 flop_distances.append((best[0], cell.name, distance.clean(best[1])))
+        use = " ".join(sorted(distance.clean(net) for net in in_use[cell.name])) if cell.name in in_use else "-"
         rows.append((cell.name, cell.master, distance.threshold(cell.master), f"{x0:.3f}", f"{y0:.3f}",
-                     f"{centre_x:.3f}", f"{centre_y:.3f}", cell.orient, group, distance.group_region(group), *clock))
+                     f"{centre_x:.3f}", f"{centre_y:.3f}", cell.orient, group, distance.group_region(group), *clock,
+                     use))
 
     if orphans:
         failures.append(f"{len(orphans)} spare flops find no leaf net, the first {orphans[0]}")
