@@ -11,7 +11,9 @@ include tools/tools.mk
 -include flow/checks/checks.mk
 -include flow/pictures.mk
 -include eco/eco.mk
+-include eco/broadcast.mk
 -include flow/spares/spares.mk
+-include flow/metal/metal.mk
 -include flow/checks/timers.mk
 
 .PHONY: help model cases model-test bench signoff ci
@@ -34,7 +36,9 @@ help:
 	@echo "make eco-proof    release 1.2: ECO netlist equal to release 1.1's with the erase input inactive"
 	@echo "make spares-plan  release 1.3: the spare groups, cells and tie nets, stated before the stage runs"
 	@echo "make spares       release 1.3: spare cell groups on release 1.2's routed layout"
-	@echo "make signoff      releases 1.1, 1.2 and 1.3 from a clean checkout, then the sign-off runs and own checks"
+	@echo "make broadcast-plan  release 1.4: the metal-only change's spares, nets and wiring, stated before the stages run"
+	@echo "make broadcast    release 1.4: the ring broadcast by metal-only change on release 1.3's spare layout"
+	@echo "make signoff      releases 1.1 to 1.4 from a clean checkout, then the sign-off runs and own checks"
 
 # models
 model:
@@ -54,10 +58,14 @@ bench:
 # check, the routed netlist's equivalence. Release 1.2: the patched copy, its synthesis, the ECO on release 1.1's
 # layout and its views. Then the sign-off command on both, the project's own checks of both, the timing views against
 # each sign-off run, and the two releases' views side by side. Release 1.3: the spares on release 1.2's layout, its
-# views and spare list, its sign-off, own checks and views against release 1.2's.
+# views and spare list, its sign-off, own checks and views against release 1.2's. Release 1.4: the broadcast copy and
+# its synthesis, the metal-only change on release 1.3's layout, its views, sign-off, own checks and views against
+# release 1.3's.
 ECO_VIEWS := VIEW_STAGE=eco_erasure VIEW_DIR=$(BUILD)/eco/views VIEW_CHECK_DIR=$(BUILD)/checks/eco-views
 SPARE_VIEWS := VIEW_STAGE=spares VIEW_DIR=$(BUILD)/spares/views VIEW_CHECK_DIR=$(BUILD)/checks/spare-views
 SPARE_CONFIG := signoff/galax_harq_spares.toml
+BROADCAST_VIEWS := VIEW_STAGE=broadcast VIEW_DIR=$(BUILD)/broadcast/views VIEW_CHECK_DIR=$(BUILD)/checks/broadcast-views \
+                   SPARE_STAGE=broadcast
 signoff:
 	$(MAKE) synth
 	$(MAKE) final views clock-check clock-levels final-picture hold-paths hold-buffers
@@ -78,6 +86,13 @@ signoff:
 	$(MAKE) spare-own-checks
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_spares $(SPARE_VIEWS)
 	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/eco/views VIEWS_DIFF_NEW=$(BUILD)/spares/views VIEWS_DIFF_NAME=spare_views_diff
+	$(MAKE) broadcast-copy broadcast-synth
+	$(MAKE) broadcast-plan broadcast
+	$(MAKE) views views-check spare-list $(BROADCAST_VIEWS)
+	signoff run $(BROADCAST_CONFIG) --out $(BUILD)/signoff/galax_harq_broadcast
+	$(MAKE) broadcast-own-checks
+	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast $(BROADCAST_VIEWS)
+	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/spares/views VIEWS_DIFF_NEW=$(BUILD)/broadcast/views VIEWS_DIFF_NAME=broadcast_views_diff
 
 # Continuous integration, as the CI machine runs it
 ci:

@@ -476,6 +476,49 @@ the new path is short), and runs the crossing check and the scan shift
 simulation. The spare list that comes with the hand-off views names, for each
 spare flip-flop, the nearest ungated ``clk`` leaf net and its distance.
 
+Release 1.4: ring broadcast
+---------------------------
+
+The six slices of a chip share one ring, and the host loads the same
+codebooks, thresholds and stage points into each of them. Release 1.4 lets a
+frame be taken by every node: a node takes a frame whose hop count is 0, as
+before, or lies in 0x80 to 0xBF. The take condition at byte 0 becomes
+``(ring_in == 0) || (ring_in[7:6] == 2'b10)``, which is
+``!ring_in[6] && (ring_in[7] || ring_in[5:0] == 0)``. No register is added,
+and the change stays in the ``clk_ring`` domain (4 ns period, ring inputs
+1.8 ns), far from any critical path.
+
+Bit 7 alone cannot mark a broadcast. A node that takes a unicast frame at
+count 0 passes it on as 0xFF, so with bit 7 as the mark every later node would
+take it too, and a table allocation meant for one slice would re-allocate the
+entry in the slices after it and lose their stored soft bits. A forwarded
+unicast frame runs from 0xFF down through 0xC0, which takes 64 nodes, before
+it could reach 0xBF, so the range 0x80 to 0xBF keeps unicast and broadcast
+apart on any ring of up to 64 nodes. The host sends 0xBF, which stays in the
+range across the same 64 nodes. The host's pacing rule, which reads every node
+by unicast before a broadcast, is in the interface specification, because the
+last node's reply to a broadcast ``COLLECT`` says nothing of the others.
+
+The change is made in metal alone on release 1.3's spare layout. In the routed
+netlist, ``taken`` loads from an OR5 whose inputs are the hold term, the ring
+reset and three terms that together say ``ring_in != 0``. The nets that the new
+rule needs already exist: bit 7 behind its hold buffer, ``ring_in[5:0] == 0``
+from the count decrement, and ``!ring_in[6]`` inside the bit's input buffer. One
+spare ``OAI22x1`` of the group 8 um north of the OR5 makes the complement of
+the rule from them, with its fourth input left tied low, and drives the three
+count inputs of the OR5 in place of the old terms. No spare flip-flop is used.
+
+Every net that the patch does not name stays held. A net that gains a spare
+input keeps all its wiring, and the new connection is routed as a two-pin net
+from the spare's pin to the net's nearest pin, on M2 and M3 with V1 and V2, in
+a scratch copy in which every other net is special wiring, and is spliced into
+the net. A pin that leaves a net loses only its own via and the stub to the
+first junction. The masks that change are therefore M1 to M3, V1 and V2, and
+the stage compares every cell, net and wire with release 1.3's DEF. Ports,
+pins, the outline, the placement, the fill, the clock trees, the timing
+budgets, the register map, the queue, the erasure, the combining and
+throughput do not change.
+
 RTL freeze
 ----------
 

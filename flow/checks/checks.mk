@@ -8,7 +8,7 @@ OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets tree-targets
 CHECK_STAGE ?= final
 CHECK_DESIGN ?= design.json
 
-.PHONY: own-checks eco-own-checks spare-own-checks broadcast-own-checks scan-shift-spare-bad patch-paths $(OWN_CHECKS)
+.PHONY: own-checks eco-own-checks spare-own-checks broadcast-own-checks broadcast-paths scan-shift-spare-bad patch-paths $(OWN_CHECKS)
 
 # Shift every chain of the final netlist at the shift clock. Spare flip-flops (SCAN_SPARE, a name pattern) are on no
 # chain and are counted apart.
@@ -97,10 +97,33 @@ clock-arrival-compare-bad:
 	  > $(CHECKS_DIR)/clock-arrival-bad.log 2>&1; test $$? -eq 1
 	grep 'FAIL 1 figures differ' $(CHECKS_DIR)/clock-arrival-bad.log
 
+# Release 1.4: the paths through the spare in use, setup at SS and hold at FF in func mode, in sign-off's timer on a
+# sign-off run's netlist and parasitics and in the router's timer on the stage's own extraction, in each of its
+# readings
+BROADCAST_CELL ?= spare_band_r3c09_oai22
+broadcast-paths:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; for corner in SS FF; do \
+	  libs=""; for vt in RVT LVT SLVT; do for group in $(PATCH_LIB_GROUPS); do \
+	    libs="$$libs $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$$(printf $$group $$vt $$corner)"; done; done; \
+	  sensor=$$( [ $$corner = SS ] && echo views/pvt_sensor_slow.lib || echo views/pvt_sensor_fast.lib ); \
+	  libs="$$libs $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $$sensor"; \
+	  PATHS_TIMER=signoff PATHS_CELL=$(BROADCAST_CELL) PATHS_CORNER=$$corner PATHS_LIBS="$$libs" \
+	    PATHS_NETLIST=$(SIGNOFF_RUN)/layout/final.v PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef \
+	    PATHS_SDC=constraints/galax_harq_func.sdc $(STA) -no_init -exit -threads $(CHECKS_THREADS) flow/checks/broadcast_paths.tcl \
+	    > $(CHECKS_DIR)/broadcast_paths.signoff.$$corner.rpt 2>&1 || { tail -5 $(CHECKS_DIR)/broadcast_paths.signoff.$$corner.rpt; exit 1; }; \
+	  PATHS_TIMER=router PATHS_CELL=$(BROADCAST_CELL) PATHS_CORNER=$$corner PATHS_LIBS="$$libs" PATHS_LEFS="$(PLAN_LEFS)" \
+	    PATHS_DEF=$(LAYOUT_DIR)/broadcast.def PATHS_SPEF=$(LAYOUT_DIR)/broadcast.spef PATHS_READINGS=$(TIMER_READINGS) \
+	    PATHS_SDC=constraints/galax_harq_func.sdc $(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/broadcast_paths.tcl \
+	    > $(CHECKS_DIR)/broadcast_paths.router.$$corner.rpt 2>&1 || { tail -5 $(CHECKS_DIR)/broadcast_paths.router.$$corner.rpt; exit 1; }; \
+	  grep -h '^broadcast path:' $(CHECKS_DIR)/broadcast_paths.signoff.$$corner.rpt $(CHECKS_DIR)/broadcast_paths.router.$$corner.rpt; \
+	done
+
 # Release 1.4: the same checks on the broadcast layout, the clock trees against release 1.3's, sign-off's clock
 # arrival against signoff-07's, and the spare distance over the groups still complete
 BROADCAST_OWN_CHECKS := scan-shift scan-shift-spare-bad reset-xcheck vdds-drop final-targets spare-distance \
-                        spare-distance-bad spare-clock-compare clock-arrival-compare clock-arrival-compare-bad
+                        spare-distance-bad spare-clock-compare clock-arrival-compare clock-arrival-compare-bad \
+                        broadcast-paths
 broadcast-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(BROADCAST_OWN_CHECKS)" CHECK_STAGE=broadcast SCAN_SPARE='spare_*' \
 	  CHECK_DESIGN=$(BUILD)/broadcast/src/design.json CHECKS_DIR=$(BUILD)/checks/broadcast \
