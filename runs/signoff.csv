@@ -16,6 +16,23 @@ galax_harq,setup_slack_ns,0.088804
 galax_harq,synth_cells,34290
 galax_harq,timed_endpoints,43527
 galax_harq,wire_length_um,460227
+galax_harq_broadcast,bench_cycles,15112
+galax_harq_broadcast,bench_llr_per_cycle,16
+galax_harq_broadcast,bench_workload_end_ns,9807.9
+galax_harq_broadcast,bench_workload_start_ns,6131.9
+galax_harq_broadcast,cell_area_um2,7621.32
+galax_harq_broadcast,core_area_um2,123404
+galax_harq_broadcast,die_area_um2,126615
+galax_harq_broadcast,excepted_endpoints,8046
+galax_harq_broadcast,exceptions,32
+galax_harq_broadcast,hold_slack_ns,0.011855
+galax_harq_broadcast,max_delays_ns,13.4
+galax_harq_broadcast,period_ns,0.8889
+galax_harq_broadcast,power_mw,157.683
+galax_harq_broadcast,setup_slack_ns,0.088804
+galax_harq_broadcast,synth_cells,34340
+galax_harq_broadcast,timed_endpoints,43527
+galax_harq_broadcast,wire_length_um,461209
 galax_harq_eco,bench_cycles,15112
 galax_harq_eco,bench_llr_per_cycle,16
 galax_harq_eco,bench_workload_end_ns,9807.9
