@@ -91,6 +91,7 @@ signoff:
 	$(MAKE) views views-check spare-list $(BROADCAST_VIEWS)
 	signoff run $(BROADCAST_CONFIG) --out $(BUILD)/signoff/galax_harq_broadcast
 	$(MAKE) broadcast-own-checks
+	$(MAKE) broadcast-windows SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast $(BROADCAST_VIEWS)
 	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/spares/views VIEWS_DIFF_NEW=$(BUILD)/broadcast/views VIEWS_DIFF_NAME=broadcast_views_diff
 

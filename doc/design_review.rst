@@ -376,3 +376,83 @@ layout, and gave findings S1 to S4.
        151 tie nets added on M1 to M3); frozen with M4 to M9 held, nets
        rerouted 151; ``clk`` insertion at SS, TT and FF and skew at SS equal to
        release 1.2's; make spare-clock-compare equal at slow and fast.
+
+Release 1.4: ring broadcast by metal-only change
+------------------------------------------------
+
+The plan for release 1.4, a broadcast on the control ring made in metal alone
+on release 1.3's spare layout, was read the same way against the requirements,
+the interface specification and release 1.3's layout, and gave findings B1 to
+B5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - With bit 7 as the broadcast mark, slice 2 takes a count-2 frame at 0
+       and forwards 0xFF, and slices 3 to 5 see 0xFF, 0xFE and 0xFD and take it
+       too. A ``TABLE[10]`` allocation meant for slice 2 re-allocates entry 10
+       in slices 3 to 5 and loses their stored soft bits, and a unicast
+       ``COLLECT`` is overwritten downstream.
+     - high
+     - The broadcast range is 0x80 to 0xBF and the host sends 0xBF. A
+       forwarded unicast runs from 0xFF down through 0xC0 first, so it stays
+       out of the range for 64 nodes. Take = not bit 6 and (bit 7 or bits 5:0
+       zero).
+     - The bench's ``broadcast`` test (counts 0x00, 0x7F, 0x80, 0xBF, 0xC0 and
+       0xFF, and the count forwarded after a take at 0); the reference model's
+       six-node chain (a unicast to each node taken by it alone); the planted
+       fault "bit 7 alone", caught by the bench in signoff-09.
+   * - B2
+     - Slice 0 still has a commit pending and slice 5's is done, so a
+       broadcast ``COLLECT`` returns slice 5's status (depth 0, bit 7 low). The
+       host broadcasts ``STAGE`` writes, slice 0 discards them, and the next
+       ``COMMIT`` copies stale points, unreported. Four broadcast writes after a
+       reported depth of 0 overflow slice 0 alone.
+     - high
+     - The host reads each node's status by unicast ``COLLECT``, sends at most
+       4 minus the largest depth, waits until no node has a commit pending
+       before writing ``STAGE``, and checks every node's sticky bits
+       afterwards. This is stated in the interface specification and the
+       integration guide.
+     - The reference model's six-node run of the pacing rule with one slower
+       node, and of the naive pacing from the last reply, which loses writes
+       unseen; the bench's broadcast that finds a commit pending and the queue
+       full (``OVERFLOW``).
+   * - B3
+     - On ASAP7 the KLayout deck checks a sample of 10 um windows, and the
+       changed metal lies in one to three of the die's 1,274. ASAP7 has no
+       antenna rules, so an antenna figure of 0 measures nothing.
+     - medium
+     - The stage runs the router's check on the whole merged layout. The
+       record names the windows of the changed metal and whether sign-off's
+       sample held them, and antenna is stated as not applicable.
+     - signoff-09: the stage's check of the whole layout (0 markers), sign-off's
+       routing and drc items, and the record's window list.
+   * - B4
+     - ``ring_in[7]`` comes from an M5 pin on the north edge. Routed again in
+       the scratch copy, the net is routed from the pin and changes M4, M5, V3
+       and V4, and the layers item fails. Held, the new pin stays open.
+     - medium
+     - Each new connection is routed as a two-pin net of its own from the
+       spare pin to the net's nearest pin, on M2 and M3, and spliced in as
+       added wiring. A pin that leaves a net loses only its own via and stub.
+       Each net is stated before the run.
+     - The stage's comparison with release 1.3's DEF (every other net
+       unchanged, the stated nets gain or lose exactly their stated wiring);
+       signoff-09's frozen item with M4 to M9 and V3 to V8 held.
+   * - B5
+     - The clock comparison reads the router's report at slow and fast only,
+       and the frozen clock tree item sees cells, places and sinks, not
+       delays. Clock equality at TT is measured by nothing.
+     - low
+     - Sign-off's clock arrival figures of ``clk`` and ``clk_ring`` at SS, TT
+       and FF, and the skew, are compared with signoff-07's.
+     - signoff-09: make clock-arrival-compare against signoff-07's recorded
+       figures, and its failing run on figures moved by 1 ps.

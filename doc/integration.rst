@@ -579,6 +579,26 @@ Each node decrements the hop count and the node that receives it as 0 takes
 the frame, so the host addresses the first slice after it with hop count 0 and
 the sixth with 5.
 
+From release 1.4 a frame whose hop count lies in 0x80 to 0xBF is taken by
+every slice it passes (interface specification, section "Broadcast"). Send a
+broadcast with hop count 0xBF. On the ring of six it comes back to you with
+count 0xB9, after every slice has acted on it. A broadcast ``COLLECT`` comes
+back with the sixth slice's reply only, so pace a broadcast by every slice:
+
+#. Read each slice's ``STATUS0`` by unicast ``COLLECT`` (hop counts 0 to 5).
+#. Send at most 4 - *d* broadcast writes and reads of core registers, where *d*
+   is the largest queue depth of the six.
+#. Before broadcasting ``STAGE`` writes, wait until no slice reports a codebook
+   commit pending (``STATUS0`` bit 7).
+#. Afterwards, check the sticky bits of every slice (``OVERFLOW``,
+   ``CORE_RESET``, ``FRAME_ERROR`` and ``ERROR``) by unicast frames.
+
+A slice that discards a broadcast write, because its queue is full or a commit
+is pending, reports it only in its own sticky bits. Unicast frames behave as
+before, and no count that the host sends to address a slice (0 to 5) or that a
+forwarded unicast frame carries (0xFF down to 0xFA on this ring) lies in the
+broadcast range.
+
 A link between two slices is the first slice's output path, the wire and the
 second slice's input path. At SS the slices' own parts are 0.33 ns on
 ``ring_out`` and 0.54 ns on ``ring_in`` (4 ns less the 27 ps uncertainty, the

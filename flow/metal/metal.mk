@@ -9,7 +9,7 @@ broadcast_route_inputs := $(LAYOUT_DIR)/broadcast_plan.json $(LAYOUT_DIR)/broadc
 broadcast_inputs := $(LAYOUT_DIR)/broadcast_route.odb $(LAYOUT_DIR)/broadcast_plan.json $(LAYOUT_DIR)/spares.def \
                     flow/spares/routing_diff.py $(METAL_SCRIPTS) $(SDC) $(LATE_INPUTS)
 
-.PHONY: broadcast broadcast-plan
+.PHONY: broadcast broadcast-plan broadcast-windows
 .SECONDARY: $(foreach stage,broadcast_route broadcast,$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def)
 
 broadcast: $(LAYOUT_DIR)/broadcast.def $(LAYOUT_DIR)/broadcast.gds $(LAYOUT_DIR)/broadcast.v
@@ -31,3 +31,9 @@ $(LAYOUT_DIR)/broadcast_plan.json $(LAYOUT_DIR)/broadcast_pruned.def &: $(HASH_D
 
 $(LAYOUT_DIR)/broadcast.v $(LAYOUT_DIR)/broadcast.sdc $(LAYOUT_DIR)/broadcast.spef: $(LAYOUT_DIR)/broadcast.odb
 	@test -f $@
+
+# The 10 um windows that the changed metal lies in, and whether a sign-off run's DRC sample held them
+broadcast-windows:
+	mkdir -p $(BUILD)/checks/broadcast
+	$(PYTHON_EXE) flow/metal/windows.py --base $(LAYOUT_DIR)/spares.def --new $(LAYOUT_DIR)/broadcast.def \
+	  --plan $(LAYOUT_DIR)/broadcast_plan.json --drc $(SIGNOFF_RUN)/drc --json $(BUILD)/checks/broadcast/windows.json
