@@ -76,7 +76,9 @@ row above the select flop, and ``eco_erase_select`` at (201.042, 183.330) um,
 beside the root buffer, each in place of one DECAPx4 filler, and filled the
 rest of the two gaps with a DECAPx1 and a DECAPx2. The pins of exactly the five
 stated nets changed, and the router laid those five and no other, with no
-routing marker and no antenna violation (the kit's LEF has no antenna rules).
+routing marker. Antenna is not applicable: the kit states no antenna rules, so
+the stage's antenna check cannot find a violation and only guards against a
+wrong LEF.
 On a copy of the base whose final DEF had one byte changed, the stage stopped
 at once (``final.def has md5 7d0159af..., not release 1.1's c7a37629...``).
 

@@ -117,7 +117,10 @@ Result
     groups moved off their target to less crowded M2 and M3: 111
 
 The scratch route left no marker on a tie net or a spare, and the full check
-of the spliced layout found none::
+of the spliced layout found none. Antenna is not applicable: the kit states no
+antenna rules, so the stage's antenna check cannot find a violation and only
+guards against a wrong LEF, and sign-off reports its antenna item as not
+applicable::
 
     [INFO DRT-9903] check_drc: 0 violations.
     routing diff: COMPONENTS 260610 in the base, 1637 fillers out, 5076 cells added, none moved or changed
@@ -368,4 +371,7 @@ Not run or weak
 * Duplicates left: the DEF readers of ``flow/spares/plan.py`` repeat each
   other and ``flow/spares/distance.py``'s, and the net snapshot and the
   antenna and DRC steps of the spare stages repeat ``eco_erasure.tcl``;
-  sharing them means ``common.tcl``, which every stage hashes.
+  sharing them means ``common.tcl``, which every stage hashes. Both were
+  shared after the release (``flow/spares/def_file.py`` and
+  ``flow/stages/eco_steps.tcl``), and releases 1.2 and 1.3 rebuilt byte for
+  byte after it (release 1.4 record).
