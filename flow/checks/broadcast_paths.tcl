@@ -22,7 +22,6 @@ read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
-suppress_message STA 1010
 if {[get_cells -quiet $cell] eq ""} {
   error "broadcast paths: no cell $cell"
 }
