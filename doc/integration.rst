@@ -823,3 +823,55 @@ constraint file are the same. What differs:
    * - GDS
      - other content
      - the spare cells, their tie wires and the new fill
+
+The 38 tables that move by more than 2 ps are all late clock-to-output arcs,
+and none moves without the router's crosstalk estimate: the estimate reacts to
+the parasitics of the tie nets near the output paths. After a metal-only
+release, re-time every path through the block's ports with the new timing
+models, not only the paths near the changed cells.
+
+Release 1.4 broadcast and views
+-------------------------------
+
+Release 1.4 adds the ring broadcast (section "Control ring" above) in metal
+alone on release 1.3's layout. One spare ``OAI22x1`` (``spare_band_r3c09_oai22``)
+is in use, and no cell is added, removed, moved or resized. The masks that
+change are M1, M2, M3, V1 and V2; M4 to M9 and V3 to V8 are the same as in
+release 1.3. Ports, pins, the outline, the cell lists of both netlists, the
+constraints and every clock's minimum period are unchanged.
+
+``make views VIEW_STAGE=broadcast VIEW_DIR=build/broadcast/views`` writes
+release 1.4's views, and the spare list beside them has a column
+``in_use_on``: ``-`` for a spare still tied, or the nets that a spare in use
+joins. Its group, ``band_r3c09``, is no longer complete.
+
+``make views-diff`` against release 1.3's views (run signoff-09) finds the
+same ports, pins, arcs and constraints. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+     - Reason
+   * - netlists
+     - the spare's pins on four nets, three inputs of an OR5 on the new net
+       ``eco_broadcast_skip``
+     - the patch
+   * - parasitics
+     - ``eco_broadcast_skip`` added; 34 nets change by at most 1.08 fF
+     - the three links and the new net
+   * - timing models
+     - 26 arcs of 524 in the slow model take other values; the ``clk_ring``
+       setup arcs of ``ring_in[0]`` to ``ring_in[3]`` grow by up to 106 ps
+       at SS (49 ps at FF), ``ring_in[4]``'s by 55 ps
+     - the count bits now reach ``taken`` through the spare
+   * - GDS
+     - other content on M1 to M3
+     - the links, the new net and the removed stubs
+
+With release 1.4, sign-off's worst ``ring_in`` path reads +1.59 ns of setup
+slack at SS, so the slice's own part of a ring link on ``ring_in`` grows from
+0.54 ns to about 0.58 ns in sign-off's timing, which takes about 0.04 ns from
+the link allowances given under "Control ring". Time the ring links again with
+release 1.4's models.
