@@ -282,6 +282,33 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - -
      - -
 
+   * - arcs-01
+     - ``make arc-moves`` on the working tree of 8495964, views of releases
+       1.2 and 1.3 as built (DEF md5 cb280c86 and c65e3a0e)
+     - measurement only: timing-model arcs that move by more than 2 ps, their
+       paths, and the router's timer in its four readings and with SPEF
+       variants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff-09
+     - 0ce8ebf (``make broadcast`` first run in the working tree, after the
+       shared readers rebuilt releases 1.2 and 1.3 byte for byte)
+     - release 1.4: metal-only change on the spare layout (DEF md5 5d1291dd),
+       views, spare list, full sign-off with ``--record``, SIGNOFF PASS (31
+       checks); own checks 10 of 11, the patch paths after 17f8607
+     - +88.8
+     - 0
+     - +11.9
+     - 8 nets rerouted, as stated
+     - 0
+     - 46,917
+     - 7,621
+
 Records
 -------
 
@@ -309,3 +336,4 @@ Records
 * `release-1.2 <release-1.2.rst>`_ (runs signoff-04, eco-01, eco-02, signoff-05, signoff-06)
 * `timers-01 <timers-01.rst>`_
 * `release-1.3 <release-1.3.rst>`_ (runs spares-01, signoff-07, signoff-08)
+* `release-1.4 <release-1.4.rst>`_ (runs arcs-01, signoff-09, signoff-10)

@@ -383,7 +383,7 @@ estimate. This section measures which arcs move, the paths behind them and the
 cause. Nothing under ``build/layout``, ``build/eco`` or ``build/spares`` was
 rebuilt or written.
 
-``make arc-moves`` (``flow/checks/timers.mk``) ran on the working tree on top
+``make arc-moves`` (``flow/checks/timers.mk``, run arcs-01) ran on the working tree on top
 of 8495964, with four threads, in about 6 minutes. It compares the two sets of
 views table by table, on the union of their breakpoints, and lists every table
 that moves by more than 2 ps. It then times each release again in the router's

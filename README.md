@@ -11,57 +11,61 @@ and the codeblock table and reads a process, voltage and temperature sensor.
 The block is laid out flat in ASAP7 at 1.125 GHz. Its plan, specification,
 integration guide and design review are in `doc/`.
 
-![Spare groups over the placement, run signoff-07](runs/signoff-07-spare-map.png)
+![Release 1.4's patch over the placement, run signoff-09](runs/signoff-09-broadcast-patch.png)
 
-*Run signoff-07, release 1.3's layout (spare DEF md5 c65e3a0e), drawn by
-`make spare-picture` at commit e01b15c. The banks sit in the south row as
-facing pairs with the eight bank channels between them, the sensor at 70% and
-35% of the die, the datapath band along the north. Each square is a group of
-13 spare cells, coloured by region; logic cells are grey, and the 38 more than
-25 um from a group are red. The placement alone, with the macros and keep-out,
-is in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
+*Run signoff-09, release 1.4's layout (DEF md5 5d1291dd), drawn by
+`make broadcast-picture`. The one spare in use, an OAI22 of the spare group
+`band_r3c09` (red), and the eight nets whose pins changed, over release 1.3's
+placement near the ring node's `taken` register. The whole die with the 151
+spare groups is in [runs/signoff-07-spare-map.png](runs/signoff-07-spare-map.png)
+(run signoff-07, release 1.3), and the placement with the macros and keep-out
+in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
-**Release 1.3, commit a0000fa, signed off.** It adds 151 groups of spare
-cells (1,963 cells) to release 1.2's routed layout for metal-only changes, and
-changes no function (plan, section "Spare cells"). `make signoff` on a clean
-clone of a0000fa (run signoff-08) rebuilt releases 1.1, 1.2 and 1.3 and gave
-SIGNOFF PASS on each (30, 32 and 31 checks), with own checks 5, 7 and 8 of 8;
-`--release` gave SIGNOFF PASS on all three on the same build. Release 1.3's figures were recorded by run
-signoff-07 (`--record`) and came back the same in signoff-08.
+**Release 1.4, commit 17f8607, signed off in the working build (run
+signoff-09).** It adds a broadcast to the control ring: a frame whose hop
+count lies in 0x80 to 0xBF is taken by every slice (interface specification,
+section "Broadcast"). The change is made in metal alone on release 1.3's
+layout with one spare OAI22, and no cell is added, removed, moved or resized
+(plan, section "Release 1.4: ring broadcast"). Run signoff-09 gave SIGNOFF
+PASS with `--record` (31 checks). Its own checks passed 10 of 11 in one run;
+the eleventh, the patch path report, failed on a message filter that the
+stand-alone timer lacks, and passed on its own once the filter was dropped
+(17f8607). The rebuild of all
+four releases from a clean clone of 17f8607 is run signoff-10 (see the
+[release record](runs/release-1.4.rst)).
 
-| Target | Required | Release 1.3 | Run |
+| Target | Required | Release 1.4 | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0, within 1 ps of 1.2 | +88.8 ps, as 1.2 | signoff-07 |
-| Hold at FF and SS | >= +5 ps | +11.9 ps and +31.9 ps, as 1.2 | signoff-07 |
-| Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +836.4 ps | signoff-07 |
-| `clk` insertion at SS / TT / FF, skew at SS | equal to 1.2 | 284.6 / 217.6 / 182.4 ps, 36.7 ps, as 1.2 | signoff-07 |
-| Spares | release 1.2 frozen, tie nets only | 1,963 cells added, 0 removed, resized or moved, 151 tie nets routed | signoff-07 |
-| Spare distance | 95% within 25 um, all within 50 um, every region | band 99.9% (worst 26.9 um), channels and sensor 100% (worst 24.6 um) | signoff-07 |
-| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met, port registers 19.9 ps from the mean | signoff-07 |
-| Throughput | 16 LLRs a cycle | 16.0 | signoff-07 |
-| Size | about 48,000 cells | 34,240 synthesized, 46,917 placed with spares | signoff-07 |
-| SLVT share | at most 32% of cells | 13.12% | signoff-07 |
-| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um, 50.0%, aspect 1.88 | signoff-07 |
-| Sensor keep-out, cells / clock cells / spares | 8 um / 15 um / 15 um | 15.02 um / 15.22 um / 15.80 um | signoff-07 |
-| Static IR, VDD / VSS / VDDS | 3% / 3% / 2% | 1.60% / 2.37% / 0.10% (estimates) | signoff-07 |
-| Layers, DRC, LVS | M1 to M7 signal, clean | met, 0 markers, LVS by metal tracing | signoff-07 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-07 |
-| Scan | full scan, chains by clock | 18 chains shifted clean, spare flops on no chain | signoff-07 |
-| Power at TT, workload | reported | 157.68 mW, 2.318 mW leakage (estimates) | signoff-07 |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0, within 1 ps of 1.3 | +88.8 ps, as 1.3 | signoff-09 |
+| Hold at FF and SS, both modes | >= +5 ps, within 1 ps of 1.3 | +11.9 ps and +31.9 ps, as 1.3 | signoff-09 |
+| Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +836.4 ps; the patch path +1,589.1 ps setup at SS, +73.6 ps hold at FF | signoff-09 |
+| `clk` and `clk_ring` arrival at SS / TT / FF, skew | equal to signoff-07 | `clk` 284.6 / 217.6 / 182.4 ps, `clk_ring` 111.0 / 86.2 / 73.0 ps, skew 36.7 ps, each equal | signoff-09 |
+| Metal-only change | no cell changed, fill included; M4 to M9 held | 0 cells added, removed, resized or moved; 8 nets rerouted, as stated; M1 to M3, V1, V2 changed | signoff-09 |
+| Spare distance, complete groups only | 95% within 25 um, all within 50 um, every region | band 99.8% (worst 32.0 um), channels and sensor 100% (worst 24.6 um); 150 of 151 groups complete | signoff-09 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met, port registers 19.9 ps from the mean | signoff-09 |
+| Throughput | 16 LLRs a cycle | 16.0 | signoff-09 |
+| Size | about 48,000 cells | 34,340 synthesized, 46,917 placed with spares | signoff-09 |
+| SLVT share | at most 32% of cells | 13.12% | signoff-09 |
+| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um, 50.0%, aspect 1.88 | signoff-09 |
+| Sensor keep-out, cells / clock cells / spares | 8 um / 15 um / 15 um | 15.02 um / 15.22 um / 15.80 um | signoff-09 (spares: signoff-07) |
+| Static IR, worst rail / VDDS | 3% / 2% | 2.37% / 0.10% (estimates) | signoff-09 |
+| Layers, DRC, LVS | M1 to M7 signal, clean | met, 0 markers in the router's check of the whole layout, every changed shape in sign-off's DRC sample, LVS by metal tracing; antenna not applicable (the kit has no antenna rules) | signoff-09 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-09 |
+| Scan | full scan, chains by clock | 18 chains shifted clean, spare flops on no chain | signoff-09 |
+| Power at TT, workload | reported | 157.68 mW, 2.318 mW leakage (estimates) | signoff-09 |
 
 SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path, the SRAM power and the IR drops are estimates.
-The sensor is an abstract model. Coverage and planted faults are those of
-release 1.2's patched copy (signoff-06), whose function release 1.3 keeps.
+The sensor is an abstract model.
 
 What was run and what was not is in each release's record
-([1.3](runs/release-1.3.rst), [1.2](runs/release-1.2.rst),
-[1.1](runs/release-1.1.rst), [1.0](runs/release-1.0.rst)) and the
-[Runs](runs/README.rst) table. The router's timer reads paths up to 136 ps
-worse than sign-off because of its sign-off aim (run timers-01); sign-off's
-reading gates a metal-only change.
+([1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
+[1.2](runs/release-1.2.rst), [1.1](runs/release-1.1.rst),
+[1.0](runs/release-1.0.rst)) and the [Runs](runs/README.rst) table. The
+router's timer reads paths up to 136 ps worse than sign-off because of its
+sign-off aim (run timers-01); sign-off's reading gates a metal-only change.
 
 ## Open items
 
@@ -77,13 +81,22 @@ reading gates a metal-only change.
 
 Also open or weak:
 
+- Release 1.4's hand-off timing models move the `ring_in` setup arcs by up to
+  106 ps at SS, because the count bits now reach `taken` through the spare;
+  sign-off keeps +1.59 ns of slack on them. Re-time the ring links with the
+  new models.
+- Release 1.3's timing models moved by up to 12.6 ps against 1.2's through
+  the router's crosstalk estimate, which reacts to the tie nets' parasitics
+  near 12 output paths (release 1.4 record, "Timing model moves"); how the
+  estimate finds those neighbours was not traced.
+- With `band_r3c09` in use, 86 band cells lie more than 25 um from a complete
+  group (worst 32.0 um).
+- The bench's broadcast test shares a run with the sensor test, since
+  sign-off takes at most twelve runs; no mutant drawn landed on the new take
+  condition, and four of the broadcast test's own checks were never seen to
+  fail.
 - A spare flip-flop lies a median 29.8 um and at worst 121.9 um from the
   nearest ungated `clk` leaf net, since only 99 leaf nets are ungated.
-- 38 band cells lie more than 25 um from a group (worst 26.9 um), in the
-  crowded middle of the band where groups moved for free M2 tracks.
-- The hand-off timing models of release 1.3 move by up to 12.6 ps against
-  1.2's through the router's crosstalk estimate; the cause was not traced
-  further, and sign-off's timing did not move.
 - The router moves held wires under `dont_touch`, so tie nets are routed in a
   scratch copy with held nets as special wiring; that copy reports 842
   markers between held wires, drawn out there, and only the spliced layout's
@@ -113,6 +126,7 @@ never committed, so that every release build starts empty.
 | 1.1 | d21868b | `make signoff` (signoff-03). At 3f4238b, `make synth` and `make final` give the same DEF (md5 c7a37629) | `signoff/galax_harq.toml` |
 | 1.2 | 3f4238b | `make signoff` builds release 1.1, then the patched copy, the ECO (DEF md5 cb280c86) and its views | `signoff/galax_harq_eco.toml` |
 | 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
+| 1.4 | 17f8607 | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 17f8607 releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
 
 The release verdict is `signoff run CONFIG --release` on the same build, from
 a checkout beside the locked files so that the lock check is judged.
@@ -138,9 +152,14 @@ a checkout beside the locked files so that the lock check is judged.
 | `make views-diff` | release 1.2's hand-off views against release 1.1's (`VIEWS_DIFF_BASE`, `VIEWS_DIFF_NEW` for others) |
 | `make spares-plan`, `spares` | release 1.3's spare plan, stated before the stage, and the spare stages on release 1.2's layout |
 | `make spare-own-checks`, `spare-distance`, `spare-list`, `spare-picture` | release 1.3's own checks, the distance check, the spare list and map |
+| `make broadcast-copy`, `broadcast-bench`, `broadcast-model-test`, `broadcast-synth` | release 1.4's patched sources, their function checks, model tests and synthesis |
+| `make broadcast-plan`, `broadcast` | release 1.4's metal-only plan, stated before the stages, and the stages on release 1.3's layout |
+| `make broadcast-own-checks`, `broadcast-paths`, `broadcast-windows`, `broadcast-picture` | release 1.4's own checks, the patch paths in both timers, the DRC windows of the changed metal and the patch picture |
+| `make clock-arrival-compare` | a sign-off run's clock arrival figures against signoff-07's |
+| `make arc-moves` | the timing-model arcs that move between releases 1.2 and 1.3, and why |
 | `make timer-compare` | the router's timer against sign-off's on release 1.2 (run timers-01) |
 | `make patch-paths SIGNOFF_RUN=DIR`, `make eco-picture PICTURE_RUN=NAME PICTURE_SIGNOFF=DIR` | patch paths with a sign-off run's parasitics, and the patch picture |
-| `make signoff` | releases 1.1, 1.2 and 1.3 from a clean build, their sign-off runs, own checks and view comparisons |
+| `make signoff` | releases 1.1 to 1.4 from a clean build, their sign-off runs, own checks and view comparisons |
 
 Each stage is redone when the content of its inputs changes. `make ci` runs
 CI's `bash .ci/run`: the model tests and `make bench` on the RTL and the
