@@ -11,7 +11,6 @@ include tools/tools.mk
 -include flow/checks/checks.mk
 -include flow/pictures.mk
 -include eco/eco.mk
--include eco/broadcast.mk
 -include flow/spares/spares.mk
 -include flow/metal/metal.mk
 -include flow/checks/timers.mk

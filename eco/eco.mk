@@ -1,30 +1,38 @@
-# Release 1.2: patched copy of release 1.1's sources
+# Patched copies of release 1.1's sources: release 1.2's and release 1.4's
 
-ECO_BUILD := $(BUILD)/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_CONFIG := signoff/galax_harq_eco.toml
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
-ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv tests/cases/* model/*.py model/*.rst model/Makefile)
+COPY_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv tests/cases/* model/*.py model/*.rst model/Makefile)
 
-.PHONY: eco-copy eco-bench eco-bench-ci eco-model-test eco-synth
+# Rules of one copy: $(1) the target prefix, $(2) the build folder, $(3) the sign-off configuration, $(4) the patches
+define patched_copy
+.PHONY: $(1)-copy $(1)-bench $(1)-bench-ci $(1)-model-test $(1)-synth
 
-eco-copy: $(ECO_SRC)/design.json
+$(1)-copy: $(2)/src/design.json
 
-# Copy the sources, apply the patches and regenerate the cases from the patched model
-$(ECO_SRC)/design.json: $(ECO_PATCHES) eco/make_copy.py $(ECO_SOURCES)
-	python3 eco/make_copy.py --out $(ECO_SRC) $(ECO_PATCHES)
+# Copy the sources, apply the patches in order and regenerate the cases from the patched model
+$(2)/src/design.json: $(4) eco/make_copy.py $$(COPY_SOURCES)
+	python3 eco/make_copy.py --out $(2)/src $(4)
 
 # Function checks of the patched copy
-eco-bench: eco-copy
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-bench
+$(1)-bench: $(1)-copy
+	signoff run $(3) --only lock,design,bench,coverage,mutants --out $$(BUILD)/signoff/$(1)-bench
 
 # The patched copy's lock, design and bench, as CI runs them
-eco-bench-ci: eco-copy
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco-bench-ci
+$(1)-bench-ci: $(1)-copy
+	signoff run $(3) --only lock,design,bench --out $$(BUILD)/signoff/$(1)-bench-ci
 
-eco-model-test: eco-copy
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+$(1)-model-test: $(1)-copy
+	python3 -m pytest -q -p no:cacheprovider $(2)/src/model
 
-# Synthesis of the patched RTL, the reference of the routed ECO netlist's equivalence
-eco-synth: eco-copy
-	$(MAKE) synth BUILD=$(ECO_BUILD) DESIGN=$(ECO_SRC)/design.json
+# Synthesis of the patched RTL, the reference of the routed netlist's equivalence
+$(1)-synth: $(1)-copy
+	$$(MAKE) synth BUILD=$(2) DESIGN=$(2)/src/design.json
+endef
+
+# Release 1.2: an uncorrectable stored word is an erasure
+ECO_CONFIG := signoff/galax_harq_eco.toml
+$(eval $(call patched_copy,eco,$(BUILD)/eco,$(ECO_CONFIG),eco/rtl.patch eco/model.patch eco/tb.patch))
+
+# Release 1.4: the ring broadcast, on top of release 1.2's patches
+BROADCAST_CONFIG := signoff/galax_harq_broadcast.toml
+$(eval $(call patched_copy,broadcast,$(BUILD)/broadcast,$(BROADCAST_CONFIG),eco/rtl.patch eco/model.patch eco/tb.patch \
+  eco/broadcast/rtl.patch eco/broadcast/model.patch eco/broadcast/tb.patch))

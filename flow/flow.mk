@@ -126,7 +126,7 @@ spares_plan_inputs := flow/spares/plan.py flow/spares/regions.py flow/spares/def
                       $(LAYOUT_DIR)/floorplan.json
 spares_place_inputs := $(LAYOUT_DIR)/eco_erasure.odb $(LAYOUT_DIR)/eco_erasure.def $(LAYOUT_DIR)/eco_erasure.spef \
                        $(LAYOUT_DIR)/spares_plan.tcl $(SDC) $(LATE_INPUTS) $(STAGE_DIR)/eco_steps.tcl
-spares_route_inputs := $(LAYOUT_DIR)/spares_place.odb flow/spares/held_def.py flow/spares/def_file.py $(LATE_INPUTS)
+spares_route_inputs := $(LAYOUT_DIR)/spares_place.odb $(STAGE_DIR)/eco_steps.tcl flow/spares/held_def.py flow/spares/def_file.py $(LATE_INPUTS)
 spares_inputs := $(LAYOUT_DIR)/spares_route.odb $(LAYOUT_DIR)/spares_plan.tcl $(LAYOUT_DIR)/eco_erasure.def \
                  flow/spares/routing_diff.py flow/spares/def_file.py $(SDC) $(LATE_INPUTS) $(STAGE_DIR)/eco_steps.tcl
 

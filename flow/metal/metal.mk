@@ -3,11 +3,12 @@
 METAL_PATCH := flow/metal/broadcast.json
 METAL_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 METAL_SCRIPTS := flow/metal/plan.py flow/metal/wiring.py flow/spares/def_file.py
+METAL_STAGE_INPUTS := $(METAL_SCRIPTS) $(STAGE_DIR)/eco_steps.tcl
 
 broadcast_route_inputs := $(LAYOUT_DIR)/broadcast_plan.json $(LAYOUT_DIR)/broadcast_pruned.def flow/spares/held_def.py \
-                          $(METAL_SCRIPTS) $(LATE_INPUTS)
+                          $(METAL_STAGE_INPUTS) $(LATE_INPUTS)
 broadcast_inputs := $(LAYOUT_DIR)/broadcast_route.odb $(LAYOUT_DIR)/broadcast_plan.json $(LAYOUT_DIR)/spares.def \
-                    flow/spares/routing_diff.py $(METAL_SCRIPTS) $(SDC) $(LATE_INPUTS)
+                    flow/spares/routing_diff.py $(METAL_STAGE_INPUTS) $(SDC) $(LATE_INPUTS)
 
 .PHONY: broadcast broadcast-plan broadcast-windows
 .SECONDARY: $(foreach stage,broadcast_route broadcast,$(LAYOUT_DIR)/$(stage).odb $(LAYOUT_DIR)/$(stage).def)

@@ -34,15 +34,9 @@ if {$spares != [llength $spare_cells]} {
 }
 stage_message "$spares spares and [llength $spare_tie_nets] routed tie nets"
 
-# Fill the rest of the gaps. A DEF carries no global connection rules, so they are set again as the grid stage sets
-# them.
+# Fill the rest of the gaps and connect the supplies
 filler_placement -prefix FILLER_SPARE_ $filler_masters
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-add_global_connection -net VDDS -inst_pattern {^u_sensor$} -pin_pattern {^VDDS$} -power
-global_connect
-check_supplies
-check_placement -verbose
+connect_supplies
 
 # Check antennas and wiring
 set markers [routing_markers]
@@ -61,15 +55,5 @@ exec python3 flow/spares/routing_diff.py --base $layout_dir/eco_erasure.def --ne
   --nets $layout_dir/spares.tie_nets --layers M1 M2 M3 --removed $filler_file --added spare_* FILLER_SPARE_* >@ stdout
 file delete $layout_dir/$stage.check.def
 
-save_stage
-write_verilog $layout_dir/$stage.v
-write_sdc $layout_dir/$stage.sdc
-
-# Time the extracted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/$stage.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/$stage.spef
-}
-report_corner_summary "on the extracted layout with the spares"
-report_tns -min
+# Save, extract and time the layout
+save_extracted "on the extracted layout with the spares"
