@@ -332,6 +332,21 @@ spare list of the views names the spare in use and its nets::
 
     spare_band_r3c09_oai22  OAI22x1_ASAP7_75t_L  LVT  ...  band_r3c09  band  -  -  -  _23469_ eco_broadcast_skip net14415 net5836
 
+Shared stage steps after the run
+--------------------------------
+
+After signoff-09, commit 9280a4b moved the scratch route, the supply
+connection and the save-and-extract steps that the spare and broadcast stages
+repeated into ``flow/stages/eco_steps.tcl``, had the broadcast stage use the
+shared antenna and marker step, and wrote the make rules of the two patched
+copies once, as a template in ``eco/eco.mk``. The ECO, spare and broadcast
+stages ran again in the working build because their inputs' content changed,
+and every output came out the same: ECO DEF cb280c86, spare DEF c65e3a0e,
+broadcast DEF 5d1291dd, and the spare and broadcast netlists and SPEF files,
+file for file. The spare plan did not run again, since none of its inputs
+changed. The only difference is the broadcast stage's log, which now runs the
+antenna check too and says that the kit has no antenna rules.
+
 Views
 -----
 

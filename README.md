@@ -23,7 +23,7 @@ in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
-**Release 1.4, commit 17f8607, signed off in the working build (run
+**Release 1.4, commit 9280a4b, signed off in the working build (run
 signoff-09).** It adds a broadcast to the control ring: a frame whose hop
 count lies in 0x80 to 0xBF is taken by every slice (interface specification,
 section "Broadcast"). The change is made in metal alone on release 1.3's
@@ -32,8 +32,10 @@ layout with one spare OAI22, and no cell is added, removed, moved or resized
 PASS with `--record` (31 checks). Its own checks passed 10 of 11 in one run;
 the eleventh, the patch path report, failed on a message filter that the
 stand-alone timer lacks, and passed on its own once the filter was dropped
-(17f8607). The rebuild of all
-four releases from a clean clone of 17f8607 is run signoff-10 (see the
+(17f8607). Commit 9280a4b then shared the
+stages' scratch route and save steps, and the working build came out byte for
+byte the same for releases 1.2, 1.3 and 1.4. The rebuild of all four releases
+from a clean clone of 9280a4b is run signoff-10 (see the
 [release record](runs/release-1.4.rst)).
 
 | Target | Required | Release 1.4 | Run |
@@ -126,7 +128,7 @@ never committed, so that every release build starts empty.
 | 1.1 | d21868b | `make signoff` (signoff-03). At 3f4238b, `make synth` and `make final` give the same DEF (md5 c7a37629) | `signoff/galax_harq.toml` |
 | 1.2 | 3f4238b | `make signoff` builds release 1.1, then the patched copy, the ECO (DEF md5 cb280c86) and its views | `signoff/galax_harq_eco.toml` |
 | 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
-| 1.4 | 17f8607 | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 17f8607 releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
+| 1.4 | 9280a4b | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 9280a4b releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
 
 The release verdict is `signoff run CONFIG --release` on the same build, from
 a checkout beside the locked files so that the lock check is judged.
