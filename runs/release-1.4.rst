@@ -658,3 +658,81 @@ Not run or weak in the measurement
   (seen on release 1.1's views against release 1.3's).
 * Sign-off's timer was not run here. That sign-off's timing did not move is
   taken from the release 1.3 record.
+
+Checks seen to fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - the plan and the route stage's base check
+     - release 1.3's spare DEF with one byte of the die area changed
+     - both stopped on the md5 (above)
+   * - the plan's spare rule
+     - a patch that lists the group's spare flip-flop
+     - ``FAIL spare_band_r3c09_flop is a spare flip-flop, which this change may not use``
+   * - the stage's comparison (``routing_diff.py --plan``)
+     - the plan with one of ``_37184_``'s three stub shapes left out
+     - ``FAIL _37184_ lost 3 shapes where the plan states 2``
+   * - the same
+     - the plan without ``net5836``
+     - ``FAIL 1 nets outside the plan changed or were lost, such as ['net5836']``
+   * - the same
+     - M3 not allowed for added wiring
+     - ``FAIL _23469_ gained wiring on ['M3', 'V2']``
+   * - the clock arrival comparison
+     - signoff-07's figures with ``clk``'s TT arrival moved by 1 ps
+     - ``FAIL 1 figures differ from signoff-07``
+   * - the spare distance check
+     - release 1.4's DEF without chan3's groups
+     - ``FAIL chan3: 5.2% of 743 logic cells within 25 um, worst 71.52 um``
+   * - the scan shift check
+     - a spare flip-flop renamed as a flop of the design
+     - ``FAIL 1 scan flip-flops are on no listed chain``
+   * - the DRC window list
+     - a run folder without window files
+     - ``FAIL no window GDS in .../drc``
+   * - the patch path report
+     - a spare name that is not in the netlist
+     - ``broadcast paths: no cell spare_band_r3c09_none``
+   * - the bench
+     - the planted faults: the release 1.3 take rule, and bit 7 alone
+     - both caught (signoff-09)
+   * - the reference model's broadcast tests
+     - the release 1.3 rule and bit 7 alone as the take rule, and pacing
+       from the last reply
+     - each fails on its known checks
+
+Not run, or weak
+----------------
+
+* The patch uses one spare gate where two to four were expected, because the
+  three terms the new rule needs already exist as nets; the OR5's three
+  count inputs all move to the new net.
+* Each link ends on the nearest pin of its net, not on the nearest point of
+  its wire, so a link is 8 to 11 um long where a wire of the same net may pass
+  closer.
+* The scratch route reports markers between held wires and at each link's
+  end (848); only the check of the whole merged layout judges the real
+  geometry.
+* The plan's check that a net stays joined after its stub goes was not seen
+  to fail on a bad input.
+* The bench's broadcast test shares a run with the sensor test, since sign-off
+  takes at most twelve runs. None of the mutants drawn landed on the new take
+  condition, and four of the broadcast test's own checks were never seen to
+  fail: a broadcast write that lands after an earlier one was dropped, the
+  ``COLLECT`` reply at a count that is passed on (a guard of the bench's own
+  monitor), and the two self-checks of the ring reset stimulus.
+* The model's time is one step a frame, and it models no ring reset; the
+  multi-node behaviour (the last node's reply, the pacing) is checked in the
+  model alone, since the bench has one slice.
+* The ``ring_in`` setup arcs of the hand-off models grow by up to 106 ps; the
+  ring links must be timed again with the new models.
+* 86 band cells now lie more than 25 um from a complete group (worst 32.0 um).
+* The sign-off DRC deck sampled 255 of 1,274 windows; every changed shape was
+  in the sample, which need not hold for another seed.
+* Antenna is not applicable on this kit.
+* Release 1.0 (853c1cb) was not rebuilt.
