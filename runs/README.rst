@@ -308,6 +308,20 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 46,917
      - 7,621
+   * - signoff-10
+     - clean clone of 9280a4b beside the locked files, ``make signoff``;
+       then ``--release`` on each configuration
+     - releases 1.1 to 1.4 rebuilt (DEF md5 c7a37629, cb280c86, c65e3a0e,
+       5d1291dd), views, full sign-off and own checks of each: SIGNOFF PASS
+       30, 32, 31 and 32 checks, own checks 5, 7, 8 and 11 of 11;
+       ``--release`` SIGNOFF PASS on all four
+     - +88.8
+     - 0
+     - +11.9
+     - 8 nets rerouted, as stated (release 1.4)
+     - 0
+     - 46,917
+     - 7,621
 
 Records
 -------

@@ -659,6 +659,49 @@ Not run or weak in the measurement
 * Sign-off's timer was not run here. That sign-off's timing did not move is
   taken from the release 1.3 record.
 
+Release run
+-----------
+
+Run signoff-10: a clean clone of 9280a4b beside the locked files, ``build/``
+linked to an empty folder, ``make signoff`` (148 minutes on 15 cores). It
+rebuilt releases 1.1 to 1.4 from the RTL, byte for byte the layouts named
+above:
+
+.. code-block:: text
+
+    final.def        c7a37629   (release 1.1)
+    eco_erasure.def  cb280c86   (release 1.2)
+    spares.def       c65e3a0e   (release 1.3)
+    broadcast.def    5d1291dd   (release 1.4), broadcast synthesis netlist 0decdb3e as in the working build
+    SIGNOFF PASS galax_harq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS galax_harq_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS galax_harq_spares: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS galax_harq_broadcast: 32 passed; not applicable: antenna, levels
+    own checks: 5, 7, 8 and 11 passed, 0 failed
+    views check: 18 passed, 0 failed (each release); views compare: 7 passed, 0 failed (each release)
+    views diff: PASS (1.2 against 1.1, 1.3 against 1.2, 1.4 against 1.3)
+
+Release 1.4's sign-off compared its figures with signoff-09's record rows
+(32 checks, the record item among them), and its own checks, the patch path
+report included, passed 11 of 11 in one run, with the same patch slacks, the
+same clock arrival figures and the same DRC window list as signoff-09.
+
+``signoff run CONFIG --release`` on the same build, each with its own
+``--out``::
+
+    SIGNOFF PASS galax_harq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS galax_harq_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS galax_harq_spares: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS galax_harq_broadcast: 32 passed; not applicable: antenna, levels
+
+A first ``--release`` run of the broadcast configuration, started while
+``make signoff`` ran its own sign-off of the same configuration, was killed
+by the kernel for want of memory (two runs at the LVS step); it was run again
+alone once ``make signoff`` had ended.
+
+CI (``bash .ci/run`` from a clean clone of 9280a4b with an empty home folder)
+passed 12 of 12 steps, among them the broadcast copy's model tests and bench.
+
 Checks seen to fail
 -------------------
 

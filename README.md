@@ -23,40 +23,36 @@ in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
-**Release 1.4, commit 9280a4b, signed off in the working build (run
-signoff-09).** It adds a broadcast to the control ring: a frame whose hop
-count lies in 0x80 to 0xBF is taken by every slice (interface specification,
-section "Broadcast"). The change is made in metal alone on release 1.3's
-layout with one spare OAI22, and no cell is added, removed, moved or resized
-(plan, section "Release 1.4: ring broadcast"). Run signoff-09 gave SIGNOFF
-PASS with `--record` (31 checks). Its own checks passed 10 of 11 in one run;
-the eleventh, the patch path report, failed on a message filter that the
-stand-alone timer lacks, and passed on its own once the filter was dropped
-(17f8607). Commit 9280a4b then shared the
-stages' scratch route and save steps, and the working build came out byte for
-byte the same for releases 1.2, 1.3 and 1.4. The rebuild of all four releases
-from a clean clone of 9280a4b is run signoff-10 (see the
-[release record](runs/release-1.4.rst)).
+**Release 1.4, commit 9280a4b, signed off.** It adds a broadcast to the
+control ring: a frame whose hop count lies in 0x80 to 0xBF is taken by every
+slice (interface specification, section "Broadcast"). The change is made in
+metal alone on release 1.3's layout with one spare OAI22, and no cell is
+added, removed, moved or resized (plan, section "Release 1.4: ring
+broadcast"). Run signoff-09 recorded its figures (`--record`, SIGNOFF PASS).
+`make signoff` on a clean clone of 9280a4b (run signoff-10) rebuilt releases
+1.1 to 1.4 byte for byte and gave SIGNOFF PASS on each (30, 32, 31 and 32
+checks), with own checks 5, 7, 8 and 11 of 11; `--release` gave SIGNOFF PASS
+on all four on the same build.
 
 | Target | Required | Release 1.4 | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0, within 1 ps of 1.3 | +88.8 ps, as 1.3 | signoff-09 |
-| Hold at FF and SS, both modes | >= +5 ps, within 1 ps of 1.3 | +11.9 ps and +31.9 ps, as 1.3 | signoff-09 |
-| Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +836.4 ps; the patch path +1,589.1 ps setup at SS, +73.6 ps hold at FF | signoff-09 |
-| `clk` and `clk_ring` arrival at SS / TT / FF, skew | equal to signoff-07 | `clk` 284.6 / 217.6 / 182.4 ps, `clk_ring` 111.0 / 86.2 / 73.0 ps, skew 36.7 ps, each equal | signoff-09 |
-| Metal-only change | no cell changed, fill included; M4 to M9 held | 0 cells added, removed, resized or moved; 8 nets rerouted, as stated; M1 to M3, V1, V2 changed | signoff-09 |
-| Spare distance, complete groups only | 95% within 25 um, all within 50 um, every region | band 99.8% (worst 32.0 um), channels and sensor 100% (worst 24.6 um); 150 of 151 groups complete | signoff-09 |
-| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met, port registers 19.9 ps from the mean | signoff-09 |
-| Throughput | 16 LLRs a cycle | 16.0 | signoff-09 |
-| Size | about 48,000 cells | 34,340 synthesized, 46,917 placed with spares | signoff-09 |
-| SLVT share | at most 32% of cells | 13.12% | signoff-09 |
-| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um, 50.0%, aspect 1.88 | signoff-09 |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0, within 1 ps of 1.3 | +88.8 ps, as 1.3 | signoff-09, signoff-10 |
+| Hold at FF and SS, both modes | >= +5 ps, within 1 ps of 1.3 | +11.9 ps and +31.9 ps, as 1.3 | signoff-09, signoff-10 |
+| Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +836.4 ps; the patch path +1,589.1 ps setup at SS, +73.6 ps hold at FF | signoff-09, signoff-10 |
+| `clk` and `clk_ring` arrival at SS / TT / FF, skew | equal to signoff-07 | `clk` 284.6 / 217.6 / 182.4 ps, `clk_ring` 111.0 / 86.2 / 73.0 ps, skew 36.7 ps, each equal | signoff-09, signoff-10 |
+| Metal-only change | no cell changed, fill included; M4 to M9 held | 0 cells added, removed, resized or moved; 8 nets rerouted, as stated; M1 to M3, V1, V2 changed | signoff-09, signoff-10 |
+| Spare distance, complete groups only | 95% within 25 um, all within 50 um, every region | band 99.8% (worst 32.0 um), channels and sensor 100% (worst 24.6 um); 150 of 151 groups complete | signoff-09, signoff-10 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met, port registers 19.9 ps from the mean | signoff-09, signoff-10 |
+| Throughput | 16 LLRs a cycle | 16.0 | signoff-09, signoff-10 |
+| Size | about 48,000 cells | 34,340 synthesized, 46,917 placed with spares | signoff-09, signoff-10 |
+| SLVT share | at most 32% of cells | 13.12% | signoff-09, signoff-10 |
+| Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um, 50.0%, aspect 1.88 | signoff-09, signoff-10 |
 | Sensor keep-out, cells / clock cells / spares | 8 um / 15 um / 15 um | 15.02 um / 15.22 um / 15.80 um | signoff-09 (spares: signoff-07) |
-| Static IR, worst rail / VDDS | 3% / 2% | 2.37% / 0.10% (estimates) | signoff-09 |
-| Layers, DRC, LVS | M1 to M7 signal, clean | met, 0 markers in the router's check of the whole layout, every changed shape in sign-off's DRC sample, LVS by metal tracing; antenna not applicable (the kit has no antenna rules) | signoff-09 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-09 |
-| Scan | full scan, chains by clock | 18 chains shifted clean, spare flops on no chain | signoff-09 |
-| Power at TT, workload | reported | 157.68 mW, 2.318 mW leakage (estimates) | signoff-09 |
+| Static IR, worst rail / VDDS | 3% / 2% | 2.37% / 0.10% (estimates) | signoff-09, signoff-10 |
+| Layers, DRC, LVS | M1 to M7 signal, clean | met, 0 markers in the router's check of the whole layout, every changed shape in sign-off's DRC sample, LVS by metal tracing; antenna not applicable (the kit has no antenna rules) | signoff-09, signoff-10 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-09, signoff-10 |
+| Scan | full scan, chains by clock | 18 chains shifted clean, spare flops on no chain | signoff-09, signoff-10 |
+| Power at TT, workload | reported | 157.68 mW, 2.318 mW leakage (estimates) | signoff-09, signoff-10 |
 
 SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path, the SRAM power and the IR drops are estimates.
