@@ -175,10 +175,6 @@ def pruned(args):
     """The base with each stub taken off, the moved pins on their new nets and each link as an unrouted net."""
     plan = json.loads(Path(args.json).read_text())
     head, statements, tail = def_file.split(args.def_path, "NETS")
-    moved = {}
-    for name, entry in plan["nets"].items():
-        for pin in entry["pins_added"]:
-            moved[tuple(pin.split("/"))] = name
     for name, entry in plan["nets"].items():
         if entry["new"]:
             continue
@@ -225,6 +221,7 @@ def merge(args):
     """Each routed link folded into the net it joins: its spare pin and wiring added, the near pin back."""
     plan = json.loads(Path(args.json).read_text())
     head, statements, tail = def_file.split(args.def_path, "NETS")
+    base = def_file.statements(plan["base"], "NETS")
     for link, name in plan["links"].items():
         if link not in statements or "+ ROUTED" not in statements[link]:
             fail(f"link {link} is missing or not routed in {args.def_path}")
@@ -235,8 +232,7 @@ def merge(args):
         spare = tuple(entry["link"]["from"].split("/"))
         if set(wiring.connections(link_head)) != {near, spare}:
             fail(f"link {link} joins {wiring.connections(link_head)}")
-        original = def_file.statements(plan["base"], "NETS")[name]
-        order = [pin for pin in wiring.connections(wiring.split_wiring(original)[0]) if pin not in
+        order = [pin for pin in wiring.connections(wiring.split_wiring(base[name])[0]) if pin not in
                  {tuple(pin.split("/")) for pin in entry["pins_removed"]}]
         net_head = join_pins(net_head, set(wiring.connections(net_head)), order + [spare])
         statements[name] = wiring.join_statement(net_head, net_elements + link_elements)
