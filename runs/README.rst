@@ -295,6 +295,17 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - -
      - -
      - -
+   * - broadcast-01
+     - 0ce8ebf's working build, the same layout as signoff-09
+     - release 1.4: first full sign-off, without ``--record``: SIGNOFF FAIL
+       on the record item alone (no row yet); every other check passed
+     - +88.8
+     - 0
+     - +11.9
+     - 8 nets rerouted
+     - 0
+     - 46,917
+     - 7,621
    * - signoff-09
      - 0ce8ebf (``make broadcast`` first run in the working tree, after the
        shared readers rebuilt releases 1.2 and 1.3 byte for byte)

@@ -184,8 +184,8 @@ Sign-off
 
 Run signoff-09, ``signoff run signoff/galax_harq_broadcast.toml --record`` on
 the working build at 0ce8ebf: ``SIGNOFF PASS galax_harq_broadcast: 31 passed;
-not applicable: antenna, levels, record``. A run before it, without
-``--record``, failed only the record item, which had no row yet. Both planted
+not applicable: antenna, levels, record``. A run before it (broadcast-01),
+without ``--record``, failed only the record item, which had no row yet. Both planted
 faults were caught by the bench::
 
     take_on_bit_seven: caught by bench:run/test=ring: ... STATUS0 40 has OVERFLOW or FRAME_ERROR set
