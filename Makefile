@@ -5,6 +5,8 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/galax_harq.toml
 
+include flow/grade.mk
+
 include tools/tools.mk
 -include tools/synth.mk
 -include flow/flow.mk
@@ -14,6 +16,7 @@ include tools/tools.mk
 -include flow/spares/spares.mk
 -include flow/metal/metal.mk
 -include flow/checks/timers.mk
+-include flow/checks/judge.mk
 
 .PHONY: help model cases model-test bench signoff ci
 

@@ -12,6 +12,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # Inputs from synthesis and the sensor views
 NETLIST ?= $(BUILD)/synth/galax_harq.v
 SDC ?= constraints/galax_harq_func.sdc
+FUNC_SDC ?= constraints/galax_harq_func.sdc
 SENSOR_LEF ?= views/pvt_sensor.lef
 SENSOR_LIB ?= views/pvt_sensor_slow.lib
 PNR_HOOKS ?= tools/pnr_hooks.tcl
@@ -57,7 +58,7 @@ layout-check: $(LAYOUT_DIR)/detail_place.odb
 layout-picture: $(LAYOUT_DIR)/detail_place.png
 
 layout-early: $(LAYOUT_DIR)/detail_place.odb
-	signoff run signoff/galax_harq.toml --early $(LAYOUT_DIR)/detail_place.def
+	signoff run $(CONFIG) --early $(LAYOUT_DIR)/detail_place.def
 
 # A stage is redone when the content of what it reads changes, whatever the file dates say.
 .SECONDEXPANSION:
@@ -106,13 +107,17 @@ PNR_CLOSING_HOOKS ?= tools/pnr_closing.tcl
 PYTHON_EXE ?= python3
 HOLD_MARGIN ?= 5
 ECO_SPEF_DIR ?= $(BUILD)/signoff/galax_harq/parasitics
-export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR HOLD_MARGIN
+# The stage that the clock tree starts from: the placement repair, or a stage that the grade puts behind it
+CTS_START ?= place_repair
+export SENSOR_FAST_LIB SENSOR_TYPICAL_LIB PNR_CLOSING_HOOKS ECO_SPEF_DIR HOLD_MARGIN CTS_START
 
-LATE_STAGES := place_repair cts scan_restitch cts_repair global_route fill detail_route final eco eco_erasure spares_place spares_route spares
+LATE_STAGES := place_repair spares_early cts scan_restitch cts_repair global_route fill detail_route final eco eco_erasure spares_place spares_route spares
 LATE_INPUTS := $(STAGE_DIR)/corners.tcl $(SENSOR_FAST_LIB) $(SENSOR_TYPICAL_LIB) $(wildcard $(PNR_CLOSING_HOOKS))
 
 place_repair_inputs := $(LAYOUT_DIR)/detail_place.odb $(SDC) $(LATE_INPUTS)
-cts_inputs := $(LAYOUT_DIR)/place_repair.odb $(SDC) $(LATE_INPUTS)
+spares_early_inputs := $(LAYOUT_DIR)/place_repair.odb $(LAYOUT_DIR)/place_repair.def $(LAYOUT_DIR)/spares_early_plan.tcl $(SDC) \
+                       $(LATE_INPUTS) $(STAGE_DIR)/eco_steps.tcl
+cts_inputs := $(LAYOUT_DIR)/$(CTS_START).odb $(SDC) $(LATE_INPUTS)
 scan_restitch_inputs := $(LAYOUT_DIR)/cts.odb $(SDC) $(LATE_INPUTS) flow/scan/restitch.tcl
 cts_repair_inputs := $(LAYOUT_DIR)/scan_restitch.odb $(SDC) $(LATE_INPUTS)
 global_route_inputs := $(LAYOUT_DIR)/cts_repair.odb $(SDC) $(LATE_INPUTS)
@@ -203,7 +208,7 @@ HOLD_DIR := $(LAYOUT_DIR)/reports/hold
 hold-paths: $(LAYOUT_DIR)/scan_restitch.odb flow/checks/hold_paths.tcl flow/checks/hold_paths.py
 	mkdir -p $(HOLD_DIR)
 	set -o pipefail; for stage in cts scan_restitch; do for mode in func shift; do \
-	  HOLD_STAGE=$$stage HOLD_CORNER=fast HOLD_WINDOW=0 SDC=constraints/galax_harq_$$mode.sdc HOLD_REPORT=$(HOLD_DIR)/$$stage.$$mode.rpt \
+	  HOLD_STAGE=$$stage HOLD_CORNER=fast HOLD_WINDOW=0 SDC=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo constraints/galax_harq_$$mode.sdc ) HOLD_REPORT=$(HOLD_DIR)/$$stage.$$mode.rpt \
 	    $(PNR_RUN) -threads $(LAYOUT_THREADS) flow/checks/hold_paths.tcl > $(HOLD_DIR)/$$stage.$$mode.log 2>&1 || exit 1; \
 	done; done
 	set -o pipefail; python3 flow/checks/hold_paths.py $(foreach stage,cts scan_restitch,$(foreach mode,func shift,$(HOLD_DIR)/$(stage).$(mode).rpt)) \
@@ -246,9 +251,9 @@ VIEW_RUN = VIEW_DIR=$(VIEW_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) VIEW_STAGE=$(VIEW
 views: $(VIEW_FILES)
 
 # Stop if a driving cell is left, because the timing model would count its delay into every arc
-$(VIEW_TIMING_SDC): constraints/galax_harq_func.sdc constraints/galax_harq_common.sdc
+$(VIEW_TIMING_SDC): $(FUNC_SDC) constraints/galax_harq_common.sdc
 	mkdir -p $(@D)
-	cp constraints/galax_harq_func.sdc $@
+	cp $(FUNC_SDC) $@
 	grep -v '^\s*set_driving_cell' constraints/galax_harq_common.sdc > $(@D)/galax_harq_common.sdc
 	! grep -n 'set_driving_cell' $(@D)/galax_harq_common.sdc
 
@@ -261,9 +266,11 @@ $(VIEW_WORK_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq_
 	@test -f $@
 
 # Constraints of one mode as the router resolves them, from the committed constraints
-$(VIEW_DIR)/galax_harq_%.sdc: constraints/galax_harq_%.sdc constraints/galax_harq_common.sdc $(VIEW_DIR)/galax_harq_slow.spef \
+# The grade's functional constraints are written under the base's name, so that both grades hand over the same files
+VIEW_MODE_SDC = $(if $(filter func,$*),$(FUNC_SDC),constraints/galax_harq_$*.sdc)
+$(VIEW_DIR)/galax_harq_%.sdc: $$(VIEW_MODE_SDC) constraints/galax_harq_common.sdc $(VIEW_DIR)/galax_harq_slow.spef \
     flow/views_sdc.tcl $(COMMON_INPUTS) $(LATE_INPUTS) | $(LOG_DIR)
-	set -o pipefail; VIEW_MODE=$* SDC=$< $(VIEW_RUN) flow/views_sdc.tcl 2>&1 | tee $(LOG_DIR)/views_$*_sdc.log
+	set -o pipefail; VIEW_MODE=$* SDC=$(VIEW_MODE_SDC) $(VIEW_RUN) flow/views_sdc.tcl 2>&1 | tee $(LOG_DIR)/views_$*_sdc.log
 
 $(VIEW_DIR)/galax_harq.lef: $(VIEW_WORK_DIR)/galax_harq.lef flow/views_lef.py $(BUMP_FILES) | $(LOG_DIR)
 	set -o pipefail; $(PYTHON_EXE) flow/views_lef.py --abstract $< --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -4,7 +4,7 @@ set stage cts
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-open_corner_stage place_repair
+open_corner_stage $::env(CTS_START)
 read_constraints
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

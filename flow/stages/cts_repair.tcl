@@ -13,11 +13,11 @@ report_corner_summary "before repair"
 repair_design
 
 # Repair setup at the slow corner and hold at the fast one
-repair_timing -setup -verbose
+repair_timing -setup -verbose {*}[run_hook setup_options]
 repair_hold $hold_margin
 
 # Win back the setup slack that the hold cells took when they pushed their neighbours aside
-repair_timing -setup -verbose {*}[run_hook late_setup_options]
+repair_timing -setup -verbose {*}[run_hook setup_options] {*}[run_hook late_setup_options]
 
 # Legalize
 detailed_placement

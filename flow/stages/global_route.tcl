@@ -21,9 +21,9 @@ report_corner_summary "on the global routes, before repair"
 # Repair on the routes, and route again what the repair touched
 global_route -start_incremental
 repair_design
-repair_timing -setup -verbose {*}[run_hook late_setup_options]
+repair_timing -setup -verbose {*}[run_hook setup_options] {*}[run_hook late_setup_options]
 repair_hold $hold_margin
-repair_timing -setup -verbose {*}[run_hook late_setup_options]
+repair_timing -setup -verbose {*}[run_hook setup_options] {*}[run_hook late_setup_options]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report

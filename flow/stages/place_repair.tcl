@@ -18,7 +18,7 @@ repair_design
 # Repair setup at the slow corner
 estimate_parasitics -placement
 report_timing_summary "before repair"
-repair_timing -setup -verbose
+repair_timing -setup -verbose {*}[run_hook setup_options]
 
 # Legalize
 detailed_placement

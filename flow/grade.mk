@@ -1,0 +1,28 @@
+# Speed grades. GRADE=1g25 builds the 1.25 GHz grade under build/1g25: release 1.4's function (the patched copy that
+# release 1.4's equivalence uses) laid out afresh with clk at 800 ps in release 1.1's slot. Every target of the base
+# flow then works on the grade's folder, for example 'make GRADE=1g25 place'. Without GRADE nothing here changes the
+# base flow, so releases 1.1 to 1.4 rebuild as before.
+
+BASE_BUILD := build
+
+ifeq ($(GRADE),1g25)
+override BUILD := $(BASE_BUILD)/1g25
+override CONFIG := signoff/galax_harq_1g25.toml
+override DESIGN := $(BASE_BUILD)/broadcast/src/design.json
+override SYNTH_SDC := constraints/galax_harq_1g25_func.sdc
+SDC := constraints/galax_harq_1g25_func.sdc
+FUNC_SDC := constraints/galax_harq_1g25_func.sdc
+
+# The grade repairs against a reading that agrees with sign-off, with a stated setup margin (tools/pnr_hooks_1g25.tcl)
+override PNR_HOOKS := tools/pnr_hooks_1g25.tcl
+
+# Spare groups are placed after the placement repair and before the clock tree, so that the main router routes them
+CTS_START := spares_early
+SCAN_SPARE := spare_*
+ECO_SPEF_DIR := $(BUILD)/signoff/galax_harq_1g25/parasitics
+SIGNOFF_RUN := $(BUILD)/signoff/galax_harq_1g25
+CHECK_DESIGN := $(DESIGN)
+
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE): the only grade is 1g25)
+endif
