@@ -1,4 +1,5 @@
-include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.common.toml"]
+include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.modes.toml",
+           "signoff/galax_harq.common.toml"]
 design = "design.json"
 
 [files]

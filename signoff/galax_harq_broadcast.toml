@@ -1,4 +1,5 @@
-include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.common.toml"]
+include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.modes.toml",
+           "signoff/galax_harq.common.toml"]
 design = "build/broadcast/src/design.json"
 
 # Release 1.4: the ring broadcast, a metal-only change on release 1.3's spare layout

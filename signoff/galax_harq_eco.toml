@@ -1,4 +1,5 @@
-include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.common.toml"]
+include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.modes.toml",
+           "signoff/galax_harq.common.toml"]
 design = "build/eco/src/design.json"
 
 # Release 1.2: the erasure patch on release 1.1's routed layout

@@ -1,4 +1,5 @@
-include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.common.toml"]
+include = ["signoff/galax_harq.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq.modes.toml",
+           "signoff/galax_harq.common.toml"]
 design = "build/eco/src/design.json"
 
 # Release 1.3: spare cell groups on release 1.2's routed layout. The function, the patched copy and the resynthesized
