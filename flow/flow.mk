@@ -62,8 +62,8 @@ layout-early: $(LAYOUT_DIR)/detail_place.odb
 
 # A stage is redone when the content of what it reads changes, whatever the file dates say.
 .SECONDEXPANSION:
-$(HASH_DIR)/%.inputs: $$(if $$(filter plan spares_plan,$$*),,$$(STAGE_DIR)/$$*.tcl $$(COMMON_INPUTS)) $$($$*_inputs) layout-force | $(HASH_DIR)
-	@md5sum $(if $(filter plan spares_plan,$*),,$(STAGE_DIR)/$*.tcl $(COMMON_INPUTS)) $($*_inputs) > $@.new
+$(HASH_DIR)/%.inputs: $$(if $$(filter plan spares_plan spares_early_plan,$$*),,$$(STAGE_DIR)/$$*.tcl $$(COMMON_INPUTS)) $$($$*_inputs) layout-force | $(HASH_DIR)
+	@md5sum $(if $(filter plan spares_plan spares_early_plan,$*),,$(STAGE_DIR)/$*.tcl $(COMMON_INPUTS)) $($*_inputs) > $@.new
 	@echo "settings $(LAYOUT_SETTINGS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
 

@@ -19,6 +19,9 @@ override PNR_HOOKS := tools/pnr_hooks_1g25.tcl
 # Spare groups are placed after the placement repair and before the clock tree, so that the main router routes them
 CTS_START := spares_early
 SCAN_SPARE := spare_*
+SPARE_TARGETS := flow/spares/early_targets.json
+SPARE_STAGE := final
+SPARE_BASE :=
 ECO_SPEF_DIR := $(BUILD)/signoff/galax_harq_1g25/parasitics
 SIGNOFF_RUN := $(BUILD)/signoff/galax_harq_1g25
 CHECK_DESIGN := $(DESIGN)

@@ -23,6 +23,8 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 FLOP = re.compile(r"^((ASYNC_)?S?DFF|SDF)")
 THRESHOLDS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+SEQUENTIAL = re.compile(r"^(ASYNC_DFF|S?DFF|SDF|DHL|DLL|ICG)")
+CONTROL_PINS = {"CLK", "SE", "SI", "RESET", "SET"}
 ROLES = dict(regions.GROUP)
 TURNED = {"E", "W", "FE", "FW"}
 
@@ -134,6 +136,100 @@ class Design:
                     component.orient)
 
 
+class Targets:
+    """Distance limits by class of logic cell, from a targets file."""
+
+    def __init__(self, path):
+        self.path = need(path, "targets file")
+        try:
+            data = json.loads(self.path.read_text())
+        except json.JSONDecodeError as error:
+            raise Unreadable(f"{path} is no JSON: {error}")
+        if not isinstance(data, dict) or not isinstance(data.get("classes"), list) or not data["classes"]:
+            raise Unreadable(f"{path} gives no list of classes")
+        self.near_share = data.get("near_share")
+        if not isinstance(self.near_share, (int, float)) or not 0 < self.near_share <= 1:
+            raise Unreadable(f"{path}: near_share must be a number above 0 and at most 1")
+        self.plan_margin = data.get("plan_margin_um", 0.0)
+        self.classes = {}
+        self.default = None
+        for entry in data["classes"]:
+            name = entry.get("name") if isinstance(entry, dict) else None
+            if not isinstance(name, str) or not re.fullmatch(r"[a-z][a-z0-9_]*", name) or name in self.classes:
+                raise Unreadable(f"{path}: class {entry!r} needs a lower-case name of its own")
+            near, far = entry.get("near_um"), entry.get("far_um")
+            if not all(isinstance(value, (int, float)) for value in (near, far)) or not 0 < near <= far:
+                raise Unreadable(f"{path}: class {name} needs near_um and far_um with 0 < near_um <= far_um")
+            patterns = entry.get("patterns")
+            if patterns is None:
+                if self.default:
+                    raise Unreadable(f"{path}: classes {self.default} and {name} both have no patterns")
+                self.default = name
+            elif not isinstance(patterns, list) or not patterns or not all(
+                    isinstance(pattern, str) and pattern for pattern in patterns):
+                raise Unreadable(f"{path}: class {name} needs a list of name patterns")
+            self.classes[name] = {"near_um": float(near), "far_um": float(far), "patterns": patterns}
+        if self.default is None:
+            raise Unreadable(f"{path}: no class without patterns takes the remaining cells")
+        if not isinstance(self.plan_margin, (int, float)) or not 0 <= self.plan_margin < min(
+                entry["near_um"] for entry in self.classes.values()):
+            raise Unreadable(f"{path}: plan_margin_um must be at least 0 and below every near_um")
+
+    def limits(self, name):
+        entry = self.classes[name]
+        return entry["near_um"], entry["far_um"]
+
+    def describe(self):
+        return ", ".join(f"{name} {entry['near_um']:g}/{entry['far_um']:g} um" for name, entry in self.classes.items())
+
+    def classify(self, cells, nets, library):
+        """Class of each logic cell: the first class whose patterns its name matches, else the first class whose
+        named cells its output reaches through logic alone (their fan-in cone), else the class without patterns.
+        Also the number of cells that each class took by name and by cone."""
+        masters = {cell.name: cell.master for cell in cells}
+        result = {}
+        by_name = Counter()
+        for cell in cells:
+            for name, entry in self.classes.items():
+                if entry["patterns"] and any(fnmatch.fnmatchcase(clean(cell.name), pattern)
+                                             for pattern in entry["patterns"]):
+                    result[cell.name] = name
+                    by_name[name] += 1
+                    break
+        unmatched = [name for name, entry in self.classes.items() if entry["patterns"] and not by_name[name]]
+        if unmatched:
+            raise Unreadable(f"no cell name matches the patterns of {', '.join(unmatched)}")
+
+        # Link each logic cell to the drivers of its data inputs; clock, scan and reset pins lead nowhere
+        driver = {}
+        inputs = defaultdict(list)
+        for net, pins in nets.items():
+            for instance, pin in pins:
+                master = masters.get(instance)
+                if master is None:
+                    continue
+                if library.is_output(master, pin):
+                    driver[net] = instance
+                elif pin not in CONTROL_PINS:
+                    inputs[instance].append(net)
+
+        # Walk each class's fan-in cone back to registers, ports and cells that are already classed
+        by_cone = Counter()
+        for name in self.classes:
+            frontier = [cell for cell, found in result.items() if found == name]
+            while frontier:
+                for net in inputs[frontier.pop()]:
+                    source = driver.get(net)
+                    if source is None or source in result or SEQUENTIAL.match(masters[source]):
+                        continue
+                    result[source] = name
+                    by_cone[name] += 1
+                    frontier.append(source)
+        for cell in cells:
+            result.setdefault(cell.name, self.default)
+        return result, by_name, by_cone
+
+
 def group_region(group):
     if group.startswith("band_"):
         return "band"
@@ -229,8 +325,7 @@ def fill_area(design, library, region_list):
     return area
 
 
-def write_without(design, region, out):
-    """Copies the DEF without the spare cells of one region's groups, their connections and their emptied nets."""
+def region_spares(design, region):
     dropped = set()
     for cell in design.components:
         match = regions.NAME.match(cell.name)
@@ -238,6 +333,32 @@ def write_without(design, region, out):
             dropped.add(cell.name)
     if not dropped:
         raise Unreadable(f"{design.path} has no spare cell in {region}")
+    return dropped
+
+
+def class_spares(design, library, plan, targets, name):
+    """Spare cells of every group placed within the class's near distance of one of its logic cells."""
+    if name not in targets.classes:
+        raise Unreadable(f"{targets.path} has no class {name}")
+    groups, _ = spare_groups(design, library, [region for region, _ in regions.regions(plan)])
+    cells = [cell for cell in design.components if is_logic(cell, library)]
+    classes, _, _ = targets.classify(cells, design.nets, library)
+    near, _ = targets.limits(name)
+    places = [library.centre(cell) for cell in cells if classes[cell.name] == name]
+    near_groups = [group for group in groups.values() if group.place and
+                   any(abs(group.place[0] - x) + abs(group.place[1] - y) <= near for x, y in places)]
+    if not near_groups:
+        raise Unreadable(f"{design.path} has no spare group within {near:g} um of a {name} cell")
+    return {cell.name for group in near_groups for cell in group.cells.values()}, len(near_groups)
+
+
+def is_logic(cell, library):
+    return not (library.is_macro(cell.master) or PHYSICAL.match(cell.master)
+                or fnmatch.fnmatchcase(cell.name, regions.SPARE_PATTERN))
+
+
+def write_without(design, dropped, out):
+    """Copies the DEF without the given spare cells, their connections and their emptied nets."""
     emptied = {name for name, pins in design.nets.items()
                if pins and all(instance in dropped for instance, _ in pins)}
 
@@ -283,8 +404,9 @@ def write_without(design, region, out):
     return dropped, emptied
 
 
-def judge(args, design, library, plan):
-    """Sorts the cells by region, measures the distances and writes the summary."""
+def judge(args, design, library, plan, targets=None):
+    """Sorts the cells by region, measures the distances and writes the summary. With targets, each logic cell is
+    held to its class's limits and the classes are judged instead of the regions."""
     region_list = regions.regions(plan)
     region_names = [name for name, _ in region_list]
     groups, misnamed = spare_groups(design, library, region_names)
@@ -298,9 +420,7 @@ def judge(args, design, library, plan):
     logic = defaultdict(list)
     outside = []
     for cell in design.components:
-        if library.is_macro(cell.master) or PHYSICAL.match(cell.master):
-            continue
-        if fnmatch.fnmatchcase(cell.name, regions.SPARE_PATTERN):
+        if not is_logic(cell, library):
             continue
         if cell.x is None:
             raise Unreadable(f"logic cell {clean(cell.name)} is not placed")
@@ -314,18 +434,37 @@ def judge(args, design, library, plan):
     if empty:
         raise Unreadable(f"no logic cell in {', '.join(empty)}")
 
+    # Class every logic cell
+    near_share = NEAR_SHARE
+    if targets:
+        near_share = targets.near_share
+        cells = [cell for name in region_names for cell, _, _ in logic[name]]
+        classes, by_name, by_cone = targets.classify(cells, design.nets, library)
+        say(f"targets {targets.path}: {targets.describe()}, {near_share:.0%} within near")
+        for name in targets.classes:
+            count = sum(1 for found in classes.values() if found == name)
+            found = ("the rest" if name == targets.default
+                     else f"{by_name[name]} by name, {by_cone[name]} in the fan-in cone")
+            say(f"class {name}: {count} logic cells, {found}")
+        measured = []
+
     # Measure every logic cell against the complete groups
     summary = {}
     for name, box in region_list:
         within = 0
         worst = (-1.0, None, None)
         flops = 0
+        beyond = 0
         for cell, x, y in logic[name]:
             distance, group = nearest(places, x, y)
-            within += distance <= NEAR
+            near, far = targets.limits(classes[cell.name]) if targets else (NEAR, FAR)
+            within += distance <= near
+            beyond += distance > far
             flops += bool(FLOP.match(cell.master))
             if distance > worst[0]:
                 worst = (distance, cell, group)
+            if targets:
+                measured.append((classes[cell.name], name, cell, distance, group))
         count = len(logic[name])
         share = within / count
         members = sorted((group for group in groups.values() if group.region == name), key=lambda group: group.name)
@@ -344,7 +483,7 @@ def judge(args, design, library, plan):
             "worst_cell": None if worst[2] is None else clean(worst[1].name),
             "worst_cell_master": None if worst[2] is None else worst[1].master,
             "worst_cell_nearest_group": worst[2],
-            "pass": share >= NEAR_SHARE and worst[0] <= FAR,
+            "pass": share >= near_share and not beyond,
         }
     say(f"distances measured in {time.time() - started:.1f} s")
 
@@ -360,8 +499,8 @@ def judge(args, design, library, plan):
             f"({fill_outside:.3f} um2 outside the regions)")
 
     # Print the table
-    say(f"{'region':8} {'logic':>6} {'flops':>6} {'groups':>6} {'incompl':>7} {'<=25um':>7} {'worst um':>8} "
-        f"{'fill out um2':>12}  worst cell")
+    say(f"{'region':8} {'logic':>6} {'flops':>6} {'groups':>6} {'incompl':>7} {'<=near' if targets else '<=25um':>7} "
+        f"{'worst um':>8} {'fill out um2':>12}  worst cell")
     for name, row in summary.items():
         worst = "none" if row["worst_um"] is None else f"{row['worst_um']:.2f}"
         fill = f"{row['fill_removed_um2']:.3f}" if "fill_removed_um2" in row else "-"
@@ -379,7 +518,48 @@ def judge(args, design, library, plan):
         if where != group.region:
             say(f"note: {group.name} is placed in {where or 'no region'} at ({group.place[0]:.1f}, {group.place[1]:.1f})")
 
-    # Judge each region
+    # Judge each class, or else each region
+    if targets:
+        class_rows, failed = judge_classes(targets, measured, region_names)
+    else:
+        failed = judge_regions(summary)
+    if outside:
+        cell, x, y = outside[0]
+        say(f"FAIL {len(outside)} logic cells lie in no region, the first {clean(cell.name)} at ({x:.2f}, {y:.2f})")
+    if misnamed:
+        say(f"FAIL {len(misnamed)} spare cells fit no spare_<group>_<role> name of a region, the first "
+            f"{clean(misnamed[0].name)}")
+    passed = not failed and not outside and not misnamed
+    judged = f"{len(targets.classes)} classes" if targets else f"{len(summary)} regions"
+    if passed:
+        say(f"PASS every one of the {judged}")
+    elif failed:
+        say(f"FAIL {len(failed)} of {judged} miss: {' '.join(failed)}")
+    else:
+        say(f"FAIL every {'class' if targets else 'region'} meets the distances, but cells outside the regions or "
+            f"misnamed spares remain")
+
+    limits = {"near_um": NEAR, "far_um": FAR, "near_share": NEAR_SHARE, "group_span_um": regions.GROUP_SPAN}
+    if targets:
+        limits = {"targets": str(targets.path), "near_share": near_share, "group_span_um": regions.GROUP_SPAN}
+    result = {
+        "def": str(args.def_file),
+        "def_md5": md5(args.def_file),
+        "base": str(args.base) if args.base else None,
+        "limits": limits,
+        "status": "PASS" if passed else "FAIL",
+        "groups": len(groups),
+        "groups_complete": len(complete),
+        "regions": summary,
+        "outside": [clean(cell.name) for cell, _, _ in outside],
+        "misnamed": [clean(cell.name) for cell in misnamed],
+    }
+    if targets:
+        result["classes"] = class_rows
+    return result, groups
+
+
+def judge_regions(summary):
     failed = []
     for name, row in summary.items():
         worst = "no complete group anywhere" if row["worst_um"] is None else f"worst {row['worst_um']:.2f} um"
@@ -390,33 +570,61 @@ def judge(args, design, library, plan):
             failed.append(name)
             where = "" if row["worst_um"] is None else f", at {row['worst_cell']} ({row['worst_cell_master']})"
             say(f"FAIL {text} (at least {NEAR_SHARE:.0%} within {NEAR:g} um and every one within {FAR:g} um){where}")
-    if outside:
-        cell, x, y = outside[0]
-        say(f"FAIL {len(outside)} logic cells lie in no region, the first {clean(cell.name)} at ({x:.2f}, {y:.2f})")
-    if misnamed:
-        say(f"FAIL {len(misnamed)} spare cells fit no spare_<group>_<role> name of a region, the first "
-            f"{clean(misnamed[0].name)}")
-    passed = not failed and not outside and not misnamed
-    if passed:
-        say(f"PASS every one of the {len(summary)} regions")
-    elif failed:
-        say(f"FAIL {len(failed)} of {len(summary)} regions miss: {' '.join(failed)}")
-    else:
-        say(f"FAIL every region meets the distances, but cells outside the regions or misnamed spares remain")
+    return failed
 
-    result = {
-        "def": str(args.def_file),
-        "def_md5": md5(args.def_file),
-        "base": str(args.base) if args.base else None,
-        "limits": {"near_um": NEAR, "far_um": FAR, "near_share": NEAR_SHARE, "group_span_um": regions.GROUP_SPAN},
-        "status": "PASS" if passed else "FAIL",
-        "groups": len(groups),
-        "groups_complete": len(complete),
-        "regions": summary,
-        "outside": [clean(cell.name) for cell, _, _ in outside],
-        "misnamed": [clean(cell.name) for cell in misnamed],
-    }
-    return result, groups
+
+def judge_classes(targets, measured, region_names):
+    """Holds the cells of each class, region by region, to the class's limits."""
+    rows = {}
+    for name, entry in targets.classes.items():
+        near, far = entry["near_um"], entry["far_um"]
+        rows[name] = {"near_um": near, "far_um": far, "patterns": entry["patterns"], "regions": {}}
+        for region in region_names:
+            found = [(distance, cell, group) for kind, where, cell, distance, group in measured
+                     if kind == name and where == region]
+            if not found:
+                continue
+            distance, cell, group = max(found, key=lambda item: item[0])
+            within = sum(1 for item in found if item[0] <= near)
+            rows[name]["regions"][region] = {
+                "logic_cells": len(found),
+                "within_near": within,
+                "share_near": round(within / len(found), 5),
+                "worst_um": None if distance == float("inf") else round(distance, 3),
+                "worst_cell": clean(cell.name),
+                "worst_cell_master": cell.master,
+                "worst_cell_nearest_group": group,
+                "pass": within / len(found) >= targets.near_share and distance <= far,
+            }
+
+    # Print the table
+    say(f"{'class':8} {'region':8} {'logic':>6} {'near um':>7} {'far um':>6} {'<=near':>7} {'worst um':>8}  worst cell")
+    for name, row in rows.items():
+        for region, cells in row["regions"].items():
+            worst = "none" if cells["worst_um"] is None else f"{cells['worst_um']:.2f}"
+            say(f"{name:8} {region:8} {cells['logic_cells']:6d} {row['near_um']:7g} {row['far_um']:6g} "
+                f"{cells['share_near']:7.1%} {worst:>8}  {cells['worst_cell']} "
+                f"({cells['worst_cell_nearest_group'] or 'no complete group'})")
+
+    # Judge each class over its regions
+    failed = []
+    for name, row in rows.items():
+        count = sum(cells["logic_cells"] for cells in row["regions"].values())
+        within = sum(cells["within_near"] for cells in row["regions"].values())
+        worst = max(row["regions"].values(), key=lambda cells: float("inf") if cells["worst_um"] is None
+                    else cells["worst_um"])
+        missed = [region for region, cells in row["regions"].items() if not cells["pass"]]
+        row["logic_cells"], row["within_near"], row["missed"], row["pass"] = count, within, missed, not missed
+        distance = "no complete group anywhere" if worst["worst_um"] is None else f"worst {worst['worst_um']:.2f} um"
+        text = f"{name}: {within / count:.1%} of {count} logic cells within {row['near_um']:g} um, {distance}"
+        if not missed:
+            say(f"PASS {text}")
+            continue
+        failed.append(name)
+        say(f"FAIL {text} (at least {targets.near_share:.0%} within {row['near_um']:g} um and every one within "
+            f"{row['far_um']:g} um in each region), missed in {' '.join(missed)}, at {worst['worst_cell']} "
+            f"({worst['worst_cell_master']})")
+    return rows, failed
 
 
 def write_listing(path, result, groups, library):
@@ -448,15 +656,21 @@ def main():
     parser.add_argument("--json", type=Path)
     parser.add_argument("--listing", type=Path, help="groups and spare cells by region")
     parser.add_argument("--drop", metavar="REGION", help="write a copy without the spare cells of REGION, then stop")
-    parser.add_argument("--copy", type=Path, help="the copy that --drop writes")
+    parser.add_argument("--drop-class", metavar="CLASS",
+                        help="write a copy without the groups within near_um of a cell of CLASS, then stop")
+    parser.add_argument("--copy", type=Path, help="the copy that --drop or --drop-class writes")
+    parser.add_argument("--targets", type=Path, help="near_um, far_um and near_share by class of logic cell (JSON)")
     args = parser.parse_args()
-    if bool(args.drop) != bool(args.copy):
+    if bool(args.drop or args.drop_class) != bool(args.copy) or (args.drop and args.drop_class):
         parser.error("--drop and --copy go together")
+    if args.drop_class and not args.targets:
+        parser.error("--drop-class needs --targets")
 
     try:
         # Read the inputs
         plan = regions.load(args.layout)
         library = Library(args.lef)
+        targets = Targets(args.targets) if args.targets else None
         started = time.time()
         say(f"reading {args.def_file}")
         design = Design(args.def_file, nets=True)
@@ -465,12 +679,18 @@ def main():
         if args.drop:
             if args.drop not in [name for name, _ in regions.regions(plan)]:
                 raise Unreadable(f"no region {args.drop}")
-            dropped, emptied = write_without(design, args.drop, args.copy)
+            dropped, emptied = write_without(design, region_spares(design, args.drop), args.copy)
             say(f"wrote {args.copy} without the {len(dropped)} spare cells of {args.drop} and {len(emptied)} nets "
                 f"left without pins")
             return 0
+        if args.drop_class:
+            cells, count = class_spares(design, library, plan, targets, args.drop_class)
+            dropped, emptied = write_without(design, cells, args.copy)
+            say(f"wrote {args.copy} without the {len(dropped)} spare cells of the {count} groups near "
+                f"{args.drop_class} cells and {len(emptied)} nets left without pins")
+            return 0
 
-        result, groups = judge(args, design, library, plan)
+        result, groups = judge(args, design, library, plan, targets)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         say(f"ERROR {error}")
         if args.json:

@@ -10,16 +10,22 @@ SPARE_BAD_REGION ?= chan3
 SPARE_NAME = $(notdir $(basename $(SPARE_DEF)))
 SPARE_READ = --layout $(LAYOUT_DIR) --lef $(PLAN_LEFS)
 
+# Distance limits by class of logic cell (a targets file such as flow/spares/early_targets.json). Left empty, every
+# cell is held to 25 um for 95% and 50 um for all, region by region.
+SPARE_TARGETS ?=
+SPARE_BAD_CLASS ?= compress
+
 # flow.mk sets VIEW_DIR to release 1.1's views, so the list takes its own folder unless VIEW_DIR is given on the
 # command line
 SPARE_VIEW_DIR ?= $(if $(filter command line,$(origin VIEW_DIR)),$(VIEW_DIR),$(BUILD)/spares/views)
 
-.PHONY: spare-distance spare-distance-bad spare-list spare-picture
+.PHONY: spare-distance spare-distance-bad spare-distance-class-bad spare-list spare-picture
 
 # Every logic cell near a complete spare group, region by region, and the fill taken out against the base
 spare-distance:
 	mkdir -p $(SPARE_CHECK_DIR)
 	set -o pipefail; python3 flow/spares/distance.py --def $(SPARE_DEF) $(SPARE_READ) $(if $(SPARE_BASE),--base $(SPARE_BASE)) \
+	  $(if $(SPARE_TARGETS),--targets $(SPARE_TARGETS)) \
 	  --json $(SPARE_CHECK_DIR)/$(SPARE_NAME).distance.json --listing $(SPARE_CHECK_DIR)/$(SPARE_NAME).groups.txt \
 	  2>&1 | tee $(SPARE_CHECK_DIR)/$(SPARE_NAME).distance.log
 
@@ -40,6 +46,24 @@ spare-distance-bad:
 	  echo "spare distance bad: FAIL no FAIL line names $(SPARE_BAD_REGION)"; exit 1; fi
 	rm -f $(SPARE_BAD_DEF)
 	@echo "spare distance bad: PASS the check failed on $(SPARE_DEF) without $(SPARE_BAD_REGION)'s groups and named it, log in $(SPARE_BAD_LOG)"
+
+# With targets, a copy without every group within the near distance of one class's cells must fail with exit code 1
+# and name that class
+SPARE_BAD_CLASS_NAME = $(SPARE_BAD_DIR)/$(SPARE_NAME)_without_$(SPARE_BAD_CLASS)
+spare-distance-class-bad:
+	@if [ -z "$(SPARE_TARGETS)" ]; then echo "spare distance class bad: FAIL no SPARE_TARGETS to judge the classes by"; exit 1; fi
+	mkdir -p $(SPARE_BAD_DIR)
+	python3 flow/spares/distance.py --def $(SPARE_DEF) $(SPARE_READ) --targets $(SPARE_TARGETS) \
+	  --drop-class $(SPARE_BAD_CLASS) --copy $(SPARE_BAD_CLASS_NAME).def
+	python3 flow/spares/distance.py --def $(SPARE_BAD_CLASS_NAME).def $(SPARE_READ) --targets $(SPARE_TARGETS) \
+	  --json $(SPARE_BAD_CLASS_NAME).distance.json > $(SPARE_BAD_CLASS_NAME).distance.log 2>&1; \
+	status=$$?; \
+	grep -E 'ERROR|FAIL' $(SPARE_BAD_CLASS_NAME).distance.log; \
+	if [ $$status -ne 1 ]; then echo "spare distance class bad: FAIL the check ended with exit code $$status, not 1"; exit 1; fi; \
+	if ! grep -q '^spare distance: FAIL $(SPARE_BAD_CLASS): ' $(SPARE_BAD_CLASS_NAME).distance.log; then \
+	  echo "spare distance class bad: FAIL no FAIL line names the class $(SPARE_BAD_CLASS)"; exit 1; fi
+	rm -f $(SPARE_BAD_CLASS_NAME).def
+	@echo "spare distance class bad: PASS the check failed on $(SPARE_DEF) without the groups near $(SPARE_BAD_CLASS) cells and named it, log in $(SPARE_BAD_CLASS_NAME).distance.log"
 
 # Spares with their place, threshold voltage and nearest ungated clk leaf net, for the hand-off views
 spare-list:
@@ -71,3 +95,19 @@ spare-clock-compare:
 	    echo "$$base" | sed "s/^/spare clock compare: $(SPARE_CLOCK_BASE) $$corner: /"; exit 1; fi; \
 	done
 	@echo "spare clock compare: PASS every clock of $(SPARE_STAGE) has the sinks, insertion delay and skew of $(SPARE_CLOCK_BASE) at both corners"
+
+# A grade that places the groups before the clock tree plans them on its repaired placement. The spacing by class
+# comes from the targets file. Without such a grade nothing here is defined.
+ifeq ($(CTS_START),spares_early)
+SPARE_EARLY_TARGETS ?= flow/spares/early_targets.json
+
+.PHONY: spares-early-plan
+spares-early-plan: $(LAYOUT_DIR)/spares_early_plan.tcl
+	@cat $(LAYOUT_DIR)/spares_early_plan.txt
+
+spares_early_plan_inputs := $(LAYOUT_DIR)/place_repair.def $(SPARE_EARLY_TARGETS) \
+                            $(addprefix flow/spares/,early_plan.py distance.py regions.py def_file.py)
+$(LAYOUT_DIR)/spares_early_plan.tcl: $(HASH_DIR)/spares_early_plan.inputs | $(LOG_DIR)
+	set -o pipefail; python3 flow/spares/early_plan.py --def $(LAYOUT_DIR)/place_repair.def --layout $(LAYOUT_DIR) \
+	  --lef $(PLAN_LEFS) --targets $(SPARE_EARLY_TARGETS) --out $@ 2>&1 | tee $(LOG_DIR)/spares_early_plan.log
+endif
