@@ -56,3 +56,16 @@ fails = "bench"
 [[fault]]
 patch = "eco/broadcast/faults/take_on_bit_seven.patch"
 fails = "bench"
+
+# Faults for the broadcast test's own checks, of which the locked bench can reach only the landing order
+[[fault]]
+patch = "eco/broadcast/faults/overflow_replaces_last.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/broadcast/faults/collect_reply_when_passed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/broadcast/faults/cut_tail_taken.patch"
+fails = "bench"
