@@ -22,6 +22,7 @@ SCAN_SPARE := spare_*
 SPARE_TARGETS := flow/spares/early_targets.json
 SPARE_STAGE := final
 SPARE_BASE :=
+SPARE_VIEW_DIR = $(LAYOUT_DIR)/views
 ECO_SPEF_DIR := $(BUILD)/signoff/galax_harq_1g25/parasitics
 SIGNOFF_RUN := $(BUILD)/signoff/galax_harq_1g25
 CHECK_DESIGN := $(DESIGN)

@@ -97,6 +97,73 @@ clock-arrival-compare-bad:
 	  > $(CHECKS_DIR)/clock-arrival-bad.log 2>&1; test $$? -eq 1
 	grep 'FAIL 1 figures differ' $(CHECKS_DIR)/clock-arrival-bad.log
 
+# 1.25 GHz grade: the scan inputs reach scan flip-flop SI pins alone and every SE pin comes from scan_en, which the
+# setup false path from scan_in in the grade's functional constraints rests on. The SE tree is repaired with inverter
+# pairs, so an even number of inverters is accepted there.
+.PHONY: scan-in-paths scan-in-paths-bad floorplan-compare floorplan-compare-bad grade-tree grade-tree-bad
+scan-in-paths:
+	python3 flow/checks/scan_in_paths.py --netlist $(LAYOUT_DIR)/$(CHECK_STAGE).v --lef $(PLAN_LEFS) \
+	  --chains $(LAYOUT_DIR)/scan_chains.json --spare '$(or $(SCAN_SPARE),spare_*)'
+
+# Bad inputs: the output of scan_in[0]'s first cell also drives the D pin of the first scan flip-flop, and that
+# flip-flop's SE is tied to its D net
+SCAN_IN_BAD_DIR = $(CHECKS_DIR)/scan-in-bad
+scan-in-paths-bad:
+	mkdir -p $(SCAN_IN_BAD_DIR)
+	net=$$(awk '/\.A\(scan_in\[0\]\)/ {getline; if (match($$0, /\.Y\([^)]*\)/)) print substr($$0, RSTART + 3, RLENGTH - 4); exit}' \
+	  $(LAYOUT_DIR)/$(CHECK_STAGE).v) && test -n "$$net" && \
+	awk -v net="$$net" '!done && /^ SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ / && $$2 !~ /^spare_/ {flop = 1} \
+	  flop && sub(/\.D\([^)]*\)/, ".D(" net ")") {done = 1; flop = 0} {print}' \
+	  $(LAYOUT_DIR)/$(CHECK_STAGE).v > $(SCAN_IN_BAD_DIR)/d_pin.v
+	awk '!done && /^ SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ / && $$2 !~ /^spare_/ {flop = 1} \
+	  flop && match($$0, /\.D\([^)]*\)/) {net = substr($$0, RSTART + 3, RLENGTH - 4)} \
+	  flop && net != "" && sub(/\.SE\([^)]*\)/, ".SE(" net ")") {done = 1; flop = 0} {print}' \
+	  $(LAYOUT_DIR)/$(CHECK_STAGE).v > $(SCAN_IN_BAD_DIR)/se_pin.v
+	! cmp -s $(LAYOUT_DIR)/$(CHECK_STAGE).v $(SCAN_IN_BAD_DIR)/d_pin.v
+	! cmp -s $(LAYOUT_DIR)/$(CHECK_STAGE).v $(SCAN_IN_BAD_DIR)/se_pin.v
+	python3 flow/checks/scan_in_paths.py --netlist $(SCAN_IN_BAD_DIR)/d_pin.v --lef $(PLAN_LEFS) \
+	  --chains $(LAYOUT_DIR)/scan_chains.json > $(SCAN_IN_BAD_DIR)/d_pin.log 2>&1; test $$? -eq 1
+	grep 'scan in paths: FAIL 1 problem, first: scan_in\[0\] reaches .*/D (SDF' $(SCAN_IN_BAD_DIR)/d_pin.log
+	python3 flow/checks/scan_in_paths.py --netlist $(SCAN_IN_BAD_DIR)/se_pin.v --lef $(PLAN_LEFS) \
+	  --chains $(LAYOUT_DIR)/scan_chains.json > $(SCAN_IN_BAD_DIR)/se_pin.log 2>&1; test $$? -eq 1
+	grep 'scan in paths: FAIL 1 problem, first: the SE of .* comes from .*, not from scan_en' $(SCAN_IN_BAD_DIR)/se_pin.log
+
+# 1.25 GHz grade: die, rows, tracks, macros, sensor, tap cells, pins, blockages and power grid the same as release
+# 1.1's. The grid stage's DEF is the first that holds the power grid.
+FLOORPLAN_BASE ?= build/layout/grid.def
+FLOORPLAN_NEW ?= $(LAYOUT_DIR)/grid.def
+floorplan-compare:
+	python3 flow/checks/floorplan_compare.py --base $(FLOORPLAN_BASE) --new $(FLOORPLAN_NEW)
+
+# Bad input: the new DEF with in_valid moved up by one M4 track (48 nm)
+FLOORPLAN_BAD_DIR = $(CHECKS_DIR)/floorplan-bad
+floorplan-compare-bad:
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	awk '/^    - in_valid \+ NET / {pin = 1} pin && /\+ (FIXED|PLACED) \(/ {$$5 += 48; pin = 0} {print}' $(FLOORPLAN_NEW) \
+	  > $(FLOORPLAN_BAD_DIR)/grid.def
+	! cmp -s $(FLOORPLAN_NEW) $(FLOORPLAN_BAD_DIR)/grid.def
+	python3 flow/checks/floorplan_compare.py --base $(FLOORPLAN_BASE) --new $(FLOORPLAN_BAD_DIR)/grid.def \
+	  > $(FLOORPLAN_BAD_DIR)/log 2>&1; test $$? -eq 1
+	grep 'floorplan compare: FAIL 1 difference (pin: in_valid)' $(FLOORPLAN_BAD_DIR)/log
+
+# 1.25 GHz grade: clk skew, insertion delay and the least SRAM clock lead of a sign-off run and make clock-levels
+# against the grade's targets
+GRADE_TREE_TARGETS ?= flow/checks/grade_tree_targets.json
+grade-tree:
+	python3 flow/checks/grade_tree.py --run $(SIGNOFF_RUN) --reports $(LAYOUT_DIR)/reports --targets $(GRADE_TREE_TARGETS)
+
+# Bad input: the run's figures with clk's insertion delay at SS 10 ps beyond its target
+GRADE_TREE_BAD_DIR = $(CHECKS_DIR)/grade-tree-bad
+grade-tree-bad:
+	mkdir -p $(GRADE_TREE_BAD_DIR)/run
+	ln -sfn $(abspath $(SIGNOFF_RUN))/timing $(GRADE_TREE_BAD_DIR)/run/timing
+	python3 -c "import json, sys; limit = json.load(open('$(GRADE_TREE_TARGETS)'))['insertion_max_ps']['SS']; \
+	  data = json.load(open('$(SIGNOFF_RUN)/report.json')); data['figures']['clock_arrival_clk_func_SS_ns'] = (limit + 10) / 1000; \
+	  json.dump(data, open(sys.argv[1], 'w'))" $(GRADE_TREE_BAD_DIR)/run/report.json
+	python3 flow/checks/grade_tree.py --run $(GRADE_TREE_BAD_DIR)/run --reports $(LAYOUT_DIR)/reports \
+	  --targets $(GRADE_TREE_TARGETS) > $(GRADE_TREE_BAD_DIR)/log 2>&1; test $$? -eq 1
+	grep 'grade tree: FAIL 1 of [0-9]* figures missed or missing, first: clk insertion delay at SS' $(GRADE_TREE_BAD_DIR)/log
+
 # Release 1.4: the paths through the spare in use, setup at SS and hold at FF in func mode, in sign-off's timer on a
 # sign-off run's netlist and parasitics and in the router's timer on the stage's own extraction, in each of its
 # readings
@@ -129,6 +196,16 @@ broadcast-own-checks:
 	  CHECK_DESIGN=$(BUILD)/broadcast/src/design.json CHECKS_DIR=$(BUILD)/checks/broadcast \
 	  SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast SPARE_STAGE=broadcast SPARE_BASE=$(LAYOUT_DIR)/spares.def \
 	  SPARE_CLOCK_BASE=spares SPARE_CHECK_DIR=$(BUILD)/checks/broadcast
+
+# Release 1.5: the checks of the 1.25 GHz grade's final layout (make GRADE=1g25 grade-own-checks), with the proof of
+# its scan input exception, its floorplan against release 1.1's, its spares against their targets by class and its
+# clock tree against its targets, each with its failing run
+GRADE_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets layout-check floorplan-compare floorplan-compare-bad \
+                    scan-in-paths scan-in-paths-bad spare-distance spare-distance-class-bad grade-tree grade-tree-bad
+.PHONY: grade-own-checks
+grade-own-checks:
+	@test -n "$(GRADE)" || { echo "grade own checks: FAIL no GRADE given"; exit 1; }
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(GRADE_OWN_CHECKS)" CHECK_STAGE=final
 
 # Run every check to its end
 own-checks:
