@@ -107,3 +107,33 @@ take about 2% of the free area; hold at FF and SS meets +5 ps after the
 stages' repair, or misses by a few ps on the extracted layout and is then
 mended by the closing ECO; SLVT stays under 10% of cells with the spares'
 SLVT cells counted; routing ends with 0 markers.
+
+Run grade-01: first layout with spares
+--------------------------------------
+
+Commit d25d702, ``make GRADE=1g25 final`` (DEF md5 3380f166). The layout
+routed with 0 markers, 0 antenna violations and 0 wiring faults. Sign-off's
+slack and electrical groups (``--only slack,electrical``, run slack-01) gave
++37.7 ps of setup at SS and +7.9 ps of hold at FF in both modes, 36 of 36
+slack items and 13 of 13 electrical items. The timing met its targets with no
+ECO.
+
+The spare distance check missed its far bound in two regions of the other
+logic, while every class met its near share:
+
+.. code-block:: text
+
+    compress band      12849     9.5     19  100.0%     9.13  _56783_ (band_r8c103)
+    ingress  band       1956    11.6   23.2   97.7%    22.09  rebuffer967 (band_r16c32)
+    other    band      21036    13.7   27.4   99.8%    29.27  clock_subtap_22 (band_r27c230)
+    other    sensor      167    13.7   27.4   95.2%    36.13  rebuffer6727 (sensor_r55c1)
+    spare distance: FAIL 1 of 3 classes miss: other
+
+Cause: the plan covers the logic cells that stand at placement, and the
+clock tree and the repairs add cells (clock sub-taps, repair buffers) where
+none stood, here at the band's top edge and beside the sensor. Fix: the plan
+also covers every point of the regions, clear of the halos and the sensor's
+clearance, within 25.4 um (the far bound less twice the 1 um margin). That
+adds 17 groups, 7 in the band and 10 around the sensor, for 314 groups and
+4,082 spare cells in all. The full sign-off run that had started on grade-01
+was stopped, since the layout changes.

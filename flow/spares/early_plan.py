@@ -22,6 +22,7 @@ GRID = 2.0
 GROUP_ROWS = 4
 GROUP_GAP = 1.0
 BIN = 2.0
+AREA_GRID = 4.0
 ROW = re.compile(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;")
 
 
@@ -198,6 +199,29 @@ def cover(sites, covers, kinds):
     return chosen, covered
 
 
+def open_area(plan, sites, chosen, reach):
+    """Grid points of the regions, clear of the halos and the sensor's clearance, that no chosen group reaches."""
+    blocked = regions.blocked(plan)
+    centres = [sites[index]["centre"] for index, _ in chosen]
+    points = []
+    for region, box in regions.regions(plan):
+        for _, _, x, y in regions.grid(box, AREA_GRID):
+            if any(regions.inside(area, x, y) for area in blocked):
+                continue
+            if all(abs(x - centre_x) + abs(y - centre_y) > reach for centre_x, centre_y in centres):
+                points.append((x, y))
+    return points
+
+
+def cover_area(sites, chosen, points, reach):
+    """Greedy cover of the open points by sites clear of the chosen groups."""
+    taken = [sites[index]["box"] for index, _ in chosen]
+    free = [index for index, site in enumerate(sites) if not any(overlaps(site["box"], box, GROUP_GAP) for box in taken)]
+    reaches = coverage([sites[index] for index in free], points, [reach] * len(points))
+    picked, covered = cover([sites[index] for index in free], reaches, ["area"] * len(points))
+    return [(free[index], fresh) for index, fresh in picked], covered
+
+
 def predict(plan, targets, cells, places, kinds, cell_regions, centres):
     """The distance check's verdict by class and region on the planned group centres, before legalisation."""
     result = {}
@@ -282,6 +306,15 @@ def main():
 
     # Choose the groups
     chosen, covered = cover(sites, covers, kinds)
+
+    # Reach every open point of the regions within the far distance of the other logic as well, twice the margin
+    # inside it, because the clock tree and the repairs put cells where none stood at placement
+    area_reach = targets.limits(targets.default)[1] - 2 * targets.plan_margin
+    points = open_area(plan, sites, chosen, area_reach)
+    extra, area_covered = cover_area(sites, chosen, points, area_reach)
+    chosen += extra
+    say(f"{len(points)} open points on the {AREA_GRID:g} um grid beyond {area_reach:g} um of a group, "
+        f"{len(extra)} groups added for them, {len(points) - sum(area_covered)} left open")
     groups = []
     for index, fresh in chosen:
         site = sites[index]
@@ -309,7 +342,8 @@ def main():
         by_region[group["region"]][group["class"]] += 1
     for region, _ in region_list:
         count = sum(by_region[region].values())
-        split = ", ".join(f"{name} {by_region[region][name]}" for name in targets.classes if by_region[region][name])
+        split = ", ".join(f"{name} {by_region[region][name]}" for name in list(targets.classes) + ["area"]
+                          if by_region[region][name])
         lines.append(f"region {region}: {count} groups, {count * len(regions.GROUP)} cells ({split or 'none'})")
     failed = []
     for name in targets.classes:
