@@ -220,3 +220,46 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# 1.25 GHz grade: the grade's hand-off views against release 1.4's. The abstract's pins, outline and obstruction
+# layers, the SRAM and sensor places and the netlist ports must be the same. Every arc of the grade's timing models
+# must fit its port budget at the grade's period, and the slow model's clk minimum period must agree with sign-off's
+# within VIEWS_GRADE_TOLERANCE ps. Arcs that moved and the net count are listed.
+VIEWS_GRADE_BASE ?= $(BASE_BUILD)/broadcast/views
+VIEWS_GRADE_NEW ?= $(VIEW_DIR)
+VIEWS_GRADE_BASE_DEF ?= $(BASE_BUILD)/layout/broadcast.def
+VIEWS_GRADE_NEW_DEF ?= $(LAYOUT_DIR)/$(VIEW_STAGE).def
+VIEWS_GRADE_PERIOD ?= 800
+VIEWS_GRADE_TOLERANCE ?= 5
+VIEWS_GRADE = $(PYTHON_EXE) flow/checks/views_grade.py --base $(VIEWS_GRADE_BASE) --base-def $(VIEWS_GRADE_BASE_DEF) \
+  --new-def $(VIEWS_GRADE_NEW_DEF) --signoff $(SIGNOFF_RUN) --period $(VIEWS_GRADE_PERIOD) --tolerance $(VIEWS_GRADE_TOLERANCE)
+.PHONY: views-grade views-grade-bad
+views-grade:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(VIEWS_GRADE) --new $(VIEWS_GRADE_NEW) --json $(CHECKS_DIR)/views_grade.json 2>&1 \
+	  | tee $(CHECKS_DIR)/views_grade.log
+
+# Bad inputs: the grade's views with in_valid moved up by one M4 track (48 nm) in the abstract, and with the setup of
+# in_valid 1 ns later in the slow model
+VIEWS_GRADE_BAD_DIR = $(CHECKS_DIR)/views-grade-bad
+views-grade-bad:
+	rm -rf $(VIEWS_GRADE_BAD_DIR)
+	mkdir -p $(VIEWS_GRADE_BAD_DIR)/pin $(VIEWS_GRADE_BAD_DIR)/arc
+	for view in $(abspath $(VIEWS_GRADE_NEW))/*; do ln -s $$view $(VIEWS_GRADE_BAD_DIR)/pin/; ln -s $$view $(VIEWS_GRADE_BAD_DIR)/arc/; done
+	rm $(VIEWS_GRADE_BAD_DIR)/pin/galax_harq.lef $(VIEWS_GRADE_BAD_DIR)/arc/galax_harq_slow.lib
+	awk '/^  PIN in_valid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048; pin = 0} {print}' \
+	  $(VIEWS_GRADE_NEW)/galax_harq.lef > $(VIEWS_GRADE_BAD_DIR)/pin/galax_harq.lef
+	$(PYTHON_EXE) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index('timing_type : setup_rising;', text.index('pin(\"in_valid\")')); \
+	  end = min(at for at in (text.find('timing()', start), text.find('pin(', start)) if at > 0); \
+	  later = lambda numbers: re.sub(r'-?[0-9]+[.]?[0-9]*', lambda number: f'{float(number.group()) + 1000:.2f}', numbers.group()); \
+	  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'values[(][^)]*[)]', later, text[start:end]) + text[end:])" \
+	  $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_GRADE_BAD_DIR)/arc/galax_harq_slow.lib
+	! cmp -s $(VIEWS_GRADE_NEW)/galax_harq.lef $(VIEWS_GRADE_BAD_DIR)/pin/galax_harq.lef
+	! cmp -s $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_GRADE_BAD_DIR)/arc/galax_harq_slow.lib
+	$(VIEWS_GRADE) --new $(VIEWS_GRADE_BAD_DIR)/pin --json $(VIEWS_GRADE_BAD_DIR)/pin.json > $(VIEWS_GRADE_BAD_DIR)/pin.log 2>&1; \
+	  test $$? -eq 1
+	grep 'views grade: FAIL LEF pins differ: in_valid$$' $(VIEWS_GRADE_BAD_DIR)/pin.log
+	$(VIEWS_GRADE) --new $(VIEWS_GRADE_BAD_DIR)/arc --json $(VIEWS_GRADE_BAD_DIR)/arc.json > $(VIEWS_GRADE_BAD_DIR)/arc.log 2>&1; \
+	  test $$? -eq 1
+	grep 'views grade: FAIL slow setup of in_valid on clk: margin -9[0-9][0-9][.][0-9] ps to its budget' $(VIEWS_GRADE_BAD_DIR)/arc.log
