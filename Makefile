@@ -18,7 +18,10 @@ include tools/tools.mk
 -include flow/checks/timers.mk
 -include flow/checks/judge.mk
 
-.PHONY: help model cases model-test bench signoff ci
+.PHONY: help model cases model-test bench signoff grade-release ci
+
+# Flags of every sign-off run that make signoff starts: the release bars as well
+SIGNOFF_FLAGS ?= --release
 
 help:
 	@echo "make model        protocol models (Murphi), outside CI"
@@ -40,7 +43,9 @@ help:
 	@echo "make spares       release 1.3: spare cell groups on release 1.2's routed layout"
 	@echo "make broadcast-plan  release 1.4: the metal-only change's spares, nets and wiring, stated before the stages run"
 	@echo "make broadcast    release 1.4: the ring broadcast by metal-only change on release 1.3's spare layout"
-	@echo "make signoff      releases 1.1 to 1.4 from a clean checkout, then the sign-off runs and own checks"
+	@echo "make GRADE=1g25 TARGET  the same targets on the 1.25 GHz speed grade, under build/1g25"
+	@echo "make grade-release     release 1.5: the grade from synthesis to views, its sign-off, own checks and views checks"
+	@echo "make signoff      releases 1.1 to 1.4 and the grade from a clean checkout, then the sign-off runs and own checks"
 
 # models
 model:
@@ -75,8 +80,8 @@ signoff:
 	$(MAKE) eco-copy eco-synth
 	$(MAKE) eco-erasure
 	$(MAKE) views views-check $(ECO_VIEWS)
-	signoff run $(CONFIG) --out $(BUILD)/signoff/galax_harq
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/galax_harq_eco
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/galax_harq
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/galax_harq_eco
 	$(MAKE) own-checks SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
 	$(MAKE) eco-own-checks
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq
@@ -84,18 +89,31 @@ signoff:
 	$(MAKE) views-diff
 	$(MAKE) spares
 	$(MAKE) views views-check spare-list $(SPARE_VIEWS)
-	signoff run $(SPARE_CONFIG) --out $(BUILD)/signoff/galax_harq_spares
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/galax_harq_spares
 	$(MAKE) spare-own-checks
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_spares $(SPARE_VIEWS)
 	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/eco/views VIEWS_DIFF_NEW=$(BUILD)/spares/views VIEWS_DIFF_NAME=spare_views_diff
 	$(MAKE) broadcast-copy broadcast-synth
 	$(MAKE) broadcast-plan broadcast
 	$(MAKE) views views-check spare-list $(BROADCAST_VIEWS)
-	signoff run $(BROADCAST_CONFIG) --out $(BUILD)/signoff/galax_harq_broadcast
+	signoff run $(BROADCAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/galax_harq_broadcast
 	$(MAKE) broadcast-own-checks
 	$(MAKE) broadcast-windows SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast $(BROADCAST_VIEWS)
 	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/spares/views VIEWS_DIFF_NEW=$(BUILD)/broadcast/views VIEWS_DIFF_NAME=broadcast_views_diff
+	$(MAKE) grade-release
+
+# Release 1.5: the 1.25 GHz grade from release 1.4's patched copy, which the release 1.4 steps above make. The timers
+# are compared on the global-routed and final layouts, and the views against release 1.4's.
+grade-release:
+	$(MAKE) GRADE=1g25 synth synth-equiv
+	$(MAKE) GRADE=1g25 final views views-check spare-list clock-levels final-picture hold-buffers
+	$(MAKE) GRADE=1g25 final-equiv
+	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=global_route
+	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=final
+	signoff run signoff/galax_harq_1g25.toml $(SIGNOFF_FLAGS) --out build/1g25/signoff/galax_harq_1g25
+	$(MAKE) GRADE=1g25 grade-own-checks
+	$(MAKE) GRADE=1g25 views-compare views-grade views-grade-bad
 
 # Continuous integration, as the CI machine runs it
 ci:
