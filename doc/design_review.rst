@@ -456,3 +456,76 @@ B5.
        and FF, and the skew, are compared with signoff-07's.
      - signoff-09: make clock-arrival-compare against signoff-07's recorded
        figures, and its failing run on figures moved by 1 ps.
+
+Release 1.5: a 1.25 GHz speed grade
+-----------------------------------
+
+Findings on the plan for release 1.5, release 1.4's function laid out afresh
+with ``clk`` at 800 ps in the same slot, each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The stages repair against the router's timer with its sign-off aim,
+       which read the 20 worst paths 45 to 82 ps below sign-off (median 58 ps)
+       and a patch path 136 ps below in timers-01. Release 1.1's router read
+       -0.3 ps at global route where sign-off read +88.8 ps. At 800 ps the
+       repair chases about 89 ps of sign-off slack, closes at about 711 ps
+       with needless SLVT swaps and upsizing, and the views state a minimum
+       period of about 886 ps.
+     - high
+     - For the grade alone, the stages repair against the aim without its
+       crosstalk estimate and fitted terms, with an 18 ps setup margin, and
+       every class is judged in sign-off's timer. The base keeps its
+       settings.
+     - Both timers correlated on the grade's global-routed and final
+       databases (``make GRADE=1g25 judge``), in the release 1.5 record; the
+       views' minimum period against sign-off's worst slack
+       (``make views-compare``).
+   * - G2
+     - With release 1.3's spacing, set at 888.9 ps, a 25 um detour costs
+       about 47 ps at 1.875 ps per um, 92% of the +51 ps left on the worst
+       register path at 800 ps.
+     - medium
+     - A detour to the nearest group may cost at most half of its class's
+       placed slack in sign-off's timer, so the groups are denser over the
+       limiting classes (9.5 um on
+       the compress lanes, 11.6 um at the ingress, 13.7 um elsewhere on
+       ``clk``). The targets were stated before the run.
+     - The spare distance check on the grade with these targets, and its
+       failing run.
+   * - G3
+     - The same slot fixes neither insertion delay nor supply current.
+       Release 1.4's ``clk`` insertion is 284.6, 217.6 and 182.4 ps at SS, TT
+       and FF. A fresh tree can move the FF figure by tens of ps (63 ps
+       between releases 1.0 and 1.1), which would take the ingress inputs'
+       +46.2 ps of hold at FF negative unless the chip is rebalanced. The
+       load rises by about 11% through the same bumps. The ``clk_ring`` and
+       ``clk_sns`` arcs move by noise, so a check that every arc got faster
+       is wrong, and a faster early arc is a hold risk.
+     - medium
+     - The integration guide gives each grade's insertion delay at SS, TT and
+       FF and its supply current. Arcs are checked against the 800 ps
+       budgets and early arcs against hold. Differences from release 1.4 are
+       listed for information.
+     - The views check of the grade; the integration guide's table;
+       sign-off's port hold in both modes.
+   * - G4
+     - A full false path on the scan inputs fails sign-off. Eleven of release
+       1.1's 20 worst paths run from ``scan_in`` to SI, at +88.8 to +132 ps,
+       which leaves about 0 to +43 ps at 800 ps. A plain ``set_false_path``
+       drops their hold check, which sign-off keeps, and one that names the
+       chain head no longer matches after the restitch.
+     - low
+     - Setup alone is cut, in func mode only, from the ``scan_in`` ports, with
+       the reason and the proof in the constraint.
+     - Sign-off's constraint and port hold checks in func mode; the proof
+       named in the constraint's reason (``make GRADE=1g25 scan-in-paths``
+       and the equivalence with ``scan_en`` held at 0).

@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 888.9 ps
+     - Core clock, 888.9 ps, or 800 ps in the ``1g25`` grade
    * - ``clk_ring``
      - in
      - 1
@@ -159,6 +159,28 @@ Ports
      - Scan chain outputs, low in the RTL until the chains are stitched
 
 In functional use ``scan_en`` and ``scan_mode`` must be held low.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades, which differ in the period of ``clk``
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+   * - base
+     - 888.9 ps (1.125 GHz)
+   * - ``1g25``
+     - 800 ps (1.25 GHz)
+
+Both grades have the same function, ports and pins, and every port budget
+keeps its value in ps. ``clk_ring``, ``clk_sns`` and scan shift keep their
+periods. Every cycle count in this document holds for both grades. The
+Galax-HARQ integration guide gives the insertion delay and the supply current
+of each grade.
 
 Ingress
 -------

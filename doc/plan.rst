@@ -519,6 +519,192 @@ pins, the outline, the placement, the fill, the clock trees, the timing
 budgets, the register map, the queue, the erasure, the combining and
 throughput do not change.
 
+Release 1.5: a 1.25 GHz speed grade
+-----------------------------------
+
+Release 1.5 adds a second speed grade of release 1.4's slice, ``1g25``, in
+which ``clk`` runs at 800 ps (1.25 GHz), or 20 G LLRs a second for each slice.
+The function is release 1.4's, the base RTL with the erasure and broadcast
+patches, taken from the same patched copy that release 1.4's equivalence check
+reads. No RTL change is planned. The grade is laid out afresh in the same
+outline (488.484 x 259.200 um), with the same ports, pin positions and layers,
+the same macro and sensor placement and keep-out, and the same power grid and
+bumps, so that a chip can take either grade into one slot. ``make GRADE=1g25``
+builds it under ``build/1g25``. Without ``GRADE`` the flow is unchanged, and
+releases 1.1 to 1.4 rebuild byte for byte.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets keep their absolute values, because they are the neighbours'
+own output and input paths, which do not shrink with this block's period.
+
+.. list-table:: Port budgets of both grades
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ingress (``in_*``)
+     - 355 ps
+   * - egress (``out_*``)
+     - 445 ps
+   * - ring (``ring_*``)
+     - 1.8 ns
+   * - alarm (``sns_alarm``)
+     - 4 ns
+
+Everything else in the timing set-up above also stays: the uncertainty, the 5%
+OCV, SS for setup and FF for hold, and the ``clk_ring``, ``clk_sns`` and scan
+shift periods. So do the throughput of 16 LLRs a cycle, the limit of 32% SLVT
+cells, the static IR limits of 3% on VDD and VSS and 2% on VDDS, and signal
+routing on M1 to M7. The read-modify-write loop stays nine cycles, ten with a
+waiting write. The architecture allows ten at most, so no stage can be added,
+and the same logic must close in less time.
+
+The grade's locked limits differ from the base's in the ``clk`` period alone.
+Its functional constraints are the base's with 800 ps in place of 888.9 ps and
+one new exception on the scan inputs (below). Its shift mode is the base's.
+The IR run scales the macros' dynamic power by 1.25/1.125 from the base's
+bounds, to 5.56 mW on every bank and 1.11 mW on the table. The sensor keeps
+0.7 mW.
+
+Budget at 800 ps
+~~~~~~~~~~~~~~~~
+
+The block's share of a port path is the period less the neighbour's budget.
+At the ingress it falls from 888.9 - 355 = 533.9 ps to 800 - 355 = 445 ps, and
+at the egress from 443.9 ps to 800 - 445 = 355 ps. From every path the setup
+uncertainty takes 27 ps, and the 5% OCV on cells and nets takes about 35 ps on
+a 700 ps path. Release 1.1 measured 36.7 ps of clock skew at SS, which is 4.6%
+of 800 ps.
+
+Every path class loses 88.9 ps against release 1.1's sign-off (run
+signoff-03):
+
+.. list-table:: Worst setup slack by class, SS
+   :header-rows: 1
+
+   * - Class
+     - Worst path in release 1.1
+     - At 888.9 ps
+     - At 800 ps
+   * - register to register
+     - compress distance to index
+     - +140.0 ps
+     - +51 ps
+   * - SRAM input pins
+     - table address
+     - +147.1 ps
+     - +58 ps
+   * - ingress input
+     - ``in_valid`` to the port counter
+     - +107.2 ps
+     - +18 ps
+   * - egress input
+     - ``out_credit`` to its input register
+     - +145.1 ps
+     - +56 ps
+   * - egress output
+     - ``out_llr`` from its output register
+     - +169.7 ps
+     - +81 ps
+   * - scan input, func mode
+     - ``scan_in`` to the first flip-flop's SI
+     - +88.8 ps
+     - about 0 ps
+
+Scan inputs in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode ``scan_en`` is held low, so every scan flip-flop takes D.
+The kit's SDFH cells still keep an SI setup arc with no condition beside the
+conditional ones, and the timer times it. The grade's functional constraints
+therefore cut setup, and setup only, from the scan input ports::
+
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+
+Hold stays, because sign-off keeps the hold check of every clocked port. The
+exception names the ports and not the chain heads, so that it still matches
+after the chains are restitched. These paths are never fixed by sizing.
+
+Two checks prove the exception. ``make GRADE=1g25 scan-in-paths`` shows that
+each ``scan_in`` port reaches SI pins and nothing else, and that ``scan_en``
+alone drives every SE pin. The routed netlist's equivalence with the RTL, with
+``scan_en`` held at 0, shows that no scan input changes a register or a port.
+
+Timer correlation
+~~~~~~~~~~~~~~~~~
+
+The layout stages repair against the router's timer with its aim at sign-off.
+The aim adds a crosstalk estimate, a share factor of 1.04 on late data and a
+stacked-input term. Run timers-01 found that the aim read the 20 worst paths
+45 to 82 ps below sign-off (median 58 ps) and one patch path 136 ps below.
+With the aim off, the router's timer agreed with sign-off within -3.6 to
++1.3 ps. In release 1.1 the router read -0.3 ps at global route where sign-off
+later read +88.8 ps. At 800 ps the same repair would chase +89 ps of sign-off
+slack. It would close the grade at about 711 ps with needless SLVT swaps and
+upsizing, and the hand-off Liberty, whose minimum period follows the router's
+reading, would state about 886 ps.
+
+For the grade alone, the stages repair against the aim without its crosstalk
+estimate and its fitted terms, with a setup margin of 18 ps. A margin of 15 to
+20 ps covers the spread that timers-01 measured and the changes that come
+after each repair. The base keeps its settings, so that releases 1.1 to 1.4
+still rebuild byte for byte.
+
+Each class is judged in sign-off's timer on the placed and on the
+global-routed database (``make GRADE=1g25 judge JUDGE_STAGE=...``), and the
+grade's views must state a minimum period that agrees with sign-off. On the
+placed grade (placement estimate, ideal clocks) the grade's reading equals
+the aim-off reading, +33.4 ps at worst, and sign-off's timer reads +35.5 ps on
+the same wires.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries release 1.3's spare group of 13 cells, with the same cells.
+The grade's flow places the groups after the placement repair and before the
+clock tree (stage ``spares_early``), so the main router routes their tie nets
+and no scratch route around held wires is needed.
+
+The spacing rule is release 1.3's. A detour costs about 1.875 ps for each um
+at SS (about 75 ps for 40 um), and it may cost at most half of the class's
+worst register slack. At 800 ps the table's +51 ps allows about 14 um, and
+release 1.3's 25 um would spend most of that slack. The distance of each class
+is taken from the grade's own placed slack in sign-off's timer:
+
+.. list-table:: Spare distance by class
+   :header-rows: 1
+
+   * - Class
+     - Placed slack
+     - Distance
+   * - compress lanes
+     - +35.5 ps
+     - 9.5 um
+   * - ingress
+     - +43.6 ps
+     - 11.6 um
+   * - other ``clk`` logic
+     - +51.5 ps
+     - 13.7 um
+
+At least 95% of the cells of a class must lie within its distance of a
+complete group, and every cell within twice that distance. The release record
+gives the number of groups in each class.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps release 1.1's structure. Skew, the insertion delay at SS,
+TT and FF and the SRAM clock lead at FF are measured on the grade and
+reported. Hold is repaired at its cause, class by class as in release 1.1, to
++5 ps at FF and SS in both modes.
+
+If 800 ps is not met after three different, well-founded attempts, the best
+period and what limits it go into the pending list and the README, and the
+views and the release go out from the best routed database.
+
 RTL freeze
 ----------
 
