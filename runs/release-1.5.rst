@@ -137,3 +137,23 @@ clearance, within 25.4 um (the far bound less twice the 1 um margin). That
 adds 17 groups, 7 in the band and 10 around the sensor, for 314 groups and
 4,082 spare cells in all. The full sign-off run that had started on grade-01
 was stopped, since the layout changes.
+
+Run grade-02: spares over the open area
+---------------------------------------
+
+Commit c9a3b9d, 314 groups (DEF md5 9785d1e8). Routed with 0 markers; the
+router read +30.5 ps of setup at SS and +7.9 ps of hold at FF. The far bound
+of the other logic now held (worst 23.5 um), but one ingress cell missed its
+far bound by 0.05 um:
+
+.. code-block:: text
+
+    ingress  band       2003    11.6   23.2   97.5%    23.25  rebuffer970 (band_r16c32)
+    spare distance: FAIL 1 of 3 classes miss: ingress
+
+``rebuffer970`` is a repair buffer that the stages behind the plan added in
+the ingress fan-in cone, where the open-area cover at 25.4 um reaches but the
+ingress class's 23.2 um bound does not. Fix: the open-area cover takes the
+least far bound of the three classes, 19 um, less twice the margin, 17 um, so
+that a cell of any class that the tree or the repairs add lies within its
+class's far bound. That adds 35 groups, for 349 groups and 4,537 spare cells.

@@ -307,9 +307,9 @@ def main():
     # Choose the groups
     chosen, covered = cover(sites, covers, kinds)
 
-    # Reach every open point of the regions within the far distance of the other logic as well, twice the margin
-    # inside it, because the clock tree and the repairs put cells where none stood at placement
-    area_reach = targets.limits(targets.default)[1] - 2 * targets.plan_margin
+    # Reach every open point of the regions within the least far distance as well, twice the margin inside it,
+    # because the clock tree and the repairs put cells of any class where none stood at placement
+    area_reach = min(targets.limits(name)[1] for name in targets.classes) - 2 * targets.plan_margin
     points = open_area(plan, sites, chosen, area_reach)
     extra, area_covered = cover_area(sites, chosen, points, area_reach)
     chosen += extra
