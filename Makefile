@@ -110,8 +110,8 @@ grade-release:
 	$(MAKE) GRADE=1g25 final views views-check spare-list clock-levels final-picture hold-buffers
 	$(MAKE) GRADE=1g25 final-equiv
 	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=global_route
-	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=final
 	signoff run signoff/galax_harq_1g25.toml $(SIGNOFF_FLAGS) --out build/1g25/signoff/galax_harq_1g25
+	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=final
 	$(MAKE) GRADE=1g25 grade-own-checks
 	$(MAKE) GRADE=1g25 views-compare views-grade views-grade-bad
 

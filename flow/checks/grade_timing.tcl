@@ -67,7 +67,7 @@ if {$session eq "router"} {
   }
   suppress_message STA 1010
   set handle [open $out.$session.tsv.partial w]
-  write_endpoints $handle signoff
+  write_endpoints $handle $session
   close $handle
   file rename -force $out.$session.tsv.partial $out.$session.tsv
 }

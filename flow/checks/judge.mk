@@ -1,6 +1,7 @@
 # Worst paths by class of a grade layout in the router's timer, in each of its readings, and in sign-off's timer on the
 # same wires: JUDGE_STAGE names the stage. Before the tree the clocks are ideal; the placed stages take the router's
-# placement estimate, global_route its global-route estimate and final its extraction.
+# placement estimate, global_route its global-route estimate and final its extraction. On the final layout sign-off's
+# timer also reads the DEF and SS extraction of the sign-off run SIGNOFF_RUN.
 
 JUDGE_STAGE ?= place_repair
 JUDGE_DIR = $(BUILD)/checks/judge
@@ -24,6 +25,13 @@ judge:
 	  JUDGE_LEFS="$(PLAN_LEFS)" JUDGE_LIBS="$(TIMER_LIBS)" JUDGE_SDC=$(SDC) \
 	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) flow/checks/grade_timing.tcl 2>&1 < /dev/null \
 	  | tee $(JUDGE_DIR)/$(JUDGE_STAGE).signoff.log | grep --line-buffered '^grade timing: '
+	$(if $(filter final,$(JUDGE_STAGE)),set -o pipefail; test -f $(SIGNOFF_RUN)/parasitics/SS.spef \
+	  || { echo "judge: FAIL no sign-off extraction in $(SIGNOFF_RUN)"; exit 1; }; \
+	  $(JUDGE_ENV) JUDGE_SESSION=extracted JUDGE_DEF=$(SIGNOFF_RUN)/layout/final.def JUDGE_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
+	  JUDGE_LEFS="$(PLAN_LEFS)" JUDGE_LIBS="$(TIMER_LIBS)" JUDGE_SDC=$(SDC) \
+	  $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) flow/checks/grade_timing.tcl 2>&1 < /dev/null \
+	  | tee $(JUDGE_DIR)/$(JUDGE_STAGE).extracted.log | grep --line-buffered '^grade timing: ')
 	python3 flow/checks/grade_timing.py --stage $(JUDGE_STAGE) \
 	  --tsv $(JUDGE_DIR)/$(JUDGE_STAGE).router.tsv $(JUDGE_DIR)/$(JUDGE_STAGE).signoff.tsv \
+	  $(if $(filter final,$(JUDGE_STAGE)),$(JUDGE_DIR)/$(JUDGE_STAGE).extracted.tsv) \
 	  --json $(JUDGE_DIR)/$(JUDGE_STAGE).json | tee $(JUDGE_DIR)/$(JUDGE_STAGE).txt
