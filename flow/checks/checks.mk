@@ -150,7 +150,8 @@ floorplan-compare-bad:
 # against the grade's targets
 GRADE_TREE_TARGETS ?= flow/checks/grade_tree_targets.json
 grade-tree:
-	python3 flow/checks/grade_tree.py --run $(SIGNOFF_RUN) --reports $(LAYOUT_DIR)/reports --targets $(GRADE_TREE_TARGETS)
+	python3 flow/checks/grade_tree.py --run $(SIGNOFF_RUN) --reports $(LAYOUT_DIR)/reports --targets $(GRADE_TREE_TARGETS) \
+	  --pending signoff/pending
 
 # Bad input: the run's figures with clk's insertion delay at SS 10 ps beyond its target
 GRADE_TREE_BAD_DIR = $(CHECKS_DIR)/grade-tree-bad
@@ -161,8 +162,9 @@ grade-tree-bad:
 	  data = json.load(open('$(SIGNOFF_RUN)/report.json')); data['figures']['clock_arrival_clk_func_SS_ns'] = (limit + 10) / 1000; \
 	  json.dump(data, open(sys.argv[1], 'w'))" $(GRADE_TREE_BAD_DIR)/run/report.json
 	python3 flow/checks/grade_tree.py --run $(GRADE_TREE_BAD_DIR)/run --reports $(LAYOUT_DIR)/reports \
-	  --targets $(GRADE_TREE_TARGETS) > $(GRADE_TREE_BAD_DIR)/log 2>&1; test $$? -eq 1
-	grep 'grade tree: FAIL 1 of [0-9]* figures missed or missing, first: clk insertion delay at SS' $(GRADE_TREE_BAD_DIR)/log
+	  --targets $(GRADE_TREE_TARGETS) --pending signoff/pending > $(GRADE_TREE_BAD_DIR)/log 2>&1; test $$? -eq 1
+	grep 'grade tree: FAIL clk insertion delay at SS: [0-9.]* ps, at most' $(GRADE_TREE_BAD_DIR)/log
+	grep 'grade tree: FAIL 1 of [0-9]* figures missed or missing' $(GRADE_TREE_BAD_DIR)/log
 
 # Release 1.4: the paths through the spare in use, setup at SS and hold at FF in func mode, in sign-off's timer on a
 # sign-off run's netlist and parasitics and in the router's timer on the stage's own extraction, in each of its

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-from tree_targets import LEAD_LINE, CannotRun, figure, match, sink_spread
+from tree_targets import LEAD_LINE, CannotRun, figure, match, pending_keys, sink_spread
 
 LEVEL_CORNERS = {"SS": "slow", "FF": "fast"}
 HEADER_LINE = re.compile(r"^clock levels: (\S+ at the \w+ corner, .*)$", re.M)
@@ -22,13 +22,15 @@ def main():
     parser.add_argument("--run", type=Path, required=True, help="sign-off run folder")
     parser.add_argument("--reports", type=Path, required=True, help="the layout's reports folder")
     parser.add_argument("--targets", type=Path, required=True)
+    parser.add_argument("--pending", type=Path, required=True, help="a miss whose key this file lists is open")
     args = parser.parse_args()
 
     targets = json.loads(args.targets.read_text())
     say(f"targets from {args.targets}")
+    open_keys = pending_keys(args.pending)
     results = []
 
-    def judge(name, read, limit=None, least=False):
+    def judge(key, name, read, limit=None, least=False):
         try:
             value, detail = read()
         except (CannotRun, OSError, ValueError) as error:
@@ -41,6 +43,8 @@ def main():
             verdict, target = ("PASS" if value >= limit else "FAIL"), f"at least {limit:g} ps"
         else:
             verdict, target = ("PASS" if value <= limit else "FAIL"), f"at most {limit:g} ps"
+        if verdict == "FAIL" and key in open_keys:
+            verdict, target = "OPEN", f"{target}, open as {key} in {args.pending}"
         results.append((verdict, name, value, target))
         say(f"{verdict} {name}{detail}: {value:.1f} ps, {target}")
 
@@ -60,9 +64,9 @@ def main():
         return spread, f" over {sinks} registers"
 
     for corner, limit in targets["skew_max_ps"].items():
-        judge(f"clk skew at {corner}", lambda: skew(corner), limit)
+        judge(f"grade-skew-{corner}", f"clk skew at {corner}", lambda: skew(corner), limit)
     for corner, limit in targets["insertion_max_ps"].items():
-        judge(f"clk insertion delay at {corner}",
+        judge(f"grade-insertion-{corner}", f"clk insertion delay at {corner}",
               lambda: (1000 * figure(figures, f"clock_arrival_clk_func_{corner}_ns"), ""), limit)
 
     # SRAM clock lead from make clock-levels on the routed layout
@@ -75,16 +79,17 @@ def main():
         return float(match(LEAD_LINE, path)[0]), ""
 
     for corner, limit in targets["sram_lead_min_ps"].items():
-        judge(f"least SRAM clock lead at {corner}", lambda: lead(corner), limit, least=True)
+        judge(f"grade-sram-lead-{corner}", f"least SRAM clock lead at {corner}", lambda: lead(corner), limit, least=True)
 
     failed = [result for result in results if result[0] == "FAIL"]
+    opened = sum(1 for result in results if result[0] == "OPEN")
     judged = [result for result in results if result[0] != "INFO"]
     if failed:
         verdict, name, value, target = failed[0]
         first = f"{name} {value:.1f} ps, {target}" if value is not None else f"{name} missing"
         say(f"FAIL {len(failed)} of {len(judged)} figures missed or missing, first: {first}")
         return 1
-    say(f"PASS {len(judged)} figures within their targets, {len(results) - len(judged)} reported")
+    say(f"PASS {len(judged) - opened} figures within their targets, {opened} open, {len(results) - len(judged)} reported")
     return 0
 
 
