@@ -104,14 +104,16 @@ signoff:
 	$(MAKE) grade-release
 
 # Release 1.5: the 1.25 GHz grade from release 1.4's patched copy, which the release 1.4 steps above make. The timers
-# are compared on the global-routed and final layouts, and the views against release 1.4's.
+# are compared on the global-routed and final layouts. The views take the sign-off run's extraction and are compared
+# with release 1.4's.
 grade-release:
 	$(MAKE) GRADE=1g25 synth synth-equiv
-	$(MAKE) GRADE=1g25 final views views-check spare-list clock-levels final-picture hold-buffers
+	$(MAKE) GRADE=1g25 final clock-levels final-picture hold-buffers
 	$(MAKE) GRADE=1g25 final-equiv
 	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=global_route
 	signoff run signoff/galax_harq_1g25.toml $(SIGNOFF_FLAGS) --out build/1g25/signoff/galax_harq_1g25
 	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=final
+	$(MAKE) GRADE=1g25 views views-check spare-list
 	$(MAKE) GRADE=1g25 grade-own-checks
 	$(MAKE) GRADE=1g25 views-compare views-grade views-grade-bad
 

@@ -258,9 +258,14 @@ $(VIEW_TIMING_SDC): $(FUNC_SDC) constraints/galax_harq_common.sdc
 	! grep -n 'set_driving_cell' $(@D)/galax_harq_common.sdc
 
 # Extraction and timing model of one corner, and from the slow session the raw abstract and the netlists
+# VIEW_PARASITICS names a sign-off run's parasitics folder, whose extraction the views then take in place of the
+# router's own
+VIEW_PARASITICS ?=
+VIEW_PARASITICS_FILES = $(if $(VIEW_PARASITICS),$(foreach corner,SS TT FF,$(VIEW_PARASITICS)/$(corner).spef))
 $(VIEW_DIR)/galax_harq_%.lib $(VIEW_DIR)/galax_harq_%.spef &: $(LAYOUT_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(VIEW_TIMING_SDC) \
-    $(COMMON_INPUTS) $(LATE_INPUTS) | $(LOG_DIR)
-	set -o pipefail; VIEW_CORNER=$* SDC=$(VIEW_TIMING_SDC) $(VIEW_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+    $(COMMON_INPUTS) $(LATE_INPUTS) $(VIEW_PARASITICS_FILES) | $(LOG_DIR)
+	set -o pipefail; VIEW_CORNER=$* SDC=$(VIEW_TIMING_SDC) VIEW_PARASITICS=$(VIEW_PARASITICS) $(VIEW_RUN) flow/views.tcl 2>&1 \
+	  | tee $(LOG_DIR)/views_$*.log
 
 $(VIEW_WORK_DIR)/galax_harq.lef $(VIEW_DIR)/galax_harq.v $(VIEW_DIR)/galax_harq_pg.v: $(VIEW_DIR)/galax_harq_slow.lib
 	@test -f $@

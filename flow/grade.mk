@@ -25,6 +25,9 @@ SPARE_BASE :=
 SPARE_VIEW_DIR = $(LAYOUT_DIR)/views
 ECO_SPEF_DIR := $(BUILD)/signoff/galax_harq_1g25/parasitics
 SIGNOFF_RUN := $(BUILD)/signoff/galax_harq_1g25
+
+# The grade's views take sign-off's extraction, so that their timing and minimum period agree with sign-off's
+VIEW_PARASITICS := $(SIGNOFF_RUN)/parasitics
 CHECK_DESIGN := $(DESIGN)
 
 else ifneq ($(GRADE),)

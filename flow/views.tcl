@@ -13,9 +13,15 @@ file mkdir $view_dir $work_dir
 open_corner_stage $::env(VIEW_STAGE) [list $corner]
 read_tree_constraints
 
-# Extract the wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/galax_harq_$corner.spef
+# Extract the wires, or take a sign-off run's extraction of this corner where one is named
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) ne ""} {
+  set signoff_spef $::env(VIEW_PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
+  file copy -force $signoff_spef $view_dir/galax_harq_$corner.spef
+  stage_message "parasitics from $signoff_spef"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/galax_harq_$corner.spef
+}
 read_spef $view_dir/galax_harq_$corner.spef
 report_corner_slacks [list $corner]
 
