@@ -225,14 +225,16 @@ own-checks:
 
 # 1.25 GHz grade: the grade's hand-off views against release 1.4's. The abstract's pins, outline and obstruction
 # layers, the SRAM and sensor places and the netlist ports must be the same. Every arc of the grade's timing models
-# must fit its port budget at the grade's period, and the slow model's clk minimum period must agree with sign-off's
-# within VIEWS_GRADE_TOLERANCE ps. Arcs that moved and the net count are listed.
+# must fit its port budget at the grade's period, and the slow model's clk minimum period must lie under the period
+# and agree with sign-off's. The router's timer that writes the model reads the worst path up to the grade's stated
+# repair margin slower than sign-off's timer, so the model may lie up to that margin above sign-off's figure and at
+# most 2 ps below it. Arcs that moved and the net count are listed.
 VIEWS_GRADE_BASE ?= $(BASE_BUILD)/broadcast/views
 VIEWS_GRADE_NEW ?= $(VIEW_DIR)
 VIEWS_GRADE_BASE_DEF ?= $(BASE_BUILD)/layout/broadcast.def
 VIEWS_GRADE_NEW_DEF ?= $(LAYOUT_DIR)/$(VIEW_STAGE).def
 VIEWS_GRADE_PERIOD ?= 800
-VIEWS_GRADE_TOLERANCE ?= 5
+VIEWS_GRADE_TOLERANCE ?= 18
 VIEWS_GRADE = $(PYTHON_EXE) flow/checks/views_grade.py --base $(VIEWS_GRADE_BASE) --base-def $(VIEWS_GRADE_BASE_DEF) \
   --new-def $(VIEWS_GRADE_NEW_DEF) --signoff $(SIGNOFF_RUN) --period $(VIEWS_GRADE_PERIOD) --tolerance $(VIEWS_GRADE_TOLERANCE)
 .PHONY: views-grade views-grade-bad

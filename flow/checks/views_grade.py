@@ -452,11 +452,14 @@ def main():
     parser.add_argument("--new-def", type=Path, required=True, help="DEF of the grade's layout")
     parser.add_argument("--signoff", type=Path, required=True, help="a sign-off run folder of the grade")
     parser.add_argument("--period", type=float, default=800.0, help="clk period in ps")
-    parser.add_argument("--tolerance", type=float, default=5.0, help="ps between the model's and sign-off's minimum period")
+    parser.add_argument("--tolerance", type=float, default=5.0,
+                        help="ps by which the model's minimum period may lie above sign-off's")
+    parser.add_argument("--optimism", type=float, default=2.0,
+                        help="ps by which the model's minimum period may lie below sign-off's")
     parser.add_argument("--json", type=Path, required=True)
     args = parser.parse_args()
     faults = []
-    result = {"period_ps": args.period, "tolerance_ps": args.tolerance}
+    result = {"period_ps": args.period, "tolerance_ps": args.tolerance, "optimism_ps": args.optimism}
 
     try:
         say(f"{args.new} against {args.base}, clk at {args.period:g} ps, sign-off run {args.signoff}")
@@ -499,13 +502,13 @@ def main():
         implied = signoff_period - worst_slack
         say(f"clk minimum period: slow model {minimum:.1f} ps; sign-off period_clk_ns less setup_slack_func_SS_ns "
             f"{signoff_period:.1f} - {worst_slack:.1f} = {implied:.1f} ps (worst path {worst_path[2]} to {worst_path[1]}), "
-            f"difference {minimum - implied:+.1f} ps, tolerance {args.tolerance:g} ps")
+            f"difference {minimum - implied:+.1f} ps, allowed -{args.optimism:g} to +{args.tolerance:g} ps")
         for corner in ("typical", "fast"):
             slack = figures.get(f"setup_slack_func_{CORNERS[corner]}_ns")
             if isinstance(slack, (int, float)):
                 say(f"  for information, {corner} model {result['corners'][corner]['clocks']['clk']['minimum_period']:.1f} ps, "
                     f"sign-off {CORNERS[corner]} {signoff_period - slack * 1000:.1f} ps")
-        if abs(minimum - implied) > args.tolerance:
+        if minimum - implied > args.tolerance or implied - minimum > args.optimism or minimum > args.period:
             faults.append(f"clk minimum period of the slow model {minimum:.1f} ps is {minimum - implied:+.1f} ps from "
                           f"sign-off's {implied:.1f} ps")
         result["minimum_period"] = {"model_ps": minimum, "signoff_ps": implied, "signoff_figures":
@@ -562,7 +565,7 @@ def main():
         say(f"FAIL {len(faults)} {'miss' if len(faults) == 1 else 'misses'}, first: {faults[0]}; wrote {args.json}")
         sys.exit(1)
     say(f"PASS: outline, pins, macros and ports as the base's, every arc within its budget at {args.period:g} ps, "
-        f"minimum period within {args.tolerance:g} ps of sign-off; wrote {args.json}")
+        f"minimum period -{args.optimism:g} to +{args.tolerance:g} ps from sign-off's; wrote {args.json}")
 
 
 if __name__ == "__main__":
