@@ -16,6 +16,23 @@ galax_harq,setup_slack_ns,0.088804
 galax_harq,synth_cells,34290
 galax_harq,timed_endpoints,43527
 galax_harq,wire_length_um,460227
+galax_harq_1g25,bench_cycles,15112
+galax_harq_1g25,bench_llr_per_cycle,16
+galax_harq_1g25,bench_workload_end_ns,9807.9
+galax_harq_1g25,bench_workload_start_ns,6131.9
+galax_harq_1g25,cell_area_um2,7583.48
+galax_harq_1g25,core_area_um2,123404
+galax_harq_1g25,die_area_um2,126615
+galax_harq_1g25,excepted_endpoints,8064
+galax_harq_1g25,exceptions,33
+galax_harq_1g25,hold_slack_ns,0.005766
+galax_harq_1g25,max_delays_ns,13.4
+galax_harq_1g25,period_ns,0.8
+galax_harq_1g25,power_mw,173.866
+galax_harq_1g25,setup_slack_ns,0.037714
+galax_harq_1g25,synth_cells,34507
+galax_harq_1g25,timed_endpoints,43503
+galax_harq_1g25,wire_length_um,429303
 galax_harq_broadcast,bench_cycles,15112
 galax_harq_broadcast,bench_llr_per_cycle,16
 galax_harq_broadcast,bench_workload_end_ns,9807.9
