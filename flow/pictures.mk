@@ -65,3 +65,12 @@ pictures-force:
 
 pictures-clean:
 	rm -rf $(PICTURE_DIR)
+
+# Release 1.5: the grade's layout, clock trees, density, IR maps and spare map of a sign-off run, for example
+# make GRADE=1g25 grade-pictures PICTURE_RUN=NAME PICTURE_SIGNOFF=build/1g25/signoff/galax_harq_1g25
+.PHONY: grade-pictures
+grade-pictures:
+	$(MAKE) runs/$(PICTURE_RUN)-layout.png runs/$(PICTURE_RUN)-clock-tree.png runs/$(PICTURE_RUN)-density.png \
+	  $(foreach net,$(IR_NETS),runs/$(PICTURE_RUN)-ir-$(net).png)
+	$(MAKE) spare-picture
+	cp $(PICTURE_DIR)/spare-map.png runs/$(PICTURE_RUN)-spare-map.png
