@@ -875,3 +875,85 @@ slack at SS, so the slice's own part of a ring link on ``ring_in`` grows from
 0.54 ns to about 0.58 ns in sign-off's timing, which takes about 0.04 ns from
 the link allowances given under "Control ring". Time the ring links again with
 release 1.4's models.
+
+Speed grades
+------------
+
+The block comes in two grades that take the same slot: the base at 1.125 GHz
+(``clk`` at 888.9 ps, releases 1.1 to 1.4) and ``1g25`` at 1.25 GHz (``clk``
+at 800 ps, release 1.5). The outline, pins, layers, macro and sensor places,
+keep-out, power grid and bumps are the same, and so are every port budget in
+ps, the ``clk_ring``, ``clk_sns`` and scan shift periods and the function,
+release 1.4's. Your floorplan and bump plan take either grade unchanged.
+
+The clock insertion delay and the supply current are not the same, so balance
+your tree and share your IR budget by the grade that you place.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Figure
+     - Base, release 1.4 (signoff-09)
+     - ``1g25``, release 1.5 (signoff-12)
+   * - ``clk`` insertion delay at SS / TT / FF
+     - 284.6 / 217.6 / 182.4 ps
+     - 276.5 / 212.1 / 178.5 ps
+   * - ``clk_ring`` insertion delay at SS / TT / FF
+     - 111.0 / 86.2 / 73.0 ps
+     - 111.9 / 89.5 / 77.7 ps
+   * - ``clk_sns`` insertion delay at SS / TT / FF
+     - 122.5 / 94.4 / 80.0 ps
+     - 114.6 / 88.1 / 74.1 ps
+   * - ``clk`` skew at SS / FF
+     - 36.7 / 35.8 ps
+     - 42.7 / 31.1 ps
+   * - power at TT, sustained workload (estimate)
+     - 157.7 mW
+     - 173.9 mW
+   * - current from VDD at 0.7 V (estimate)
+     - 225 mA
+     - 248 mA
+   * - worst static IR drop, VDD or VSS (estimate)
+     - 2.37%
+     - 2.64%
+   * - worst setup slack of ``clk`` at SS
+     - +88.8 ps
+     - +37.7 ps
+   * - worst hold slack at FF
+     - +11.9 ps
+     - +5.8 ps
+   * - views
+     - ``build/broadcast/views`` (release 1.4)
+     - ``build/1g25/layout/views`` (release 1.5)
+
+The insertion delays are sign-off's mean arrival at the registers counted
+from the clock port, through its driving cell. The power and current are
+estimates, since the SRAMs and the sensor have typical views alone, and the
+banks and table take 5.56 mW and 1.11 mW in the grade against 5 mW and 1 mW in
+the base. The grade's current is about 10% higher through the same bumps.
+
+``make GRADE=1g25 views`` writes the grade's views from its sign-off run's
+extraction, so its SPEF files are sign-off's and its slow model states a
+``clk`` minimum period of 767.6 ps, 5.3 ps above sign-off's 762.3 ps (800 ps
+less +37.7 ps). ``make GRADE=1g25 views-grade`` compares them with release
+1.4's: the abstract's pins and obstructions, the die, the macro places and the
+netlist ports are the same, and every arc fits its port budget at 800 ps. The
+arcs themselves differ, since the layout is new. Take them as information,
+not as a direction. A faster early arc is the hold risk at your side, and the
+``clk_ring`` and ``clk_sns`` arcs move with no timing pressure on them. The
+least hold margins of the slow model, counted from the mean register arrival,
+are 47.1 ps at ``in_hdr``, 50.2 ps at ``in_llr``, 33.3 ps at ``scan_in[16]``
+and 77.2 ps at ``ring_in_valid``. Re-time the links to the block with the
+grade's models and insertion delays before you take the grade.
+
+Against release 1.4's slow model, 640 arcs move by more than 2 ps and the 18
+``scan_in`` setup arcs of the functional model are gone, because the grade's
+functional constraints cut them. At the operating point the early outputs of
+``out_llr`` come up to 46 ps sooner, ``out_active`` 31 ps and ``scan_out[17]``
+30 ps, and the hold constraints of ``in_llr``, ``in_hdr`` and ``scan_in[16]``
+grow by up to 75, 57 and 70 ps. The setup arcs shrink by up to 224 ps at
+``in_hdr`` and the late outputs by up to 148 ps at ``out_llr``, because the
+grade's models follow a reading that agrees with sign-off, where release
+1.4's carry the router's margins. ``build/1g25/checks/views_grade.log`` lists
+every move.

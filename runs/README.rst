@@ -333,6 +333,61 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 46,917
      - 7,621
+   * - grade-trial
+     - 696e485 and the working tree's spare plan, ``LAYOUT_DIR=build/1g25/trial``, no spares
+     - 1.25 GHz grade: routed, router's checks; judged at placement, global
+       route and final
+     - +25.1 (sign-off's timer, router's extraction)
+     - 0
+     - +8.0 (router)
+     - 1 track on 1 edge before the last reroute
+     - 0
+     - -
+     - -
+   * - grade-01
+     - d25d702, ``make GRADE=1g25 final`` (DEF md5 3380f166)
+     - 1.25 GHz grade with 297 spare groups: routed; slack-01 (``--only
+       slack,electrical``) PASS; spare distance failed its far bound
+     - +37.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-02
+     - c9a3b9d (DEF md5 9785d1e8)
+     - 314 spare groups: routed; one ingress cell 0.05 um past its far bound
+     - +30.5 (router)
+     - 0
+     - +7.9 (router)
+     - 0
+     - 0
+     - -
+     - -
+   * - signoff-11
+     - 68c7ed4, grade-03 layout (349 groups, DEF md5 e998ca30)
+     - 1.25 GHz grade: full sign-off with ``--record``: SIGNOFF FAIL on power
+       and IR alone (the workload ran at 888.9 ps); 28 checks passed; rows
+       not kept
+     - +37.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 44,513
+     - 7,584
+   * - power-01
+     - 402bd68's configuration, grade-03 layout
+     - ``--only power,ir`` with the workload at 800 ps: PASS, 173.9 mW,
+       worst IR 2.64%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -362,3 +417,4 @@ Records
 * `timers-01 <timers-01.rst>`_
 * `release-1.3 <release-1.3.rst>`_ (runs spares-01, signoff-07, signoff-08)
 * `release-1.4 <release-1.4.rst>`_ (runs arcs-01, signoff-09, signoff-10)
+* `release-1.5 <release-1.5.rst>`_ (runs grade-trial, grade-01, grade-02, signoff-11, power-01, signoff-12)

@@ -157,3 +157,298 @@ ingress class's 23.2 um bound does not. Fix: the open-area cover takes the
 least far bound of the three classes, 19 um, less twice the margin, 17 um, so
 that a cell of any class that the tree or the repairs add lies within its
 class's far bound. That adds 35 groups, for 349 groups and 4,537 spare cells.
+
+Run grade-03 and sign-off
+-------------------------
+
+Commit 68c7ed4, 349 groups, ``make GRADE=1g25 final`` (DEF md5 e998ca30).
+Every stage from the placement repair on ran again from the new plan; the
+placement itself is the one the targets came from (DEF md5 437ac06c). The
+layout routed with 0 markers, 0 antenna violations and 0 wiring faults, and
+the spare distance check passed every class:
+
+.. code-block:: text
+
+    spare distance: PASS compress: 100.0% of 12791 logic cells within 9.5 um, worst 13.85 um
+    spare distance: PASS ingress: 99.2% of 2000 logic cells within 11.6 um, worst 16.93 um
+    spare distance: PASS other: 99.8% of 25185 logic cells within 13.7 um, worst 17.41 um
+
+The first full sign-off of this layout (signoff-11, ``--record``) failed on
+power and IR alone:
+
+.. code-block:: text
+
+    FAIL  power        4 of 5 items passed, 501 s
+            fail period/clk: the workload test=workload runs clk at 0.889 ns, and the mode func signs it off at 0.8 ns
+    ERROR ir           0 of 1 items passed, 501 s
+
+The bench takes the clock period from ``+period_ns``, so the grade's power
+workload is now ``test=workload +period_ns=0.8``. Run power-01 (``--only
+power,ir``) then passed with 173.9 mW at TT and 2.64% of worst static drop.
+Its record rows were not kept. Run signoff-12 is the full sign-off with
+``--record`` on the same layout.
+
+Sign-off
+--------
+
+Run signoff-12 (commit 402bd68's flow and configuration, grade-03 layout,
+``--record``), with its rows committed at c52ce75:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 155 s
+    PASS  power        5 of 5 items passed, 482 s
+    PASS  ir           3 of 3 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 820 s
+    PASS  faults       5 of 5 items passed, 126 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS galax_harq_1g25: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Figure
+     - Prediction
+     - signoff-12
+   * - setup, ``clk`` at SS, func
+     - +15 to +25 ps
+     - +37.7 ps (``u_compress.distance`` to ``u_compress.index``)
+   * - hold at FF, func and shift
+     - +5 ps after the stages, or a closing ECO
+     - +5.8 ps, no ECO needed
+   * - hold at SS, func and shift
+     - met
+     - +24.1 ps
+   * - shift setup at SS
+     - met
+     - +801.5 ps
+   * - SLVT share, spares counted
+     - under 10%
+     - 9.46% (4,210 of 44,513; 1,396 of them spares)
+   * - routing markers
+     - 0
+     - 0, and sign-off's DRC and LVS pass
+   * - power at TT, workload at 800 ps (estimate)
+     - -
+     - 173.9 mW (release 1.4: 157.7 mW)
+   * - worst static IR drop (estimate)
+     - under 3%
+     - 2.64% (release 1.4: 2.37%)
+
+Setup came out 13 to 23 ps better than predicted, because the prediction
+took the trial's router reading on its own extraction, which sign-off's
+extraction beats by about 7 ps on the worst path (below). No violation was
+left after routing, so the grade has no closing ECO stage. Hold at FF is the
+thinnest figure: +5.8 ps against the 5 ps goal.
+
+Timer correlation
+-----------------
+
+``make GRADE=1g25 judge`` times the same database in the router (its grade
+reading, the base's aim, and no aim) and in sign-off's timer, setup at SS,
+worst slack by class in ps. On the global-routed grade-03 layout, both timers
+read the router's global-route estimate:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - Router, grade reading
+     - Router, base aim
+     - Sign-off's timer
+     - Router less sign-off
+   * - compress distance to index
+     - +28.0
+     - -201.0
+     - +28.4
+     - -0.4
+   * - other register to register
+     - +29.9
+     - -478.8
+     - +30.4
+     - -0.5
+   * - SRAM input pins
+     - +49.8
+     - -202.1
+     - +50.2
+     - -0.4
+   * - ingress input
+     - +36.2
+     - -117.4
+     - +32.8
+     - +3.4
+   * - ingress output (``in_ready``)
+     - +99.7
+     - -55.5
+     - +132.8
+     - -33.1
+   * - egress input (``out_credit``)
+     - +69.4
+     - -101.4
+     - +65.7
+     - +3.7
+   * - egress output
+     - +84.9
+     - -36.9
+     - +118.9
+     - -34.0
+
+On the final layout the router reads its own extraction; sign-off's timer
+reads that extraction and also signoff-12's DEF and SS extraction
+(``extracted``), which reproduces signoff-12's +37.7 ps:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Class
+     - Router, grade reading
+     - Sign-off's timer, router's extraction
+     - Sign-off's timer, sign-off's extraction
+   * - compress distance to index
+     - +27.4
+     - +30.5
+     - +37.7
+   * - other register to register
+     - +44.3
+     - +44.4
+     - +53.6
+   * - SRAM input pins
+     - +60.1
+     - +60.4
+     - +64.9
+   * - ingress input
+     - +44.6
+     - +43.8
+     - +43.3
+   * - ingress output (``in_ready``)
+     - +116.7
+     - +148.0
+     - +150.7
+   * - egress input (``out_credit``)
+     - +94.4
+     - +93.2
+     - +96.8
+   * - egress output
+     - +94.2
+     - +126.0
+     - +127.9
+
+The grade's reading agrees with sign-off's timer within -0.5 to +3.7 ps on
+the register, SRAM and input classes, on the same wires. The router's
+extraction costs the worst path 7.2 ps more than sign-off's. The outputs read
+33 to 34 ps worse in the router, because its aim still makes the virtual
+clocks follow the tree; that only adds margin on paths with over 80 ps. The
+base's aim, which release 1.1 to 1.4's stages use, reads the same global
+routes 230 to 510 ps worse and would have repaired every class. Hold, read in
+the router at both corners with the same reading, stands at +8.1 ps on the
+final layout against sign-off's +5.8 ps at FF.
+
+The grade's views take signoff-12's extraction (``VIEW_PARASITICS``), since
+with the router's own the slow model stated a minimum period of 772.8 ps,
+10.5 ps above sign-off's 762.3 ps. With sign-off's extraction it states
+767.6 ps, 5.3 ps above, which is the router's timer alone.
+
+Clock tree, hold and spares
+---------------------------
+
+The tree keeps release 1.1's structure. From signoff-12 and ``make GRADE=1g25
+clock-levels``:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Figure
+     - Target
+     - Release 1.4
+     - ``1g25``
+   * - ``clk`` insertion at SS / TT / FF
+     - at most 330 ps at SS
+     - 284.6 / 217.6 / 182.4 ps
+     - 276.5 / 212.1 / 178.5 ps
+   * - ``clk`` skew at SS / FF
+     - at most 40 ps
+     - 36.7 / 35.8 ps
+     - 42.7 / 31.1 ps
+   * - least SRAM clock lead at FF
+     - at least 40 ps
+     - 55.0 ps
+     - 52.1 ps
+   * - buffers and gates on ``clk``
+     - -
+     - 672 and 199
+     - 709 and 196
+
+The skew at SS misses the grade's 40 ps (5% of the period), and
+``signoff/pending`` lists it as ``grade-skew-SS``. The grade has the same tree
+structure as release 1.1, whose skew rows stay open for the same cause: in
+each local tree the gated branches come out later than the ungated ones after
+routing. No change to the tree was tried for the grade. Sign-off's +37.7 ps
+of setup already counts the skew.
+
+Hold buffers by class (``make GRADE=1g25 hold-buffers``): 897 in all, 696 on
+D pins and gate inputs, 201 on scan links, none at SRAM inputs or ports.
+Release 1.1 has 4,229, with 121 at SRAM inputs. The grade's stages repair hold
+against the same reading as setup, without the crosstalk estimate that made
+the base's D-pin hold times larger (run hold-01).
+
+The 349 spare groups hold 4,537 cells, 1,396 of them SLVT. Over the final
+layout the distance check passes every class (above); the groups are drawn in
+``runs/signoff-12-spare-map.png``.
+
+.. figure:: signoff-12-layout.png
+
+   Run signoff-12, the grade's final layout (DEF md5 e998ca30): 32,061 logic
+   cells, 10,627 flip-flops with the 349 spare ones, 928 clock buffers and
+   gates, 897 hold buffers.
+
+Release 1.4 findings
+--------------------
+
+The metal plan's net-joined check (``make broadcast-plan-joined-bad``) was
+run on a copy of release 1.3's spare DEF without one M2 wire of ``_23460_``,
+the net that ``_61084_/C`` leaves, and stopped as it should:
+
+.. code-block:: text
+
+    metal plan: FAIL _23460_ falls apart without the stub of ['_61084_/C']
+
+The plan and its outputs on the real DEF came out byte for byte as before.
+
+Four of the broadcast test's own checks had never been seen to fail. Three
+faults are planted in the grade's configuration, whose bench is release 1.4's
+(run faults-try, ``--only lock,design,bench,faults``, and signoff-12's faults
+item, 5 of 5 caught):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it breaks
+     - Check aimed at
+     - Caught by
+   * - ``overflow_replaces_last``
+     - a write to a full queue overwrites its last command
+     - landing order
+     - ``broadcast write 5 landed after write 2 was dropped``
+   * - ``collect_reply_when_passed``
+     - bytes 4 to 9 of every COLLECT replaced, at passed-on counts too
+     - COLLECT replies at each count
+     - the ring monitor's byte check (``ring byte 4 expected ee seen 00``);
+       the COLLECT check itself did not fire
+   * - ``cut_tail_taken``
+     - a ring reset leaves the cut 0xBF tail taken
+     - the two ring reset checks
+     - ``ring byte 29 of a frame cut by a ring reset passed on``; the two
+       reset checks did not fire
+
+The landing-order check is the only one of the four that a fault of the RTL
+reaches. The COLLECT count check and the two ring reset checks count the
+bench's own stimulus (frames that the bench marks as taken, bytes counted
+from ``ring_in_valid`` and the reset edges), so no change to the RTL can make
+them fail, and the locked bench cannot be changed. They stay listed as weak.
+A fifth fault, ``ring_out_valid`` kept high in the node's first reset cycle,
+escaped every run because the top masks it again, and was dropped.

@@ -8,8 +8,9 @@ LLRs with saturation, sends the sums to the decoder and writes them back
 compressed to four bits per LLR pair. A stored word that cannot be corrected
 is taken as an erasure. A daisy-chained 8-bit control ring loads the codebooks
 and the codeblock table and reads a process, voltage and temperature sensor.
-The block is laid out flat in ASAP7 at 1.125 GHz. Its plan, specification,
-integration guide and design review are in `doc/`.
+The block is laid out flat in ASAP7 at 1.125 GHz, and in a second speed grade,
+`1g25`, at 1.25 GHz in the same slot. Its plan, specification, integration
+guide and design review are in `doc/`.
 
 ![Release 1.4's patch over the placement, run signoff-09](runs/signoff-09-broadcast-patch.png)
 
@@ -54,6 +55,37 @@ on all four on the same build.
 | Scan | full scan, chains by clock | 18 chains shifted clean, spare flops on no chain | signoff-09, signoff-10 |
 | Power at TT, workload | reported | 157.68 mW, 2.318 mW leakage (estimates) | signoff-09, signoff-10 |
 
+### Release 1.5: the 1.25 GHz grade
+
+Release 1.5 lays release 1.4's function out afresh with `clk` at 800 ps in
+the same outline, pins, macro places and power grid (plan, section "Release
+1.5: a 1.25 GHz speed grade"); `make GRADE=1g25` builds it under
+`build/1g25`. Its figures come from run signoff-12 on the working tree of
+commit RELEASE15 (grade-03 layout, DEF md5 e998ca30), and from the clean-clone
+run signoff-13 where that is named.
+
+![The 1.25 GHz grade's layout, run signoff-12](runs/signoff-12-layout.png)
+
+*Run signoff-12, the grade's final layout (DEF md5 e998ca30), drawn by
+`make GRADE=1g25 grade-pictures`.*
+
+| Target | Required | Release 1.5, `1g25` | Run |
+|---|---|---|---|
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 800 ps, setup slack >= 0 | +37.7 ps (minimum period 762.3 ps); the model states 767.6 ps | signoff-12 |
+| Hold at FF and SS, both modes | >= +5 ps | +5.8 ps at FF, +24.1 ps at SS | signoff-12 |
+| Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +801.5 ps | signoff-12 |
+| `clk` insertion at SS / TT / FF, skew at SS / FF | reported; skew at most 40 ps | 276.5 / 212.1 / 178.5 ps; skew 42.7 / 31.1 ps (row `grade-skew-SS` open) | signoff-12 |
+| Least SRAM clock lead at FF | at least 40 ps | 52.1 ps | signoff-12 (make clock-levels) |
+| Spare distance by class | 95% within 9.5 / 11.6 / 13.7 um, all within 19 / 23.2 / 27.4 um | compress 100% (worst 13.9 um), ingress 99.2% (16.9 um), other 99.8% (17.4 um); 349 groups | grade-03 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met | signoff-12 |
+| Throughput | 16 LLRs a cycle | 16.0 | signoff-12 |
+| Size | about 48,000 cells | 34,507 synthesized, 44,513 placed with 4,537 spares | signoff-12 |
+| SLVT share | at most 32% of cells | 9.46% (spares included) | grade-03 |
+| Static IR, worst rail | 3% | 2.64% (estimate; banks 5.56 mW, table 1.11 mW) | signoff-12 |
+| Power at TT, workload at 800 ps | reported | 173.9 mW (estimate) | signoff-12 |
+| Hold buffers | by class | 897: 696 on D pins and gate inputs, 201 on scan links, none at SRAM inputs or ports | grade-03 |
+| Layers, DRC, LVS | M1 to M7 signal, clean | met; 0 markers in the router's check | signoff-12 |
+
 SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path, the SRAM power and the IR drops are estimates.
 The sensor is an abstract model.
@@ -67,8 +99,9 @@ sign-off aim (run timers-01); sign-off's reading gates a metal-only change.
 
 ## Open items
 
-`signoff/pending` holds five project rows, none of them a sign-off check.
-`make tree-targets` reports the tree rows as open and fails on any other miss.
+`signoff/pending` holds six project rows, none of them a sign-off check.
+`make tree-targets` and `make GRADE=1g25 grade-tree` report the tree rows as
+open and fail on any other miss.
 
 | Row | Figure | Aim |
 |---|---|---|
@@ -76,8 +109,20 @@ sign-off aim (run timers-01); sign-off's reading gates a metal-only change.
 | `tree-skew-SS`, `tree-skew-FF` | 36.7 ps, 35.8 ps (closure-04) | 32.9 ps, 18.1 ps (release 1.0) |
 | `tree-sram-lead` | least SRAM clock lead at FF 55.0 ps (closure-04) | 63 ps |
 | `tree-leakage` | 2.311 mW (closure-04) | 2.282 mW like for like |
+| `grade-skew-SS` | `1g25` grade's `clk` skew at SS 42.7 ps (signoff-12) | 40 ps, 5% of 800 ps |
 
 Also open or weak:
+
+- The `1g25` grade's hold at FF is +5.8 ps against the 5 ps goal, and its
+  timing model states a minimum period 5.3 ps above sign-off's, since the
+  router's timer that writes it reads the worst path that much slower.
+- Of the broadcast test's four checks that had never failed, a planted fault
+  reaches the landing order alone; the COLLECT count check and the two ring
+  reset checks count the bench's own stimulus, so no RTL fault can reach
+  them, and the bench is locked.
+- The grade's sign-off notes that the patched copy's `design.json` names the
+  base's functional constraints as its flow SDC, while the grade's mode names
+  its own.
 
 - Release 1.4's hand-off timing models move the `ring_in` setup arcs by up to
   106 ps at SS, because the count bits now reach `taken` through the spare;
@@ -125,9 +170,11 @@ never committed, so that every release build starts empty.
 | 1.2 | 3f4238b | `make signoff` builds release 1.1, then the patched copy, the ECO (DEF md5 cb280c86) and its views | `signoff/galax_harq_eco.toml` |
 | 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
 | 1.4 | 9280a4b | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 9280a4b releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
+| 1.5 | RELEASE15 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
 
-The release verdict is `signoff run CONFIG --release` on the same build, from
-a checkout beside the locked files so that the lock check is judged.
+`make signoff` runs every configuration's sign-off with `--release`, the
+release verdict, from a checkout beside the locked files so that the lock check
+is judged.
 
 ## Commands
 
@@ -157,12 +204,17 @@ a checkout beside the locked files so that the lock check is judged.
 | `make arc-moves` | the timing-model arcs that move between releases 1.2 and 1.3, and why |
 | `make timer-compare` | the router's timer against sign-off's on release 1.2 (run timers-01) |
 | `make patch-paths SIGNOFF_RUN=DIR`, `make eco-picture PICTURE_RUN=NAME PICTURE_SIGNOFF=DIR` | patch paths with a sign-off run's parasitics, and the patch picture |
-| `make signoff` | releases 1.1 to 1.4 from a clean build, their sign-off runs, own checks and view comparisons |
+| `make GRADE=1g25 TARGET` | any target above on the 1.25 GHz grade, under `build/1g25` |
+| `make GRADE=1g25 spares-early-plan`, `judge JUDGE_STAGE=STAGE` | the grade's spare plan on its placement, and its worst paths by class in both timers |
+| `make GRADE=1g25 grade-own-checks`, `views-grade`, `grade-pictures` | the grade's own checks, its views against release 1.4's, and its pictures |
+| `make broadcast-plan-joined-bad` | the metal plan's net-joined check on a DEF with one wire taken out |
+| `make grade-release` | release 1.5 from release 1.4's copy: synthesis to views, sign-off, own checks |
+| `make signoff` | releases 1.1 to 1.5 from a clean build, their sign-off runs with `--release`, own checks and view comparisons |
 
 Each stage is redone when the content of its inputs changes. `make ci` runs
 CI's `bash .ci/run`: the model tests and `make bench` on the RTL and the
 patched copy, then synthesis, placement, its proof and sign-off's early
-checks.
+checks, and the same for the 1.25 GHz grade.
 
 ## Tools
 
