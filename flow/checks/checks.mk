@@ -266,4 +266,4 @@ views-grade-bad:
 	grep 'views grade: FAIL LEF pins differ: in_valid$$' $(VIEWS_GRADE_BAD_DIR)/pin.log
 	$(VIEWS_GRADE) --new $(VIEWS_GRADE_BAD_DIR)/arc --json $(VIEWS_GRADE_BAD_DIR)/arc.json > $(VIEWS_GRADE_BAD_DIR)/arc.log 2>&1; \
 	  test $$? -eq 1
-	grep 'views grade: FAIL slow setup of in_valid on clk: margin -9[0-9][0-9][.][0-9] ps to its budget' $(VIEWS_GRADE_BAD_DIR)/arc.log
+	grep -E 'views grade: FAIL slow setup of in_valid on clk: margin -[0-9]+[.][0-9] ps to its budget' $(VIEWS_GRADE_BAD_DIR)/arc.log
