@@ -388,6 +388,19 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - -
      - -
      - -
+   * - signoff-12
+     - 402bd68's configuration (workload at 800 ps), grade-03 layout (DEF md5
+       e998ca30)
+     - 1.25 GHz grade: full sign-off with ``--record``: SIGNOFF PASS, 30
+       checks; views, own checks 13 of 13, views check 18 of 18, compare 7 of
+       7, views against release 1.4 PASS
+     - +37.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 44,513
+     - 7,584
 
 Records
 -------

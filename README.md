@@ -60,9 +60,10 @@ on all four on the same build.
 Release 1.5 lays release 1.4's function out afresh with `clk` at 800 ps in
 the same outline, pins, macro places and power grid (plan, section "Release
 1.5: a 1.25 GHz speed grade"); `make GRADE=1g25` builds it under
-`build/1g25`. Its figures come from run signoff-12 on the working tree of
-commit RELEASE15 (grade-03 layout, DEF md5 e998ca30), and from the clean-clone
-run signoff-13 where that is named.
+`build/1g25`. Release 1.5 is commit 714ed71. Its figures come from run
+signoff-12 (grade-03 layout, DEF md5 e998ca30, in the working tree before
+714ed71, whose later commits change checks and documents only) and from the
+clean-clone run signoff-13 of 714ed71 where that is named.
 
 ![The 1.25 GHz grade's layout, run signoff-12](runs/signoff-12-layout.png)
 
@@ -170,7 +171,7 @@ never committed, so that every release build starts empty.
 | 1.2 | 3f4238b | `make signoff` builds release 1.1, then the patched copy, the ECO (DEF md5 cb280c86) and its views | `signoff/galax_harq_eco.toml` |
 | 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
 | 1.4 | 9280a4b | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 9280a4b releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
-| 1.5 | RELEASE15 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
+| 1.5 | 714ed71 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
 
 `make signoff` runs every configuration's sign-off with `--release`, the
 release verdict, from a checkout beside the locked files so that the lock check
