@@ -188,6 +188,16 @@ power,ir``) then passed with 173.9 mW at TT and 2.64% of worst static drop.
 Its record rows were not kept. Run signoff-12 is the full sign-off with
 ``--record`` on the same layout.
 
+Before the clock tree and detailed routing of grade-03, the placement and the
+global routes were judged in sign-off's timer (correlation tables below). The
+placed netlist had 5.33% SLVT cells (2,041 of 38,313), before the spares and
+the tree. The global routes ended with no overflow after three extra passes
+(4 tracks on 4 edges before the last), at most 10.2% of a layer's resources
+used (M6), and a tightest area of 92% of what detailed routing can fill. The
+router's hold estimate at global route was +8.6 ps at FF, after it added 353
+hold buffers behind the tree and 544 at global route, the 897 of the final
+layout.
+
 Sign-off
 --------
 
