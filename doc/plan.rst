@@ -701,6 +701,26 @@ TT and FF and the SRAM clock lead at FF are measured on the grade and
 reported. Hold is repaired at its cause, class by class as in release 1.1, to
 +5 ps at FF and SS in both modes.
 
+The grade's own tree targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``clk`` skew at SS and FF
+     - at most 40 ps
+     - 5% of the period, about what release 1.1's tree gives (36.7 ps)
+   * - ``clk`` insertion delay at SS
+     - at most 330 ps
+     - release 1.1's 284.6 ps and about 15% for a new tree; TT and FF are
+       reported for the chip's balancing
+   * - least SRAM clock lead at FF
+     - at least 40 ps
+     - most of the SRAM pins' hold need, so that few hold buffers sit on the
+       SRAM inputs
+
 If 800 ps is not met after three different, well-founded attempts, the best
 period and what limits it go into the pending list and the README, and the
 views and the release go out from the best routed database.
