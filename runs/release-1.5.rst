@@ -594,3 +594,14 @@ Not run, open or weak
   sign-off's own extraction.
 * SRAM timing and power, and so the IR drop, rest on typical-only views and
   are estimates.
+
+CI
+--
+
+``bash .ci/run`` from a clean clone of 279f8f7 with an empty home folder
+passed 17 of 17 steps in 587 s. The five new steps build the grade through
+placement: synthesis (23 s), placement (31 s), the placed netlist's
+equivalence with the RTL (13 s), the floorplan targets (3 s) and sign-off's
+early checks with the grade's configuration (110 s). The commits after
+279f8f7 change a failing run's pattern, the plan and the records, none of
+which CI reads.
