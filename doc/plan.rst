@@ -690,8 +690,11 @@ is taken from the grade's own placed slack in sign-off's timer:
      - 13.7 um
 
 At least 95% of the cells of a class must lie within its distance of a
-complete group, and every cell within twice that distance. The release record
-gives the number of groups in each class.
+complete group, and every cell within twice that distance. The clock tree and
+the repairs add cells where none stood at placement, so the plan also puts a
+group within 17 um of every open point of the band, the channels and the
+sensor's surround (the least far distance, 19 um, less 2 um for legalisation).
+The release record gives the number of groups in each class.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
