@@ -10,6 +10,10 @@ override BUILD := $(BASE_BUILD)/1g25
 override CONFIG := signoff/galax_harq_1g25.toml
 override DESIGN := $(BASE_BUILD)/broadcast/src/design.json
 override SYNTH_SDC := constraints/galax_harq_1g25_func.sdc
+
+# Set the exported layout variables here, because a make above this one passes the base's values in the environment
+LAYOUT_DIR := $(BUILD)/layout
+NETLIST := $(BUILD)/synth/galax_harq.v
 SDC := constraints/galax_harq_1g25_func.sdc
 FUNC_SDC := constraints/galax_harq_1g25_func.sdc
 
