@@ -401,6 +401,22 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,513
      - 7,584
+   * - signoff-13
+     - clean clone of 714ed71 beside the locked files, ``make signoff`` with
+       ``--release`` on every run; the grade's step at 83f58e0 in the same
+       clone (``make grade-release``)
+     - releases 1.1 to 1.4 rebuilt (DEF md5 c7a37629, cb280c86, c65e3a0e,
+       5d1291dd), SIGNOFF PASS 30, 32, 31 and 32, own checks 5, 7, 8 and 11;
+       the grade's step first stopped on the base's exported layout folder;
+       at 83f58e0 the grade rebuilt (DEF md5 e998ca30), SIGNOFF PASS 31 with
+       the record, own checks 13 of 13, views checks passed
+     - +37.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 44,513
+     - 7,584
 
 Records
 -------
@@ -430,4 +446,4 @@ Records
 * `timers-01 <timers-01.rst>`_
 * `release-1.3 <release-1.3.rst>`_ (runs spares-01, signoff-07, signoff-08)
 * `release-1.4 <release-1.4.rst>`_ (runs arcs-01, signoff-09, signoff-10)
-* `release-1.5 <release-1.5.rst>`_ (runs grade-trial, grade-01, grade-02, signoff-11, power-01, signoff-12)
+* `release-1.5 <release-1.5.rst>`_ (runs grade-trial, grade-01, grade-02, signoff-11, power-01, signoff-12, signoff-13)

@@ -605,3 +605,60 @@ equivalence with the RTL (13 s), the floorplan targets (3 s) and sign-off's
 early checks with the grade's configuration (110 s). The commits after
 279f8f7 change a failing run's pattern, the plan and the records, none of
 which CI reads.
+
+Release run
+-----------
+
+Run signoff-13: a clean clone of 714ed71 beside the locked files (the
+commits between it and 279f8f7, which CI ran, change a failing run's pattern,
+the plan and the records), ``build/``
+linked to an empty folder, ``make signoff``, in which every sign-off run
+carries ``--release``. It rebuilt releases 1.1 to 1.4 byte for byte and
+passed each:
+
+.. code-block:: text
+
+    final.def        c7a37629   (release 1.1)
+    eco_erasure.def  cb280c86   (release 1.2)
+    spares.def       c65e3a0e   (release 1.3), spares_plan.tcl 70b8ba05 as in the working build
+    broadcast.def    5d1291dd   (release 1.4), broadcast_plan.json 3f9b49b2 and .txt 4ef098a9,
+                                broadcast.v, .spef and the synthesis netlist (0decdb3e) as in the working build
+    SIGNOFF PASS galax_harq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS galax_harq_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS galax_harq_spares: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS galax_harq_broadcast: 32 passed; not applicable: antenna, levels
+    own checks: 5, 7, 8 and 11 passed, 0 failed; views diffs 1.2, 1.3 and 1.4 PASS
+
+So release 1.4's metal plan and layout are unchanged at the new commits, the
+commits after its release (293a778 and 55c1532) included.
+
+The grade's step then stopped before its layout:
+
+.. code-block:: text
+
+    make[2]: *** No rule to make target 'build/layout/spares_early.odb', needed by 'build/layout/hash/cts.inputs'.  Stop.
+
+``make signoff``'s own make had exported the base's ``LAYOUT_DIR`` and
+``NETLIST`` to the grade's make, whose ``?=`` defaults kept them; a grade
+target called from the shell, as in the working tree and CI, never met this.
+The grade's make file now sets both (83f58e0). In the same clone,
+fast-forwarded to 83f58e0, with the grade's folder removed (its synthesis
+had already matched the working build's netlist, md5 67e3411d),
+``make grade-release`` ran from its own make, which exports the base's values
+as ``make signoff`` does:
+
+.. code-block:: text
+
+    build/1g25/layout/final.def  e998ca30   (grade-03, byte for byte)
+    SIGNOFF PASS galax_harq_1g25: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       19 of 19 items passed
+
+with the figures of signoff-12 (setup +37.7 ps, hold +5.8 ps at FF, 173.9 mW,
+2.64%, skew 42.7 ps). The rest of the grade's step passed too: the routed and
+synthesized netlists' equivalence, the timer correlation at global route and
+final, own checks 13 of 13, views check 18 of 18, views compare 7 of 7, views
+against release 1.4 PASS with the minimum period 767.6 ps, and both of that
+check's failing runs. ``make signoff`` took 127 minutes up to the grade's stop
+and ``make grade-release`` 33 minutes, on 15 cores. Releases 1.1 to 1.4 were not rebuilt at 83f58e0, whose
+only change against 714ed71 that a build reads is the grade's block of its
+make file.

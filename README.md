@@ -24,6 +24,14 @@ in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
+**Release 1.5, commit 83f58e0, signed off.** It adds the 1.25 GHz grade
+(`1g25`) of release 1.4's slice. Run signoff-13 rebuilt releases 1.1 to 1.4
+byte for byte from a clean clone and gave SIGNOFF PASS with `--release` on
+each, then rebuilt the grade byte for byte and gave SIGNOFF PASS with
+`--release` on it (31 checks), with own checks and views checks passing on
+every configuration (the grade's step ran at 83f58e0 in the same clone, after
+a make variable fault stopped it at 714ed71; see the release 1.5 record).
+
 **Release 1.4, commit 9280a4b, signed off.** It adds a broadcast to the
 control ring: a frame whose hop count lies in 0x80 to 0xBF is taken by every
 slice (interface specification, section "Broadcast"). The change is made in
@@ -60,10 +68,10 @@ on all four on the same build.
 Release 1.5 lays release 1.4's function out afresh with `clk` at 800 ps in
 the same outline, pins, macro places and power grid (plan, section "Release
 1.5: a 1.25 GHz speed grade"); `make GRADE=1g25` builds it under
-`build/1g25`. Release 1.5 is commit 714ed71. Its figures come from run
-signoff-12 (grade-03 layout, DEF md5 e998ca30, in the working tree before
-714ed71, whose later commits change checks and documents only) and from the
-clean-clone run signoff-13 of 714ed71 where that is named.
+`build/1g25`. Release 1.5 is commit 83f58e0. Its figures come from run
+signoff-12, the working tree's sign-off of the grade-03 layout (DEF md5
+e998ca30) with `--record`, and run signoff-13, a clean clone that rebuilt the
+same layout byte for byte at 83f58e0 and gave the same figures.
 
 ![The 1.25 GHz grade's layout, run signoff-12](runs/signoff-12-layout.png)
 
@@ -72,8 +80,8 @@ clean-clone run signoff-13 of 714ed71 where that is named.
 
 | Target | Required | Release 1.5, `1g25` | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 800 ps, setup slack >= 0 | +37.7 ps (minimum period 762.3 ps); the model states 767.6 ps | signoff-12 |
-| Hold at FF and SS, both modes | >= +5 ps | +5.8 ps at FF, +24.1 ps at SS | signoff-12 |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 800 ps, setup slack >= 0 | +37.7 ps (minimum period 762.3 ps); the model states 767.6 ps | signoff-12, signoff-13 |
+| Hold at FF and SS, both modes | >= +5 ps | +5.8 ps at FF, +24.1 ps at SS | signoff-12, signoff-13 |
 | Ring, sensor, scan shift clocks | 4 ns, 10 ns, 10 ns | met, shift setup +801.5 ps | signoff-12 |
 | `clk` insertion at SS / TT / FF, skew at SS / FF | reported; skew at most 40 ps | 276.5 / 212.1 / 178.5 ps; skew 42.7 / 31.1 ps (row `grade-skew-SS` open) | signoff-12 |
 | Least SRAM clock lead at FF | at least 40 ps | 52.1 ps | signoff-12 (make clock-levels) |
@@ -92,7 +100,7 @@ every slack on an SRAM path, the SRAM power and the IR drops are estimates.
 The sensor is an abstract model.
 
 What was run and what was not is in each release's record
-([1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
+([1.5](runs/release-1.5.rst), [1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
 [1.2](runs/release-1.2.rst), [1.1](runs/release-1.1.rst),
 [1.0](runs/release-1.0.rst)) and the [Runs](runs/README.rst) table. The
 router's timer reads paths up to 136 ps worse than sign-off because of its
@@ -171,7 +179,7 @@ never committed, so that every release build starts empty.
 | 1.2 | 3f4238b | `make signoff` builds release 1.1, then the patched copy, the ECO (DEF md5 cb280c86) and its views | `signoff/galax_harq_eco.toml` |
 | 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
 | 1.4 | 9280a4b | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 9280a4b releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
-| 1.5 | 714ed71 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
+| 1.5 | 83f58e0 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
 
 `make signoff` runs every configuration's sign-off with `--release`, the
 release verdict, from a checkout beside the locked files so that the lock check
