@@ -144,9 +144,8 @@ Also open or weak:
 - With `band_r3c09` in use, 86 band cells lie more than 25 um from a complete
   group (worst 32.0 um).
 - The bench's broadcast test shares a run with the sensor test, since
-  sign-off takes at most twelve runs; no mutant drawn landed on the new take
-  condition, and four of the broadcast test's own checks were never seen to
-  fail.
+  sign-off takes at most twelve runs, and no mutant drawn landed on the new
+  take condition.
 - A spare flip-flop lies a median 29.8 um and at worst 121.9 um from the
   nearest ungated `clk` leaf net, since only 99 leaf nets are ungated.
 - The router moves held wires under `dont_touch`, so tie nets are routed in a
