@@ -13,8 +13,9 @@ sdc = ["constraints/galax_harq_shift.sdc"]
 committed = "signoff/galax_harq.power.toml"
 built = "build/1g25/layout/power_sources.toml"
 
-# Activity of the sustained workload, run at the grade's clock period. The macros' dynamic power scales with the clock from the base's bounds (5 mW
-# on every bank, 1 mW on the table) by 1.25/1.125; the sensor keeps its 1 mA at the typical 0.7 V.
+# Activity of the sustained workload, run at the grade's clock period. The macros' dynamic power scales with the
+# clock from the base's bounds (5 mW on every bank, 1 mW on the table) by 1.25/1.125; the sensor keeps its 1 mA at the
+# typical 0.7 V.
 [power]
 workload = "test=workload +period_ns=0.8"
 from_ns = "workload_start_ns"
