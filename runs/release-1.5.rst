@@ -662,3 +662,6 @@ check's failing runs. ``make signoff`` took 127 minutes up to the grade's stop
 and ``make grade-release`` 33 minutes, on 15 cores. Releases 1.1 to 1.4 were not rebuilt at 83f58e0, whose
 only change against 714ed71 that a build reads is the grade's block of its
 make file.
+
+CI was run again from a clean clone of 983c0d6, the last commit that a build
+reads, with an empty home folder: 17 of 17 steps passed.
