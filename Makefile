@@ -6,6 +6,7 @@ BUILD := build
 CONFIG := signoff/galax_harq.toml
 
 include flow/grade.mk
+include flow/derivative.mk
 
 include tools/tools.mk
 -include tools/synth.mk

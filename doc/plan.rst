@@ -728,6 +728,234 @@ If 800 ps is not met after three different, well-founded attempts, the best
 period and what limits it go into the pending list and the README, and the
 views and the release go out from the best routed database.
 
+Release 1.6: a derivative for a square slot
+-------------------------------------------
+
+Release 1.6 adds a derivative of release 1.4's slice, ``sq``, for a chip that
+sets its six slices in two rows of three, which gives each slice a square slot
+of 356.0 x 356.0 um. The function is release 1.4's, built from the same
+patched copy and synthesized netlist as release 1.4. It is laid out afresh at
+1.125 GHz in its own outline, with its own floorplan, grid, clock tree and
+spares. ``make DERIV=sq`` builds it under ``build/sq``. Without ``DERIV`` the
+flow is unchanged, and releases 1.1 to 1.5 rebuild byte for byte.
+
+What stays
+~~~~~~~~~~
+
+Clocks, modes, uncertainty, OCV, corners, port budgets (355 ps, 445 ps,
+1.8 ns and 4 ns), the SLVT limit, the routing layers, the IR limits and the IR
+inputs (5 mW on every bank, 1 mW on the table, 0.7 mW on the sensor) are the
+base's, and so are the functional and shift constraints. No RTL change is
+planned, and the read-modify-write loop stays nine cycles, ten when a write
+waits. The sensor's centre stays at 70% across and 35% up, with the base's
+15 um placement blockage, 8 um cell keep-out, 15 um clock-cell keep-out, its
+own rail and bump. Every edge keeps its pins: ingress west, egress east, and
+clocks, resets, ring, scan and alarm north. Scan stays 16 chains on ``clk``,
+one on ``clk_ring`` and one on ``clk_sns``, restitched by location.
+
+The derivative's locked limits are the base's, with the die area bounded by
+the slot (126,000 to 126,736 um2). Side lengths and aspect are checked by the
+derivative's floorplan check.
+
+Outline
+~~~~~~~
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - Die
+     - Core
+   * - side (um)
+     - 355.860
+     - 351.540
+   * - area (um2)
+     - 126,636.3
+     - 123,580.4
+   * - rows and sites
+     -
+     - 1,302 rows of 0.27 um, 6,510 sites of 0.054 um
+   * - utilization
+     -
+     - 49.9% (macros 55,179.4 um2, cells with scan 6,496.8 um2)
+
+The sensor's body spans x 234.096 to 264.096 um and y 109.551 to 139.551 um,
+its centre at (249.096, 124.551) um. Its x is on the M5 track grid, as in the
+base, because its pins are on M5.
+
+Floorplan
+~~~~~~~~~
+
+Sixteen upright banks in one row need 16 x 20.33 + 8 x 10 = 405 um of width,
+more than the core's 351.5 um, so the banks cannot stand in one row as in the
+base. The first arrangement turned every bank a quarter turn (its LEF allows
+it), so that two columns of four facing pairs would stand across the south of
+the die. A trial on that floorplan (run sq-01) found no access point for any
+of the 1,472 bank pins, with the pins on M4 and M5 tracks and with no power
+grid at all. A turned bank's pins are 24 nm squares on M4 along a horizontal
+edge, under the bank's M1 to M4 obstruction. M4 runs along that edge, so no
+M4 track leaves the pin, and a V4 cut needs M4 enclosure beyond the pin,
+inside the obstruction. The banks therefore stay upright, and the arrangement
+changed.
+
+The banks stand upright in two tiers of 166.6 um, with an 18.3 um spine
+between the tiers (y 168.760 to 187.088 um). Each pair is a bank with its pins
+east, a 10 um channel and a bank with its pins west, as in the base. The west
+column holds two pairs in each tier (x 2.16 to 103.48 um). The east column
+holds two pairs in the north tier (x 177.436 to 278.756 um), and in the south
+tier one pair on each side of the sensor, 6.0 um from its body with their back
+edges toward it (x 177.436 to 228.096 um and 270.096 to 320.756 um). The
+sensor so sits among the south-east banks, and the nearest channel is 26.3 um
+from its body. The north tier is flipped, so that every bank has its clock and
+address pins at the spine.
+
+The datapath band runs north to south between the columns (x 103.480 to
+177.436 um, 74 um wide) and crosses the spine at the die's middle. Ingress,
+the header unit and the table sit in the band at the spine, the
+read-modify-write datapath along the band, and egress in the open block at the
+north-east (x 278.8 to 353.7 um, y 187.1 to 353.7 um). Every bank pin is
+reached by M4 from its channel, as in the base, and the floorplan check
+requires an access point on each. Each bank's pins lie on M4 tracks.
+
+.. list-table:: Open areas for logic
+   :header-rows: 1
+
+   * - Area
+     - Size
+   * - band
+     - 74.0 x 351.5 um
+   * - spine
+     - 351.5 x 18.3 um
+   * - north-east block
+     - 74.9 x 166.6 um
+   * - south-east strip
+     - 32.9 x 166.6 um
+   * - beside the sensor
+     - 42 um wide above and below it, outside the keep-out
+   * - eight channels
+     - 10 x 166.6 um each, 6 um of it outside the macro halos
+
+Every bank pin is at most about 330 um from the band's middle (the far end of
+the south-east pair's channel), against about 340 um in the base.
+
+Pins
+~~~~
+
+Ingress (163 pins) is on M4 along 116 um of the west edge centred on the spine,
+and its wires reach the band along the spine and over the west column on M5 to
+M7. Egress (107 pins) is on M4 along the east edge of the north-east block.
+North, on M5 as in the base: ``clk``, the resets and the scan control at the
+middle, the 16 ``clk`` chains' scan pins spread about the middle, the ring
+group between the middle and the sensor's x, and the sensor group above the
+sensor. The integration guide gives the pin map.
+
+Power
+~~~~~
+
+The grid is the base's, with two changes. The core M5 strap pairs stand
+4.8 um apart in place of 5.4 um, so that at least four pairs cross every bank
+wherever it stands, each joining all of the bank's M4 supply stripes. Every
+bank so gets 1,736 to 2,170 supply vias, against 1,302 to 1,736 in the base.
+
+The M8 and M9 mesh keeps the base's 25 um strap step, with its phase half a
+step off the sensor's centre (straps at x = 11.596 + 25k and
+y = 12.051 + 25k um). A bump stands where two straps of one net cross. Every
+16 um pad lies wholly inside the die, at least 2 um from its edge, and the
+VDDS pad at the sensor's centre lies over its body. The two crossings inside
+the sensor's window, where the M9 straps are cut for VDDS, carry no bump. That
+leaves 48 VDD, 48 VSS and one VDDS bump. The IR run takes these bumps as its
+feed points, written by the floorplan script into the derivative's own power
+file. The limits are the base's: 3% on VDD and VSS, 2% on VDDS.
+
+Repair and margins
+~~~~~~~~~~~~~~~~~~
+
+The stages repair against the 1.25 GHz grade's reading, which agreed with
+sign-off within -0.5 to +3.7 ps on the register, SRAM and input classes, with
+its setup margin of 18 ps. The base's aim reads 58 to 89 ps pessimistic and
+would spend SLVT and area that sign-off does not need. That reading read hold
+2.3 ps optimistic at FF in the grade (+8.1 against +5.8 ps), so hold is
+repaired with a margin of 8 ps, the 5 ps goal and that optimism, rounded up.
+Each class is judged in sign-off's timer on the placed and on the
+global-routed database (``make DERIV=sq judge JUDGE_STAGE=...``), with the
+SLVT share, the hold estimate and the congestion at the spine, the channel
+ends and the band, before the tree and detailed routing run.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the north middle. A root buffer below the pin drives a
+centre buffer where the band crosses the spine. The centre drives four hubs:
+one on the spine at each column's channel mouths and one in each half of the
+band. Each channel has a mouth buffer at its spine end and heads in each half
+of its length, and the open areas hang on sub-taps of at most 400 sinks by
+nearest hub. The SRAM clock pins stay hung on the register tree, each through
+its own buffer on the nearest hub, aimed 110 ps ahead of the registers at SS.
+``clk_ring`` and ``clk_sns`` keep small local trees, and no clock cell stands
+within 15 um of the sensor.
+
+Release 1.1's tree missed its skew aims for two causes (runs tree-02). The
+derivative's tree addresses each:
+
+.. list-table:: Tree method by cause
+   :header-rows: 1
+
+   * - Cause
+     - Method
+   * - Inside each local tree, the gated branches came out up to 17 ps later
+       than the ungated ones after routing, which left 36.2 ps with every
+       group's mean aligned.
+     - Every sub-tap and channel head drives only clock gates or only
+       registers, so that no group mixes the two kinds and the balancing
+       aligns each kind by its own mean. Groups of clock gates are aimed 8 ps
+       earlier than groups of registers, half of the measured 17 ps, so that
+       the routed spread is centred.
+   * - The wire-heavy channel branches track the corners differently from the
+       cell-heavy band branches, so that a tree balanced at SS is 10 to 20 ps
+       apart at FF.
+     - The hand-built trunk, from the root to the channel heads, is routed at
+       twice the width and spacing, which halves its resistance and so the
+       wire share of the channel branches' delay. The channel heads keep the
+       base's 6 ps later aim at SS for their routed speed-up.
+
+.. list-table:: Tree targets at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - ``clk`` skew at SS and at FF
+     - at most 35 ps
+   * - least SRAM clock lead at FF
+     - at least 40 ps
+   * - ``clk`` insertion delay at SS
+     - at most 320 ps
+   * - clock cells near the sensor
+     - none within 15 um
+
+A target missed after three different, well-founded attempts goes into the
+pending list with its best figure and what limits it.
+
+Spares
+~~~~~~
+
+The derivative carries release 1.3's 13-cell group, placed before the tree by
+the grade's stage. Its spacing by class comes from the derivative's own placed
+slack, with a detour of at most half the class's slack, and the channels, the
+spine and the open areas are covered. The targets are stated in
+``flow/spares/sq_targets.json`` before the spare stage runs.
+
+Expected limiters
+~~~~~~~~~~~~~~~~~
+
+The compress lanes stay the worst register path. The bank address and the
+16:1 read selection cross up to about 330 um from the band's middle, against
+about 340 um in the base, so the SRAM class is expected near release 1.1's
++147 ps. Ingress wires are about 100 um longer than in the base, which may
+cost the ingress class (+107 ps in release 1.1) some 20 ps. Any RTL change
+would go into ``eco/`` as a patch with its report as the reason and pass the
+locked bench. Any violation left after routing is fixed by a scripted ECO
+stage on the routed database.
+
 RTL freeze
 ----------
 

@@ -37,8 +37,11 @@ PLAN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(SENSOR_LEF)
 
-# What each stage reads besides its script
-plan_inputs := flow/floorplan.py $(NETLIST) $(SENSOR_LEF)
+# The floorplan script; a derivative names its own
+PLAN_SCRIPT ?= flow/floorplan.py
+
+# What each stage reads besides its script. A derivative may name a stage's script of its own as STAGE_script.
+plan_inputs := $(PLAN_SCRIPT) $(PLAN_EXTRA) $(NETLIST) $(SENSOR_LEF)
 floorplan_inputs := $(NETLIST)
 grid_inputs := $(LAYOUT_DIR)/floorplan.odb
 scan_swap_inputs := $(LAYOUT_DIR)/grid.odb flow/scan/swap.tcl
@@ -62,8 +65,8 @@ layout-early: $(LAYOUT_DIR)/detail_place.odb
 
 # A stage is redone when the content of what it reads changes, whatever the file dates say.
 .SECONDEXPANSION:
-$(HASH_DIR)/%.inputs: $$(if $$(filter plan spares_plan spares_early_plan,$$*),,$$(STAGE_DIR)/$$*.tcl $$(COMMON_INPUTS)) $$($$*_inputs) layout-force | $(HASH_DIR)
-	@md5sum $(if $(filter plan spares_plan spares_early_plan,$*),,$(STAGE_DIR)/$*.tcl $(COMMON_INPUTS)) $($*_inputs) > $@.new
+$(HASH_DIR)/%.inputs: $$(if $$(filter plan spares_plan spares_early_plan,$$*),,$$(or $$($$*_script),$$(STAGE_DIR)/$$*.tcl) $$(COMMON_INPUTS)) $$($$*_inputs) layout-force | $(HASH_DIR)
+	@md5sum $(if $(filter plan spares_plan spares_early_plan,$*),,$(or $($*_script),$(STAGE_DIR)/$*.tcl) $(COMMON_INPUTS)) $($*_inputs) > $@.new
 	@echo "settings $(LAYOUT_SETTINGS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
 
@@ -73,14 +76,14 @@ $(HASH_DIR) $(LOG_DIR):
 BUMP_FILES := $(foreach net,VDD VSS VDDS,$(LAYOUT_DIR)/bumps_$(net).vsrc)
 
 $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/floorplan.json $(LAYOUT_DIR)/power_sources.toml $(BUMP_FILES) &: $(HASH_DIR)/plan.inputs | $(LOG_DIR)
-	set -o pipefail; python3 flow/floorplan.py --netlist $(NETLIST) --cell-area $(FROZEN_CELL_AREA) --lef $(PLAN_LEFS) --out $(LAYOUT_DIR) \
+	set -o pipefail; python3 $(PLAN_SCRIPT) --netlist $(NETLIST) --cell-area $(FROZEN_CELL_AREA) --lef $(PLAN_LEFS) --out $(LAYOUT_DIR) \
 	  2>&1 | tee $(LOG_DIR)/plan.log
 
 # The DEF is written behind the database by the same stage. A grouped rule for both made make redo a stage whenever
 # one goal named both files.
 $(LAYOUT_DIR)/%.odb: $(HASH_DIR)/%.inputs | $(LOG_DIR)
 	@echo "layout: $* stage, log in $(LOG_DIR)/$*.log"
-	set -o pipefail; $(PNR_RUN) -threads $(LAYOUT_THREADS) $(STAGE_DIR)/$*.tcl 2>&1 | tee $(LOG_DIR)/$*.log
+	set -o pipefail; $(PNR_RUN) -threads $(LAYOUT_THREADS) $(or $($*_script),$(STAGE_DIR)/$*.tcl) 2>&1 | tee $(LOG_DIR)/$*.log
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 	@test -f $@
