@@ -34,6 +34,15 @@ SIGNOFF_RUN := $(BUILD)/signoff/galax_harq_1g25
 VIEW_PARASITICS := $(SIGNOFF_RUN)/parasitics
 CHECK_DESIGN := $(DESIGN)
 
+# The grade's own design file: the patched copy's, naming the grade's functional constraints, which its sign-off
+# configuration reads. Synthesis and layout read the same sources as before, so they stay as they were.
+GRADE_DESIGN := $(BUILD)/design.json
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+$(GRADE_DESIGN): $(DESIGN) flow/design_file.py
+	python3 flow/design_file.py --design $(DESIGN) --sdc $(FUNC_SDC) --out $@
+layout-early synth-early: $(GRADE_DESIGN)
+
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE): the only grade is 1g25)
 endif

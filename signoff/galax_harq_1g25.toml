@@ -1,6 +1,6 @@
 include = ["signoff/galax_harq_1g25.limits.toml", "signoff/galax_harq.power.toml", "signoff/galax_harq_1g25.modes.toml",
            "signoff/galax_harq.common.toml"]
-design = "build/broadcast/src/design.json"
+design = "build/1g25/design.json"
 
 # Release 1.5: the 1.25 GHz speed grade, release 1.4's function laid out afresh in release 1.1's slot
 [files]
