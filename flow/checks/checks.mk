@@ -149,9 +149,10 @@ floorplan-compare-bad:
 # 1.25 GHz grade: clk skew, insertion delay and the least SRAM clock lead of a sign-off run and make clock-levels
 # against the grade's targets
 GRADE_TREE_TARGETS ?= flow/checks/grade_tree_targets.json
+GRADE_TREE_KEY ?= grade
 grade-tree:
 	python3 flow/checks/grade_tree.py --run $(SIGNOFF_RUN) --reports $(LAYOUT_DIR)/reports --targets $(GRADE_TREE_TARGETS) \
-	  --pending signoff/pending
+	  --pending signoff/pending --key $(GRADE_TREE_KEY)
 
 # Bad input: the run's figures with clk's insertion delay at SS 10 ps beyond its target
 GRADE_TREE_BAD_DIR = $(CHECKS_DIR)/grade-tree-bad
@@ -162,7 +163,8 @@ grade-tree-bad:
 	  data = json.load(open('$(SIGNOFF_RUN)/report.json')); data['figures']['clock_arrival_clk_func_SS_ns'] = (limit + 10) / 1000; \
 	  json.dump(data, open(sys.argv[1], 'w'))" $(GRADE_TREE_BAD_DIR)/run/report.json
 	python3 flow/checks/grade_tree.py --run $(GRADE_TREE_BAD_DIR)/run --reports $(LAYOUT_DIR)/reports \
-	  --targets $(GRADE_TREE_TARGETS) --pending signoff/pending > $(GRADE_TREE_BAD_DIR)/log 2>&1; test $$? -eq 1
+	  --targets $(GRADE_TREE_TARGETS) --pending signoff/pending --key $(GRADE_TREE_KEY) > $(GRADE_TREE_BAD_DIR)/log 2>&1; \
+	  test $$? -eq 1
 	grep 'grade tree: FAIL clk insertion delay at SS: [0-9.]* ps, at most' $(GRADE_TREE_BAD_DIR)/log
 	grep 'grade tree: FAIL 1 of [0-9]* figures missed or missing' $(GRADE_TREE_BAD_DIR)/log
 
@@ -209,6 +211,16 @@ grade-own-checks:
 	@test -n "$(GRADE)" || { echo "grade own checks: FAIL no GRADE given"; exit 1; }
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(GRADE_OWN_CHECKS)" CHECK_STAGE=final
 
+# Release 1.6: the checks of the square-slot derivative's final layout (make DERIV=sq derivative-own-checks), with its
+# floorplan check, its spares against their targets by class and its clock tree against its targets, each with its
+# failing run. Hold, throughput and IR on VDD and VSS are sign-off's goals and limits.
+DERIVATIVE_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets layout-check floorplan-sq floorplan-sq-bad \
+                         spare-distance spare-distance-class-bad grade-tree grade-tree-bad
+.PHONY: derivative-own-checks
+derivative-own-checks:
+	@test -n "$(DERIV)" || { echo "derivative own checks: FAIL no DERIV given"; exit 1; }
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(DERIVATIVE_OWN_CHECKS)" CHECK_STAGE=final
+
 # Run every check to its end
 own-checks:
 	@passed=0; failed=0; \
@@ -223,47 +235,138 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# 1.25 GHz grade: the grade's hand-off views against release 1.4's. The abstract's pins, outline and obstruction
-# layers, the SRAM and sensor places and the netlist ports must be the same. Every arc of the grade's timing models
-# must fit its port budget at the grade's period, and the slow model's clk minimum period must lie under the period
-# and agree with sign-off's. The router's timer that writes the model reads the worst path up to the grade's stated
-# repair margin slower than sign-off's timer, so the model may lie up to that margin above sign-off's figure and at
-# most 2 ps below it. Arcs that moved and the net count are listed.
+# Hand-off views of the 1.25 GHz grade (make GRADE=1g25 views-grade) or of the square-slot derivative (make DERIV=sq
+# views-derivative) against release 1.4's. The netlist ports, the abstract's pin names and obstruction layers and the
+# SRAM and sensor names must be the base's; for the grade, which keeps the base's slot, also the outline, the pin shapes
+# and the macro places, which the derivative's floorplan sets afresh and the check lists. Every arc of the timing models
+# must fit its port budget at clk's period in the committed functional constraints. The slow model's clk minimum
+# period must lie under the period, at most the allowance below sign-off's figure and at most the timers' difference
+# and the allowance above it. The judge of the final stage measures that difference with both timers on the router's
+# final extraction: sign-off's timer less the router's on the router's worst register path, which bounds how far the
+# router's worst path can lie behind sign-off's. Arcs that moved and the net count are listed.
 VIEWS_GRADE_BASE ?= $(BASE_BUILD)/broadcast/views
 VIEWS_GRADE_NEW ?= $(VIEW_DIR)
 VIEWS_GRADE_BASE_DEF ?= $(BASE_BUILD)/layout/broadcast.def
 VIEWS_GRADE_NEW_DEF ?= $(LAYOUT_DIR)/$(VIEW_STAGE).def
-VIEWS_GRADE_PERIOD ?= 800
-VIEWS_GRADE_TOLERANCE ?= 18
-VIEWS_GRADE = $(PYTHON_EXE) flow/checks/views_grade.py --base $(VIEWS_GRADE_BASE) --base-def $(VIEWS_GRADE_BASE_DEF) \
-  --new-def $(VIEWS_GRADE_NEW_DEF) --signoff $(SIGNOFF_RUN) --period $(VIEWS_GRADE_PERIOD) --tolerance $(VIEWS_GRADE_TOLERANCE)
-.PHONY: views-grade views-grade-bad
-views-grade:
+VIEWS_GRADE_SDC ?= $(FUNC_SDC)
+VIEWS_GRADE_JUDGE ?= $(JUDGE_DIR)/final.json
+VIEWS_GRADE_READING ?= grade
+VIEWS_GRADE_NAME = views grade
+VIEWS_GRADE_FLOORPLAN = same
+VIEWS_GRADE_STEM = views_grade
+VIEWS_GRADE = $(PYTHON_EXE) flow/checks/views_grade.py --name '$(VIEWS_GRADE_NAME)' --floorplan $(VIEWS_GRADE_FLOORPLAN) \
+  --base $(VIEWS_GRADE_BASE) --base-def $(VIEWS_GRADE_BASE_DEF) --new-def $(VIEWS_GRADE_NEW_DEF) --signoff $(SIGNOFF_RUN) \
+  --sdc $(VIEWS_GRADE_SDC) --judge $(VIEWS_GRADE_JUDGE) --judge-reading $(VIEWS_GRADE_READING)
+views-derivative views-derivative-bad: VIEWS_GRADE_NAME = views derivative
+views-derivative views-derivative-bad: VIEWS_GRADE_FLOORPLAN = own
+views-derivative views-derivative-bad: VIEWS_GRADE_STEM = views_derivative
+VIEWS_DERIVATIVE_ONLY = $(if $(filter views-derivative%,$@),@test "$(DERIV)" = sq || { echo "views derivative: FAIL give DERIV=sq"; exit 1; })
+.PHONY: views-grade views-grade-bad views-derivative views-derivative-bad
+views-grade views-derivative:
+	$(VIEWS_DERIVATIVE_ONLY)
 	mkdir -p $(CHECKS_DIR)
-	set -o pipefail; $(VIEWS_GRADE) --new $(VIEWS_GRADE_NEW) --json $(CHECKS_DIR)/views_grade.json 2>&1 \
-	  | tee $(CHECKS_DIR)/views_grade.log
+	set -o pipefail; $(VIEWS_GRADE) --new $(VIEWS_GRADE_NEW) --json $(CHECKS_DIR)/$(VIEWS_GRADE_STEM).json 2>&1 \
+	  | tee $(CHECKS_DIR)/$(VIEWS_GRADE_STEM).log
 
-# Bad inputs: the grade's views with in_valid moved up by one M4 track (48 nm) in the abstract, and with the setup of
-# in_valid 1 ns later in the slow model
+# Bad inputs, each of which must fail: the views with in_valid moved up by one M4 track (48 nm) in the abstract (for
+# the derivative, whose pin shapes are its own, renamed), with the setup of in_valid 1 ns later in the slow model, with
+# the slow model's clk minimum period 6 ps later (inside the +18 ps bound the check had before, outside the measured one)
+# and 10 ps earlier, and without the judge's file
 VIEWS_GRADE_BAD_DIR = $(CHECKS_DIR)/views-grade-bad
-views-grade-bad:
-	rm -rf $(VIEWS_GRADE_BAD_DIR)
-	mkdir -p $(VIEWS_GRADE_BAD_DIR)/pin $(VIEWS_GRADE_BAD_DIR)/arc
-	for view in $(abspath $(VIEWS_GRADE_NEW))/*; do ln -s $$view $(VIEWS_GRADE_BAD_DIR)/pin/; ln -s $$view $(VIEWS_GRADE_BAD_DIR)/arc/; done
-	rm $(VIEWS_GRADE_BAD_DIR)/pin/galax_harq.lef $(VIEWS_GRADE_BAD_DIR)/arc/galax_harq_slow.lib
-	awk '/^  PIN in_valid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048; pin = 0} {print}' \
-	  $(VIEWS_GRADE_NEW)/galax_harq.lef > $(VIEWS_GRADE_BAD_DIR)/pin/galax_harq.lef
+views-grade-bad: VIEWS_BAD_DIR = $(VIEWS_GRADE_BAD_DIR)
+views-derivative-bad: VIEWS_BAD_DIR = $(CHECKS_DIR)/views-derivative-bad
+views-grade-bad: VIEWS_BAD_PIN = awk '/^  PIN in_valid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048; pin = 0} {print}'
+views-derivative-bad: VIEWS_BAD_PIN = sed -e 's/^\( *\)PIN in_valid$$/\1PIN in_valid_bad/' -e 's/^\( *\)END in_valid$$/\1END in_valid_bad/'
+views-grade-bad: VIEWS_BAD_PIN_FAULT = LEF pins differ: in_valid
+views-derivative-bad: VIEWS_BAD_PIN_FAULT = LEF pin names or uses differ: in_valid, in_valid_bad
+VIEWS_BAD_CASES = pin arc late early
+VIEWS_BAD_PERIOD = $(PYTHON_EXE) -c "import re, sys; text = open(sys.argv[1]).read(); \
+  found = list(re.finditer(r'related_pin : \"clk\";\s*timing_type : minimum_period;', text)); \
+  assert len(found) == 1, f'{sys.argv[1]}: {len(found)} clk minimum_period groups'; start = found[0].end(); \
+  end = min(at for at in (text.find('timing()', start), text.find('pin(', start)) if at > 0); \
+  shift = lambda numbers: re.sub(r'-?[0-9]+[.]?[0-9]*', lambda number: f'{float(number.group()) + float(sys.argv[3]):.5f}', numbers.group()); \
+  body, count = re.subn(r'values[(][^)]*[)]', shift, text[start:end]); \
+  assert count == 2, f'{sys.argv[1]}: {count} tables in the clk minimum_period group'; \
+  open(sys.argv[2], 'w').write(text[:start] + body + text[end:])"
+views-grade-bad views-derivative-bad:
+	$(VIEWS_DERIVATIVE_ONLY)
+	@test -f $(VIEWS_GRADE_NEW)/galax_harq.lef -a -f $(VIEWS_GRADE_NEW)/galax_harq_slow.lib \
+	  || { echo "$(VIEWS_GRADE_NAME): FAIL no views in $(VIEWS_GRADE_NEW)"; exit 1; }
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(addprefix $(VIEWS_BAD_DIR)/,$(VIEWS_BAD_CASES) judge)
+	for view in $(abspath $(VIEWS_GRADE_NEW))/*; do \
+	  for case in $(VIEWS_BAD_CASES); do ln -s $$view $(VIEWS_BAD_DIR)/$$case/; done; \
+	done
+	rm $(VIEWS_BAD_DIR)/pin/galax_harq.lef $(addsuffix /galax_harq_slow.lib,$(addprefix $(VIEWS_BAD_DIR)/,arc late early))
+	$(VIEWS_BAD_PIN) $(VIEWS_GRADE_NEW)/galax_harq.lef > $(VIEWS_BAD_DIR)/pin/galax_harq.lef
 	$(PYTHON_EXE) -c "import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index('timing_type : setup_rising;', text.index('pin(\"in_valid\")')); \
 	  end = min(at for at in (text.find('timing()', start), text.find('pin(', start)) if at > 0); \
 	  later = lambda numbers: re.sub(r'-?[0-9]+[.]?[0-9]*', lambda number: f'{float(number.group()) + 1000:.2f}', numbers.group()); \
 	  open(sys.argv[2], 'w').write(text[:start] + re.sub(r'values[(][^)]*[)]', later, text[start:end]) + text[end:])" \
-	  $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_GRADE_BAD_DIR)/arc/galax_harq_slow.lib
-	! cmp -s $(VIEWS_GRADE_NEW)/galax_harq.lef $(VIEWS_GRADE_BAD_DIR)/pin/galax_harq.lef
-	! cmp -s $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_GRADE_BAD_DIR)/arc/galax_harq_slow.lib
-	$(VIEWS_GRADE) --new $(VIEWS_GRADE_BAD_DIR)/pin --json $(VIEWS_GRADE_BAD_DIR)/pin.json > $(VIEWS_GRADE_BAD_DIR)/pin.log 2>&1; \
+	  $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_BAD_DIR)/arc/galax_harq_slow.lib
+	$(VIEWS_BAD_PERIOD) $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_BAD_DIR)/late/galax_harq_slow.lib 6
+	$(VIEWS_BAD_PERIOD) $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_BAD_DIR)/early/galax_harq_slow.lib -10
+	! cmp -s $(VIEWS_GRADE_NEW)/galax_harq.lef $(VIEWS_BAD_DIR)/pin/galax_harq.lef
+	for case in arc late early; do ! cmp -s $(VIEWS_GRADE_NEW)/galax_harq_slow.lib $(VIEWS_BAD_DIR)/$$case/galax_harq_slow.lib || exit 1; done
+	for case in $(VIEWS_BAD_CASES); do \
+	  $(VIEWS_GRADE) --new $(VIEWS_BAD_DIR)/$$case --json $(VIEWS_BAD_DIR)/$$case.json > $(VIEWS_BAD_DIR)/$$case.log 2>&1; \
+	  status=$$?; echo "$$case: exit $$status"; test $$status -eq 1 || exit 1; \
+	done
+	$(VIEWS_GRADE) --judge $(VIEWS_BAD_DIR)/judge/final.json --new $(VIEWS_GRADE_NEW) --json $(VIEWS_BAD_DIR)/judge.json \
+	  > $(VIEWS_BAD_DIR)/judge.log 2>&1; status=$$?; echo "judge: exit $$status"; test $$status -eq 2
+	grep '$(VIEWS_GRADE_NAME): FAIL $(VIEWS_BAD_PIN_FAULT)$$' $(VIEWS_BAD_DIR)/pin.log
+	grep -E '$(VIEWS_GRADE_NAME): FAIL slow setup of in_valid on clk: margin -[0-9]+[.][0-9] ps to its budget' $(VIEWS_BAD_DIR)/arc.log
+	grep -E '$(VIEWS_GRADE_NAME): FAIL clk minimum period of the slow model [0-9.]+ ps is [+][0-9.]+ ps from sign-off.s [0-9.]+ ps, above the timers. difference' $(VIEWS_BAD_DIR)/late.log
+	grep -E '$(VIEWS_GRADE_NAME): FAIL clk minimum period of the slow model [0-9.]+ ps is -[0-9.]+ ps from sign-off.s [0-9.]+ ps, below it by more than the allowance' $(VIEWS_BAD_DIR)/early.log
+	grep '$(VIEWS_GRADE_NAME): FAIL cannot read the inputs: cannot read the judge.s file $(VIEWS_BAD_DIR)/judge/final.json' $(VIEWS_BAD_DIR)/judge.log
+
+# Square-slot derivative (make DERIV=sq): the grid stage's floorplan against the derivative's outline, sensor, macro,
+# bump, pin and keep-out targets, the router's pin access on the grid stage, and the supply vias on each bank against
+# release 1.1's grid. The router's pin access stops with an error when a pin has no access point; its exit code goes
+# to the check, which judges the log and cannot run on a log that names no such pin.
+FLOORPLAN_SQ_BASE ?= $(BASE_BUILD)/layout/grid.def
+FLOORPLAN_SQ_DIR = $(CHECKS_DIR)/floorplan-sq
+FLOORPLAN_SQ = python3 flow/checks/floorplan_sq.py --plan $(LAYOUT_DIR)/floorplan.json --lef $(PLAN_LEFS) \
+  --base-def $(FLOORPLAN_SQ_BASE)
+FLOORPLAN_SQ_ONLY = @test "$(DERIV)" = sq || { echo "floorplan sq: FAIL cannot run: give DERIV=sq"; exit 2; }
+.PHONY: floorplan-sq floorplan-sq-bad
+floorplan-sq:
+	$(FLOORPLAN_SQ_ONLY)
+	mkdir -p $(FLOORPLAN_SQ_DIR)
+	$(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/pin_access.tcl > $(FLOORPLAN_SQ_DIR)/pin_access.log 2>&1; \
+	  status=$$?; $(FLOORPLAN_SQ) --def $(LAYOUT_DIR)/grid.def --bumps $(LAYOUT_DIR) \
+	  --pin-access $(FLOORPLAN_SQ_DIR)/pin_access.log --pin-access-exit $$status
+
+# Bad inputs: the first VDD bump moved 3 um toward the die's west edge, so that its pad lies within 2 um of the edge;
+# and one bank turned to E in the grid DEF, with the router's pin access run on that DEF
+FLOORPLAN_SQ_BAD_DIR = $(CHECKS_DIR)/floorplan-sq-bad
+FLOORPLAN_SQ_BAD_BANK ?= 9
+floorplan-sq-bad:
+	$(FLOORPLAN_SQ_ONLY)
+	rm -rf $(FLOORPLAN_SQ_BAD_DIR)
+	mkdir -p $(FLOORPLAN_SQ_BAD_DIR)/bump $(FLOORPLAN_SQ_BAD_DIR)/bank
+	$(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/pin_access.tcl > $(FLOORPLAN_SQ_BAD_DIR)/bump/pin_access.log 2>&1
+	cp $(LAYOUT_DIR)/bumps_VSS.vsrc $(LAYOUT_DIR)/bumps_VDDS.vsrc $(FLOORPLAN_SQ_BAD_DIR)/bump/
+	awk -F ', *' -v OFS=', ' 'NR == 1 {$$1 = sprintf("%.3f", $$1 - 3)} {print}' $(LAYOUT_DIR)/bumps_VDD.vsrc \
+	  > $(FLOORPLAN_SQ_BAD_DIR)/bump/bumps_VDD.vsrc
+	! cmp -s $(LAYOUT_DIR)/bumps_VDD.vsrc $(FLOORPLAN_SQ_BAD_DIR)/bump/bumps_VDD.vsrc
+	$(FLOORPLAN_SQ) --def $(LAYOUT_DIR)/grid.def --bumps $(FLOORPLAN_SQ_BAD_DIR)/bump \
+	  --pin-access $(FLOORPLAN_SQ_BAD_DIR)/bump/pin_access.log --pin-access-exit 0 > $(FLOORPLAN_SQ_BAD_DIR)/bump/log 2>&1; \
 	  test $$? -eq 1
-	grep 'views grade: FAIL LEF pins differ: in_valid$$' $(VIEWS_GRADE_BAD_DIR)/pin.log
-	$(VIEWS_GRADE) --new $(VIEWS_GRADE_BAD_DIR)/arc --json $(VIEWS_GRADE_BAD_DIR)/arc.json > $(VIEWS_GRADE_BAD_DIR)/arc.log 2>&1; \
+	grep -E "^FAIL  bump pads: .*VDD pad at [0-9.]+, [0-9.]+ um is [0-9.]+ um from the die's edge, at least 2.0 um \(bumps_VDD.vsrc:1\)" \
+	  $(FLOORPLAN_SQ_BAD_DIR)/bump/log
+	grep -E '^floorplan sq: FAIL 1 of [0-9]+ items \(bump pads\)$$' $(FLOORPLAN_SQ_BAD_DIR)/bump/log
+	sed -E 's/^(    - g_bank\\\[$(FLOORPLAN_SQ_BAD_BANK)\\\]\.u_bank\.u_ram fakeram7_2048x39 \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) [NSEWF]+ ;$$/\1 E ;/' \
+	  $(LAYOUT_DIR)/grid.def > $(FLOORPLAN_SQ_BAD_DIR)/bank/grid.def
+	! cmp -s $(LAYOUT_DIR)/grid.def $(FLOORPLAN_SQ_BAD_DIR)/bank/grid.def
+	PIN_ACCESS_DEF=$(FLOORPLAN_SQ_BAD_DIR)/bank/grid.def $(PNR_RUN) -threads $(CHECKS_THREADS) flow/checks/pin_access.tcl \
+	  > $(FLOORPLAN_SQ_BAD_DIR)/bank/pin_access.log 2>&1; status=$$?; \
+	  $(FLOORPLAN_SQ) --def $(FLOORPLAN_SQ_BAD_DIR)/bank/grid.def --bumps $(LAYOUT_DIR) \
+	  --pin-access $(FLOORPLAN_SQ_BAD_DIR)/bank/pin_access.log --pin-access-exit $$status > $(FLOORPLAN_SQ_BAD_DIR)/bank/log 2>&1; \
 	  test $$? -eq 1
-	grep -E 'views grade: FAIL slow setup of in_valid on clk: margin -[0-9]+[.][0-9] ps to its budget' $(VIEWS_GRADE_BAD_DIR)/arc.log
+	grep -E '^FAIL  macro places: .*g_bank\[$(FLOORPLAN_SQ_BAD_BANK)\]\.u_bank\.u_ram at [0-9.]+, [0-9.]+ um E, floorplan.json gives' \
+	  $(FLOORPLAN_SQ_BAD_DIR)/bank/log
+	grep -E '^FAIL  bank pin access: [0-9]+ pins without an access point .*on banks \(g_bank\[$(FLOORPLAN_SQ_BAD_BANK)\]\.u_bank\.u_ram, such as' \
+	  $(FLOORPLAN_SQ_BAD_DIR)/bank/log
+	grep -E '^floorplan sq: FAIL [0-9]+ of [0-9]+ items \(.*macro places.*bank pin access.*\)$$' $(FLOORPLAN_SQ_BAD_DIR)/bank/log

@@ -269,6 +269,27 @@ def check_outline(check, plan, layout, macros):
                  f"{100 * placed:.1f}% with taps and repair buffers, at most {100 * UTILIZATION_PLACED_MAX:.0f}%")
 
 
+def check_derivative_macros(check, plan, layout, macros, banks, sensors, tables):
+    """A derivative's macros at the places and orientations of its floorplan script, which its own floorplan check
+    holds to the arrangement's rules"""
+    orient_of = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+    wanted = [(b["x"], b["y"], orient_of.get(b["orient"], b["orient"])) for b in plan["banks"]]
+    wanted.append((plan["table"]["x"], plan["table"]["y"], orient_of.get(plan["table"]["orient"])))
+    placed = [(c["x"], c["y"], c["orient"]) for c in banks + tables]
+    missing = [place for place in wanted
+               if not any(abs(place[0] - x) < 0.001 and abs(place[1] - y) < 0.001 and place[2] == o for x, y, o in placed)]
+    check.result("macros as planned", not missing, f"{len(wanted)} banks and table at their planned places and orientations"
+                 if not missing else f"{len(missing)} not as planned, such as {missing[0]}")
+    die = layout["die"]
+    sensor_box = cell_box(sensors[0], macros)
+    center = ((sensor_box[0] + sensor_box[2]) / 2, (sensor_box[1] + sensor_box[3]) / 2)
+    on_target = abs(center[0] - SENSOR_FRACTIONS[0] * die[2]) <= CENTER_TOLERANCE and \
+        abs(center[1] - SENSOR_FRACTIONS[1] * die[3]) <= CENTER_TOLERANCE
+    check.result("sensor centre", on_target, f"{center[0]:.3f}, {center[1]:.3f} um, "
+                 f"{100 * center[0] / die[2]:.2f}% and {100 * center[1] / die[3]:.2f}% of the die")
+    return sensor_box
+
+
 def check_macros(check, plan, layout, macros):
     components = layout["components"]
     banks = sorted((c for c in components.values() if c["master"] == "fakeram7_2048x39"), key=lambda c: c["x"] or 0)
@@ -277,6 +298,8 @@ def check_macros(check, plan, layout, macros):
     if len(banks) != 16 or len(sensors) != 1 or len(tables) != 1 or any(c["x"] is None for c in banks + sensors + tables):
         check.result("macros", False, f"{len(banks)} banks, {len(sensors)} sensors, {len(tables)} tables placed")
         return None
+    if plan.get("derivative"):
+        return check_derivative_macros(check, plan, layout, macros, banks, sensors, tables)
     core = plan["core"]
     die = layout["die"]
     width = macros["fakeram7_2048x39"]["size"][0]

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--reports", type=Path, required=True, help="the layout's reports folder")
     parser.add_argument("--targets", type=Path, required=True)
     parser.add_argument("--pending", type=Path, required=True, help="a miss whose key this file lists is open")
+    parser.add_argument("--key", default="grade", help="stem of the pending keys: grade, or a derivative's name")
     args = parser.parse_args()
 
     targets = json.loads(args.targets.read_text())
@@ -64,9 +65,9 @@ def main():
         return spread, f" over {sinks} registers"
 
     for corner, limit in targets["skew_max_ps"].items():
-        judge(f"grade-skew-{corner}", f"clk skew at {corner}", lambda: skew(corner), limit)
+        judge(f"{args.key}-skew-{corner}", f"clk skew at {corner}", lambda: skew(corner), limit)
     for corner, limit in targets["insertion_max_ps"].items():
-        judge(f"grade-insertion-{corner}", f"clk insertion delay at {corner}",
+        judge(f"{args.key}-insertion-{corner}", f"clk insertion delay at {corner}",
               lambda: (1000 * figure(figures, f"clock_arrival_clk_func_{corner}_ns"), ""), limit)
 
     # SRAM clock lead from make clock-levels on the routed layout
@@ -79,7 +80,7 @@ def main():
         return float(match(LEAD_LINE, path)[0]), ""
 
     for corner, limit in targets["sram_lead_min_ps"].items():
-        judge(f"grade-sram-lead-{corner}", f"least SRAM clock lead at {corner}", lambda: lead(corner), limit, least=True)
+        judge(f"{args.key}-sram-lead-{corner}", f"least SRAM clock lead at {corner}", lambda: lead(corner), limit, least=True)
 
     failed = [result for result in results if result[0] == "FAIL"]
     opened = sum(1 for result in results if result[0] == "OPEN")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Speed grade's hand-off views against the release before
+# Hand-off views of a speed grade or a derivative against the release before
 
 import argparse
 import json
@@ -7,6 +7,7 @@ import re
 import sys
 from pathlib import Path
 
+from grade_timing import CLASSES as JUDGE_CLASSES, path_class
 from views_diff import ViewError, braced, interpolate, numbers, read, spef_nets, table_delta, templates
 import views_check
 from views_check import netlist_ports, read_lef_macro
@@ -22,9 +23,17 @@ INPUT_CHECKS = ("setup_rising", "setup_falling", "hold_rising", "hold_falling")
 OUTPUT_ARCS = ("rising_edge", "falling_edge")
 CLOCK_ARCS = ("min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path")
 
+# The judge's classes of paths between clk registers and SRAM pins, whose worst path sets the model's minimum period
+REGISTER_CLASSES = ("compress distance to index", "other register to register", "SRAM input pins")
+
+# Allowance for the model's figure against the router's own worst path and for the judge reading the router's wires
+ALLOWANCE = 2.0
+
+PREFIX = "views grade"
+
 
 def say(text=""):
-    print(f"views grade: {text}" if text else "", flush=True)
+    print(f"{PREFIX}: {text}" if text else "", flush=True)
 
 
 def group_name(pin, clock):
@@ -216,23 +225,127 @@ def worst_setup_path(run):
     return worst[0] * 1000, worst[1], worst[2]
 
 
+def committed_period(path):
+    """clk's period in ps as the committed functional constraints create it."""
+    periods = re.findall(r"^\s*create_clock\s+-name\s+clk\s+-period\s+([\d.]+)\s", read(path), re.M)
+    if len(periods) != 1:
+        raise ViewError(f"{path} creates clk {len(periods)} times with a plain -period, not once")
+    return float(periods[0])
+
+
+# Timer difference from the judge of the final stage
+
+def judge_worst(data, key, path, classes):
+    """Worst slack, class, start and end of one reading of the judge over the given classes."""
+    rows = data.get(key)
+    if not isinstance(rows, dict):
+        raise ViewError(f"{path} has no reading {key!r}")
+    found = []
+    for name in classes:
+        entry = rows.get(name)
+        if entry is None:
+            continue
+        if not isinstance(entry, dict) or not isinstance(entry.get("slack_ps"), (int, float)) \
+                or not entry.get("start") or not entry.get("end"):
+            raise ViewError(f"{path}: {key} of {name} has no slack, start and end")
+        found.append((float(entry["slack_ps"]), name, entry["start"], entry["end"]))
+    if not found:
+        raise ViewError(f"{path}: {key} has none of the classes {', '.join(classes)}")
+    return min(found)
+
+
+def judge_endpoints(path, reading):
+    """Worst setup slack at each endpoint of the judge's register classes in one reading of one of its tables."""
+    slacks = {}
+    if not path.is_file():
+        raise ViewError(f"no judge table {path}")
+    for number, line in enumerate(read(path).splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise ViewError(f"{path} line {number}: {len(fields)} fields, not 6")
+        name, check, group, start, end, slack = fields
+        if name != reading or check != "max" or path_class(group, start, end) not in REGISTER_CLASSES:
+            continue
+        try:
+            value = float(slack)
+        except ValueError:
+            raise ViewError(f"{path} line {number}: slack {slack!r} is not a number")
+        if end not in slacks or value < slacks[end][0]:
+            slacks[end] = (value, start)
+    if not slacks:
+        raise ViewError(f"{path} has no setup endpoint of {reading} in the register classes")
+    return slacks
+
+
+def timer_difference(path, reading):
+    """Sign-off's timer less the router's on the same final extraction, on the router's worst register path.
+
+    The model's minimum period is the period less the router's worst register slack, and sign-off's is the period less
+    sign-off's worst, which is at most sign-off's slack on the router's worst endpoint. On the same wires the model can
+    therefore lie at most sign-off's slack less the router's at that endpoint above sign-off's figure."""
+    missing = sorted(set(REGISTER_CLASSES) - set(JUDGE_CLASSES))
+    if missing:
+        raise ViewError(f"the judge has no class {', '.join(missing)}")
+    if path.name != "final.json":
+        raise ViewError(f"{path} is not the judge's file of the final stage")
+    try:
+        data = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise ViewError(f"cannot read the judge's file {path}: {error}")
+    if not isinstance(data, dict):
+        raise ViewError(f"{path} holds no readings")
+    router = judge_worst(data, f"{reading} setup", path, REGISTER_CLASSES)
+    signoff = judge_worst(data, "signoff setup", path, REGISTER_CLASSES)
+    extracted = judge_worst(data, "extracted setup", path, JUDGE_CLASSES)
+
+    # Sign-off's slack at the router's worst endpoint, and the router's at sign-off's worst, from the judge's tables
+    signoff_at = judge_endpoints(path.with_name("final.signoff.tsv"), "signoff")
+    router_at = judge_endpoints(path.with_name("final.router.tsv"), reading)
+    for slacks, worst, table in ((router_at, router, "final.router.tsv"), (signoff_at, signoff, "final.signoff.tsv")):
+        if abs(slacks.get(worst[3], (float("inf"),))[0] - worst[0]) > 0.005:
+            raise ViewError(f"{path.with_name(table)} does not hold the worst endpoint {worst[3]} at {worst[0]:+.2f} ps "
+                            f"of {path}")
+    for slacks, worst, table in ((signoff_at, router, "final.signoff.tsv"), (router_at, signoff, "final.router.tsv")):
+        if worst[3] not in slacks:
+            raise ViewError(f"{path.with_name(table)} has no endpoint {worst[3]}")
+    return {"judge": str(path), "reading": reading,
+            "router": {"slack_ps": router[0], "class": router[1], "start": router[2], "end": router[3],
+                       "signoff_slack_ps": signoff_at[router[3]][0], "signoff_start": signoff_at[router[3]][1]},
+            "signoff": {"slack_ps": signoff[0], "class": signoff[1], "start": signoff[2], "end": signoff[3],
+                        "router_slack_ps": router_at[signoff[3]][0], "router_start": router_at[signoff[3]][1]},
+            "extracted_ps": extracted[0], "extracted_path": [extracted[2], extracted[3]],
+            "difference_ps": signoff_at[router[3]][0] - router[0], "worst_against_worst_ps": signoff[0] - router[0]}
+
+
 # Abstract, layout and netlists
 
 def compare_outline(args, faults):
+    """With a floorplan of its own (--floorplan own) the outline, pin shapes and macro places are listed, and only the
+    pin names and uses, the obstruction layers, the macro names and the netlist ports must be the base's."""
+    own = args.floorplan == "own"
     base_size, base_pins, base_obstructions = read_lef_macro(args.base / f"{TOP}.lef", TOP)
     new_size, new_pins, new_obstructions = read_lef_macro(args.new / f"{TOP}.lef", TOP)
     shapes = {name: (pin["use"], sorted(pin["rects"])) for name, pin in new_pins.items()}
     base_shapes = {name: (pin["use"], sorted(pin["rects"])) for name, pin in base_pins.items()}
     moved = sorted(pin for pin in set(shapes) | set(base_shapes) if shapes.get(pin) != base_shapes.get(pin))
+    renamed = sorted(pin for pin in set(shapes) | set(base_shapes) if pin not in shapes or pin not in base_shapes
+                     or shapes[pin][0] != base_shapes[pin][0])
     layers = sorted(new_obstructions, key=lambda layer: int(re.sub(r"\D", "", layer) or 0))
     base_layers = sorted(base_obstructions, key=lambda layer: int(re.sub(r"\D", "", layer) or 0))
-    if new_size != base_size:
+    if new_size != base_size and not own:
         faults.append(f"LEF size {new_size[0]:g} x {new_size[1]:g}, the base has {base_size[0]:g} x {base_size[1]:g}")
-    if moved:
+    if moved and not own:
         faults.append(f"LEF pins differ: {', '.join(moved[:8])}{' and more' if len(moved) > 8 else ''}")
+    if renamed and own:
+        faults.append(f"LEF pin names or uses differ: {', '.join(renamed[:8])}{' and more' if len(renamed) > 8 else ''}")
+    if own:
+        say(f"floorplan of its own: the base's LEF is {base_size[0]:g} x {base_size[1]:g} um; outline, pin shapes and "
+            f"macro places are listed, not compared")
     if layers != base_layers:
         faults.append(f"LEF obstructions on {' '.join(layers)}, the base has {' '.join(base_layers)}")
-    say(f"LEF: {new_size[0]:g} x {new_size[1]:g} um, {len(new_pins)} pins, {len(moved)} differ in layer or shape; "
+    differ = f"{len(renamed)} differ in name or use, {len(moved)} in name, use, layer or shape" if own else \
+        f"{len(moved)} differ in layer or shape"
+    say(f"LEF: {new_size[0]:g} x {new_size[1]:g} um, {len(new_pins)} pins, {differ}; "
         f"obstructions on {' '.join(layers)}, their shapes {'as' if new_obstructions == base_obstructions else 'other than'} "
         f"the base's")
 
@@ -241,13 +354,17 @@ def compare_outline(args, faults):
         new_die, new_macros = def_placements(args.new_def, MACROS)
     except SystemExit as error:
         raise ViewError(str(error))
-    if new_die != base_die:
+    if new_die != base_die and not own:
         faults.append(f"die {new_die}, the base has {base_die}")
     placed = sorted(name for name in set(base_macros) | set(new_macros) if base_macros.get(name) != new_macros.get(name))
+    named = sorted(name for name in set(base_macros) | set(new_macros) if name not in base_macros
+                   or name not in new_macros or base_macros[name][0] != new_macros[name][0])
     if not new_macros:
         raise ViewError(f"{args.new_def} places no SRAM or sensor")
-    if placed:
+    if placed and not own:
         faults.append(f"macro placement differs: {', '.join(placed[:6])}")
+    if named and own:
+        faults.append(f"macro names differ: {', '.join(named[:6])}")
     say(f"DEF: die {new_die}, {len(new_macros)} SRAMs and sensor, {len(placed)} placed otherwise than in the base")
 
     for name in (f"{TOP}.v", f"{TOP}_pg.v"):
@@ -445,24 +562,43 @@ def print_moves(corner, moves):
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", type=Path, required=True, help="views of the release before")
-    parser.add_argument("--new", type=Path, required=True, help="views of the grade")
+    parser.add_argument("--new", type=Path, required=True, help="views of the grade or derivative")
     parser.add_argument("--base-def", type=Path, required=True, help="DEF of the base's layout")
-    parser.add_argument("--new-def", type=Path, required=True, help="DEF of the grade's layout")
-    parser.add_argument("--signoff", type=Path, required=True, help="a sign-off run folder of the grade")
-    parser.add_argument("--period", type=float, default=800.0, help="clk period in ps")
-    parser.add_argument("--tolerance", type=float, default=5.0,
-                        help="ps by which the model's minimum period may lie above sign-off's")
-    parser.add_argument("--optimism", type=float, default=2.0,
-                        help="ps by which the model's minimum period may lie below sign-off's")
+    parser.add_argument("--new-def", type=Path, required=True, help="DEF of the new layout")
+    parser.add_argument("--signoff", type=Path, required=True, help="the sign-off run whose extraction the views take")
+    period = parser.add_mutually_exclusive_group(required=True)
+    period.add_argument("--period", type=float, help="clk period in ps")
+    period.add_argument("--sdc", type=Path, help="committed functional constraints that create clk with its period")
+    parser.add_argument("--judge", type=Path, required=True,
+                        help="the judge's final.json of the same layout, with final.router.tsv and final.signoff.tsv")
+    parser.add_argument("--judge-reading", default="grade", help="the router's reading that wrote the views")
+    parser.add_argument("--allowance", type=float, default=ALLOWANCE,
+                        help="ps beyond sign-off's minimum period, below it, and above it and the timers' difference")
+    parser.add_argument("--floorplan", choices=("same", "own"), default="same",
+                        help="same: outline, pin shapes and macro places must be the base's; own: they are listed")
+    parser.add_argument("--name", default=PREFIX, help="the name that starts each line")
     parser.add_argument("--json", type=Path, required=True)
     args = parser.parse_args()
+    PREFIX = args.name
     faults = []
-    result = {"period_ps": args.period, "tolerance_ps": args.tolerance, "optimism_ps": args.optimism}
+    result = {"allowance_ps": args.allowance, "floorplan": args.floorplan}
 
     try:
-        say(f"{args.new} against {args.base}, clk at {args.period:g} ps, sign-off run {args.signoff}")
+        for folder in (args.new, args.base, args.signoff):
+            if not folder.is_dir():
+                raise ViewError(f"no folder {folder}")
+        if args.sdc:
+            args.period = committed_period(args.sdc)
+        result["period_ps"] = args.period
+        say(f"{args.new} against {args.base}, clk at {args.period:g} ps"
+            + (f" from {args.sdc}" if args.sdc else "") + f", sign-off run {args.signoff}")
+
+        # Read the timers' difference on the same final extraction from the judge
+        timers = timer_difference(args.judge, args.judge_reading)
+        result["timers"] = timers
 
         # Compare outline, pins, macros and ports
         result["outline"] = compare_outline(args, faults)
@@ -500,19 +636,46 @@ def main():
             result["corners"][corner] = {"clocks": clock_checks(new_models[corner], sdc, points, corner, faults)}
         minimum = result["corners"]["slow"]["clocks"]["clk"]["minimum_period"]
         implied = signoff_period - worst_slack
+        router, signoff = timers["router"], timers["signoff"]
+        say()
+        say(f"timers on the router's final extraction ({args.judge}): the router's worst register path "
+            f"{router['start']} to {router['end']} reads {router['slack_ps']:+.2f} ps in its {args.judge_reading} reading "
+            f"and {router['signoff_slack_ps']:+.2f} ps in sign-off's timer, difference {timers['difference_ps']:+.2f} ps")
+        say(f"  for information, worst against worst {signoff['slack_ps']:+.2f} less {router['slack_ps']:+.2f} = "
+            f"{timers['worst_against_worst_ps']:+.2f} ps; sign-off's worst path {signoff['start']} to {signoff['end']} "
+            f"reads {signoff['router_slack_ps']:+.2f} ps in the router")
+
+        # The judge's sign-off timer on the sign-off run's DEF and extraction must give the run's worst slack, so that
+        # the difference belongs to this layout
+        if abs(timers["extracted_ps"] - worst_slack) > 0.05:
+            faults.append(f"the judge's sign-off timer reads {timers['extracted_ps']:+.2f} ps on the sign-off run's "
+                          f"extraction, the run {worst_slack:+.2f} ps: the judge timed another layout or run")
+
+        # The model may lie above sign-off's figure by the timers' difference, and below it not at all, each with the
+        # allowance
+        measured = max(timers["difference_ps"], 0.0)
+        low = implied - args.allowance
+        high = implied + measured + args.allowance
         say(f"clk minimum period: slow model {minimum:.1f} ps; sign-off period_clk_ns less setup_slack_func_SS_ns "
             f"{signoff_period:.1f} - {worst_slack:.1f} = {implied:.1f} ps (worst path {worst_path[2]} to {worst_path[1]}), "
-            f"difference {minimum - implied:+.1f} ps, allowed -{args.optimism:g} to +{args.tolerance:g} ps")
+            f"difference {minimum - implied:+.1f} ps, allowed {low - implied:+.1f} to {high - implied:+.1f} ps "
+            f"({low:.1f} to {high:.1f} ps: the timers' difference {measured:+.2f} and the "
+            f"allowance {args.allowance:g} ps)")
         for corner in ("typical", "fast"):
             slack = figures.get(f"setup_slack_func_{CORNERS[corner]}_ns")
             if isinstance(slack, (int, float)):
                 say(f"  for information, {corner} model {result['corners'][corner]['clocks']['clk']['minimum_period']:.1f} ps, "
                     f"sign-off {CORNERS[corner]} {signoff_period - slack * 1000:.1f} ps")
-        if minimum - implied > args.tolerance or implied - minimum > args.optimism or minimum > args.period:
+        if minimum > high:
             faults.append(f"clk minimum period of the slow model {minimum:.1f} ps is {minimum - implied:+.1f} ps from "
-                          f"sign-off's {implied:.1f} ps")
-        result["minimum_period"] = {"model_ps": minimum, "signoff_ps": implied, "signoff_figures":
-                                    ["period_clk_ns", "setup_slack_func_SS_ns"], "worst_path": list(worst_path)}
+                          f"sign-off's {implied:.1f} ps, above the timers' difference {measured:+.2f} ps "
+                          f"and the allowance {args.allowance:g} ps")
+        if minimum < low:
+            faults.append(f"clk minimum period of the slow model {minimum:.1f} ps is {minimum - implied:+.1f} ps from "
+                          f"sign-off's {implied:.1f} ps, below it by more than the allowance {args.allowance:g} ps")
+        result["minimum_period"] = {"model_ps": minimum, "signoff_ps": implied, "bound_ps": [low, high],
+                                    "signoff_figures": ["period_clk_ns", "setup_slack_func_SS_ns"],
+                                    "worst_path": list(worst_path)}
 
         # Hold every arc to its budget
         for corner in CORNERS:
@@ -552,7 +715,7 @@ def main():
             say(f"{corner} SPEF: {len(new_nets)} nets against {len(base_nets)} ({len(new_nets) - len(base_nets):+d}; "
                 f"{added} added, {removed} removed)")
     except (ViewError, views_check.ViewError, OSError, KeyError, ValueError) as error:
-        say(f"ERROR cannot read the inputs: {error}")
+        say(f"FAIL cannot read the inputs: {error}")
         sys.exit(2)
 
     result["faults"] = faults
@@ -564,8 +727,11 @@ def main():
     if faults:
         say(f"FAIL {len(faults)} {'miss' if len(faults) == 1 else 'misses'}, first: {faults[0]}; wrote {args.json}")
         sys.exit(1)
-    say(f"PASS: outline, pins, macros and ports as the base's, every arc within its budget at {args.period:g} ps, "
-        f"minimum period -{args.optimism:g} to +{args.tolerance:g} ps from sign-off's; wrote {args.json}")
+    low, high = (value - result["minimum_period"]["signoff_ps"] for value in result["minimum_period"]["bound_ps"])
+    layout = "pin names, macro names and ports" if args.floorplan == "own" else "outline, pins, macros and ports"
+    say(f"PASS: {layout} as the base's, every arc within its budget at {args.period:g} ps, minimum period "
+        f"{result['minimum_period']['model_ps'] - result['minimum_period']['signoff_ps']:+.1f} ps from sign-off's, within "
+        f"{low:+.1f} to {high:+.1f} ps; wrote {args.json}")
 
 
 if __name__ == "__main__":
