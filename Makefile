@@ -19,7 +19,7 @@ include tools/tools.mk
 -include flow/checks/timers.mk
 -include flow/checks/judge.mk
 
-.PHONY: help model cases model-test bench signoff grade-release ci
+.PHONY: help model cases model-test bench signoff grade-release sq-release ci
 
 # Flags of every sign-off run that make signoff starts: the release bars as well
 SIGNOFF_FLAGS ?= --release
@@ -46,7 +46,9 @@ help:
 	@echo "make broadcast    release 1.4: the ring broadcast by metal-only change on release 1.3's spare layout"
 	@echo "make GRADE=1g25 TARGET  the same targets on the 1.25 GHz speed grade, under build/1g25"
 	@echo "make grade-release     release 1.5: the grade from synthesis to views, its sign-off, own checks and views checks"
-	@echo "make signoff      releases 1.1 to 1.4 and the grade from a clean checkout, then the sign-off runs and own checks"
+	@echo "make DERIV=sq TARGET   the same targets on the square-slot derivative, under build/sq"
+	@echo "make sq-release        release 1.6: the derivative from placement to views, its sign-off, own checks and views checks"
+	@echo "make signoff      releases 1.1 to 1.5 and the derivative from a clean checkout, then the sign-off runs and own checks"
 
 # models
 model:
@@ -103,6 +105,7 @@ signoff:
 	$(MAKE) views-compare SIGNOFF_RUN=$(BUILD)/signoff/galax_harq_broadcast $(BROADCAST_VIEWS)
 	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/spares/views VIEWS_DIFF_NEW=$(BUILD)/broadcast/views VIEWS_DIFF_NAME=broadcast_views_diff
 	$(MAKE) grade-release
+	$(MAKE) sq-release
 
 # Release 1.5: the 1.25 GHz grade from release 1.4's patched copy, which the release 1.4 steps above make. The timers
 # are compared on the global-routed and final layouts. The views take the sign-off run's extraction and are compared
@@ -112,11 +115,29 @@ grade-release:
 	$(MAKE) GRADE=1g25 final clock-levels final-picture hold-buffers
 	$(MAKE) GRADE=1g25 final-equiv
 	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=global_route
+	$(MAKE) GRADE=1g25 grade-design
 	signoff run signoff/galax_harq_1g25.toml $(SIGNOFF_FLAGS) --out build/1g25/signoff/galax_harq_1g25
 	$(MAKE) GRADE=1g25 judge JUDGE_STAGE=final
 	$(MAKE) GRADE=1g25 views views-check spare-list
 	$(MAKE) GRADE=1g25 grade-own-checks
 	$(MAKE) GRADE=1g25 views-compare views-grade views-grade-bad
+
+# Release 1.6: the square-slot derivative from release 1.4's synthesized netlist, which the release 1.4 steps above
+# make. The floorplan is checked before placement, and the classes are judged in sign-off's timer at placement, global
+# route and final. The views take the sign-off run's extraction and are compared with release 1.4's.
+sq-release:
+	$(MAKE) DERIV=sq synth
+	$(MAKE) DERIV=sq place
+	$(MAKE) DERIV=sq floorplan-sq floorplan-sq-bad
+	$(MAKE) DERIV=sq judge JUDGE_STAGE=place_repair
+	$(MAKE) DERIV=sq final clock-levels final-picture hold-buffers
+	$(MAKE) DERIV=sq final-equiv
+	$(MAKE) DERIV=sq judge JUDGE_STAGE=global_route
+	signoff run signoff/galax_harq_sq.toml $(SIGNOFF_FLAGS) --out build/sq/signoff/galax_harq_sq
+	$(MAKE) DERIV=sq judge JUDGE_STAGE=final
+	$(MAKE) DERIV=sq views views-check spare-list
+	$(MAKE) DERIV=sq derivative-own-checks
+	$(MAKE) DERIV=sq views-compare views-derivative views-derivative-bad
 
 # Continuous integration, as the CI machine runs it
 ci:

@@ -529,3 +529,93 @@ with ``clk`` at 800 ps in the same slot, each with its failing case.
      - Sign-off's constraint and port hold checks in func mode; the proof
        named in the constraint's reason (``make GRADE=1g25 scan-in-paths``
        and the equivalence with ``scan_en`` held at 0).
+
+Release 1.6: a derivative for a square slot
+-------------------------------------------
+
+Findings (S) and risks (R) on the plan for release 1.6, release 1.4's function
+laid out afresh in a square slot of 356.0 x 356.0 um, each with its failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A bank turned a quarter turn has its pins, 24 nm M4 squares under its
+       M1 to M4 obstruction, on a horizontal edge along M4's own direction.
+       No M3 or M4 track leaves them, only V4 from M5 or a wrong-way M4 stub,
+       and the core's M5 strap pairs cover about one pin in nine.
+     - high
+     - The turned arrangement was tried on the floorplan, and the router found
+       no access point for any of the 1,472 bank pins, even without a grid
+       (run sq-01). The banks stay upright in two tiers, with their pins
+       reached by M4 from the channels as in the base, and each bank's pins
+       on M4 tracks.
+     - The derivative's floorplan check (``make DERIV=sq floorplan-sq``),
+       whose pin access item needs an access point on every pin, and its
+       failing run with one bank turned (92 pins without access).
+   * - S2
+     - With the base's mesh phase from the sensor's centre at a 25 um step,
+       the last VDD straps fall at x = 349.10 and y = 349.55 um, and their
+       16 um pads reach past the 355.86 um die and the slot.
+     - high
+     - The mesh keeps its 25 um step with its phase half a step off the
+       sensor's centre. Every pad lies at least 3.6 um inside the die, the
+       VDDS pad over the sensor body, and the two crossings inside the
+       sensor's window carry no bump. The IR run takes the derivative's own
+       feed points.
+     - The floorplan check's bump item and its failing run with a pad moved
+       to 0.6 um from the edge; sign-off's IR item on the derivative.
+   * - S3
+     - With the banks in the north half, the sensor at 35% up sat in the
+       datapath band, watching logic and not the hottest banks.
+     - high
+     - The sensor stands between the two south-east pairs, 6.0 um from each
+       bank's back edge, with the nearest channel 26.3 um away. Every
+       non-edge pin stays on the north edge.
+     - The floorplan check's sensor, macro and keep-out items; the layout
+       picture.
+   * - R1
+     - Release 1.1's tree left 36.2 ps at SS with every group's mean aligned,
+       and a target that addresses only the gated branches leaves the corner
+       tracking of the wire-heavy channel branches.
+     - medium
+     - Skew at most 35 ps at SS and FF and insertion at most 320 ps at SS,
+       with a method for each cause stated in the plan before the tree was
+       built: groups of one kind each with gated groups aimed 8 ps early,
+       and the hand-built trunk at twice the width and spacing.
+     - The tree figures at SS, TT and FF against the targets
+       (``make DERIV=sq grade-tree``), with the three-attempt rule.
+   * - R2
+     - The grade's reading read hold 2.3 ps optimistic at FF, so a repair that
+       stops at +5 ps in it lands near +2.7 ps.
+     - medium
+     - Hold is repaired with an 8 ps margin.
+     - Sign-off's hold goals at FF and SS in both modes.
+   * - R3
+     - Both existing configurations take the base's power file, whose feed
+       points are the base's bumps, some outside the derivative's die.
+     - medium
+     - The derivative's configuration takes its own power file, written by
+       its floorplan script and held to the built floorplan.
+     - Sign-off's IR and rebuilt items on the derivative; the VDDS check.
+   * - R4
+     - The IR analysis ties each macro to one node, so no map shows the drop
+       across a bank's stripes.
+     - low
+     - Every bank has at least as many supply vias as the base's best-fed
+       bank: the core M5 pairs stand 4.8 um apart, so that at least four
+       cross each bank.
+     - The floorplan check's via count (at least 1,736 a bank, the base's
+       most).
+   * - R5
+     - 1,318 rows and 6,590 sites describe the die, not the core.
+     - low
+     - The plan gives the core: 1,302 rows and 6,510 sites.
+     - The floorplan check's rows item.

@@ -182,6 +182,54 @@ periods. Every cycle count in this document holds for both grades. The
 Galax-HARQ integration guide gives the insertion delay and the supply current
 of each grade.
 
+Derivatives
+~~~~~~~~~~~
+
+The square-slot derivative ``sq`` has the base grade's function, ports,
+timing and port budgets in a square outline of 355.860 x 355.860 um, for a
+slot of 356.0 x 356.0 um. Every port keeps its edge and layer. The pins are
+spread as the table gives, with the die's lower-left corner at the origin.
+
+.. list-table:: Pin map of ``sq``
+   :header-rows: 1
+
+   * - Edge and layer
+     - Ports
+     - Span (um)
+   * - west, M4
+     - ``in_llr``
+     - y 120.300 to 187.884
+   * - west, M4
+     - ``in_valid``, ``in_sop``, ``in_ready``
+     - y 188.604 to 190.044
+   * - west, M4
+     - ``in_hdr``
+     - y 190.716 to 235.548
+   * - east, M4
+     - ``out_llr``
+     - y 191.820 to 332.652
+   * - east, M4
+     - ``out_sop``, ``out_eop``, ``out_id``, ``out_valid``, ``out_active``,
+       ``out_credit``
+     - y 334.140 to 348.972
+   * - north, M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 111.036 to 244.812
+   * - north, M5
+     - ``scan_mode``, ``scan_en``, ``clk``, ``rst_n``
+     - x 176.028 to 178.908
+   * - north, M5
+     - ``ring_in``, ``ring_in_valid``, ``clk_ring``, ``rst_ring_n``,
+       ``scan_in[16]``, ``scan_out[16]``, ``ring_out_valid``, ``ring_out``
+     - x 208.236 to 219.276
+   * - north, M5
+     - ``scan_in[17]``, ``rst_sns_n``, ``clk_sns``, ``sns_alarm``,
+       ``scan_out[17]``
+     - x 247.164 to 251.004
+
+The Galax-HARQ integration guide gives the derivative's insertion delay,
+supply current and IR share, and what differs for the chip from release 1.4.
+
 Ingress
 -------
 

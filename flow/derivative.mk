@@ -40,6 +40,11 @@ SPARE_VIEW_DIR = $(LAYOUT_DIR)/views
 ECO_SPEF_DIR := $(BUILD)/signoff/galax_harq_sq/parasitics
 SIGNOFF_RUN := $(BUILD)/signoff/galax_harq_sq
 
+# The derivative's spare targets by class and tree targets
+SPARE_TARGETS := flow/spares/sq_targets.json
+GRADE_TREE_TARGETS := flow/checks/sq_tree_targets.json
+GRADE_TREE_KEY := sq
+
 # The views take sign-off's extraction, so that their timing and minimum period agree with sign-off's
 VIEW_PARASITICS := $(SIGNOFF_RUN)/parasitics
 CHECK_DESIGN := $(DESIGN)
