@@ -884,39 +884,47 @@ ends and the band, before the tree and detailed routing run.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the north middle. A root buffer below the pin drives a
-centre buffer where the band crosses the spine. The centre drives four hubs:
-one on the spine at each column's channel mouths and one in each half of the
-band. Each channel has a mouth buffer at its spine end and heads in each half
-of its length, and the open areas hang on sub-taps of at most 400 sinks by
-nearest hub. The SRAM clock pins stay hung on the register tree, each through
-its own buffer on the nearest hub, aimed 110 ps ahead of the registers at SS.
-``clk_ring`` and ``clk_sns`` keep small local trees, and no clock cell stands
-within 15 um of the sensor.
+Release 1.1's tree missed its skew aims for two causes (runs tree-02). Inside
+each local tree the gated branches came out up to 17 ps later than the
+ungated ones after routing, which left 36.2 ps with every group's mean
+aligned. And the wire-heavy channel branches tracked the corners differently
+from the cell-heavy band branches, so that a tree balanced at SS came out 10 to
+20 ps apart at FF.
 
-Release 1.1's tree missed its skew aims for two causes (runs tree-02). The
-derivative's tree addresses each:
+The first plan for the derivative kept release 1.1's hand-built trunk, hubs,
+channel heads and sub-taps, with groups of one kind each (clock gates or
+registers), gated groups aimed 8 ps early and the trunk at double width. Trials
+of it on the repaired placement, routed to the end without spares (run sq-02),
+gave 64 ps of register skew at SS. The split into kinds made many small groups
+that the balancing padded with chains of up to six delay buffers, and those
+chains and the larger sub-taps came out late once routed. The tree is
+therefore built as follows, with the method for each cause:
 
 .. list-table:: Tree method by cause
    :header-rows: 1
 
    * - Cause
      - Method
-   * - Inside each local tree, the gated branches came out up to 17 ps later
-       than the ungated ones after routing, which left 36.2 ps with every
-       group's mean aligned.
-     - Every sub-tap and channel head drives only clock gates or only
-       registers, so that no group mixes the two kinds and the balancing
-       aligns each kind by its own mean. Groups of clock gates are aimed 8 ps
-       earlier than groups of registers, half of the measured 17 ps, so that
-       the routed spread is centred.
-   * - The wire-heavy channel branches track the corners differently from the
-       cell-heavy band branches, so that a tree balanced at SS is 10 to 20 ps
-       apart at FF.
-     - The hand-built trunk, from the root to the channel heads, is routed at
-       twice the width and spacing, which halves its resistance and so the
-       wire share of the channel branches' delay. The channel heads keep the
-       base's 6 ps later aim at SS for their routed speed-up.
+   * - Gated branches later than ungated ones after routing
+     - The tree builder builds the whole ``clk`` tree below the port, clock
+       gates included, and balances the gated branches against the rest
+       itself, with its skew bounded at 20 ps on its own estimate. Release
+       1.1's gate split stays (at most 96 registers and 60 um a gate). In the
+       last trial the gated and ungated means came out 0.7 ps apart at SS.
+   * - Wire-heavy branches tracking the corners apart from cell-heavy ones
+     - The register tree is the builder's, of SLVT buffers with short leaf
+       wires. The SRAM clock pins, whose feeds cross the die, hang on a tree
+       of their own from a second root below the ``clk`` pin, with a hub for
+       each tier of each column and a buffer beside each pin, so that they load
+       no net of the register tree. Their feeds are repeated at least every
+       60 um, so that they are cell-heavy like the register tree and keep
+       their lead at FF. Each pin is aimed 110 ps ahead of the registers' mean
+       at SS.
+
+The last trial gave, in the router's extraction, 25.4 ps of register skew at
+SS and 16.7 ps at FF, 329 ps of insertion at SS and a least SRAM clock lead of
+56.8 ps at FF. ``clk_ring`` and ``clk_sns`` keep small local trees, and no
+clock cell stands within 15 um of the sensor.
 
 .. list-table:: Tree targets at sign-off
    :header-rows: 1
@@ -939,10 +947,37 @@ Spares
 ~~~~~~
 
 The derivative carries release 1.3's 13-cell group, placed before the tree by
-the grade's stage. Its spacing by class comes from the derivative's own placed
-slack, with a detour of at most half the class's slack, and the channels, the
-spine and the open areas are covered. The targets are stated in
-``flow/spares/sq_targets.json`` before the spare stage runs.
+the grade's stage. The spacing rule is the grade's: a detour costs about
+1.875 ps for each um at SS and may cost at most half of the class's placed
+slack. Each class's slack is the worst ``clk`` setup path ending at its cells,
+in sign-off's timer on the repaired placement (``make DERIV=sq judge
+JUDGE_STAGE=place_repair``, then ``make DERIV=sq spares-class-slack``):
+
+.. list-table:: Spare distance by class
+   :header-rows: 1
+
+   * - Class
+     - Placed slack
+     - Near (95%)
+     - Far (every cell)
+   * - ingress
+     - +74.8 ps
+     - 19.9 um
+     - 39.8 um
+   * - compress lanes
+     - +86.4 ps
+     - 23.0 um
+     - 46.0 um
+   * - other ``clk`` logic
+     - +82.1 ps
+     - 21.9 um
+     - 43.8 um
+
+The band, the spine, the north-east block, the south-east strip, the sensor's
+surround and the eight channels are each a region of the plan, and a group
+stands within 37.8 um of every open point (the least far distance less 2 um).
+The targets are in ``flow/spares/sq_targets.json``, committed before the spare
+stage runs.
 
 Expected limiters
 ~~~~~~~~~~~~~~~~~

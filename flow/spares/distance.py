@@ -231,10 +231,9 @@ class Targets:
 
 
 def group_region(group):
-    if group.startswith("band_"):
-        return "band"
-    if group.startswith("sensor_"):
-        return "sensor"
+    for region in regions.GRID_REGIONS:
+        if group.startswith(region + "_"):
+            return region
     return group.split("_")[0]
 
 
@@ -430,9 +429,12 @@ def judge(args, design, library, plan, targets=None):
             outside.append((cell, x, y))
         else:
             logic[region].append((cell, x, y))
-    empty = [name for name in region_names if not logic[name]]
+    empty = [name for name in region_names if not logic[name] and name not in regions.open_regions(plan)]
     if empty:
         raise Unreadable(f"no logic cell in {', '.join(empty)}")
+    for name in region_names:
+        if not logic[name]:
+            say(f"note: {name} holds no logic cell, an open area that the floorplan allows to stay empty")
 
     # Class every logic cell
     near_share = NEAR_SHARE
@@ -466,7 +468,7 @@ def judge(args, design, library, plan, targets=None):
             if targets:
                 measured.append((classes[cell.name], name, cell, distance, group))
         count = len(logic[name])
-        share = within / count
+        share = within / count if count else None
         members = sorted((group for group in groups.values() if group.region == name), key=lambda group: group.name)
         spares = [cell for group in members for cell in group.cells.values()]
         summary[name] = {
@@ -478,12 +480,12 @@ def judge(args, design, library, plan, targets=None):
             "spare_cells": len(spares),
             "slvt_spares": sorted(cell.name for cell in spares if threshold(cell.master) == "SLVT"),
             "within_near": within,
-            "share_near": round(share, 5),
-            "worst_um": None if worst[0] == float("inf") else round(worst[0], 3),
+            "share_near": None if share is None else round(share, 5),
+            "worst_um": None if not count or worst[0] == float("inf") else round(worst[0], 3),
             "worst_cell": None if worst[2] is None else clean(worst[1].name),
             "worst_cell_master": None if worst[2] is None else worst[1].master,
             "worst_cell_nearest_group": worst[2],
-            "pass": share >= near_share and not beyond,
+            "pass": (share is None or share >= near_share) and not beyond,
         }
     say(f"distances measured in {time.time() - started:.1f} s")
 
@@ -504,9 +506,11 @@ def judge(args, design, library, plan, targets=None):
     for name, row in summary.items():
         worst = "none" if row["worst_um"] is None else f"{row['worst_um']:.2f}"
         fill = f"{row['fill_removed_um2']:.3f}" if "fill_removed_um2" in row else "-"
+        share = "-" if row["share_near"] is None else f"{row['share_near']:.1%}"
+        cell = "-" if not row["logic_cells"] else (f"{row['worst_cell'] or '-'} "
+                                                   f"({row['worst_cell_nearest_group'] or 'no complete group'})")
         say(f"{name:8} {row['logic_cells']:6d} {row['flip_flops']:6d} {len(row['groups_complete']):6d} "
-            f"{len(row['groups_incomplete']):7d} {row['share_near']:7.1%} {worst:>8} {fill:>12}  "
-            f"{row['worst_cell'] or '-'} ({row['worst_cell_nearest_group'] or 'no complete group'})")
+            f"{len(row['groups_incomplete']):7d} {share:>7} {worst:>8} {fill:>12}  {cell}")
     for name, row in summary.items():
         slvt_roles = sorted({regions.NAME.match(cell)["role"] for cell in row["slvt_spares"]})
         say(f"{name}: {len(row['groups_complete']) + len(row['groups_incomplete'])} groups, {row['spare_cells']} spare cells, "
@@ -562,6 +566,9 @@ def judge(args, design, library, plan, targets=None):
 def judge_regions(summary):
     failed = []
     for name, row in summary.items():
+        if not row["logic_cells"]:
+            say(f"PASS {name}: no logic cell")
+            continue
         worst = "no complete group anywhere" if row["worst_um"] is None else f"worst {row['worst_um']:.2f} um"
         text = f"{name}: {row['share_near']:.1%} of {row['logic_cells']} logic cells within {NEAR:g} um, {worst}"
         if row["pass"]:

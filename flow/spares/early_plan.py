@@ -125,24 +125,29 @@ def candidate_sites(plan, packer):
     """Every place on the grid where a group fits inside its region, clear of the halos and the sensor."""
     core = plan["core"]
     blocked = regions.blocked(plan)
+    region_list = regions.regions(plan)
     sites = []
-    for region, box in regions.regions(plan):
+    for region, box in region_list:
         if region.startswith("chan"):
             points = [(f"{region}_{row}", (box[0] + box[2]) / 2, y)
                       for row, _, _, y in regions.grid([box[0], box[1], box[0] + GRID, box[3]], GRID)]
         elif region == "band":
             points = [(f"band_r{row}c{column:02d}", x, y) for row, column, x, y in regions.grid(box, GRID)]
         else:
-            points = [(f"sensor_r{row}c{column}", x, y) for row, column, x, y in regions.grid(box, GRID)]
+            points = [(f"{region}_r{row}c{column}", x, y) for row, column, x, y in regions.grid(box, GRID)]
         for group, x, y in points:
+            if not regions.owns(region_list, region, x, y):
+                continue
             placed = packer.place(group, x, y)
             if placed is None:
                 continue
             members, outline = placed
             inside = all(regions.inside(area, outline[0], outline[1]) and regions.inside(area, outline[2], outline[3])
                          for area in (box, core))
-            if inside and not any(overlaps(outline, area) for area in blocked):
-                centre = ((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2)
+            centre = ((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2)
+            if not inside or not regions.owns(region_list, region, *centre):
+                continue
+            if not any(overlaps(outline, area) for area in blocked):
                 sites.append({"group": group, "region": region, "centre": centre, "box": outline, "members": members})
     return sites
 
@@ -204,9 +209,10 @@ def open_area(plan, sites, chosen, reach):
     blocked = regions.blocked(plan)
     centres = [sites[index]["centre"] for index, _ in chosen]
     points = []
-    for region, box in regions.regions(plan):
+    region_list = regions.regions(plan)
+    for region, box in region_list:
         for _, _, x, y in regions.grid(box, AREA_GRID):
-            if any(regions.inside(area, x, y) for area in blocked):
+            if any(regions.inside(area, x, y) for area in blocked) or not regions.owns(region_list, region, x, y):
                 continue
             if all(abs(x - centre_x) + abs(y - centre_y) > reach for centre_x, centre_y in centres):
                 points.append((x, y))

@@ -96,10 +96,11 @@ spare-clock-compare:
 	done
 	@echo "spare clock compare: PASS every clock of $(SPARE_STAGE) has the sinks, insertion delay and skew of $(SPARE_CLOCK_BASE) at both corners"
 
-# A grade that places the groups before the clock tree plans them on its repaired placement. The spacing by class
-# comes from the targets file. Without such a grade nothing here is defined.
+# A grade or derivative that places the groups before the clock tree plans them on its repaired placement. The spacing
+# by class comes from the targets file: the one that the distance check takes (SPARE_TARGETS), or else the grade's.
+# Without such a layout nothing here is defined.
 ifeq ($(CTS_START),spares_early)
-SPARE_EARLY_TARGETS ?= flow/spares/early_targets.json
+SPARE_EARLY_TARGETS ?= $(or $(SPARE_TARGETS),flow/spares/early_targets.json)
 
 .PHONY: spares-early-plan
 spares-early-plan: $(LAYOUT_DIR)/spares_early_plan.tcl
@@ -111,3 +112,17 @@ $(LAYOUT_DIR)/spares_early_plan.tcl: $(HASH_DIR)/spares_early_plan.inputs | $(LO
 	set -o pipefail; python3 flow/spares/early_plan.py --def $(LAYOUT_DIR)/place_repair.def --layout $(LAYOUT_DIR) \
 	  --lef $(PLAN_LEFS) --targets $(SPARE_EARLY_TARGETS) --out $@ 2>&1 | tee $(LOG_DIR)/spares_early_plan.log
 endif
+
+# The targets by class against the placed slack in sign-off's timer (make judge JUDGE_STAGE=place_repair first), and
+# the same on a copy of the targets with one class's distance 1 um off, which must fail
+.PHONY: spares-class-slack spares-class-slack-bad
+spares-class-slack:
+	python3 flow/spares/class_slack.py --tsv $(JUDGE_DIR)/place_repair.signoff.tsv --targets $(SPARE_TARGETS)
+
+spares-class-slack-bad:
+	mkdir -p $(SPARE_BAD_DIR)
+	python3 -c "import json, sys; data = json.load(open('$(SPARE_TARGETS)')); data['classes'][0]['near_um'] += 1; \
+	  json.dump(data, open(sys.argv[1], 'w'))" $(SPARE_BAD_DIR)/targets_moved.json
+	python3 flow/spares/class_slack.py --tsv $(JUDGE_DIR)/place_repair.signoff.tsv --targets $(SPARE_BAD_DIR)/targets_moved.json \
+	  > $(SPARE_BAD_DIR)/class_slack.log 2>&1; test $$? -eq 1
+	grep 'class slack: FAIL' $(SPARE_BAD_DIR)/class_slack.log

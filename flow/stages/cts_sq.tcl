@@ -16,6 +16,9 @@ set die [$block getDieArea]
 # Build the whole clk tree in SLVT, which takes about 15% off its insertion delay for under 2% of the cells
 set clock_vt SL
 
+# Skew bound of the builder at the slow corner on its own estimate
+set tree_skew 20.0
+
 proc add_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_net]
@@ -56,17 +59,6 @@ proc centroid {pins} {
   }
   list [expr {$x / $total}] [expr {$y / $total}]
 }
-
-# Read the channels, the band and the spine from the floorplan, in database units
-proc to_dbu {values} {
-  lmap value $values {expr {round($value * $::microns)}}
-}
-set channels [lmap box [dict get $floorplan channels] {to_dbu $box}]
-lassign [to_dbu [dict get $floorplan band]] band_x0 band_y0 band_x1 band_y1
-lassign [to_dbu [dict get $floorplan spine]] spine_x0 spine_y0 spine_x1 spine_y1
-set band_x [expr {($band_x0 + $band_x1) / 2}]
-set spine_y [expr {($spine_y0 + $spine_y1) / 2}]
-stage_message "[llength $channels] bank channels in two tiers, spine at [expr {double($spine_y) / $microns}] um"
 
 # Take the SRAM clock pins off the tree, so the builder does not give them a macro tree of their own
 set core_clock [$block findNet clk]
@@ -163,134 +155,10 @@ foreach gate $gates {
 }
 stage_message "[llength $gates] clock gates sized to [$gate_master getName] and moved to their registers, $copies copies added"
 
-# Feed four hubs from a centre buffer where the band crosses the spine: one at each column's channel mouths on the
-# spine, and one in each half of the band. The root below the clk pin drives the centre buffer alone.
-lassign [[[$core_clock getBTerms] getBBox] xMin] root_x
-set root [add_buffer clock_root BUFx24_ASAP7_75t_$clock_vt $root_x [expr {$band_y1 - 12 * $microns}] $core_clock]
-set centre [add_buffer clock_centre BUFx24_ASAP7_75t_$clock_vt $band_x $spine_y $root]
-
-set column_mouths {west {} east {}}
-foreach box $channels {
-  lassign $box x0 y0 x1 y1
-  dict lappend column_mouths [expr {$x1 <= $band_x0 ? "west" : "east"}] [expr {($x0 + $x1) / 2}]
-}
-set hubs {}
-foreach column {west east} {
-  set xs [dict get $column_mouths $column]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  lappend hubs [list $x $spine_y] [add_buffer clock_${column}_hub BUFx24_ASAP7_75t_$clock_vt $x $spine_y $centre]
-}
-foreach {name y} [list north [expr {($spine_y1 + $band_y1) / 2}] south [expr {($band_y0 + $spine_y0) / 2}]] {
-  lappend hubs [list $band_x $y] [add_buffer clock_band_${name} BUFx24_ASAP7_75t_$clock_vt $band_x $y $centre]
-}
-proc hub_for {x y} {
-  set best {}
-  set gap 1e18
-  foreach {place net} $::hubs {
-    lassign $place hub_x hub_y
-    set distance [expr {abs($hub_x - $x) + abs($hub_y - $y)}]
-    if {$distance < $gap} {
-      set gap $distance
-      set best $net
-    }
-  }
-  return $best
-}
-
-# Clock gates and registers go to groups of their own, so that the balancing can aim each kind by itself
-proc kind_of {pin} {
-  expr {[string match ICG* [[[$pin getInst] getMaster] getName]] ? "gated" : "free"}
-}
-
-# Hang each channel's sinks on heads for each half of its length and each kind, behind a mouth buffer at the spine
-set open_sinks {}
-set channel_sinks [dict create]
-set halo [expr {round([dict get $floorplan halo] * $microns)}]
-foreach pin [$core_clock getITerms] {
-  set inst [$pin getInst]
-  if {[$inst getName] eq "clock_root"} {
-    continue
-  }
-  $pin disconnect
-  lassign [location $inst] x y
-  set found -1
-  for {set index 0} {$index < [llength $channels]} {incr index} {
-    lassign [lindex $channels $index] x0 y0 x1 y1
-    if {$x >= $x0 - $halo && $x <= $x1 + $halo && $y >= $y0 && $y <= $y1} {
-      set found $index
-      break
-    }
-  }
-  if {$found < 0} {
-    lappend open_sinks $pin
-    continue
-  }
-  lassign [lindex $channels $found] x0 y0 x1 y1
-  set south [expr {$y1 <= $spine_y}]
-  set near [expr {$south ? $y > ($y0 + $y1) / 2 : $y < ($y0 + $y1) / 2}]
-  dict lappend channel_sinks [list $found $near [kind_of $pin]] $pin
-}
-set heads 0
-set mouths {}
-dict for {key pins} $channel_sinks {
-  lassign $key channel near kind
-  lassign [lindex $channels $channel] x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2}]
-  set south [expr {$y1 <= $spine_y}]
-  if {![dict exists $mouths $channel]} {
-    set mouth_y [expr {$south ? $y1 - 6 * $row_height : $y0 + 6 * $row_height}]
-    dict set mouths $channel [add_buffer clock_channel_$channel BUFx16f_ASAP7_75t_$clock_vt $x $mouth_y [hub_for $x $mouth_y]]
-  }
-  set share [expr {$near ? 0.25 : 0.75}]
-  set head_y [expr {$south ? round($y1 - $share * ($y1 - $y0)) : round($y0 + $share * ($y1 - $y0))}]
-  set net [add_buffer clock_channel_${channel}_${near}_$kind BUFx16f_ASAP7_75t_$clock_vt $x $head_y [dict get $mouths $channel]]
-  foreach pin $pins {
-    $pin connect $net
-  }
-  incr heads
-}
-
-# Hang the open sinks on sub-taps of at most 400 sinks of one kind each, at the centres of their clusters
-set subtap_limit 400
-set regions [dict create]
-foreach pin $open_sinks {
-  lassign [location [$pin getInst]] x y
-  dict lappend regions [list [hub_for $x $y] [kind_of $pin]] $pin
-}
-set subtaps 0
-dict for {key pins} $regions {
-  lassign $key hub kind
-  set weight [tcl::mathop::+ {*}[lmap pin $pins {weight_of $pin}]]
-  foreach cluster [clusters_of $pins [expr {int(ceil($weight / double($subtap_limit)))}]] {
-    lassign [centroid $cluster] x y
-    set net [add_buffer clock_subtap_${subtaps}_$kind BUFx12f_ASAP7_75t_$clock_vt $x $y $hub]
-    foreach pin $cluster {
-      $pin connect $net
-    }
-    incr subtaps
-  }
-}
-stage_message "[expr {[llength $hubs] / 2}] hubs feed $subtaps sub-taps in the open and $heads channel heads"
-global_connect
-detailed_placement
-
-# Route the hand-built trunk at twice the width and spacing, which halves its resistance, so that the wire-heavy
-# channel feeds track the corners more like the cell-heavy band branches
-set trunk_nets [lmap inst [$block getInsts] {expr {[regexp {^clock_(root|centre|west_hub|east_hub|band_\w+|channel_\d+)$} [$inst getName]] ? [[[$inst findITerm Y] getNet] getName] : [continue]}}]
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
-}
-stage_message "[llength $trunk_nets] trunk nets at twice the width and spacing"
-
-# Keep the hand-built levels as they are, and build the trees below them and those of clk_ring and clk_sns
-set trunk_cells [lmap inst [$block getInsts] {expr {[regexp {^clock_(root|centre|west_hub|east_hub|band_|subtap|channel)} [$inst getName]] ? $inst : [continue]}}]
-foreach inst $trunk_cells {
-  $inst setDoNotTouch 1
-  [[$inst findITerm A] getNet] setDoNotTouch 1
-}
+# Let the builder build the whole clk tree below the port, gates included, with its skew bounded, and the trees of
+# clk_ring and clk_sns
 set tree_options [list -buf_list [lmap size {BUFx24 BUFx16f BUFx12f BUFx8 BUFx4f} {format %s_ASAP7_75t_%s $size $clock_vt}]]
-clock_tree_synthesis {*}$tree_options {*}[run_hook clock_tree_options]
+clock_tree_synthesis {*}$tree_options -max_skew $tree_skew {*}[run_hook clock_tree_options]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -339,49 +207,70 @@ proc group_time {net} {
   mean_of [registers_below $net]
 }
 
-# Aim every group at the latest group as the builder left it. Channel heads are aimed 6 ps later than sub-taps,
-# because their long feeds come out about 9 ps faster at the slow corner once routed than the placement estimate
-# says. Groups of clock gates are aimed 8 ps earlier than groups of registers, half of the 17 ps by which gated
-# branches came out later than free ones once routed, so that the routed spread is centred.
-set channel_bias 6.0
-set gated_lead 8.0
+set registers [registers_below [$block findNet clk]]
+set target [mean_of $registers]
+stage_message [format "%d registers and gates' registers at %.1f to %.1f ps, mean %.1f ps" \
+  [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $target]
 set groups [dict create]
-set aims {}
-foreach inst $trunk_cells {
-  if {[regexp {^clock_(subtap|channel_\d+_)} [$inst getName]]} {
-    set net [[$inst findITerm Y] getNet]
-    set arrivals [registers_below $net]
-    if {[llength $arrivals]} {
-      set lead [expr {[string match clock_channel* [$inst getName]] ? -$channel_bias : 0.0}]
-      if {[string match *_gated [$inst getName]]} {
-        set lead [expr {$lead + $gated_lead}]
-      }
-      dict set groups $net $lead
-      lappend aims [expr {[mean_of $arrivals] + $lead}]
-    }
-  }
-}
-set target [tcl::mathfunc::max {*}$aims]
-set latest [lrange [lsort -real -decreasing -index 1 [lmap {net lead} $groups {list [$net getName] [expr {[group_time $net] + $lead}]}]] 0 4]
-stage_message "latest groups: [join [lmap item $latest {format "%s %.1f" {*}$item}] {, }]"
-stage_message "[dict size $groups] groups aimed at [format %.1f $target] ps, the latest after the builder"
 
-# Hang each SRAM clock pin through a buffer of its own on the nearest hub. The pin is aimed 110 ps ahead of the
-# registers at the slow corner, so that at the fast corner, where the lead shrinks to about 0.65 of it, it still
-# covers the SRAMs' 50 ps input hold and the 8 ps hold uncertainty.
+# Clock the SRAMs by a tree of their own from a second root below the clk pin, so that their buffers and wires load
+# no net of the register tree: one hub for each tier of each column, at the centre of its SRAM clock pins, and a
+# buffer beside each pin. Each pin is aimed 110 ps ahead of the registers' mean at the slow corner, so that at the
+# fast corner, where the lead shrinks to about 0.65 of it, it still covers the SRAMs' 50 ps input hold and the 8 ps
+# hold uncertainty.
 set memory_lead 110.0
+
+# Repeat a clock feed at most every 60 um along its path, first north-south, then east-west, so that the SRAM
+# branches are cell-heavy like the register tree and track the corners as it does
+proc repeated_feed {name net x0 y0 x1 y1} {
+  set step [expr {60 * $::microns}]
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {int(ceil($length / double($step))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / double($count + 1)}]
+    if {$along <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set net [add_buffer ${name}_$index BUFx16f_ASAP7_75t_$::clock_vt $x $y $net]
+  }
+  return $net
+}
+lassign [[[$core_clock getBTerms] getBBox] xMin] root_x
+set core_box [$block getCoreArea]
+set memory_root [add_buffer memory_clock_root BUFx24_ASAP7_75t_$clock_vt $root_x [expr {[$core_box yMax] - 12 * $microns}] $core_clock]
+set middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set quarters [dict create]
 foreach inst $memory_clocks {
-  set pin [$inst findITerm clk]
-  set pin_box [$pin getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set feed [hub_for $pin_x $pin_y]
-  set index [llength [get_cells -quiet memory_clock_*]]
-  set side [expr {$pin_x > [[$inst getBBox] xMin] + [[$inst getBBox] dx] / 2 ? 1 : -1}]
-  set net [add_buffer memory_clock_$index BUFx12f_ASAP7_75t_$clock_vt [expr {$pin_x + $side * 2 * $row_height}] [expr {$pin_y - 2 * $row_height}] $feed]
-  $pin connect $net
-  dict set groups $net $memory_lead
-  stage_message "[$inst getName] clocked through memory_clock_$index from [$feed getName]"
+  dict lappend quarters [list [expr {$pin_x > $middle_x}] [expr {$pin_y > $middle_y}]] [list $inst $pin_x $pin_y]
+}
+set index 0
+dict for {quarter members} $quarters {
+  set hub_x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+  set hub_y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+  set hub [add_buffer memory_clock_hub_[join $quarter {}] BUFx16f_ASAP7_75t_$clock_vt $hub_x $hub_y \
+    [repeated_feed memory_clock_feed_[join $quarter {}] $memory_root $root_x [expr {[$core_box yMax] - 12 * $microns}] $hub_x $hub_y]]
+  foreach member $members {
+    lassign $member inst pin_x pin_y
+    set side [expr {$pin_x > [[$inst getBBox] xMin] + [[$inst getBBox] dx] / 2 ? 1 : -1}]
+    set net [add_buffer memory_clock_$index BUFx12f_ASAP7_75t_$clock_vt [expr {$pin_x + $side * 2 * $row_height}] $pin_y $hub]
+    [$inst findITerm clk] connect $net
+    dict set groups $net $memory_lead
+    stage_message "[$inst getName] clocked through memory_clock_$index from [$hub getName]"
+    incr index
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match memory_clock_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 global_connect
 detailed_placement
