@@ -913,17 +913,20 @@ therefore built as follows, with the method for each cause:
        last trial the gated and ungated means came out 0.7 ps apart at SS.
    * - Wire-heavy branches tracking the corners apart from cell-heavy ones
      - The register tree is the builder's, of SLVT buffers with short leaf
-       wires. The SRAM clock pins, whose feeds cross the die, hang on a tree
-       of their own from a second root below the ``clk`` pin, with a hub for
-       each tier of each column and a buffer beside each pin, so that they load
-       no net of the register tree. Their feeds are repeated at least every
-       60 um, so that they are cell-heavy like the register tree and keep
-       their lead at FF. Each pin is aimed 110 ps ahead of the registers' mean
-       at SS.
+       wires. The SRAM clock pins share the builder's trunk instead of long
+       feeds of their own across the die: each tier of each column, and the
+       table, has a hub at the centre of its SRAM clock pins, fed by a tap
+       buffer beside the driver of an early trunk net. The net is chosen by
+       its arrival plus 0.6 ps for each um to the hub. A tap adds one short
+       stub to the register tree, and a buffer stands beside each SRAM pin.
+       Each pin is aimed 110 ps ahead of the registers' mean at SS.
 
-The last trial gave, in the router's extraction, 25.4 ps of register skew at
-SS and 16.7 ps at FF, 329 ps of insertion at SS and a least SRAM clock lead of
-56.8 ps at FF. ``clk_ring`` and ``clk_sns`` keep small local trees, and no
+In trials, the SRAMs on a separate tree from a second root below the pin
+first lost their lead at FF on unrepeated feeds of up to 300 um (24.1 ps), and
+with the feeds repeated the routed west column still lost 30 ps against the
+estimate. With the taps the last trial gave, in the router's extraction,
+25.1 ps of register skew at SS and 16.8 ps at FF, 292 ps of insertion at SS
+and a least SRAM clock lead of 54.2 ps at FF. ``clk_ring`` and ``clk_sns`` keep small local trees, and no
 clock cell stands within 15 um of the sensor.
 
 .. list-table:: Tree targets at sign-off

@@ -73,3 +73,45 @@ delay does not shrink with the cells.
 
 E is the method that the plan states for the derivative's tree. The real flow
 builds it on the placement with the spare groups.
+
+The first layout with spares (run sq-03) built tree E: skew and insertion
+held, but its least SRAM lead at FF was 36.2 ps, at the table, whose pin
+shared a hub with four banks 100 um away, and the SRAM groups came out 44 to
+63 ps later than aimed at SS. Three more trials then ran on a copy of that
+layout's spare stage (``LAYOUT_DIR=build/sq/trial2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Skew SS
+     - Skew FF
+     - Insertion SS
+     - Lead FF
+   * - F
+     - E with the table on a hub of its own, the feeds repeated every 90 um
+       with BUFx24 and routed at twice the width and spacing
+     - 26.8 ps
+     - 17.1 ps
+     - 301.6 ps
+     - 32.4 ps
+   * - G
+     - The SRAM hubs fed by tap buffers on the register tree's trunk, the
+       nearest early enough net
+     - 25.3 ps
+     - 17.1 ps
+     - 291.4 ps
+     - 38.7 ps
+   * - H
+     - G with the trunk net chosen by its arrival plus 0.6 ps for each um to
+       the hub
+     - 25.1 ps
+     - 16.8 ps
+     - 292.0 ps
+     - 54.2 ps
+
+F: the estimate at the tree gave the west column 84 ps of lead at FF, and the
+routed feeds took 50 ps of it back. G and H share the builder's trunk, whose
+wires are already on the upper layers, so the SRAM feeds are short. H is the
+method that the plan states; sq-04 builds it.

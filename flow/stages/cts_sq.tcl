@@ -213,50 +213,73 @@ stage_message [format "%d registers and gates' registers at %.1f to %.1f ps, mea
   [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $target]
 set groups [dict create]
 
-# Clock the SRAMs by a tree of their own from a second root below the clk pin, so that their buffers and wires load
-# no net of the register tree: one hub for each tier of each column, at the centre of its SRAM clock pins, and a
-# buffer beside each pin. Each pin is aimed 110 ps ahead of the registers' mean at the slow corner, so that at the
-# fast corner, where the lead shrinks to about 0.65 of it, it still covers the SRAMs' 50 ps input hold and the 8 ps
-# hold uncertainty.
+# Clock the SRAMs from taps on the register tree's trunk: for each tier of each column, and for the table, a hub at
+# the centre of its SRAM clock pins fed by a tap buffer beside the driver of the trunk net nearest the hub that
+# arrives early enough, and a buffer beside each pin. The tap adds one short stub to that net, so the register tree
+# stays as the builder made it, and the SRAMs share the builder's fast trunk instead of a feed of their own across
+# the die. Each pin is aimed 110 ps ahead of the registers' mean at the slow corner, so that at the fast corner,
+# where the lead shrinks to about 0.65 of it, it still covers the SRAMs' 50 ps input hold and the 8 ps hold
+# uncertainty.
 set memory_lead 110.0
+set memory_stages 3
+set memory_stage 20.0
 
-# Repeat a clock feed at most every 60 um along its path, first north-south, then east-west, so that the SRAM
-# branches are cell-heavy like the register tree and track the corners as it does
-proc repeated_feed {name net x0 y0 x1 y1} {
-  set step [expr {60 * $::microns}]
-  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-  set count [expr {int(ceil($length / double($step))) - 1}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / double($count + 1)}]
-    if {$along <= abs($y1 - $y0)} {
-      set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
-    } else {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
-      set y $y1
+# A tap far from its hub costs the hub's feed about 0.6 ps for each um at the slow corner
+set memory_wire 0.6
+
+# Nets of the clk tree driven by a buffer, with the buffer's place and its output's arrival
+proc trunk_nets {} {
+  set found {}
+  set pending [list [$::block findNet clk]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [is_repeater $inst] && [[$pin getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        lassign [location $inst] x y
+        lappend found [list $output $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+        lappend pending $output
+      }
     }
-    set net [add_buffer ${name}_$index BUFx16f_ASAP7_75t_$::clock_vt $x $y $net]
   }
-  return $net
+  return $found
 }
-lassign [[[$core_clock getBTerms] getBBox] xMin] root_x
+set trunk [trunk_nets]
 set core_box [$block getCoreArea]
-set memory_root [add_buffer memory_clock_root BUFx24_ASAP7_75t_$clock_vt $root_x [expr {[$core_box yMax] - 12 * $microns}] $core_clock]
-set middle_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
-set middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+lassign [lmap value [dict get $floorplan band] {expr {round($value * $microns)}}] band_x0 band_y0 band_x1 band_y1
+lassign [lmap value [dict get $floorplan spine] {expr {round($value * $microns)}}] spine_x0 spine_y0 spine_x1 spine_y1
+set middle_x [expr {($band_x0 + $band_x1) / 2}]
+set middle_y [expr {($spine_y0 + $spine_y1) / 2}]
 set quarters [dict create]
 foreach inst $memory_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  dict lappend quarters [list [expr {$pin_x > $middle_x}] [expr {$pin_y > $middle_y}]] [list $inst $pin_x $pin_y]
+  set quarter [expr {[[$inst getMaster] getName] eq "fakeram7_64x28" ? "table" : "[expr {$pin_x > $middle_x}][expr {$pin_y > $middle_y}]"}]
+  dict lappend quarters $quarter [list $inst $pin_x $pin_y]
 }
 set index 0
 dict for {quarter members} $quarters {
   set hub_x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
   set hub_y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
-  set hub [add_buffer memory_clock_hub_[join $quarter {}] BUFx16f_ASAP7_75t_$clock_vt $hub_x $hub_y \
-    [repeated_feed memory_clock_feed_[join $quarter {}] $memory_root $root_x [expr {[$core_box yMax] - 12 * $microns}] $hub_x $hub_y]]
+  set want [expr {$target - $memory_lead - $memory_stages * $memory_stage}]
+  set feed {}
+  set best 1e18
+  foreach item $trunk {
+    lassign $item net x y time
+    set distance [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
+    set cost [expr {$time + $memory_wire * $distance / $microns}]
+    if {$time <= $want && $cost < $best} {
+      set best $cost
+      set feed [list $net $x $y $time $distance]
+    }
+  }
+  lassign $feed net tap_x tap_y tap_time tap_distance
+  set tap [add_buffer memory_clock_tap_$quarter BUFx24_ASAP7_75t_$clock_vt $tap_x [expr {$tap_y + $row_height}] $net]
+  set hub [add_buffer memory_clock_hub_$quarter BUFx16f_ASAP7_75t_$clock_vt $hub_x $hub_y $tap]
+  stage_message [format "SRAM hub %s fed from %s at %.1f ps, %.0f um away" $quarter [$net getName] $tap_time \
+    [expr {$tap_distance / double($microns)}]]
   foreach member $members {
     lassign $member inst pin_x pin_y
     set side [expr {$pin_x > [[$inst getBBox] xMin] + [[$inst getBBox] dx] / 2 ? 1 : -1}]
@@ -267,9 +290,12 @@ dict for {quarter members} $quarters {
     incr index
   }
 }
+# Route the SRAM branch at twice the width and spacing, which halves its resistance
+create_ndr -name memory_clock -width *2 -spacing *2
 foreach inst [$block getInsts] {
   if {[string match memory_clock_* [$inst getName]]} {
     $inst setDoNotTouch 1
+    assign_ndr -ndr memory_clock -net [[[$inst findITerm Y] getNet] getName]
   }
 }
 global_connect
