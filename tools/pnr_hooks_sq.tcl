@@ -4,3 +4,14 @@
 # 5 ps goal and that reading's 2.3 ps optimism at FF in the grade, rounded up.
 
 source [file join [file dirname [info script]] pnr_hooks_1g25.tcl]
+
+# From the clock tree on, repair slew to 280 ps against the kit's 320 ps. The derivative's clock gate copies stand up
+# to 150 um apart, and on the first layout sign-off's extraction read 418 ps on the scan enable of such a copy where
+# the router's estimate had passed it (run sq-03).
+proc hook_constraints {} {
+  set_signoff_aim
+  set_signoff_parts -crosstalk_terms 0 -fitted_terms 0
+  if {$::stage ni {floorplan grid scan_swap global_place scan_stitch detail_place place_repair spares_early}} {
+    set_max_transition 280 [current_design]
+  }
+}
