@@ -25,6 +25,7 @@ PLAN_SCRIPT := flow/floorplan_sq.py
 PLAN_EXTRA := flow/floorplan.py
 grid_script := flow/stages/grid_sq.tcl
 cts_script := flow/stages/cts_sq.tcl
+final_script := flow/stages/final_sq.tcl
 
 # The derivative repairs against the grade's reading with its setup margin, and hold with a margin above the 5 ps
 # goal for that reading's optimism at FF (tools/pnr_hooks_sq.tcl)

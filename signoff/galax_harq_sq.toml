@@ -2,11 +2,15 @@ include = ["signoff/galax_harq_sq.limits.toml", "signoff/galax_harq_sq.power.tom
            "signoff/galax_harq.common.toml"]
 design = "build/broadcast/src/design.json"
 
+# The layout folder under build/sq; a trial in another folder is judged with -D layout=NAME
+[vars]
+layout = "layout"
+
 # Release 1.6: release 1.4's function laid out afresh in a square slot of 356.0 x 356.0 um
 [files]
 synth = "build/broadcast/synth/galax_harq.v"
-def = "build/sq/layout/final.def"
-gds = "build/sq/layout/final.gds"
+def = "build/sq/$layout/final.def"
+gds = "build/sq/$layout/final.gds"
 
 # Targets of the derivative: setup met at SS, and 5 ps of hold at FF and SS, in both modes
 [[goal]]
