@@ -84,3 +84,20 @@ galax_harq_spares,setup_slack_ns,0.088804
 galax_harq_spares,synth_cells,34240
 galax_harq_spares,timed_endpoints,43527
 galax_harq_spares,wire_length_um,461172
+galax_harq_sq,bench_cycles,15112
+galax_harq_sq,bench_llr_per_cycle,16
+galax_harq_sq,bench_workload_end_ns,9807.9
+galax_harq_sq,bench_workload_start_ns,6131.9
+galax_harq_sq,cell_area_um2,7305.73
+galax_harq_sq,core_area_um2,123580
+galax_harq_sq,die_area_um2,126636
+galax_harq_sq,excepted_endpoints,8046
+galax_harq_sq,exceptions,32
+galax_harq_sq,hold_slack_ns,0.00627
+galax_harq_sq,max_delays_ns,13.4
+galax_harq_sq,period_ns,0.8889
+galax_harq_sq,power_mw,157.599
+galax_harq_sq,setup_slack_ns,0.03639
+galax_harq_sq,synth_cells,34340
+galax_harq_sq,timed_endpoints,43575
+galax_harq_sq,wire_length_um,497877
