@@ -957,3 +957,82 @@ grow by up to 75, 57 and 70 ps. The setup arcs shrink by up to 224 ps at
 grade's models follow a reading that agrees with sign-off, where release
 1.4's carry the router's margins. ``build/1g25/checks/views_grade.log`` lists
 every move.
+
+Derivatives
+-----------
+
+The square-slot derivative ``sq`` (release 1.6) is release 1.4's function,
+ports and timing in a square outline of 355.860 x 355.860 um, for a chip that
+gives each slice a slot of 356.0 x 356.0 um. Every port keeps its edge and
+layer, and the Galax-HARQ interface specification, section "Derivatives",
+gives the pin map. Inside, the banks stand upright in two tiers around a
+north-south datapath band, with the sensor between the two south-east pairs,
+so the sensor's centre stays at 70% across and 35% up.
+
+For the chip, the following differ from release 1.4:
+
+* the outline, the pin positions along each edge and the macro places;
+* the bumps: the M8 and M9 mesh keeps its 25 um step, with its phase half a
+  step off the sensor's centre, so the block has 48 VDD, 48 VSS and one VDDS
+  bump, every 16 um pad at least 3.6 um inside the die, and the VDDS pad at
+  (249.096, 124.551) um over the sensor;
+* the clock insertion delays, of ``clk_ring`` above all;
+* the timing models and the SPEF, whose arcs all move (listed as
+  information).
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Figure
+     - Release 1.4 (signoff-09)
+     - ``sq``, release 1.6 (sq-05)
+   * - ``clk`` insertion delay at SS / TT / FF
+     - 284.6 / 217.6 / 182.4 ps
+     - 273.2 / 213.8 / 182.7 ps
+   * - ``clk_ring`` insertion delay at SS / TT / FF
+     - 111.0 / 86.2 / 73.0 ps
+     - 153.2 / 121.6 / 105.1 ps
+   * - ``clk_sns`` insertion delay at SS / TT / FF
+     - 122.5 / 94.4 / 80.0 ps
+     - 137.2 / 110.3 / 96.2 ps
+   * - ``clk`` skew at SS / FF
+     - 36.7 / 35.8 ps
+     - 22.0 / 17.5 ps
+   * - power at TT, sustained workload (estimate)
+     - 157.7 mW
+     - 157.6 mW
+   * - current from VDD at 0.7 V (estimate)
+     - 225 mA
+     - 225 mA
+   * - worst static IR drop, VDD / VSS (estimate)
+     - 2.37% (worst rail)
+     - 1.40% / 2.56%
+   * - worst setup slack of ``clk`` at SS
+     - +88.8 ps
+     - +36.4 ps
+   * - worst hold slack at FF
+     - +11.9 ps
+     - +6.3 ps
+   * - views
+     - ``build/broadcast/views``
+     - ``build/sq/layout/views``
+
+The ``clk_ring`` tree is 42 ps later at SS than release 1.4's, because its
+468 registers now sit in the band, about 150 um below the ring pins. Balance
+your ring links to the derivative's figure. The IR share takes the
+derivative's own bumps, and its worst VSS drop lies at the table, which draws
+its 1 mW through the band's straps. The power and current are estimates, since
+the SRAMs and the sensor have typical views alone.
+
+``make DERIV=sq views`` writes the derivative's views from its sign-off run's
+extraction. Its slow model states a ``clk`` minimum period of 852.9 ps, 0.4 ps
+above sign-off's 852.5 ps. ``make DERIV=sq views-derivative`` compares them
+with release 1.4's: the pin names, obstruction layers, SRAM and sensor names
+and netlist ports are the same, every arc fits its port budget at 888.9 ps,
+and the outline, pin shapes and macro places are listed, since the derivative
+sets them afresh. In the slow model 659 arcs move by more than 2 ps. The least
+hold margins, counted from the mean register arrival, are 56.5 ps at
+``in_hdr``, 60.1 ps at ``in_sop``, 69.1 ps at ``in_llr`` and 84.1 ps at
+``in_valid``. Re-time the links to the block with the derivative's models and
+insertion delays before you place it.

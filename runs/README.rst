@@ -417,6 +417,77 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,513
      - 7,584
+   * - sq-01
+     - floorplan_sq.py before 3cc70dc (banks turned), release 1.4's netlist
+     - square-slot derivative: floorplan and grid with the banks turned a
+       quarter turn; the router found no access point for any of 1,472 bank
+       pins; arrangement changed to upright banks in two tiers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - sq-02
+     - 3cc70dc to fd273f3, scratch folders, placement cfdc260b
+     - derivative's clock tree trials A to H, routed to the end; register skew
+       at SS from 64.0 ps (hand-built trunk) to 25.1 ps (builder's tree),
+       least SRAM lead at FF 54.2 ps with taps on the trunk
+     - +27.5 (router, H)
+     - 0
+     - +7.3 (router, H)
+     - 0
+     - 0
+     - -
+     - -
+   * - sq-03
+     - 5bebef3, ``make DERIV=sq final`` (147 spare groups, DEF md5 84985215)
+     - derivative's first layout with spares, full sign-off with
+       ``--record``: SIGNOFF FAIL on slew alone (3 pins, 418 ps on a scan
+       enable); least SRAM lead at FF 36.2 ps
+     - +52.6
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 42,250
+     - 7,305.6
+   * - sq-04
+     - 9a02938 (SRAM taps, slew at 280 ps), DEF md5 8b8bbe84
+     - full sign-off with ``--record``: SIGNOFF FAIL on slew alone (15 pins
+       of two scan enable nets, 346.5 ps)
+     - +36.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 42,115
+     - 7,305.6
+   * - sq-05
+     - 9433e26 (final stage repairs slew with the scan enables free), DEF md5
+       e04e75b7
+     - derivative's released layout: full sign-off with ``--record``:
+       SIGNOFF PASS, 30 checks; own checks 11 of 11, views check 18 of 18,
+       compare 7 of 7, views against release 1.4 PASS
+     - +36.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 42,117
+     - 7,305.7
+   * - ci-17
+     - clean clone of 35006ba with an empty home folder, ``bash .ci/run``
+     - CI: 23 of 23 steps passed in 746 s, the derivative's six steps
+       included
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -447,3 +518,6 @@ Records
 * `release-1.3 <release-1.3.rst>`_ (runs spares-01, signoff-07, signoff-08)
 * `release-1.4 <release-1.4.rst>`_ (runs arcs-01, signoff-09, signoff-10)
 * `release-1.5 <release-1.5.rst>`_ (runs grade-trial, grade-01, grade-02, signoff-11, power-01, signoff-12, signoff-13)
+* `sq-01 <sq-01.rst>`_
+* `sq-02 <sq-02.rst>`_
+* `release-1.6 <release-1.6.rst>`_ (runs sq-03, sq-04, sq-05)
