@@ -588,16 +588,19 @@ case.
      - medium
      - Skew at most 35 ps at SS and FF and insertion at most 320 ps at SS,
        with a method for each cause stated in the plan before the tree was
-       built: groups of one kind each with gated groups aimed 8 ps early,
-       and the hand-built trunk at twice the width and spacing.
+       built and revised after routed trials (run sq-02): the tree builder
+       balances the gated branches itself, and the SRAM clocks take taps on
+       its trunk instead of long feeds of their own.
      - The tree figures at SS, TT and FF against the targets
-       (``make DERIV=sq grade-tree``), with the three-attempt rule.
+       (``make DERIV=sq grade-tree``, run sq-05: 22.0 and 17.5 ps of skew,
+       273.2 ps of insertion at SS, 53.0 ps of SRAM lead at FF).
    * - R2
      - The grade's reading read hold 2.3 ps optimistic at FF, so a repair that
        stops at +5 ps in it lands near +2.7 ps.
      - medium
      - Hold is repaired with an 8 ps margin.
-     - Sign-off's hold goals at FF and SS in both modes.
+     - Sign-off's hold goals at FF and SS in both modes (run sq-05: +6.3 ps
+       at FF).
    * - R3
      - Both existing configurations take the base's power file, whose feed
        points are the base's bumps, some outside the derivative's die.

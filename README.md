@@ -8,8 +8,9 @@ LLRs with saturation, sends the sums to the decoder and writes them back
 compressed to four bits per LLR pair. A stored word that cannot be corrected
 is taken as an erasure. A daisy-chained 8-bit control ring loads the codebooks
 and the codeblock table and reads a process, voltage and temperature sensor.
-The block is laid out flat in ASAP7 at 1.125 GHz, and in a second speed grade,
-`1g25`, at 1.25 GHz in the same slot. Its plan, specification, integration
+The block is laid out flat in ASAP7 at 1.125 GHz, in a second speed grade,
+`1g25`, at 1.25 GHz in the same slot, and as a derivative, `sq`, at 1.125 GHz
+in a square slot of 356.0 x 356.0 um. Its plan, specification, integration
 guide and design review are in `doc/`.
 
 ![Release 1.4's patch over the placement, run signoff-09](runs/signoff-09-broadcast-patch.png)
@@ -95,12 +96,51 @@ same layout byte for byte at 83f58e0 and gave the same figures.
 | Hold buffers | by class | 897: 696 on D pins and gate inputs, 201 on scan links, none at SRAM inputs or ports | grade-03 |
 | Layers, DRC, LVS | M1 to M7 signal, clean | met; 0 markers in the router's check | signoff-12 |
 
+### Release 1.6: the square-slot derivative
+
+Release 1.6 lays release 1.4's function out afresh at 1.125 GHz in a square
+outline of 355.860 x 355.860 um (plan, section "Release 1.6: a derivative for
+a square slot"); `make DERIV=sq` builds it under `build/sq`. The banks stand
+upright in two tiers around a north-south datapath band, since turned banks
+left every bank pin without router access (run sq-01). Its figures come from
+run sq-05, the working tree's sign-off of the released layout (DEF md5
+e04e75b7) with `--record`.
+
+![The square-slot derivative's layout, run sq-05](runs/sq-05-layout.png)
+
+*Run sq-05, the derivative's final layout (DEF md5 e04e75b7), drawn by
+`make DERIV=sq grade-pictures`. The clock tree is in
+[runs/sq-05-clock-tree.png](runs/sq-05-clock-tree.png) and the spares in
+[runs/sq-05-spare-map.png](runs/sq-05-spare-map.png).*
+
+| Target | Required | Release 1.6, `sq` | Run |
+|---|---|---|---|
+| Outline | slot 356.0 x 356.0 um, 126,000 to 126,736 um2, 50% start | 355.860 x 355.860 um, 126,636 um2, aspect 1.000, 49.9% | sq-05, `make DERIV=sq floorplan-sq` |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +36.4 ps (minimum period 852.5 ps); the model states 852.9 ps | sq-05 |
+| Hold at FF and SS, both modes | >= +5 ps | +6.3 ps at FF, +22.7 ps at SS | sq-05 |
+| `clk` skew at SS / FF | at most 35 ps | 22.0 / 17.5 ps | sq-05 (`grade-tree`) |
+| `clk` insertion at SS / TT / FF | at most 320 ps at SS | 273.2 / 213.8 / 182.7 ps | sq-05 |
+| Least SRAM clock lead at FF | at least 40 ps | 53.0 ps | sq-05 (`clock-levels`) |
+| Bank pin access | every pin | 1,472 of 1,472 pins reached, 0 routing markers | sq-05 |
+| Supply vias per bank | at least the base's 1,736 | 1,736 to 2,170 | `floorplan-sq` |
+| Bump pads | inside the die by 2 um, VDDS over the sensor | 48 VDD, 48 VSS, 1 VDDS; at least 3.6 um inside | `floorplan-sq` |
+| Spare distance by class | 95% within 19.9 / 23.0 / 21.9 um, all within twice that | ingress 100%, compress 100%, other 99.8% (worst 37.1 um); 147 groups | sq-05 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met | sq-05 |
+| Throughput | 16 LLRs a cycle | 16.0 | sq-05 |
+| Size | about 48,000 cells | 34,340 synthesized, 42,117 placed with 1,911 spares | sq-05 |
+| SLVT share | at most 32% of cells | 6.50% (spares included) | sq-05 |
+| Sensor keep-out, cells / clock cells / spares | 8 um / 15 um / 15 um | 15.05 um / 16.51 um / 15.70 um | sq-05 |
+| Static IR, VDD / VSS / VDDS | 3% / 3% / 2% | 1.40% / 2.56% / 0.10% (estimates) | sq-05 |
+| Power at TT, workload | reported | 157.6 mW (estimate) | sq-05 |
+| Hold buffers | by class | 507: 322 on D pins and gate inputs, 185 on scan links, none at SRAM inputs or ports | sq-05 |
+| Layers, DRC, LVS | M1 to M7 signal, clean | met; 0 markers in the router's check | sq-05 |
+
 SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path, the SRAM power and the IR drops are estimates.
 The sensor is an abstract model.
 
 What was run and what was not is in each release's record
-([1.5](runs/release-1.5.rst), [1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
+([1.6](runs/release-1.6.rst), [1.5](runs/release-1.5.rst), [1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
 [1.2](runs/release-1.2.rst), [1.1](runs/release-1.1.rst),
 [1.0](runs/release-1.0.rst)) and the [Runs](runs/README.rst) table. The
 router's timer reads paths up to 136 ps worse than sign-off because of its
@@ -123,16 +163,26 @@ open and fail on any other miss.
 Also open or weak:
 
 - The `1g25` grade's hold at FF is +5.8 ps against the 5 ps goal, and its
-  timing model states a minimum period 5.3 ps above sign-off's, since the
-  router's timer that writes it reads the worst path that much slower.
+  timing model states a minimum period 5.3 ps above sign-off's, of which
+  5.04 ps is the measured difference between the router's timer and
+  sign-off's on the same path; the views checks now bound the model by that
+  measured difference and 2 ps.
+- The derivative's hold at FF is +6.3 ps against the 5 ps goal. Its spare
+  targets come from the placed slack with ideal clocks (+74.8 to +86.4 ps),
+  while its final worst register slack is +36.4 ps, so a detour to a far group
+  on the compress lanes would not fit.
+- The derivative's final stage repairs the slew of the scan enable nets, which
+  both modes hold constant, with those nets free; the stages before routing do
+  not see them.
+- The derivative's `clk_ring` insertion is 42 ps later at SS than release
+  1.4's; the chip's ring links must be balanced to it.
+- The derivative's tree method, tried on the base's and the grade's flows,
+  halved their skew for 23 to 33 ps more insertion (release 1.6 record,
+  finding (a)); the released layouts keep their trees.
 - Of the broadcast test's four checks that had never failed, a planted fault
   reaches the landing order alone; the COLLECT count check and the two ring
   reset checks count the bench's own stimulus, so no RTL fault can reach
   them, and the bench is locked.
-- The grade's sign-off notes that the patched copy's `design.json` names the
-  base's functional constraints as its flow SDC, while the grade's mode names
-  its own.
-
 - Release 1.4's hand-off timing models move the `ring_in` setup arcs by up to
   106 ps at SS, because the count bits now reach `taken` through the spare;
   sign-off keeps +1.59 ns of slack on them. Re-time the ring links with the
@@ -179,6 +229,7 @@ never committed, so that every release build starts empty.
 | 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
 | 1.4 | 9280a4b | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 9280a4b releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
 | 1.5 | 83f58e0 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
+| 1.6 | 5d599ad | `make signoff` builds releases 1.1 to 1.5, then the square-slot derivative (`make sq-release`): layout from release 1.4's synthesized netlist with its own floorplan, tree and spares (`make DERIV=sq final`, DEF md5 e04e75b7), sign-off, own checks and views | `signoff/galax_harq_sq.toml` |
 
 `make signoff` runs every configuration's sign-off with `--release`, the
 release verdict, from a checkout beside the locked files so that the lock check
@@ -217,12 +268,20 @@ is judged.
 | `make GRADE=1g25 grade-own-checks`, `views-grade`, `grade-pictures` | the grade's own checks, its views against release 1.4's, and its pictures |
 | `make broadcast-plan-joined-bad` | the metal plan's net-joined check on a DEF with one wire taken out |
 | `make grade-release` | release 1.5 from release 1.4's copy: synthesis to views, sign-off, own checks |
-| `make signoff` | releases 1.1 to 1.5 from a clean build, their sign-off runs with `--release`, own checks and view comparisons |
+| `make GRADE=1g25 grade-design` | the grade's design file, which names its own functional constraints for sign-off |
+| `make DERIV=sq TARGET` | any target above on the square-slot derivative, under `build/sq` |
+| `make DERIV=sq floorplan-sq`, `floorplan-sq-bad` | the derivative's floorplan check (outline, sensor, macros, bank pin access, bumps, pins, keep-out, vias per bank) and its failing run |
+| `make DERIV=sq spares-class-slack`, `judge JUDGE_STAGE=STAGE` | the derivative's spare targets against its placed slack, and its worst paths by class in both timers |
+| `make DERIV=sq derivative-own-checks`, `views-derivative`, `grade-pictures` | the derivative's own checks, its views against release 1.4's, and its pictures |
+| `make sq-release` | release 1.6 from release 1.4's netlist: layout to views, sign-off, own checks |
+| `make signoff` | releases 1.1 to 1.6 from a clean build, their sign-off runs with `--release`, own checks and view comparisons |
 
 Each stage is redone when the content of its inputs changes. `make ci` runs
 CI's `bash .ci/run`: the model tests and `make bench` on the RTL and the
 patched copy, then synthesis, placement, its proof and sign-off's early
-checks, and the same for the 1.25 GHz grade.
+checks, the same for the 1.25 GHz grade, and for the square-slot derivative
+its placement, proof, floorplan checks and early checks on release 1.4's
+netlist.
 
 ## Tools
 
