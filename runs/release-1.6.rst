@@ -73,6 +73,40 @@ Prediction for the derivative with spares (147 groups, 1,911 cells):
   derivative's own 97 bumps;
 * every class meets its spare target on the final layout.
 
+Judging at placement and global route
+-------------------------------------
+
+Every path class was judged in sign-off's timer on the derivative's placement
+and on its global routes (``make DERIV=sq judge``), before detailed routing:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Figure
+     - Placement repair
+     - Global route (sq-05's flow)
+   * - worst setup, sign-off's timer
+     - +74.8 ps (other register to register), ideal clocks
+     - +26.9 ps (compress lanes)
+   * - worst hold, reading / sign-off's timer
+     - -12.1 / +23.1 ps, before the tree
+     - +9.0 / +23.2 ps
+   * - SLVT share
+     - 11.65% (12.54% with the spares)
+     - 6.48%
+   * - congestion, tightest area
+     - 107% at (215.5, 351.1) um under the ring pins, 0.1% of the die above
+       100%
+     - 89% at (176.7, 181.3) um, where the band crosses the spine below the
+       ``clk`` pin; none above 100%; overflow 16 tracks on 16 gcell edges,
+       none short of tracks
+
+The spine, the channel ends and the band over the east column stayed under
+the tightest area's 89%. The first routed trial of the derivative (run sq-02,
+trial A) ended with 0 routing markers, every bank pin reached, before any
+figure of it was judged.
+
 Run sq-03: first layout with spares
 -----------------------------------
 
