@@ -129,6 +129,7 @@ sq-release:
 	$(MAKE) DERIV=sq synth
 	$(MAKE) DERIV=sq place
 	$(MAKE) DERIV=sq floorplan-sq floorplan-sq-bad
+	$(MAKE) DERIV=sq build/sq/layout/place_repair.odb
 	$(MAKE) DERIV=sq judge JUDGE_STAGE=place_repair
 	$(MAKE) DERIV=sq final clock-levels final-picture hold-buffers
 	$(MAKE) DERIV=sq final-equiv
