@@ -421,3 +421,56 @@ Not run or weak
   nets to repair there.
 * Release 1.0 was not rebuilt. Releases 1.1 to 1.5 were rebuilt in the clean
   clone's run below.
+
+Release run (sq-06)
+-------------------
+
+A first clean clone of fd273f3 (started before run sq-05) was killed by the
+out-of-memory killer during release 1.2's sign-off, while the working tree ran
+a derivative sign-off, its checks and CI at the same time. Nothing was taken
+from it.
+
+A clean clone of 5d599ad beside the locked files then ran ``make signoff``,
+with ``--release`` on every sign-off run, alone on the machine (149 min):
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Release
+     - DEF md5
+     - Sign-off
+     - Own checks
+   * - 1.1
+     - c7a37629
+     - SIGNOFF PASS, 30 checks
+     - 5 of 5
+   * - 1.2
+     - cb280c86
+     - SIGNOFF PASS, 32 checks
+     - 7 of 7
+   * - 1.3
+     - c65e3a0e
+     - SIGNOFF PASS, 31 checks
+     - 8 of 8
+   * - 1.4
+     - 5d1291dd
+     - SIGNOFF PASS, 32 checks
+     - 11 of 11
+   * - 1.5, ``1g25``
+     - e998ca30
+     - SIGNOFF PASS, 31 checks, the record and the grade's own design file
+       included
+     - 13 of 13
+
+Every views check passed 18 of 18 and every views compare 7 of 7, and the
+grade's views against release 1.4's passed within -2.0 to +7.0 ps of
+sign-off's minimum period. The derivative's step stopped at its placement
+judge, since ``make place`` ends at detailed placement. Commit eb2e438 builds
+the placement repair first; in the same clone, fast-forwarded to eb2e438,
+``make sq-release`` then ran alone:
+the derivative's placement came out as before (DEF md5 cfdc260b), its final
+layout byte for byte (DEF md5 e04e75b7), and sign-off with ``--release`` gave
+``SIGNOFF PASS galax_harq_sq: 31 passed; not applicable: frozen, antenna,
+levels``, the record item included. Releases 1.1 to 1.5 were not built again
+at eb2e438, whose change touches only the derivative's make target.

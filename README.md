@@ -25,6 +25,16 @@ in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
+**Release 1.6, commit 5d599ad, signed off.** It adds the square-slot
+derivative `sq` of release 1.4's slice, laid out afresh at 1.125 GHz in a
+355.860 x 355.860 um outline. Run sq-06, a clean clone of 5d599ad, rebuilt
+releases 1.1 to 1.5 byte for byte and gave SIGNOFF PASS with `--release` on
+each (30, 32, 31, 32 and 31 checks), with own checks and views checks passing;
+the derivative's step then ran at eb2e438 in the same clone, after a make
+ordering fault stopped it, and rebuilt its layout byte for byte (DEF md5
+e04e75b7) with SIGNOFF PASS on `--release` (release 1.6 record, "Release
+run").
+
 **Release 1.5, commit 83f58e0, signed off.** It adds the 1.25 GHz grade
 (`1g25`) of release 1.4's slice. Run signoff-13 rebuilt releases 1.1 to 1.4
 byte for byte from a clean clone and gave SIGNOFF PASS with `--release` on
