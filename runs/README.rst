@@ -489,6 +489,22 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - -
      - -
 
+   * - sq-06
+     - clean clone of 5d599ad beside the locked files, ``make signoff`` with
+       ``--release`` on every run; the derivative's step at eb2e438 in the
+       same clone (``make sq-release``)
+     - releases 1.1 to 1.5 rebuilt (DEF md5 c7a37629, cb280c86, c65e3a0e,
+       5d1291dd, e998ca30), SIGNOFF PASS 30, 32, 31, 32 and 31, own checks
+       5, 7, 8, 11 and 13; the derivative rebuilt (DEF md5 e04e75b7), SIGNOFF
+       PASS 31 with the record
+     - +36.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 42,117
+     - 7,305.7
+
 Records
 -------
 
@@ -520,4 +536,4 @@ Records
 * `release-1.5 <release-1.5.rst>`_ (runs grade-trial, grade-01, grade-02, signoff-11, power-01, signoff-12, signoff-13)
 * `sq-01 <sq-01.rst>`_
 * `sq-02 <sq-02.rst>`_
-* `release-1.6 <release-1.6.rst>`_ (runs sq-03, sq-04, sq-05)
+* `release-1.6 <release-1.6.rst>`_ (runs sq-03, sq-04, sq-05, sq-06)

@@ -25,15 +25,15 @@ in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
-**Release 1.6, commit 5d599ad, signed off.** It adds the square-slot
+**Release 1.6, commit eb2e438, signed off.** It adds the square-slot
 derivative `sq` of release 1.4's slice, laid out afresh at 1.125 GHz in a
 355.860 x 355.860 um outline. Run sq-06, a clean clone of 5d599ad, rebuilt
 releases 1.1 to 1.5 byte for byte and gave SIGNOFF PASS with `--release` on
-each (30, 32, 31, 32 and 31 checks), with own checks and views checks passing;
-the derivative's step then ran at eb2e438 in the same clone, after a make
-ordering fault stopped it, and rebuilt its layout byte for byte (DEF md5
-e04e75b7) with SIGNOFF PASS on `--release` (release 1.6 record, "Release
-run").
+each (30, 32, 31, 32 and 31 checks), with own checks and views checks passing.
+The derivative's step stopped on a make ordering fault, fixed in eb2e438, whose
+only change is the derivative's make target; in the same clone at eb2e438 it
+rebuilt the derivative's layout byte for byte (DEF md5 e04e75b7) with SIGNOFF
+PASS on `--release` (release 1.6 record, "Release run").
 
 **Release 1.5, commit 83f58e0, signed off.** It adds the 1.25 GHz grade
 (`1g25`) of release 1.4's slice. Run signoff-13 rebuilt releases 1.1 to 1.4
@@ -239,7 +239,7 @@ never committed, so that every release build starts empty.
 | 1.3 | a0000fa | `make signoff` builds releases 1.1 and 1.2, then the spares (`make spares-plan`, `make spares`), their views and spare list | `signoff/galax_harq_spares.toml` |
 | 1.4 | 9280a4b | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 9280a4b releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
 | 1.5 | 83f58e0 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
-| 1.6 | 5d599ad | `make signoff` builds releases 1.1 to 1.5, then the square-slot derivative (`make sq-release`): layout from release 1.4's synthesized netlist with its own floorplan, tree and spares (`make DERIV=sq final`, DEF md5 e04e75b7), sign-off, own checks and views | `signoff/galax_harq_sq.toml` |
+| 1.6 | eb2e438 | `make signoff` builds releases 1.1 to 1.5, then the square-slot derivative (`make sq-release`): layout from release 1.4's synthesized netlist with its own floorplan, tree and spares (`make DERIV=sq final`, DEF md5 e04e75b7), sign-off, own checks and views | `signoff/galax_harq_sq.toml` |
 
 `make signoff` runs every configuration's sign-off with `--release`, the
 release verdict, from a checkout beside the locked files so that the lock check
