@@ -474,3 +474,8 @@ layout byte for byte (DEF md5 e04e75b7), and sign-off with ``--release`` gave
 ``SIGNOFF PASS galax_harq_sq: 31 passed; not applicable: frozen, antenna,
 levels``, the record item included. Releases 1.1 to 1.5 were not built again
 at eb2e438, whose change touches only the derivative's make target.
+
+The rest of ``make sq-release`` in the clone passed too: own checks 11 of 11,
+views check 18 of 18, views compare 7 of 7, and the views against release
+1.4's with the model 0.4 ps above sign-off's minimum period; ``make
+sq-release`` ended with exit code 0.
