@@ -267,8 +267,9 @@ def check_abstract(path, die, plan, bump_files):
         for line in Path(bump_files[net]).read_text().split("\n"):
             if line.strip():
                 x, y, side, _ = (float(value) for value in line.split(","))
-                # Allow the abstract's 1 nm grid against the bump file's decimals
-                pads.append(db.DBox(x - side / 2, y - side / 2, x + side / 2, y + side / 2).enlarged(0.001))
+                # Put the pad's edges on the abstract's 1 nm grid, which the sums of decimals miss by a rounding step
+                edges = (x - side / 2, y - side / 2, x + side / 2, y + side / 2)
+                pads.append(db.DBox(*(round(value, 3) for value in edges)))
         rects = pins[net]["rects"]
         if len(rects) != len(pads) or any(layer != SUPPLY_LAYER for layer, _ in rects):
             raise ViewError(f"{net} has {len(rects)} pin shapes for {len(pads)} bumps")
