@@ -302,7 +302,10 @@ Views
 ``make DERIV=sq views`` wrote the views from sign-off's extraction. The views
 check passed 18 of 18 after one fix of its own: a supply pin exactly under its
 bump pad failed on a rounding step of the bump file's centres (commit
-7dbd08a). The views against sign-off's run passed 7 of 7. Against release
+7dbd08a, which grew the pad by 1 nm; after the release run, 1c3d503 rounds the
+pad's edges to the 1 nm grid instead, so a pin 1 nm outside still fails, and
+the views check passed 18 of 18 again on the base and the derivative). The
+views against sign-off's run passed 7 of 7. Against release
 1.4's views (``make DERIV=sq views-derivative``) the pin names, obstruction
 layers, SRAM and sensor names and netlist ports are the same, the outline,
 pin shapes and macro places differ as planned and are listed, and every arc
