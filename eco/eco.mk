@@ -36,3 +36,10 @@ $(eval $(call patched_copy,eco,$(BUILD)/eco,$(ECO_CONFIG),eco/rtl.patch eco/mode
 BROADCAST_CONFIG := signoff/galax_harq_broadcast.toml
 $(eval $(call patched_copy,broadcast,$(BUILD)/broadcast,$(BROADCAST_CONFIG),eco/rtl.patch eco/model.patch eco/tb.patch \
   eco/broadcast/rtl.patch eco/broadcast/model.patch eco/broadcast/tb.patch))
+
+# Release 1.7: the low-power version, release 1.4's copy with a clock gate at each SRAM clock pin, and the check of
+# the read-modify-write loop at the macro pins bound beside the locked bench
+LP_CONFIG := signoff/galax_harq_lp.toml
+LP_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/broadcast/rtl.patch eco/broadcast/model.patch \
+  eco/broadcast/tb.patch eco/lp/rtl.patch $(wildcard eco/lp/bench.patch)
+$(eval $(call patched_copy,lp,$(BASE_BUILD)/lp,$(LP_CONFIG),$(LP_PATCHES)))
