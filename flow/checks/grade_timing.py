@@ -12,6 +12,7 @@ CLASSES = [
     "compress distance to index",
     "other register to register",
     "SRAM input pins",
+    "SRAM gate enable",
     "ingress input",
     "ingress output (in_ready)",
     "egress input (out_credit)",
@@ -21,6 +22,7 @@ CLASSES = [
     "clk_sns",
 ]
 REGISTER_PIN = re.compile(r"/(D|SI|SE|ENA)$")
+SRAM_GATE_ENABLE = re.compile(r"u_gate\.u_cell\w*/ENA$")
 
 
 def fail(text):
@@ -41,6 +43,8 @@ def path_class(group, start, end):
         return "ingress output (in_ready)"
     if end.startswith("out_") or end.startswith("scan_out["):
         return "egress output"
+    if SRAM_GATE_ENABLE.search(end):
+        return "SRAM gate enable"
     if "/" in end and not REGISTER_PIN.search(end):
         return "SRAM input pins"
     if end.startswith("u_compress."):

@@ -18,6 +18,20 @@ proc write_endpoints {handle reading} {
       puts $handle [join [list $reading $check $group $start $end [format %.2f [get_property $path_end slack]]] \t]
     }
     puts "grade timing: $reading $check [llength $ends] endpoints"
+
+    # Time the SRAM clock gates' enables too, which may fall outside the worst endpoints
+    set gate_enables [get_pins -quiet *u_gate.u_cell*/ENA]
+    if {[llength $gate_enables]} {
+      set gate_ends [find_timing_paths -path_delay $check -to $gate_enables -sort_by_slack -group_path_count 100 -endpoint_path_count 1]
+      foreach path_end $gate_ends {
+        set start [get_full_name [get_property $path_end startpoint]]
+        set end [get_full_name [get_property $path_end endpoint]]
+        set clock [get_property $path_end endpoint_clock]
+        set group [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
+        puts $handle [join [list $reading $check $group $start $end [format %.2f [get_property $path_end slack]]] \t]
+      }
+      puts "grade timing: $reading $check [llength $gate_ends] SRAM gate enables"
+    }
   }
 }
 

@@ -115,14 +115,15 @@ endif
 
 # The targets by class against the placed slack in sign-off's timer (make judge JUDGE_STAGE=place_repair first), and
 # the same on a copy of the targets with one class's distance 1 um off, which must fail
+SPARE_SLACK_TSV ?= $(JUDGE_DIR)/place_repair.signoff.tsv
 .PHONY: spares-class-slack spares-class-slack-bad
 spares-class-slack:
-	python3 flow/spares/class_slack.py --tsv $(JUDGE_DIR)/place_repair.signoff.tsv --targets $(SPARE_TARGETS)
+	python3 flow/spares/class_slack.py --tsv $(SPARE_SLACK_TSV) --targets $(SPARE_TARGETS)
 
 spares-class-slack-bad:
 	mkdir -p $(SPARE_BAD_DIR)
 	python3 -c "import json, sys; data = json.load(open('$(SPARE_TARGETS)')); data['classes'][0]['near_um'] += 1; \
 	  json.dump(data, open(sys.argv[1], 'w'))" $(SPARE_BAD_DIR)/targets_moved.json
-	python3 flow/spares/class_slack.py --tsv $(JUDGE_DIR)/place_repair.signoff.tsv --targets $(SPARE_BAD_DIR)/targets_moved.json \
+	python3 flow/spares/class_slack.py --tsv $(SPARE_SLACK_TSV) --targets $(SPARE_BAD_DIR)/targets_moved.json \
 	  > $(SPARE_BAD_DIR)/class_slack.log 2>&1; test $$? -eq 1
 	grep 'class slack: FAIL' $(SPARE_BAD_DIR)/class_slack.log
