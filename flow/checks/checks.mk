@@ -370,3 +370,59 @@ floorplan-sq-bad:
 	grep -E '^FAIL  bank pin access: [0-9]+ pins without an access point .*on banks \(g_bank\[$(FLOORPLAN_SQ_BAD_BANK)\]\.u_bank\.u_ram, such as' \
 	  $(FLOORPLAN_SQ_BAD_DIR)/bank/log
 	grep -E '^floorplan sq: FAIL [0-9]+ of [0-9]+ items \(.*macro places.*bank pin access.*\)$$' $(FLOORPLAN_SQ_BAD_DIR)/bank/log
+
+# Release 1.7: sign-off's power of a run by group beside release 1.4's. For the low-power version (DERIV=lp) the
+# total is held to the goal, and the standard cells to release 1.4's with the SRAM clock buffers traded for the new
+# gates and their buffers.
+POWER_TABLE ?= signoff/galax_harq.modes.toml
+POWER_BASE_RUN ?= $(BASE_BUILD)/signoff/galax_harq_broadcast
+POWER_MAX_TOTAL ?= 118.0
+POWER_GROUPS = python3 flow/checks/power_groups.py --table $(POWER_TABLE)
+.PHONY: power-groups power-groups-bad power-excerpt
+power-groups:
+	$(POWER_GROUPS) $(SIGNOFF_RUN) --base $(POWER_BASE_RUN) $(if $(filter lp,$(DERIV)),--check --max-total $(POWER_MAX_TOTAL))
+
+# Bad inputs, on copies of the run's figures against the run itself: one register and the registers' figure 5 mW up
+# must fail the standard cells, and the total too under a limit 2.5 mW above the run's; power_mw alone 1 mW up must
+# fail the sum; without clocks.log the check cannot run. The unaltered copy must pass.
+POWER_BAD_DIR = $(CHECKS_DIR)/power-groups-bad
+POWER_BAD_CASES = same registers sum missing
+POWER_BAD_FIGURES = python3 -c "import json, sys; data = json.load(open(sys.argv[1])); figures = data['figures']; \
+  figures.update({name: figures[name] + float(sys.argv[3]) for name in sys.argv[4:]}); json.dump(data, open(sys.argv[2], 'w'))"
+power-groups-bad:
+	rm -rf $(POWER_BAD_DIR)
+	mkdir -p $(foreach case,$(POWER_BAD_CASES),$(POWER_BAD_DIR)/$(case)/power)
+	for case in same sum missing; do \
+	  ln -s $(abspath $(SIGNOFF_RUN))/power/instances.tsv $(POWER_BAD_DIR)/$$case/power/ || exit 1; done
+	for case in same registers sum; do ln -s $(abspath $(SIGNOFF_RUN))/power/clocks.log $(POWER_BAD_DIR)/$$case/power/ || exit 1; done
+	$(POWER_BAD_FIGURES) $(SIGNOFF_RUN)/report.json $(POWER_BAD_DIR)/same/report.json 0
+	$(POWER_BAD_FIGURES) $(SIGNOFF_RUN)/report.json $(POWER_BAD_DIR)/missing/report.json 0
+	$(POWER_BAD_FIGURES) $(SIGNOFF_RUN)/report.json $(POWER_BAD_DIR)/registers/report.json 5 \
+	  power_mw sequential_power_mw internal_power_mw
+	$(POWER_BAD_FIGURES) $(SIGNOFF_RUN)/report.json $(POWER_BAD_DIR)/sum/report.json 1 power_mw
+	awk -F '\t' -v OFS='\t' 'FNR == NR {if ($$0 ~ /^GROUP sequential /) registers[substr($$0, 18)] = 1; next} \
+	  !done && ($$1 in registers) && $$2 ~ /_ASAP7_75t_/ {$$3 = sprintf("%.17g", $$3 + 0.005); \
+	  $$6 = sprintf("%.17g", $$6 + 0.005); done = 1; print "raised " $$1 > "/dev/stderr"} {print}' \
+	  $(SIGNOFF_RUN)/power/clocks.log $(SIGNOFF_RUN)/power/instances.tsv > $(POWER_BAD_DIR)/registers/power/instances.tsv
+	! cmp -s $(SIGNOFF_RUN)/power/instances.tsv $(POWER_BAD_DIR)/registers/power/instances.tsv
+	$(POWER_GROUPS) $(POWER_BAD_DIR)/same --base $(SIGNOFF_RUN) --check --max-total 1000 > $(POWER_BAD_DIR)/same.log 2>&1
+	grep '^power groups: PASS 12 of 12 checks$$' $(POWER_BAD_DIR)/same.log
+	$(POWER_GROUPS) $(POWER_BAD_DIR)/registers --base $(SIGNOFF_RUN) --check --max-total 1000 \
+	  > $(POWER_BAD_DIR)/registers.log 2>&1; test $$? -eq 1
+	grep -E '^power groups: FAIL standard cells: [0-9.]+ mW, at most [0-9.]+: ' $(POWER_BAD_DIR)/registers.log
+	grep '^power groups: FAIL 1 of 12 checks (standard cells)$$' $(POWER_BAD_DIR)/registers.log
+	limit=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_RUN)/report.json'))['figures']['power_mw'] + 2.5)") && \
+	  $(POWER_GROUPS) $(POWER_BAD_DIR)/registers --base $(SIGNOFF_RUN) --check --max-total $$limit \
+	  > $(POWER_BAD_DIR)/total.log 2>&1; test $$? -eq 1
+	grep -E '^power groups: FAIL total: power_mw [0-9.]+ mW, at most [0-9.]+$$' $(POWER_BAD_DIR)/total.log
+	grep '^power groups: FAIL 2 of 12 checks (total; standard cells)$$' $(POWER_BAD_DIR)/total.log
+	$(POWER_GROUPS) $(POWER_BAD_DIR)/sum > $(POWER_BAD_DIR)/sum.log 2>&1; test $$? -eq 1
+	grep -E '^power groups: FAIL groups add up to power_mw: [0-9.]+ mW reported, [0-9.]+ mW summed, difference -1.000' \
+	  $(POWER_BAD_DIR)/sum.log
+	grep '^power groups: FAIL 1 of 5 checks (groups add up to power_mw)$$' $(POWER_BAD_DIR)/sum.log
+	$(POWER_GROUPS) $(POWER_BAD_DIR)/missing > $(POWER_BAD_DIR)/missing.log 2>&1; test $$? -eq 2
+	grep '^power groups: FAIL cannot run: cannot read .*/missing/power/clocks.log' $(POWER_BAD_DIR)/missing.log
+
+# Committed excerpt of release 1.4's power by group
+power-excerpt:
+	$(POWER_GROUPS) $(BASE_BUILD)/signoff/galax_harq_broadcast --top 20 --out runs/release-1.4-power.txt
