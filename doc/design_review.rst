@@ -622,3 +622,73 @@ case.
      - low
      - The plan gives the core: 1,302 rows and 6,510 sites.
      - The floorplan check's rows item.
+
+Release 1.7: power recovery in release 1.4's slot
+-------------------------------------------------
+
+Findings P1 to P5 on the plan for release 1.7, release 1.4's function with a
+clock gate at each SRAM clock pin, laid out afresh in release 1.4's slot, each
+with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The locked bank model keeps stale reads when its clock stops in reset.
+       It clears its pending reads only on its own clock edges while the core
+       is reset. A bank gated by its chip enable alone sees no edge in reset,
+       so a core reset in mid-traffic leaves reads pending, and a later
+       write-back fails the model's ten-cycle bound.
+     - high
+     - Each gate is enabled by the macro's chip enable or the core reset, so
+       every macro is clocked through reset, with its chip enable low.
+     - The locked testbench's resets test on ``lp``'s RTL and final netlist,
+       in sign-off's bench item.
+   * - P2
+     - Under gating the model's loop bound counts accesses and not cycles. A
+       write-back delayed past ten cycles on a quiet bank passes on a
+       netlist, where the RTL's assertion is gone.
+     - medium
+     - The RTL's loop assertion stays, and a further check, bound beside
+       the testbench, counts the free-running ``clk`` from a
+       row's read to its write-back at the macro pins.
+     - The own check in every simulation, seen to fail on a design that
+       delays a write-back (``make DERIV=lp lp-loop-check-bad``).
+   * - P3
+     - A single-strength gate cannot drive the macro's clock pin. The kit's
+       ``ICGx1`` gives 329 ps of transition at 23 fF at SS against the 320 ps
+       limit, and the gate's delay is in neither the enable budget nor the
+       tree's.
+     - medium
+     - The gate is an ``ICGx4`` and needs no buffer. The enable class is
+       estimated from the Liberty and judged in sign-off's timer from
+       placement on, and a trial tree with the gates in place runs before
+       the real one.
+     - Sign-off's slew and clock slew items; the enable class in the judge
+       tables; the tree targets check and its failing run.
+   * - P4
+     - Buffering the scan enables before the tree does not hold. Release
+       1.6's run sq-04 read 39 pins over the slew limit, at most 0.41 ns, and
+       ``lp`` adds 17 gate test enables on ``scan_en``.
+     - medium
+     - Slew is repaired with the case analysis lifted, right after the tree
+       and again on the routed layout.
+     - Sign-off's electrical slew items in both modes.
+   * - P5
+     - A rule that the standard cells' share must not rise cannot pass. Their
+       22.2 mW is 14.1% of 157.68 mW and about 19.7% of about 113 mW.
+     - low
+     - The limit is an absolute figure, at most 22.2 mW plus the new gates'
+       own.
+     - Power by group (``make DERIV=lp power-groups``) in the record.
+
+The test enable stays on ``scan_en``. Holding the SRAM gates off in shift
+would break the shift constraints, which hold every clock gate open, and
+would drop the SRAM checks from shift timing. The goal is not met by lowering
+the fixed loads in ``lp``'s power table, which keeps release 1.4's.

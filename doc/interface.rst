@@ -230,6 +230,35 @@ spread as the table gives, with the die's lower-left corner at the origin.
 The Galax-HARQ integration guide gives the derivative's insertion delay,
 supply current and IR share, and what differs for the chip from release 1.4.
 
+Low-power version
+~~~~~~~~~~~~~~~~~
+
+The low-power version ``lp`` has release 1.4's function, ports, pins,
+timing and port budgets in release 1.4's outline of 488.484 x 259.200 um.
+Inside, each SRAM macro is clocked through a clock gate of its own, which
+stands in the macro's wrapper (``bank_sram`` for a bank, ``table_sram`` for the
+table) at the macro's clock pin. The gate's enable is the macro's chip enable
+or the core's synchronized reset, and its test enable is ``scan_en``, as on
+every clock gate.
+
+.. list-table:: SRAM clock of ``lp``
+   :header-rows: 1
+
+   * - State
+     - Macro clocked
+   * - function
+     - only in a cycle that accesses it
+   * - core in reset (``rst_n``)
+     - in every cycle, with no access
+   * - shift (``scan_en`` high)
+     - in every cycle
+
+A macro that is not clocked holds its contents and its read data, so what you
+see at the ports is the base's in every cycle. Note that a bank model in your
+testbench that counts its own clock edges sees edges in ``lp`` only in
+accesses, in core reset and in shift. A bound in cycles must therefore count
+``clk``.
+
 Ingress
 -------
 

@@ -994,6 +994,228 @@ would go into ``eco/`` as a patch with its report as the reason and pass the
 locked bench. Any violation left after routing is fixed by a scripted ECO
 stage on the routed database.
 
+Release 1.7: power recovery in release 1.4's slot
+-------------------------------------------------
+
+Release 1.7 adds a low-power version of release 1.4's slice, ``lp``, for the
+same slot. Each SRAM macro is clocked only in the cycles that access it, and
+the slice is laid out afresh at 1.125 GHz in release 1.4's outline. The level
+is ``galax_harq_lp``, and ``make DERIV=lp`` builds it under ``build/lp``.
+Without ``DERIV`` the flow is unchanged, and releases 1.1 to 1.6 rebuild as
+released.
+
+What stays
+~~~~~~~~~~
+
+``lp`` keeps release 1.4's outline (488.484 x 259.200 um), ports, pin positions
+and layers, the macro and sensor places and their keep-outs, the bumps and the
+power grid, so that a chip can take it into release 1.4's slot. Clocks, modes,
+uncertainty, OCV, corners, port budgets, the SLVT limit, the IR limits and the
+IR inputs are the base's. The function is checked by the same locked
+testbench. The configuration is ``signoff/galax_harq_lp.toml``, whose limits
+are the base's with a goal of at most 118.0 mW on ``power_mw``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's sign-off reads 157.68 mW at TT on the workload.
+
+.. list-table:: Power of release 1.4, TT, workload
+   :header-rows: 1
+
+   * - Share
+     - Power
+     - Made of
+   * - fixed loads of the power table
+     - 81.7 mW
+     - 5.0 mW on every bank, 1.0 mW on the table and 0.7 mW on the sensor
+   * - macro leakage
+     - 2.19 mW
+     - 128.9 uW on each of the 17 macros
+   * - macro clock pins
+     - about 51.5 mW
+     - 1.345 pJ for each clock edge in the SRAM Liberty, two edges a cycle,
+       which is 3.03 mW for each macro at 1.125 GHz
+   * - standard cells
+     - 22.2 mW
+     - clock network 4.81 mW, registers 7.94 mW, logic 9.49 mW
+
+All 17 macros hang on the free-running ``clk`` and are clocked in every cycle,
+while a cycle accesses at most two banks. The fixed loads stay in ``lp``'s
+power table as in release 1.4's, so the goal must be met by the design and not
+by the loads. With the macros clocked only when they are accessed, at 1.7 bank
+accesses a cycle, the clock pins are expected to take at most about 6.5 mW and
+the slice about 113 mW.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each bank wrapper (``bank_sram``) and the table wrapper (``table_sram``) drives
+its macro's clock pin through a clock gate, ``memory_clock_gate``, an
+``ICGx4`` cell. The gate's enable is the macro's chip enable or the core reset
+(``rst_core``). Its test enable is ``scan_en``, as on every clock gate of the
+block.
+
+.. list-table:: Macro clock by mode
+   :header-rows: 1
+
+   * - Mode
+     - Macro clocked
+     - Reason
+   * - function
+     - in a cycle whose chip enable is high
+     - A stopped macro holds its contents and its read data, so the function
+       does not change.
+   * - core reset
+     - in every cycle, with the chip enable low
+     - The macro sees the edges of reset as in release 1.4 and accesses
+       nothing. The locked bank model needs these edges to clear its pending
+       reads.
+   * - shift
+     - in every cycle
+     - The shift constraints hold every clock gate open, and they stay true.
+
+The change is ``eco/lp/rtl.patch``, applied after release 1.4's patches in a
+copy of the sources of its own (``make DERIV=lp lp-copy``).
+
+Gate drive
+~~~~~~~~~~
+
+The register gates' cell, ``ICGx1`` in RVT, cannot drive a macro's clock pin.
+The pin takes 25 fF, about 30 fF with its wire, and the kit's SS table gives
+the ``ICGx1`` 329 ps of transition at 23 fF and 653 ps at 46 fF, against the
+320 ps limit. The ``ICGx4``, which the tree stage turns to SLVT as it does every
+clock cell, gives 62 to 120 ps of transition and 43 to 68 ps of delay at SS over the
+same loads. No buffer follows the gate.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable path was estimated from the Liberty before the patch. In release
+1.4's sign-off at SS the chip enable pins had +286 to +538 ps of setup slack on
+the banks and +170 ps on the table. The gate captures its enable at its own
+clock pin, which is ahead of the macro pin by the gate's delay, about 50 ps at
+SS. The gate's enable setup of about 41 ps takes the place of the macro's
+50 ps chip enable setup, and the SRAM clock lead is aimed about 25 ps above
+release 1.4's. That leaves about +100 ps on the table and more than +200 ps on
+the banks, well above the 18 ps repair margin. The enable is therefore taken
+straight from the chip enable and the core reset, and no flip-flop makes it a
+cycle ahead.
+
+The enable class is judged in sign-off's timer from placement on
+(``make DERIV=lp judge JUDGE_STAGE=...``). Its figures are given in the record
+of release 1.7.
+
+Loop check
+~~~~~~~~~~
+
+The locked bank model counts its own clock edges. Because the gates are open
+through reset, the model still clears its pending reads there. In functional mode,
+though, its ten-edge bound on the read-modify-write loop counts the bank's
+accesses and not cycles, so a write-back delayed on a quiet bank would pass.
+The RTL's loop assertion stays, and a further check,
+``eco/lp/loop_check.sv``, is bound beside the locked testbench
+(``eco/lp/bench.patch`` adds it to the copy). It counts edges of the
+free-running ``clk`` from a row's read to its write-back at the macro pins and
+fails a write-back that comes later than the loop allows. It runs in every
+simulation. ``make DERIV=lp lp-loop-check-bad`` runs it on a design that
+delays a write-back (``eco/lp/faults/late_write_back.patch``) and must see it
+fail.
+
+Clock tree
+~~~~~~~~~~
+
+The tree follows release 1.6's method. The tree builder builds a bounded tree
+over every register and register gate, with its skew held to 20 ps on its own
+estimate, and a clock gate with more than 96 registers or spread over more
+than 60 um is split into copies.
+
+The 17 SRAM gates are taken off the builder's tree. Each is sized and stood
+beside its macro's clock pin and fed from a hub, one for every four banks
+along the row and one for the table. Each hub is fed by a tap buffer on the
+builder's trunk, on the net chosen by its arrival plus 0.6 ps for each um to
+the hub. Each macro pin, behind its gate, is aimed 110 ps ahead of the
+registers' mean at SS, and delay buffers and threshold voltage trims balance the
+SRAM groups. ``clk_ring`` and ``clk_sns`` keep small local trees.
+
+A trial tree with the gates in place runs first. Its figures are given in the
+record of release 1.7, stated there before the real tree is built.
+
+.. list-table:: Tree targets at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - ``clk`` skew at SS and at FF
+     - at most 35 ps
+   * - least SRAM clock lead at FF, at the macro pins
+     - at least 40 ps
+   * - ``clk`` insertion delay at SS
+     - at most 320 ps
+   * - clock cells near the sensor
+     - none within 15 um
+
+A target missed after three different, well-founded attempts goes into the
+pending list with its best figure and what limits it.
+
+Repair and margins
+~~~~~~~~~~~~~~~~~~
+
+The stages repair against release 1.6's reading with its 18 ps setup margin,
+and hold is repaired with an 8 ps margin. Buffering the scan enables before the
+tree did not hold in release 1.6, where run sq-04 read 39 pins over the slew
+limit (at most 0.41 ns), and ``lp`` adds 17 gate test enables on ``scan_en``.
+Slew on ``scan_en`` and ``scan_mode`` is therefore repaired with their case
+analysis lifted, at the end of the tree stage, where the gate copies are made,
+and again on the routed layout in the final stage.
+
+Spares
+~~~~~~
+
+``lp`` carries release 1.3's 13-cell group, placed before the tree. The
+spacing rule is release 1.6's. A detour costs about 1.875 ps for each um at SS
+and may cost at most half of its class's slack. The slack of each class is
+read on the trial tree after its repair and not on the placement with ideal
+clocks, because the tree costs every class its share of skew and insertion. The distances by class
+(``flow/spares/lp_targets.json``) are given in the record of release 1.7,
+stated before the spare stage runs.
+
+Checks
+~~~~~~
+
+``lp`` is released on SIGNOFF PASS of ``signoff/galax_harq_lp.toml`` with
+``--record`` and ``--release``. Its own checks are the base's and release
+1.6's, and each is seen to fail once on a bad input.
+
+.. list-table:: Own checks of ``lp``
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - scan shift
+     - every chain of the final netlist shifts at the shift clock
+   * - four-state reset
+     - the control outputs are known after the least reset of each domain,
+       on the RTL and on the final netlist
+   * - VDDS
+     - the sensor's rail stays within its drop limit
+   * - final targets
+     - the final layout keeps the outline, the Vt mix and the sensor's
+       keep-outs
+   * - floorplan
+     - the floorplan equals release 1.4's
+   * - tree targets
+     - the figures meet the tree targets above
+   * - spare distance
+     - the groups meet the stated distances
+   * - loop check
+     - the check above passes in every simulation
+   * - power by group (``make DERIV=lp power-groups``)
+     - the standard cells take at most 22.2 mW plus the new gates' own
+
+The views are compared with release 1.4's. ``make signoff`` builds releases
+1.1 to 1.6 and then ``lp`` from one clean clone at one commit.
+
 RTL freeze
 ----------
 
