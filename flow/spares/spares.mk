@@ -127,3 +127,58 @@ spares-class-slack-bad:
 	python3 flow/spares/class_slack.py --tsv $(SPARE_SLACK_TSV) --targets $(SPARE_BAD_DIR)/targets_moved.json \
 	  > $(SPARE_BAD_DIR)/class_slack.log 2>&1; test $$? -eq 1
 	grep 'class slack: FAIL' $(SPARE_BAD_DIR)/class_slack.log
+
+# Spare detour on the worst setup path of each class. Sign-off's timer reads the sign-off run's own layout and SS
+# extraction, and the cost of a detour to the farthest complete group that a path cell may need, at the targets' rate,
+# must fit the path's slack. The bad target reuses the timer's table of paths, so spare-detour runs first.
+DETOUR_DIR ?= $(BUILD)/checks/spare-detour
+DETOUR_BAD_DIR ?= $(BUILD)/checks/spare-detour-bad
+DETOUR_DEF = $(SIGNOFF_RUN)/layout/final.def
+DETOUR_SPEF = $(SIGNOFF_RUN)/parasitics/SS.spef
+DETOUR_PATHS = $(DETOUR_DIR)/paths.tsv
+DETOUR_BAD_CLASS ?= compress
+DETOUR_JUDGE = python3 flow/spares/detour.py --paths $(DETOUR_PATHS) $(SPARE_READ)
+
+.PHONY: spare-detour spare-detour-bad
+spare-detour:
+	@if [ -z "$(SPARE_TARGETS)" ]; then echo "spare detour: FAIL cannot run: no SPARE_TARGETS"; exit 2; fi
+	@for file in $(DETOUR_DEF) $(DETOUR_SPEF) $(SPARE_TARGETS) $(SDC) $(TIMER_LIBS) $(PLAN_LEFS); do \
+	  test -s $$file || { echo "spare detour: FAIL cannot run: no $$file"; exit 2; }; done
+	rm -rf $(DETOUR_DIR)
+	mkdir -p $(DETOUR_DIR)
+	python3 flow/spares/detour.py --targets $(SPARE_TARGETS) --classes $(DETOUR_DIR)/classes.tcl
+	set -o pipefail; DETOUR_OUT=$(DETOUR_PATHS) DETOUR_CLASSES=$(DETOUR_DIR)/classes.tcl \
+	  DETOUR_DEF=$(DETOUR_DEF) DETOUR_SPEF=$(DETOUR_SPEF) DETOUR_LEFS="$(PLAN_LEFS)" DETOUR_LIBS="$(TIMER_LIBS)" \
+	  DETOUR_SDC=$(SDC) timeout 1800 $(OPENROAD) -exit -no_init -threads $(CHECKS_THREADS) flow/spares/detour.tcl \
+	  2>&1 < /dev/null | tee $(DETOUR_DIR)/timer.log | grep --line-buffered '^spare detour: '
+	set -o pipefail; $(DETOUR_JUDGE) --targets $(SPARE_TARGETS) --def $(DETOUR_DEF) --json $(DETOUR_DIR)/detour.json \
+	  2>&1 | tee $(DETOUR_DIR)/detour.log
+
+# Two bad inputs must each fail with exit code 1 and a FAIL line for DETOUR_BAD_CLASS: a copy of the targets whose
+# ps_per_um just makes that class's detour cost more than its slack, and a copy of the layout in which every group
+# within reach of that class's path has its flop renamed, so that the group is incomplete. Exit code 2 means that the
+# check could not run, which is no pass.
+spare-detour-bad:
+	@test -s $(DETOUR_PATHS) || { echo "spare detour bad: FAIL no $(DETOUR_PATHS), make spare-detour first"; exit 1; }
+	rm -rf $(DETOUR_BAD_DIR)
+	mkdir -p $(DETOUR_BAD_DIR)
+	$(DETOUR_JUDGE) --targets $(SPARE_TARGETS) --def $(DETOUR_DEF) \
+	  --raise-rate $(DETOUR_BAD_CLASS) --copy $(DETOUR_BAD_DIR)/targets_raised.json
+	$(DETOUR_JUDGE) --targets $(DETOUR_BAD_DIR)/targets_raised.json --def $(DETOUR_DEF) \
+	  > $(DETOUR_BAD_DIR)/raised.log 2>&1; \
+	status=$$?; \
+	grep 'FAIL' $(DETOUR_BAD_DIR)/raised.log; \
+	if [ $$status -ne 1 ]; then echo "spare detour bad: FAIL the raised rate ended with exit code $$status, not 1"; exit 1; fi; \
+	if ! grep -q '^spare detour: FAIL $(DETOUR_BAD_CLASS): ' $(DETOUR_BAD_DIR)/raised.log; then \
+	  echo "spare detour bad: FAIL no FAIL line names $(DETOUR_BAD_CLASS) at the raised rate"; exit 1; fi
+	$(DETOUR_JUDGE) --targets $(SPARE_TARGETS) --def $(DETOUR_DEF) \
+	  --hide-near $(DETOUR_BAD_CLASS) --copy $(DETOUR_BAD_DIR)/final_hidden.def
+	$(DETOUR_JUDGE) --targets $(SPARE_TARGETS) --def $(DETOUR_BAD_DIR)/final_hidden.def --timed-def $(DETOUR_DEF) \
+	  > $(DETOUR_BAD_DIR)/hidden.log 2>&1; \
+	status=$$?; \
+	grep 'FAIL' $(DETOUR_BAD_DIR)/hidden.log; \
+	if [ $$status -ne 1 ]; then echo "spare detour bad: FAIL the renamed groups ended with exit code $$status, not 1"; exit 1; fi; \
+	if ! grep -q '^spare detour: FAIL $(DETOUR_BAD_CLASS): ' $(DETOUR_BAD_DIR)/hidden.log; then \
+	  echo "spare detour bad: FAIL no FAIL line names $(DETOUR_BAD_CLASS) with the groups renamed"; exit 1; fi
+	rm -f $(DETOUR_BAD_DIR)/final_hidden.def
+	@echo "spare detour bad: PASS the check failed on $(DETOUR_BAD_CLASS) at a raised rate and without the groups near its path, logs in $(DETOUR_BAD_DIR)"
