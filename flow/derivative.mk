@@ -73,7 +73,7 @@ FUNC_SDC := constraints/galax_harq_func.sdc
 # Clock tree and final stage of their own: the SRAM gates fed from taps on the builder's trunk, and slew repaired with
 # the scan enables free right after the tree and again on the routed layout
 cts_script := flow/stages/cts_lp.tcl
-final_script := flow/stages/final_sq.tcl
+final_script := flow/stages/final_lp.tcl
 
 # The derivative's reading and setup margin, and hold with an 8 ps margin
 override PNR_HOOKS := tools/pnr_hooks_sq.tcl
