@@ -48,7 +48,9 @@ help:
 	@echo "make grade-release     release 1.5: the grade from synthesis to views, its sign-off, own checks and views checks"
 	@echo "make DERIV=sq TARGET   the same targets on the square-slot derivative, under build/sq"
 	@echo "make sq-release        release 1.6: the derivative from placement to views, its sign-off, own checks and views checks"
-	@echo "make signoff      releases 1.1 to 1.5 and the derivative from a clean checkout, then the sign-off runs and own checks"
+	@echo "make DERIV=lp TARGET   the same targets on the low-power version, under build/lp"
+	@echo "make lp-release        release 1.7: the low-power version from its copy to views, its sign-off, own checks and views checks"
+	@echo "make signoff      releases 1.1 to 1.5, the derivative and the low-power version from a clean checkout, with their sign-off runs and own checks"
 
 # models
 model:
@@ -106,6 +108,7 @@ signoff:
 	$(MAKE) views-diff VIEWS_DIFF_BASE=$(BUILD)/spares/views VIEWS_DIFF_NEW=$(BUILD)/broadcast/views VIEWS_DIFF_NAME=broadcast_views_diff
 	$(MAKE) grade-release
 	$(MAKE) sq-release
+	$(MAKE) lp-release
 
 # Release 1.5: the 1.25 GHz grade from release 1.4's patched copy, which the release 1.4 steps above make. The timers
 # are compared on the global-routed and final layouts. The views take the sign-off run's extraction and are compared
@@ -139,6 +142,26 @@ sq-release:
 	$(MAKE) DERIV=sq views views-check spare-list
 	$(MAKE) DERIV=sq derivative-own-checks
 	$(MAKE) DERIV=sq views-compare views-derivative views-derivative-bad
+
+# Release 1.7: the low-power version from its own copy and synthesis. The classes are judged in sign-off's timer at
+# placement, on the trial tree, at global route and at final; the trial tree sets the spare targets. The views take
+# the sign-off run's extraction and are compared with release 1.4's, whose slot it keeps.
+lp-release:
+	$(MAKE) DERIV=lp lp-copy
+	$(MAKE) DERIV=lp synth synth-equiv
+	$(MAKE) DERIV=lp build/lp/layout/place_repair.odb
+	$(MAKE) DERIV=lp floorplan-compare floorplan-compare-bad
+	$(MAKE) DERIV=lp judge JUDGE_STAGE=place_repair
+	$(MAKE) DERIV=lp lp-tree-trial lp-tree-trial-repair lp-tree-trial-levels
+	$(MAKE) DERIV=lp spares-class-slack spares-class-slack-bad
+	$(MAKE) DERIV=lp final clock-levels final-picture hold-buffers
+	$(MAKE) DERIV=lp final-equiv
+	$(MAKE) DERIV=lp judge JUDGE_STAGE=global_route
+	signoff run signoff/galax_harq_lp.toml $(SIGNOFF_FLAGS) --out build/lp/signoff/galax_harq_lp
+	$(MAKE) DERIV=lp judge JUDGE_STAGE=final
+	$(MAKE) DERIV=lp views views-check spare-list
+	$(MAKE) DERIV=lp lp-own-checks
+	$(MAKE) DERIV=lp views-compare views-grade views-grade-bad
 
 # Continuous integration, as the CI machine runs it
 ci:

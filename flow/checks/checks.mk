@@ -221,6 +221,18 @@ derivative-own-checks:
 	@test -n "$(DERIV)" || { echo "derivative own checks: FAIL no DERIV given"; exit 1; }
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(DERIVATIVE_OWN_CHECKS)" CHECK_STAGE=final
 
+# Release 1.7: the checks of the low-power version's final layout (make DERIV=lp lp-own-checks): the base's, its
+# floorplan against release 1.1's (which release 1.4 keeps), its spares against their targets and on each class's worst
+# path, its clock tree against its targets, its power by group and the loop check at the macro pins, each with its
+# failing run
+LP_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets layout-check floorplan-compare floorplan-compare-bad \
+                 spare-distance spare-distance-class-bad spares-class-slack spares-class-slack-bad spare-detour \
+                 spare-detour-bad grade-tree grade-tree-bad power-groups power-groups-bad lp-loop-check lp-loop-check-bad
+.PHONY: lp-own-checks
+lp-own-checks:
+	@test "$(DERIV)" = lp || { echo "lp own checks: FAIL give DERIV=lp"; exit 1; }
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(LP_OWN_CHECKS)" CHECK_STAGE=final
+
 # Run every check to its end
 own-checks:
 	@passed=0; failed=0; \
