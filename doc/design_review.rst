@@ -658,8 +658,11 @@ with its failing case.
      - The RTL's loop assertion stays, and a further check, bound beside
        the testbench, counts the free-running ``clk`` from a
        row's read to its write-back at the macro pins.
-     - The own check in every simulation, seen to fail on a design that
-       delays a write-back (``make DERIV=lp lp-loop-check-bad``).
+     - The own check in the project's simulations of the bench on the RTL
+       and the final netlist (``make DERIV=lp lp-loop-check``), seen to fail
+       on a design that delays a write-back (``make DERIV=lp
+       lp-loop-check-bad``). Sign-off's bench cannot take it, since its
+       design check rejects a ``bind`` in a bench file.
    * - P3
      - A single-strength gate cannot drive the macro's clock pin. The kit's
        ``ICGx1`` gives 329 ps of transition at 23 fF at SS against the 320 ps

@@ -1113,14 +1113,18 @@ The locked bank model counts its own clock edges. Because the gates are open
 through reset, the model still clears its pending reads there. In functional mode,
 though, its ten-edge bound on the read-modify-write loop counts the bank's
 accesses and not cycles, so a write-back delayed on a quiet bank would pass.
-The RTL's loop assertion stays, and a further check,
-``eco/lp/loop_check.sv``, is bound beside the locked testbench
-(``eco/lp/bench.patch`` adds it to the copy). It counts edges of the
-free-running ``clk`` from a row's read to its write-back at the macro pins and
-fails a write-back that comes later than the loop allows. It runs in every
-simulation. ``make DERIV=lp lp-loop-check-bad`` runs it on a design that
-delays a write-back (``eco/lp/faults/late_write_back.patch``) and must see it
-fail.
+The RTL's loop assertion stays, and a further check, ``eco/lp/loop_check.sv``,
+is bound by module name into every bank macro and the table. It counts edges of
+the free-running ``clk`` from a row's read to its write-back at the macro pins
+and fails a write-back later than nine cycles at the pins, which is the
+ten-cycle loop counted from the issue. It also fails a macro clock edge with the
+chip enable low outside reset and shift, so that a gate left open is seen.
+Sign-off's design check takes any ``bind`` in a bench file for reaching inside
+the design, so the check is not one of sign-off's bench files. It runs in the
+project's own simulations of the same locked bench, on the RTL and on the final
+netlist (``make DERIV=lp lp-loop-check``), and must see a delayed write-back
+(``eco/lp/faults/late_write_back.patch``, ``make DERIV=lp lp-loop-check-bad``)
+and a table clocked in every cycle (``make DERIV=lp lp-idle-check-bad``) fail.
 
 Clock tree
 ~~~~~~~~~~
@@ -1167,7 +1171,9 @@ tree did not hold in release 1.6, where run sq-04 read 39 pins over the slew
 limit (at most 0.41 ns), and ``lp`` adds 17 gate test enables on ``scan_en``.
 Slew on ``scan_en`` and ``scan_mode`` is therefore repaired with their case
 analysis lifted, at the end of the tree stage, where the gate copies are made,
-and again on the routed layout in the final stage.
+and again on the routed layout in the final stage. The final stage also repairs hold on the routed layout's extraction with a
+margin 2 ps above the flow's, because on the first layout (run lp-01) the
+router's extraction read the worst hold at FF 2.1 ps above sign-off's.
 
 Spares
 ~~~~~~
@@ -1207,9 +1213,11 @@ Checks
    * - tree targets
      - the figures meet the tree targets above
    * - spare distance
-     - the groups meet the stated distances
+     - the groups meet the stated distances, and a detour to the farthest
+       group on each class's worst path fits its slack
    * - loop check
-     - the check above passes in every simulation
+     - the check above passes in the project's simulations of the bench on the
+       RTL and the final netlist
    * - power by group (``make DERIV=lp power-groups``)
      - the standard cells take at most 22.2 mW plus the new gates' own
 

@@ -41,5 +41,64 @@ $(eval $(call patched_copy,broadcast,$(BUILD)/broadcast,$(BROADCAST_CONFIG),eco/
 # the read-modify-write loop at the macro pins bound beside the locked bench
 LP_CONFIG := signoff/galax_harq_lp.toml
 LP_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/broadcast/rtl.patch eco/broadcast/model.patch \
-  eco/broadcast/tb.patch eco/lp/rtl.patch $(wildcard eco/lp/bench.patch)
+  eco/broadcast/tb.patch eco/lp/rtl.patch
 $(eval $(call patched_copy,lp,$(BASE_BUILD)/lp,$(LP_CONFIG),$(LP_PATCHES)))
+
+# Loop and idle clock checks of the low-power version at the macro pins
+#
+# The sign-off design check takes a bind in a bench file for reaching inside the design, so eco/lp/loop_check.sv is
+# no bench file of the copy. tools/bench_check.py builds the copy's bench with it in the simulator and runs it from a
+# fresh copy under build/lp/checks. lp-loop-check runs every bench run on the RTL and on the final netlist, and passes
+# when every run passes, the idle check counted edges in each and the loop check counted write-backs. The two bad
+# targets plant one fault each on the RTL and pass only when the check names it.
+LOOP_CHECK := eco/lp/loop_check.sv
+LOOP_CHECK_NETLIST := $(BASE_BUILD)/lp/layout/final.v
+LOOP_CHECK_DIR := $(BASE_BUILD)/lp/checks/loop-check
+LOOP_CHECK_BAD_DIR := $(BASE_BUILD)/lp/checks/loop-check-bad
+IDLE_CHECK_BAD_DIR := $(BASE_BUILD)/lp/checks/idle-check-bad
+LOOP_CHECK_FAULT := eco/lp/faults/late_write_back.patch
+IDLE_CHECK_FAULT := eco/lp/faults/table_always_clocked.patch
+BENCH_CHECK = python3 tools/bench_check.py --simulator $(SIM) --threads 4 --extra $(LOOP_CHECK)
+
+# Copy the sources with LP_PATCHES into $(1) and plant $(2) if given
+define loop_check_copy
+	rm -rf $(1) && mkdir -p $(1)
+	python3 eco/make_copy.py --out $(1)/src $(LP_PATCHES) > $(1)/copy.log
+	$(if $(2),patch -p4 --forward --batch --no-backup-if-mismatch -r - -d $(1)/src -i $(CURDIR)/$(2) > $(1)/fault.log \
+	  && cat $(1)/fault.log && ! grep -q 'offset\|fuzz' $(1)/fault.log)
+endef
+
+.PHONY: lp-loop-check lp-loop-check-bad lp-idle-check-bad
+
+# The netlist runs hold the scan inputs low, as the sign-off configuration holds the inserted ports. The reset sweep
+# sends no beat out and so checks no write-back.
+lp-loop-check: $(LP_PATCHES) $(LOOP_CHECK)
+	$(call loop_check_copy,$(LOOP_CHECK_DIR))
+	$(BENCH_CHECK) --design $(LOOP_CHECK_DIR)/src/design.json --out $(LOOP_CHECK_DIR)/rtl \
+	  --expect 'idle check: [0-9]+ macro clock edges out of reset checked' \
+	  --expect-some 'loop check: [0-9]+ bank write-backs checked'
+	$(BENCH_CHECK) --design $(LOOP_CHECK_DIR)/src/design.json --out $(LOOP_CHECK_DIR)/netlist \
+	  --netlist $(LOOP_CHECK_NETLIST) --hold scan_en=0 --hold scan_mode=0 --hold scan_in=0 \
+	  --expect 'idle check: [0-9]+ macro clock edges out of reset checked' \
+	  --expect-some 'loop check: [0-9]+ bank write-backs checked'
+	@echo "loop check: PASS on the RTL and on $(LOOP_CHECK_NETLIST)"
+
+# The fault holds writes only where no read of their row follows soon, which the workload's long codeblocks give.
+# The RTL loop assertions fail on it as well.
+lp-loop-check-bad: $(LP_PATCHES) $(LOOP_CHECK) $(LOOP_CHECK_FAULT)
+	$(call loop_check_copy,$(LOOP_CHECK_BAD_DIR),$(LOOP_CHECK_FAULT))
+	$(BENCH_CHECK) --design $(LOOP_CHECK_BAD_DIR)/src/design.json --out $(LOOP_CHECK_BAD_DIR)/rtl --fault \
+	  --run '+test=workload' \
+	  --expect 'loop check: bank [0-9]+ row [0-9]+ written back [0-9]+ clk cycles after its read, limit 9' \
+	  --expect 'loop check: [1-9][0-9]* of [0-9]+ bank write-backs late'
+	@echo "loop check bad input: PASS, the late write-back was found"
+
+# The table clocked in every cycle keeps the function, so only the idle check can fail it
+lp-idle-check-bad: $(LP_PATCHES) $(LOOP_CHECK) $(IDLE_CHECK_FAULT)
+	$(call loop_check_copy,$(IDLE_CHECK_BAD_DIR),$(IDLE_CHECK_FAULT))
+	$(BENCH_CHECK) --design $(IDLE_CHECK_BAD_DIR)/src/design.json --out $(IDLE_CHECK_BAD_DIR)/rtl --fault \
+	  --run '+test=short' \
+	  --expect 'idle check: table clocked while idle' \
+	  --expect 'idle check: [1-9][0-9]* of [0-9]+ macro clock edges out of reset while idle' \
+	  --show 'idle check: .* clocked [0-9]+ times while idle'
+	@echo "idle check bad input: PASS, the idle table clock was found"

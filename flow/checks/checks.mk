@@ -227,7 +227,8 @@ derivative-own-checks:
 # failing run
 LP_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets layout-check floorplan-compare floorplan-compare-bad \
                  spare-distance spare-distance-class-bad spares-class-slack spares-class-slack-bad spare-detour \
-                 spare-detour-bad grade-tree grade-tree-bad power-groups power-groups-bad lp-loop-check lp-loop-check-bad
+                 spare-detour-bad grade-tree grade-tree-bad power-groups power-groups-bad lp-loop-check lp-loop-check-bad \
+                 lp-idle-check-bad
 .PHONY: lp-own-checks
 lp-own-checks:
 	@test "$(DERIV)" = lp || { echo "lp own checks: FAIL give DERIV=lp"; exit 1; }
