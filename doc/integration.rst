@@ -1036,3 +1036,70 @@ hold margins, counted from the mean register arrival, are 56.5 ps at
 ``in_hdr``, 60.1 ps at ``in_sop``, 69.1 ps at ``in_llr`` and 84.1 ps at
 ``in_valid``. Re-time the links to the block with the derivative's models and
 insertion delays before you place it.
+
+Low-power version
+-----------------
+
+The low-power version ``lp`` (release 1.7) takes release 1.4's place in the
+same slot: the outline, ports, pin shapes and layers, macro and sensor places,
+keep-outs, bumps and power grid are release 1.4's, so the chip's floorplan does
+not change. Inside, each SRAM is clocked through a clock gate of its own,
+opened by its chip enable, by the core reset and by ``scan_en``. The Galax-HARQ
+interface specification, section "Low-power version", gives the macro clock in
+each state.
+
+For the chip, the following differ from release 1.4:
+
+* the clock insertion delays, of ``clk`` above all, which the chip's tree must
+  balance to;
+* the supply current, which falls by about a third;
+* the timing models and the SPEF, whose arcs move (listed as information).
+
+For test, the SRAMs are clocked only in a cycle that accesses them, in every
+cycle while the core is reset and in every cycle of shift, so scan shift and
+capture see the same SRAM clocks as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Figure
+     - Release 1.4 (signoff-09)
+     - ``lp``, release 1.7 (lp-02)
+   * - ``clk`` insertion delay at SS / TT / FF
+     - 284.6 / 217.6 / 182.4 ps
+     - 319.9 / 252.2 / 216.8 ps
+   * - ``clk_ring`` insertion delay at SS / TT / FF
+     - 111.0 / 86.2 / 73.0 ps
+     - 129.5 / 101.2 / 86.2 ps
+   * - ``clk_sns`` insertion delay at SS / TT / FF
+     - 122.5 / 94.4 / 80.0 ps
+     - 129.3 / 102.1 / 88.2 ps
+   * - ``clk`` skew (worst corner)
+     - 36.7 ps
+     - 24.2 ps
+   * - power at TT, sustained workload (estimate)
+     - 157.7 mW
+     - 110.6 mW
+   * - current from VDD at 0.7 V (estimate)
+     - 225 mA
+     - 158 mA
+   * - worst static IR drop, VDD / VSS / VDDS (estimate)
+     - 1.60% / 2.37% / 0.10%
+     - 1.43% / 1.31% / 0.10%
+   * - worst setup slack of ``clk`` at SS
+     - +88.8 ps
+     - +32.7 ps
+   * - worst hold slack at FF
+     - +11.9 ps
+     - +13.4 ps
+   * - views
+     - ``build/broadcast/views``
+     - ``build/lp/layout/views``
+
+The ``clk`` tree is 35 ps later at SS than release 1.4's: it is the tree
+builder's bounded tree over every register, as in release 1.6, which brings
+the skew down from 36.7 to 24.2 ps. Balance the chip's clock to the low-power
+version's figures. The power, current and IR shares are estimates, since the
+SRAMs and the sensor have typical views alone, and they keep the power table's
+fixed loads on every macro (81.7 mW), as release 1.4's do.

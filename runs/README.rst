@@ -504,6 +504,47 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 42,117
      - 7,305.7
+   * - lp-trial
+     - 4b0c9f4, ``make DERIV=lp lp-tree-trial lp-tree-trial-repair``, then
+       the whole flow in ``build/lp/trial2`` with ``CTS_START=place_repair``
+       (no spares)
+     - low-power version's trial tree with the SRAM gates in place, routed:
+       skew 22.4 / 19.2 ps, insertion 334.8 ps at SS, least SRAM lead at FF
+       50.3 ps (router's extraction); classes judged in sign-off's timer
+     - +30.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - -
+     - -
+   * - lp-01
+     - 45846e1 and the working tree (final stage of the derivative), ``make
+       DERIV=lp final``, 246 spare groups planned
+     - low-power version's first layout, full sign-off with ``--record``:
+       SIGNOFF FAIL on hold at FF (+3.4 ps against 5 ps, at the ingress
+       inputs and the east banks' write data) and on the design check (the
+       loop check bound as a bench file); power 110.6 mW
+     - +32.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 43,572
+     - 7,464.6
+   * - lp-02
+     - d7cd4ba (final stage repairs hold on the routed extraction), DEF md5
+       1bb35db5
+     - low-power version's released layout: full sign-off with ``--record``:
+       SIGNOFF PASS, 30 checks; power 110.61 mW, ``clk`` insertion 319.9 ps
+       at SS, skew 24.2 ps
+     - +32.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 44,023
+     - 7,490.0
 
 Records
 -------
@@ -537,3 +578,4 @@ Records
 * `sq-01 <sq-01.rst>`_
 * `sq-02 <sq-02.rst>`_
 * `release-1.6 <release-1.6.rst>`_ (runs sq-03, sq-04, sq-05, sq-06)
+* `release-1.7 <release-1.7.rst>`_ (runs lp-trial, lp-01, lp-02)

@@ -67,6 +67,23 @@ galax_harq_eco,setup_slack_ns,0.088804
 galax_harq_eco,synth_cells,34240
 galax_harq_eco,timed_endpoints,43527
 galax_harq_eco,wire_length_um,460237
+galax_harq_lp,bench_cycles,15112
+galax_harq_lp,bench_llr_per_cycle,16
+galax_harq_lp,bench_workload_end_ns,9807.9
+galax_harq_lp,bench_workload_start_ns,6131.9
+galax_harq_lp,cell_area_um2,7489.96
+galax_harq_lp,core_area_um2,123404
+galax_harq_lp,die_area_um2,126615
+galax_harq_lp,excepted_endpoints,8080
+galax_harq_lp,exceptions,32
+galax_harq_lp,hold_slack_ns,0.01345
+galax_harq_lp,max_delays_ns,13.4
+galax_harq_lp,period_ns,0.8889
+galax_harq_lp,power_mw,110.614
+galax_harq_lp,setup_slack_ns,0.032676
+galax_harq_lp,synth_cells,34454
+galax_harq_lp,timed_endpoints,43561
+galax_harq_lp,wire_length_um,434400
 galax_harq_spares,bench_cycles,15112
 galax_harq_spares,bench_llr_per_cycle,16
 galax_harq_spares,bench_workload_end_ns,9807.9
