@@ -1103,3 +1103,12 @@ the skew down from 36.7 to 24.2 ps. Balance the chip's clock to the low-power
 version's figures. The power, current and IR shares are estimates, since the
 SRAMs and the sensor have typical views alone, and they keep the power table's
 fixed loads on every macro (81.7 mW), as release 1.4's do.
+
+``make DERIV=lp views`` writes the low-power version's views from its sign-off
+run's extraction. Its slow model states a ``clk`` minimum period of 858.2 ps,
+2.0 ps above sign-off's 856.2 ps. ``make DERIV=lp views-grade`` compares them
+with release 1.4's: the outline, pin shapes, pin names, obstruction layers,
+macro places and netlist ports are the same, and every arc fits its port
+budget at 888.9 ps. In the slow model 659 arcs move by more than 2 ps, which
+the check lists. Re-time the links to the block with these models and
+insertion delays.

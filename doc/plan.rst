@@ -1078,6 +1078,26 @@ block.
 The change is ``eco/lp/rtl.patch``, applied after release 1.4's patches in a
 copy of the sources of its own (``make DERIV=lp lp-copy``).
 
+The patch adds the 17 gates and their enables and changes nothing else, so
+every register, every macro input other than the clock, and every output has
+release 1.4's logic, which sign-off's equivalence and RTL items prove for the
+netlist against ``lp``'s RTL. What differs is whether a macro sees an edge in
+a cycle, and the function stays release 1.4's cycle by cycle:
+
+* With the chip enable high, the enable is set by registers launched at the
+  previous edge and is steady through the low phase in which the gate's latch
+  is open, so the macro sees the edge and makes the same access.
+* With the chip enable low, out of reset and shift, the macro sees no edge. In
+  release 1.4 it saw one, but an SRAM whose chip enable is low neither reads
+  nor writes, and its read data and contents hold, as its model and Liberty
+  state. Both states are therefore the same after the cycle.
+* In reset and in shift the gate is open, so the macro sees every edge, as in
+  release 1.4.
+
+The locked bench passes on ``lp``'s RTL and netlists in sign-off, which a
+missing access would break, and the idle clock check below holds the second
+case at the macro pins in every bench run.
+
 Gate drive
 ~~~~~~~~~~
 

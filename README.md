@@ -9,8 +9,9 @@ compressed to four bits per LLR pair. A stored word that cannot be corrected
 is taken as an erasure. A daisy-chained 8-bit control ring loads the codebooks
 and the codeblock table and reads a process, voltage and temperature sensor.
 The block is laid out flat in ASAP7 at 1.125 GHz, in a second speed grade,
-`1g25`, at 1.25 GHz in the same slot, and as a derivative, `sq`, at 1.125 GHz
-in a square slot of 356.0 x 356.0 um. Its plan, specification, integration
+`1g25`, at 1.25 GHz in the same slot, as a derivative, `sq`, at 1.125 GHz
+in a square slot of 356.0 x 356.0 um, and as a low-power version, `lp`, whose
+SRAMs are clocked only when accessed, in release 1.4's slot. Its plan, specification, integration
 guide and design review are in `doc/`.
 
 ![Release 1.4's patch over the placement, run signoff-09](runs/signoff-09-broadcast-patch.png)
@@ -24,6 +25,13 @@ spare groups is in [runs/signoff-07-spare-map.png](runs/signoff-07-spare-map.png
 in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
+
+**Release 1.7 gave SIGNOFF PASS in the working build (run lp-02); its release run
+from a clean clone is under way.** It adds the low-power version `lp` of
+release 1.4's slice in release 1.4's slot, with a clock gate at each SRAM
+clock pin: 110.6 mW at TT on the workload against release 1.4's 157.7 mW and
+the 118.0 mW goal (estimates). Run lp-02 gave SIGNOFF PASS with `--record` on
+30 checks, with own checks 20 of 20 and the views checks passing.
 
 **Release 1.6, commit eb2e438, signed off.** It adds the square-slot
 derivative `sq` of release 1.4's slice, laid out afresh at 1.125 GHz in a
@@ -145,12 +153,54 @@ e04e75b7) with `--record`.
 | Hold buffers | by class | 507: 322 on D pins and gate inputs, 185 on scan links, none at SRAM inputs or ports | sq-05 |
 | Layers, DRC, LVS | M1 to M7 signal, clean | met; 0 markers in the router's check | sq-05 |
 
+### Release 1.7: the low-power version
+
+Release 1.7 lays release 1.4's function out afresh at 1.125 GHz in release
+1.4's slot, with each SRAM clocked through a clock gate of its own, opened by
+its chip enable, the core reset and `scan_en` (plan, section "Release 1.7:
+power recovery in release 1.4's slot"); `make DERIV=lp` builds it under
+`build/lp`. Release 1.4 drew 51.5 mW of its 157.7 mW in SRAM clock pins,
+although a cycle uses at most two banks (excerpt in
+[runs/release-1.4-power.txt](runs/release-1.4-power.txt)). Its figures come
+from run lp-02, the working tree's sign-off of the released layout (DEF md5
+1bb35db5) with `--record`.
+
+![The low-power version's clock tree, run lp-02](runs/lp-02-clock-tree.png)
+
+*Run lp-02, the low-power version's final layout (DEF md5 1bb35db5), drawn by
+`make DERIV=lp grade-pictures`: the `clk` tree with its 216 clock gates, the
+17 SRAM gates beside their macros' clock pins. The layout is in
+[runs/lp-02-layout.png](runs/lp-02-layout.png) and the spares in
+[runs/lp-02-spare-map.png](runs/lp-02-spare-map.png).*
+
+| Target | Required | Release 1.7, `lp` | Run |
+|---|---|---|---|
+| Power at TT, workload | at most 118.0 mW, fixed loads as release 1.4's | 110.61 mW (estimate): SRAM clock pins 5.34 mW against 51.52 mW | lp-02 (`power-groups`) |
+| Standard cells' power | at most release 1.4's 22.24 mW plus the new gates' own | 21.35 mW, bound 22.36 mW | lp-02 (`power-groups`) |
+| Floorplan | release 1.4's: outline, pins, macros, keep-outs, bumps, grid | equal to release 1.1's grid stage, which release 1.4 keeps | `make DERIV=lp floorplan-compare` |
+| Clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 888.9 ps, setup slack >= 0 | +32.7 ps (minimum period 856.2 ps); the model states 858.2 ps | lp-02 |
+| Hold at FF and SS, both modes | >= +5 ps | +13.4 ps at FF, +37.4 ps at SS | lp-02 |
+| `clk` skew at SS / FF | at most 35 ps | 24.2 / 22.0 ps | lp-02 (`grade-tree`) |
+| `clk` insertion at SS / TT / FF | at most 320 ps at SS | 319.9 / 252.2 / 216.8 ps | lp-02 |
+| Least SRAM clock lead at FF, at the macro pins | at least 40 ps | 47.7 ps | lp-02 (`clock-levels`) |
+| SRAM gate enable class | above the 18 ps repair margin | +82.3 ps at global route, +125.4 ps at final | `judge` |
+| Loop at the macro pins | write-back within nine `clk` cycles of its read at the pins, no idle SRAM clock | met on all twelve bench runs on the RTL and lp-02's netlist | `lp-loop-check` |
+| Spare distance by class | 95% within 13.3 / 11.1 / 15.4 um, all within twice that; detour on each worst path within its slack | 97.6%, 100%, 99.8%; detours 23.5, 16.6, 23.6 ps against +43.8, +41.3, +32.7 ps; 273 groups | lp-02 |
+| Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met | lp-02 |
+| Throughput | 16 LLRs a cycle | 16.0 | lp-02 |
+| Size | about 48,000 cells | 34,454 synthesized, 44,023 placed with 3,549 spares | lp-02 |
+| SLVT share | at most 32% of cells | 8.27% (release 1.4: 13.12%) | lp-02 |
+| Hold buffers | reported | 1,433 (release 1.4: 4,229) | lp-02 |
+| Static IR, VDD / VSS / VDDS | 3% / 3% / 2% | 1.43% / 1.31% / 0.10% (estimates) | lp-02 |
+| Mutants | 85% and 70% | 90% and 90%, five survivors | lp-02 |
+| Layers, DRC, LVS | M1 to M7 signal, clean | met; 0 markers in the router's check | lp-02 |
+
 SRAM timing and power rest on typical-only Liberty views with a 10% derate, so
 every slack on an SRAM path, the SRAM power and the IR drops are estimates.
 The sensor is an abstract model.
 
 What was run and what was not is in each release's record
-([1.6](runs/release-1.6.rst), [1.5](runs/release-1.5.rst), [1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
+([1.7](runs/release-1.7.rst), [1.6](runs/release-1.6.rst), [1.5](runs/release-1.5.rst), [1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
 [1.2](runs/release-1.2.rst), [1.1](runs/release-1.1.rst),
 [1.0](runs/release-1.0.rst)) and the [Runs](runs/README.rst) table. The
 router's timer reads paths up to 136 ps worse than sign-off because of its
@@ -177,6 +227,18 @@ Also open or weak:
   5.04 ps is the measured difference between the router's timer and
   sign-off's on the same path; the views checks now bound the model by that
   measured difference and 2 ps.
+- The low-power version's `clk` insertion at SS is 319.9 ps against its
+  320 ps target, met by 0.1 ps; a shallower top of the tree was not tried.
+- The low-power version's loop and idle clock check runs in the project's
+  simulations of the bench, with no delays, and not in sign-off's, whose
+  design check rejects a `bind` in a bench file. Its fault runs are on the RTL
+  only.
+- A fifth mutant survives on the low-power version: the table's chip enable
+  held high in its gate's enable, which only adds power. The locked bench
+  cannot see it; the idle clock check does.
+- The derivative's spare detour on its compress lanes misses by 0.009 ps
+  (`make DERIV=sq spare-detour`, a 19.4 um detour against +36.39 ps); release
+  1.6 is not rebuilt.
 - The derivative's hold at FF is +6.3 ps against the 5 ps goal. Its spare
   targets come from the placed slack with ideal clocks (+74.8 to +86.4 ps),
   while its final worst register slack is +36.4 ps, so a detour to a far group
@@ -284,14 +346,20 @@ is judged.
 | `make DERIV=sq spares-class-slack`, `judge JUDGE_STAGE=STAGE` | the derivative's spare targets against its placed slack, and its worst paths by class in both timers |
 | `make DERIV=sq derivative-own-checks`, `views-derivative`, `grade-pictures` | the derivative's own checks, its views against release 1.4's, and its pictures |
 | `make sq-release` | release 1.6 from release 1.4's netlist: layout to views, sign-off, own checks |
-| `make signoff` | releases 1.1 to 1.6 from a clean build, their sign-off runs with `--release`, own checks and view comparisons |
+| `make DERIV=lp TARGET` | any target above on the low-power version, under `build/lp` |
+| `make DERIV=lp lp-copy`, `lp-tree-trial`, `lp-tree-trial-repair`, `lp-tree-trial-levels` | the low-power version's patched sources, and its trial tree with the gates in place, repaired, judged and by level |
+| `make DERIV=lp lp-own-checks`, `lp-loop-check`, `spare-detour`, `power-groups`, `views-grade` | its own checks, the loop and idle clock check at the macro pins, the spare detour on each class's worst path, power by group against release 1.4's, and its views against release 1.4's |
+| `make power-excerpt` | release 1.4's power by group, committed as `runs/release-1.4-power.txt` |
+| `make lp-release` | release 1.7: the low-power version from its copy to views, sign-off, own checks |
+| `make signoff` | releases 1.1 to 1.7 from a clean build, their sign-off runs with `--release`, own checks and view comparisons |
 
 Each stage is redone when the content of its inputs changes. `make ci` runs
 CI's `bash .ci/run`: the model tests and `make bench` on the RTL and the
 patched copy, then synthesis, placement, its proof and sign-off's early
 checks, the same for the 1.25 GHz grade, and for the square-slot derivative
 its placement, proof, floorplan checks and early checks on release 1.4's
-netlist.
+netlist, and for the low-power version its copy, synthesis, placement, proof,
+floorplan checks and early checks.
 
 ## Tools
 
