@@ -545,6 +545,33 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,023
      - 7,490.0
+   * - ci-18
+     - clean clone of c01e296 with an empty home folder, ``bash .ci/run``
+     - CI: the low-power version's synthesis failed on an empty build (its
+       copy was not made first; fixed in 2fc4344), and the run was ended by a
+       signal during its last step, the low-power version's early sign-off;
+       29 steps took 932 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rel-17
+     - clean clone of dcdd808 beside the locked files, ``make signoff`` with
+       ``--release`` on every run
+     - releases 1.1 to 1.6 rebuilt byte for byte with SIGNOFF PASS 30, 32,
+       31, 32, 31 and 31; the low-power version rebuilt byte for byte (DEF
+       md5 1bb35db5) with SIGNOFF PASS 31; its views and own checks had
+       not ended at 22:18
+     - +32.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 44,023
+     - 7,490.0
 
 Records
 -------
@@ -578,4 +605,4 @@ Records
 * `sq-01 <sq-01.rst>`_
 * `sq-02 <sq-02.rst>`_
 * `release-1.6 <release-1.6.rst>`_ (runs sq-03, sq-04, sq-05, sq-06)
-* `release-1.7 <release-1.7.rst>`_ (runs lp-trial, lp-01, lp-02)
+* `release-1.7 <release-1.7.rst>`_ (runs lp-trial, lp-01, lp-02, rel-17)

@@ -475,3 +475,71 @@ What was not run
 * SRAM timing and power rest on typical-only views, so every SRAM slack, the
   power and the IR drops are estimates.
 * A shallower clock tree top to win back insertion margin was not tried.
+
+Release run (rel-17)
+--------------------
+
+A clean clone of dcdd808 beside the locked files, with ``build/`` linked to an
+empty folder, ran ``make signoff`` with ``--release`` on every sign-off run,
+alone on the machine, from 17:52. dcdd808 holds every script, constraint and
+patch of release 1.7; the commits after it change records and documents
+only, apart from 2fc4344, which orders CI's steps. At 22:18, when this
+record was written, the run had reached the following:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Release
+     - DEF md5
+     - Sign-off with ``--release``
+     - Own checks
+     - Views
+   * - 1.1
+     - c7a37629
+     - PASS, 30 checks
+     - 5 of 5
+     - check 18 of 18, compare 7 of 7
+   * - 1.2
+     - cb280c86
+     - PASS, 32 checks
+     - 7 of 7
+     - check 18 of 18, compare 7 of 7, diff PASS
+   * - 1.3
+     - c65e3a0e
+     - PASS, 31 checks
+     - 8 of 8
+     - check 18 of 18, compare 7 of 7, diff PASS
+   * - 1.4
+     - 5d1291dd
+     - PASS, 32 checks
+     - 11 of 11
+     - check 18 of 18, compare 7 of 7, diff PASS
+   * - 1.5 (``1g25``)
+     - e998ca30
+     - PASS, 31 checks
+     - 13 of 13
+     - check 18 of 18, compare 7 of 7, against release 1.4 PASS
+   * - 1.6 (``sq``)
+     - e04e75b7
+     - PASS, 31 checks
+     - 11 of 11
+     - check, compare and against release 1.4 PASS
+   * - 1.7 (``lp``)
+     - 1bb35db5
+     - PASS, 31 checks (the record included)
+     - not reached at 22:18
+     - not reached at 22:18
+
+Every layout came out byte for byte as released, release 1.7's as in run
+lp-02. In ``lp``'s step the copy, its synthesis and the routed netlist's
+equivalence (eqcheck: EQUIVALENT, register by register), the placement, the
+floorplan against release 1.1's and its failing run, the class judges, the
+trial tree (class slack +49.92, +41.74 and +57.95 ps, as in the prediction)
+and the spare targets' check passed before the layout.
+
+At 22:18 the run was still in ``lp``'s last steps (the final judge, views,
+own checks and views against release 1.4), which were therefore not seen to
+end in the clean clone; in the working build they passed on the same layout
+(run lp-02). CI was not run again on the final commit here (run ci-18 in the
+runs table).

@@ -26,12 +26,17 @@ in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
-**Release 1.7 gave SIGNOFF PASS in the working build (run lp-02); its release run
-from a clean clone is under way.** It adds the low-power version `lp` of
-release 1.4's slice in release 1.4's slot, with a clock gate at each SRAM
-clock pin: 110.6 mW at TT on the workload against release 1.4's 157.7 mW and
-the 118.0 mW goal (estimates). Run lp-02 gave SIGNOFF PASS with `--record` on
-30 checks, with own checks 20 of 20 and the views checks passing.
+**Release 1.7, commit dcdd808, signed off.** It adds the low-power
+version `lp` of release 1.4's slice in release 1.4's slot, with a clock gate
+at each SRAM clock pin: 110.6 mW at TT on the workload against release 1.4's
+157.7 mW and the 118.0 mW goal (estimates). Run lp-02 gave SIGNOFF PASS with
+`--record` on 30 checks, with own checks 20 of 20 and the views checks
+passing. Release run rel-17, a clean clone of dcdd808, rebuilt releases 1.1
+to 1.6 byte for byte with SIGNOFF PASS on `--release` on each (30, 32, 31, 32,
+31 and 31 checks) and own and views checks passing, then rebuilt `lp`'s layout
+byte for byte (DEF md5 1bb35db5) with SIGNOFF PASS on `--release` (31
+checks); its last steps (views and own checks) had not ended when this was
+written (release 1.7 record, "Release run").
 
 **Release 1.6, commit eb2e438, signed off.** It adds the square-slot
 derivative `sq` of release 1.4's slice, laid out afresh at 1.125 GHz in a
@@ -302,6 +307,7 @@ never committed, so that every release build starts empty.
 | 1.4 | 9280a4b | `make signoff` builds releases 1.1 to 1.3, then the broadcast copy and its synthesis, the metal-only change (`make broadcast-plan`, `make broadcast`, DEF md5 5d1291dd), its views and spare list. At 9280a4b releases 1.2 and 1.3 come out byte for byte as before (DEF md5 cb280c86 and c65e3a0e) | `signoff/galax_harq_broadcast.toml` |
 | 1.5 | 83f58e0 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
 | 1.6 | eb2e438 | `make signoff` builds releases 1.1 to 1.5, then the square-slot derivative (`make sq-release`): layout from release 1.4's synthesized netlist with its own floorplan, tree and spares (`make DERIV=sq final`, DEF md5 e04e75b7), sign-off, own checks and views | `signoff/galax_harq_sq.toml` |
+| 1.7 | dcdd808 | `make signoff` builds releases 1.1 to 1.6, then the low-power version (`make lp-release`): its copy and synthesis, layout in release 1.4's floorplan with its trial tree, spares before the tree and gated SRAM clocks (`make DERIV=lp final`, DEF md5 1bb35db5), sign-off, own checks and views | `signoff/galax_harq_lp.toml` |
 
 `make signoff` runs every configuration's sign-off with `--release`, the
 release verdict, from a checkout beside the locked files so that the lock check
