@@ -482,8 +482,8 @@ Release run (rel-17)
 A clean clone of dcdd808 beside the locked files, with ``build/`` linked to an
 empty folder, ran ``make signoff`` with ``--release`` on every sign-off run,
 alone on the machine, from 17:52. dcdd808 holds every script, constraint and
-patch of release 1.7; the commits after it change records and documents
-only, apart from 2fc4344, which orders CI's steps. At 22:18, when this
+patch of release 1.7, the order of CI's steps included (2fc4344); the commits
+after it change records and documents only. At 22:18, when this
 record was written, the run had reached the following:
 
 .. list-table::
