@@ -1,7 +1,7 @@
 # Galax-HARQ slice, flat, ASAP7: derivative for a square slot of 356.0 x 356.0 um
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

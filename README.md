@@ -213,13 +213,12 @@ sign-off aim (run timers-01); sign-off's reading gates a metal-only change.
 
 ## Open items
 
-`signoff/pending` holds six project rows, none of them a sign-off check.
+`signoff/pending` holds five project rows, none of them a sign-off check.
 `make tree-targets` and `make GRADE=1g25 grade-tree` report the tree rows as
 open and fail on any other miss.
 
 | Row | Figure | Aim |
 |---|---|---|
-| `limit-cells` | locked limit of 96,000 cells | 48,000 estimated |
 | `tree-skew-SS`, `tree-skew-FF` | 36.7 ps, 35.8 ps (closure-04) | 32.9 ps, 18.1 ps (release 1.0) |
 | `tree-sram-lead` | least SRAM clock lead at FF 55.0 ps (closure-04) | 63 ps |
 | `tree-leakage` | 2.311 mW (closure-04) | 2.282 mW like for like |
