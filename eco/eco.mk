@@ -32,16 +32,17 @@ endef
 ECO_CONFIG := signoff/galax_harq_eco.toml
 $(eval $(call patched_copy,eco,$(BUILD)/eco,$(ECO_CONFIG),eco/rtl.patch eco/model.patch eco/tb.patch))
 
-# Release 1.4: the ring broadcast, on top of release 1.2's patches
+# Release 1.4: the ring broadcast on top of release 1.2's patches, and table port checks that leave a refused
+# allocation out, since a refusal reads and writes no table
 BROADCAST_CONFIG := signoff/galax_harq_broadcast.toml
-$(eval $(call patched_copy,broadcast,$(BUILD)/broadcast,$(BROADCAST_CONFIG),eco/rtl.patch eco/model.patch eco/tb.patch \
-  eco/broadcast/rtl.patch eco/broadcast/model.patch eco/broadcast/tb.patch))
+BROADCAST_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/broadcast/rtl.patch eco/broadcast/model.patch \
+  eco/broadcast/tb.patch eco/table_port/rtl.patch
+$(eval $(call patched_copy,broadcast,$(BUILD)/broadcast,$(BROADCAST_CONFIG),$(BROADCAST_PATCHES)))
 
 # Release 1.7: the low-power version, release 1.4's copy with a clock gate at each SRAM clock pin, and the check of
 # the read-modify-write loop at the macro pins bound beside the locked bench
 LP_CONFIG := signoff/galax_harq_lp.toml
-LP_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/broadcast/rtl.patch eco/broadcast/model.patch \
-  eco/broadcast/tb.patch eco/lp/rtl.patch
+LP_PATCHES := $(BROADCAST_PATCHES) eco/lp/rtl.patch
 $(eval $(call patched_copy,lp,$(BASE_BUILD)/lp,$(LP_CONFIG),$(LP_PATCHES)))
 
 # Loop and idle clock checks of the low-power version at the macro pins
