@@ -529,16 +529,17 @@ its port falls and leaves it at the second or third edge after the port rises.
 The resets can be released in any order. At power-up, assert all three
 together and release them once the 100 ns have passed with every clock
 running. Send ring frames only when all three domains are out of reset,
-because ring writes and reads that arrive while the core or the sensor domain
-is seen in reset are dropped without an error bit.
+because a core register access that arrives while the core is seen in reset,
+and a sensor read that arrives while the sensor domain is seen in reset, are
+dropped without an error bit.
 
 After a core reset the block's credit counter is 0. ``out_active`` rises in the
 first cycle after the core leaves reset, and the decoder must then return one
 credit for each free entry of its buffer, eight in all, by holding
 ``out_credit`` high for one cycle per credit. The block never holds more than
 eight credits and ignores a ninth. For full rate a credit must reach the
-block's credit register by edge *t* + 7, where *t* is the edge at which the
-beat it pays for left the output register.
+block's credit register by edge *t* + 7, where *t* is the edge that launches the
+beat it pays for, after which ``out_valid`` and ``out_llr`` carry it.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -549,13 +550,14 @@ beat it pays for left the output register.
    * - ``rst_n``
      - clears every stored codeblock, the allocated and stored flags,
        reference counts, error bits and credits, and empties the pipeline.
-       Codebooks, thresholds and bank contents keep their values. The ring
-       side empties its queue, cancels a pending core read and sets
-       ``CORE_RESET``.
+       Codebooks, thresholds, table words (``TABLE[id]`` bits 27:0) and bank
+       contents keep their values. The ring side empties its queue, cancels a
+       pending core read and sets ``CORE_RESET``.
      - return the eight credits, allocate the table entries again, and send
        the codeblocks in flight again as new data
    * - ``rst_ring_n``
-     - clears the ring node, the queue, ``STATUS``, the staged codebook and the
+     - clears the ring node, the queue, ``STATUS0`` and ``STATUS1``
+       (``READ_VALID`` and ``READ_SEQ`` included), the staged codebook and the
        read register, and abandons a pending command, codebook commit and
        sensor read. Datapath traffic goes on.
      - read back what you need to know, since a command that had already

@@ -501,9 +501,9 @@ first cycle after the core leaves reset. The decoder then returns one credit for
 each free entry of its buffer (eight), by holding ``out_credit`` high for one
 cycle per credit. ``out_credit`` passes through an input register, and the
 counter uses that register directly. For full rate a credit must be in that
-register by edge *t* + 7, where *t* is the edge at which its beat left the
-output register. The block never holds more than eight credits. A credit that
-would make nine is ignored.
+register by edge *t* + 7, where *t* is the edge that launches the beat, after
+which ``out_valid`` and ``out_llr`` carry it. The block never holds more than
+eight credits. A credit that would make nine is ignored.
 
 ``out_sop`` marks word 0 and ``out_eop`` the last word of a codeblock (both
 for a codeblock of one word). ``out_id`` gives the codeblock's ID with every
@@ -526,8 +526,10 @@ may cost stall cycles on ``in_ready``:
   follows in the next cycle.
 * A header of an ID whose previous header has not written the table yet takes
   its old codebook and magnitude from the header pipeline.
-* The table takes at most one header every two cycles, one read and one write.
-  A header of the same ID as the header in its lookup cycle waits one cycle.
+* The table takes one header's read or one header's write in a cycle, and a
+  header writes it three cycles after its read, so codeblocks of one word take
+  2.5 cycles each and codeblocks of three words four cycles each. A header of
+  the same ID as the header in its lookup cycle waits one cycle.
 * An early ``in_sop`` holds ``in_ready`` low from the cycle after the padding
   words start until they have issued.
 
@@ -579,11 +581,13 @@ with ``ring_out_valid`` high. A frame is a run of consecutive cycles with
      - ``COLLECT``
      - 10
      - Replaces bytes 4 to 9 on their way through with ``STATUS0``,
-       ``STATUS1`` and the read register (bits 31:24 first)
+       ``STATUS1`` and the read register (bits 31:24 first). Its address bytes
+       are ignored.
 
 A frame that ends before the bytes that its command needs, or that has an
-unknown command, is discarded and sets ``FRAME_ERROR``. Bytes past those needed
-are ignored. Every frame, taken or not, is passed on. After a ring reset the node
+unknown command, is discarded and sets ``FRAME_ERROR``. A ``COLLECT`` that ends
+early still has the bytes that passed replaced. Bytes past those needed are
+ignored. Every frame, taken or not, is passed on. After a ring reset the node
 takes and passes on nothing until ``ring_in_valid`` has been low for one cycle,
 so that the tail of a cut frame is never read as a new frame.
 
@@ -653,16 +657,20 @@ one is dropped and sets ``OVERFLOW``.
 
 Pacing rule: after a ``COLLECT`` reports a queue depth of *d*, the host sends at
 most 4 - *d* writes and reads of core registers before the next ``COLLECT``. The
-depth counts the command that is being carried out.
+depth counts the command that is being carried out. A ``COMMIT`` stays in the
+queue, counted in the depth, until the commit is done or refused, and the
+commands behind it wait.
 
 ``READ_VALID`` clears when a read is posted and sets when its result lands. If
-both happen in one cycle, the posting wins. Sensor reads do not pass through
-the queue, so a sensor result can land before or after the result of a core
-read posted earlier. ``READ_SEQ`` tells which result the read register holds.
-If a core result and a sensor result land in one cycle, the core result lands
-first and the sensor result one cycle later. A result that lands while a
+both happen in one cycle, the posting wins. A dropped read is not posted and
+changes neither ``READ_VALID`` nor ``READ_SEQ``. Sensor reads do not pass
+through the queue, so a sensor result can land before or after the result of a
+core read posted earlier. ``READ_SEQ`` tells which result the read register
+holds. If a core result and a sensor result land in one cycle, the core result
+lands first and the sensor result one cycle later. A result that lands while a
 ``COLLECT`` is passing is held until bytes 5 to 9 have gone, so one reply never
-mixes two results.
+mixes two results. A result that lands while byte 4 passes shows in bytes 5 to
+9, so ``STATUS0`` of that reply may still count its read as pending.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -722,7 +730,8 @@ mixes two results.
      - core
      - read, write
      - 1
-     - Bits 5:0, in halves, for *c* from 1 to ``NUM_CODEBOOKS`` - 1
+     - Bits 5:0, in halves, for *c* from 1 to ``NUM_CODEBOOKS`` - 1.
+       ``THRESHOLD[0]`` reads 0.
    * - 0x0390 + *c*
      - ``REFCOUNT[c]``
      - core
@@ -763,7 +772,7 @@ clear in the same cycle. Reference counts saturate at 0 and 127.
      - ``OVERFLOW`` (sticky)
      - ``READ_SEQ`` bit 2
    * - 4
-     - a read is pending
+     - a core read is pending
      - a sensor read is pending
    * - 5
      - ``CORE_RESET`` (sticky)
@@ -849,7 +858,11 @@ the select.
 #. A commit to a codebook whose reference count is not zero, or whose number is
    ``NUM_CODEBOOKS`` or more, is refused and sets ``CB_REFUSED``.
 #. Otherwise headers that would select it are held, and the commit waits until
-   no word in flight uses the codebook, as its old or its new codebook.
+   no word in flight uses the codebook, as its old or its new codebook. A word
+   is in flight from the select of its codeblock's header until its write-back,
+   so the commit also waits for the words of an open codeblock that have not
+   arrived yet. Ring commands queued behind the commit wait for them too, so
+   the dematcher must not hold back such a codeblock's beats for a ring reply.
 #. In the cycle of the commit the count is checked again. If it is not zero the
    commit is refused and sets ``CB_REFUSED``. Otherwise the 16 points are copied
    and the held headers go on.
@@ -892,13 +905,14 @@ reset port falls.
      - Every stored codeblock is lost: allocated and stored flags, reference
        counts, error bits and credits are cleared, the pipeline and egress FIFO
        are emptied, and codeblocks in flight must be sent again as new data.
-       Codebooks, thresholds and bank contents keep their values. The ring
-       side empties its queue, cancels a pending core read and sets
-       ``CORE_RESET``. Ring writes that arrive while the core is in reset are
-       dropped.
+       Codebooks, thresholds, table words (``TABLE[id]`` bits 27:0) and bank
+       contents keep their values. The ring side empties its queue, cancels a
+       pending core read and sets ``CORE_RESET``. Writes and reads of core
+       registers that arrive while the core is in reset are dropped.
    * - ``rst_ring_n``
-     - The ring node, the queue, ``STATUS``, the staged codebook and the read
-       register are cleared. A core command that has not been carried out is
+     - The ring node, the queue, ``STATUS0`` and ``STATUS1`` (``READ_VALID``
+       and ``READ_SEQ`` included), the staged codebook and the read register
+       are cleared. A core command that has not been carried out is
        abandoned, and a pending codebook commit is abandoned. A pending sensor
        read is cancelled. Datapath traffic goes on.
    * - ``rst_sns_n``
@@ -911,9 +925,11 @@ repeated by a reset. A command that had already crossed when the ring domain
 was reset may still be carried out once, so after a ring reset the host reads
 back what it needs to know. A command carried out whose acknowledge is lost to a
 core reset counts as done, its read result is not delivered, and ``CORE_RESET``
-is set. Ring writes and reads that arrive while the core or the sensor domain is
-seen in reset are dropped without an error bit. A core reset that begins during
-a ring reset is not reported in ``CORE_RESET``.
+is set. A core register access that arrives while the core is seen in reset,
+and a sensor read that arrives while the sensor domain is seen in reset, are
+dropped without an error bit. A core reset that begins during a ring reset, or
+has not ended when the ring domain leaves reset, is not reported in
+``CORE_RESET``.
 
 Where requests meet
 -------------------
@@ -937,6 +953,9 @@ Where requests meet
    * - Codebook commit and codeblocks that use the codebook
      - Refused while any entry references it, else committed after the last
        word in flight that uses it. Headers that would select it wait.
+   * - Codebook commit and later ring commands
+     - The later commands wait in the queue until the commit is done or
+       refused.
    * - Credits and beats in one cycle
      - The credit in the input register counts in the same cycle as the beat
        that spends one.
