@@ -103,3 +103,31 @@ lp-idle-check-bad: $(LP_PATCHES) $(LOOP_CHECK) $(IDLE_CHECK_FAULT)
 	  --expect 'idle check: [1-9][0-9]* of [0-9]+ macro clock edges out of reset while idle' \
 	  --show 'idle check: .* clocked [0-9]+ times while idle'
 	@echo "idle check bad input: PASS, the idle table clock was found"
+
+# Refused allocation check of release 1.4's copy and the low-power copy
+#
+# tests/refusal/refusal_tb.sv streams codeblocks of 16 words or more and sends an allocation that the table must
+# refuse, one frame at each of 40 clk_ring offsets from the start of the stream, so that the refusal meets every
+# cycle of the header sequence. It checks ALLOC_REFUSED, the entry and the reference count by ring reads, and every
+# egress word and ingress beat. tools/refusal_check.py builds it with the copy's RTL and macro models in the
+# simulator, with the design's assertions on. The bad target runs release 1.4's patches without the table port mend
+# and passes only when the header unit's table port assertion fails.
+REFUSAL_BENCH := tests/refusal/refusal_tb.sv
+REFUSAL_CHECK = python3 tools/refusal_check.py --simulator $(SIM) --threads 4
+REFUSAL_BAD_DIR := $(BUILD)/checks/refusal-check-bad
+REFUSAL_BAD_PATCHES := $(filter-out eco/table_port/rtl.patch,$(BROADCAST_PATCHES))
+
+.PHONY: refusal-check refusal-check-bad
+
+refusal-check: $(BUILD)/broadcast/src/design.json $(BASE_BUILD)/lp/src/design.json $(REFUSAL_BENCH) \
+  tools/refusal_check.py
+	$(REFUSAL_CHECK) --design $(BUILD)/broadcast/src/design.json --out $(BUILD)/checks/refusal-check
+	$(REFUSAL_CHECK) --design $(BASE_BUILD)/lp/src/design.json --out $(BASE_BUILD)/lp/checks/refusal-check
+	@echo "refusal check: PASS on release 1.4's copy and on the low-power copy"
+
+refusal-check-bad: $(REFUSAL_BAD_PATCHES) $(REFUSAL_BENCH) tools/refusal_check.py
+	rm -rf $(REFUSAL_BAD_DIR) && mkdir -p $(REFUSAL_BAD_DIR)
+	python3 eco/make_copy.py --out $(REFUSAL_BAD_DIR)/src $(REFUSAL_BAD_PATCHES) > $(REFUSAL_BAD_DIR)/copy.log
+	$(REFUSAL_CHECK) --design $(REFUSAL_BAD_DIR)/src/design.json --out $(REFUSAL_BAD_DIR)/run --fault \
+	  --expect 'header_unit\.sv:[0-9]+ \(check table port sharing\) failed'
+	@echo "refusal check bad input: PASS, the header unit's table port assertion failed without the mend"
