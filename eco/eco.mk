@@ -114,14 +114,14 @@ lp-idle-check-bad: $(LP_PATCHES) $(LOOP_CHECK) $(IDLE_CHECK_FAULT)
 # and passes only when the header unit's table port assertion fails.
 REFUSAL_BENCH := tests/refusal/refusal_tb.sv
 REFUSAL_CHECK = python3 tools/refusal_check.py --simulator $(SIM) --threads 4
-REFUSAL_BAD_DIR := $(BUILD)/checks/refusal-check-bad
+REFUSAL_BAD_DIR := $(BASE_BUILD)/checks/refusal-check-bad
 REFUSAL_BAD_PATCHES := $(filter-out eco/table_port/rtl.patch,$(BROADCAST_PATCHES))
 
 .PHONY: refusal-check refusal-check-bad
 
-refusal-check: $(BUILD)/broadcast/src/design.json $(BASE_BUILD)/lp/src/design.json $(REFUSAL_BENCH) \
+refusal-check: $(BASE_BUILD)/broadcast/src/design.json $(BASE_BUILD)/lp/src/design.json $(REFUSAL_BENCH) \
   tools/refusal_check.py
-	$(REFUSAL_CHECK) --design $(BUILD)/broadcast/src/design.json --out $(BUILD)/checks/refusal-check
+	$(REFUSAL_CHECK) --design $(BASE_BUILD)/broadcast/src/design.json --out $(BASE_BUILD)/checks/refusal-check
 	$(REFUSAL_CHECK) --design $(BASE_BUILD)/lp/src/design.json --out $(BASE_BUILD)/lp/checks/refusal-check
 	@echo "refusal check: PASS on release 1.4's copy and on the low-power copy"
 

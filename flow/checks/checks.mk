@@ -191,10 +191,10 @@ broadcast-paths:
 	done
 
 # Release 1.4: the same checks on the broadcast layout, the clock trees against release 1.3's, sign-off's clock
-# arrival against signoff-07's, and the spare distance over the groups still complete
+# arrival against signoff-07's, the spare distance over the groups still complete, and refused allocations amid traffic
 BROADCAST_OWN_CHECKS := scan-shift scan-shift-spare-bad reset-xcheck vdds-drop final-targets spare-distance \
                         spare-distance-bad spare-clock-compare clock-arrival-compare clock-arrival-compare-bad \
-                        broadcast-paths
+                        broadcast-paths refusal-check refusal-check-bad
 broadcast-own-checks:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(BROADCAST_OWN_CHECKS)" CHECK_STAGE=broadcast SCAN_SPARE='spare_*' \
 	  CHECK_DESIGN=$(BUILD)/broadcast/src/design.json CHECKS_DIR=$(BUILD)/checks/broadcast \
@@ -223,12 +223,12 @@ derivative-own-checks:
 
 # Release 1.7: the checks of the low-power version's final layout (make DERIV=lp lp-own-checks): the base's, its
 # floorplan against release 1.1's (which release 1.4 keeps), its spares against their targets and on each class's worst
-# path, its clock tree against its targets, its power by group and the loop check at the macro pins, each with its
-# failing run
+# path, its clock tree against its targets, its power by group, the loop check at the macro pins and refused
+# allocations amid traffic, each with its failing run
 LP_OWN_CHECKS := scan-shift reset-xcheck vdds-drop final-targets layout-check floorplan-compare floorplan-compare-bad \
                  spare-distance spare-distance-class-bad spares-class-slack spares-class-slack-bad spare-detour \
                  spare-detour-bad grade-tree grade-tree-bad power-groups power-groups-bad lp-loop-check lp-loop-check-bad \
-                 lp-idle-check-bad
+                 lp-idle-check-bad refusal-check refusal-check-bad
 .PHONY: lp-own-checks
 lp-own-checks:
 	@test "$(DERIV)" = lp || { echo "lp own checks: FAIL give DERIV=lp"; exit 1; }
