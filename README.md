@@ -77,7 +77,7 @@ on all four on the same build.
 | Spare distance, complete groups only | 95% within 25 um, all within 50 um, every region | band 99.8% (worst 32.0 um), channels and sensor 100% (worst 24.6 um); 150 of 151 groups complete | signoff-09, signoff-10 |
 | Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met, port registers 19.9 ps from the mean | signoff-09, signoff-10 |
 | Throughput | 16 LLRs a cycle | 16.0 | signoff-09, signoff-10 |
-| Size | about 48,000 cells | 34,340 synthesized, 46,917 placed with spares | signoff-09, signoff-10 |
+| Size | about 48,000 cells, at most 72,000 synthesized | 34,340 synthesized, 46,917 placed with spares | size-18, signoff-09 |
 | SLVT share | at most 32% of cells | 13.12% | signoff-09, signoff-10 |
 | Outline | 50% start, aspect 1.0 to 2.0 | 488.484 x 259.200 um, 50.0%, aspect 1.88 | signoff-09, signoff-10 |
 | Sensor keep-out, cells / clock cells / spares | 8 um / 15 um / 15 um | 15.02 um / 15.22 um / 15.80 um | signoff-09 (spares: signoff-07) |
@@ -112,7 +112,7 @@ same layout byte for byte at 83f58e0 and gave the same figures.
 | Spare distance by class | 95% within 9.5 / 11.6 / 13.7 um, all within 19 / 23.2 / 27.4 um | compress 100% (worst 13.9 um), ingress 99.2% (16.9 um), other 99.8% (17.4 um); 349 groups | grade-03 |
 | Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met | signoff-12 |
 | Throughput | 16 LLRs a cycle | 16.0 | signoff-12 |
-| Size | about 48,000 cells | 34,507 synthesized, 44,513 placed with 4,537 spares | signoff-12 |
+| Size | about 48,000 cells, at most 72,000 synthesized | 34,507 synthesized, 44,513 placed with 4,537 spares | size-18, signoff-12 |
 | SLVT share | at most 32% of cells | 9.46% (spares included) | grade-03 |
 | Static IR, worst rail | 3% | 2.64% (estimate; banks 5.56 mW, table 1.11 mW) | signoff-12 |
 | Power at TT, workload at 800 ps | reported | 173.9 mW (estimate) | signoff-12 |
@@ -150,7 +150,7 @@ e04e75b7) with `--record`.
 | Spare distance by class | 95% within 19.9 / 23.0 / 21.9 um, all within twice that | ingress 100%, compress 100%, other 99.8% (worst 37.1 um); 147 groups | sq-05 |
 | Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met | sq-05 |
 | Throughput | 16 LLRs a cycle | 16.0 | sq-05 |
-| Size | about 48,000 cells | 34,340 synthesized, 42,117 placed with 1,911 spares | sq-05 |
+| Size | about 48,000 cells, at most 72,000 synthesized | 34,340 synthesized, 42,117 placed with 1,911 spares | size-18, sq-05 |
 | SLVT share | at most 32% of cells | 6.50% (spares included) | sq-05 |
 | Sensor keep-out, cells / clock cells / spares | 8 um / 15 um / 15 um | 15.05 um / 16.51 um / 15.70 um | sq-05 |
 | Static IR, VDD / VSS / VDDS | 3% / 3% / 2% | 1.40% / 2.56% / 0.10% (estimates) | sq-05 |
@@ -193,7 +193,7 @@ from run lp-02, the working tree's sign-off of the released layout (DEF md5
 | Spare distance by class | 95% within 13.3 / 11.1 / 15.4 um, all within twice that; detour on each worst path within its slack | 97.6%, 100%, 99.8%; detours 23.5, 16.6, 23.6 ps against +43.8, +41.3, +32.7 ps; 273 groups | lp-02 |
 | Port budgets | in 355 ps, out 445 ps, ring 1.8 ns, alarm 4 ns | met | lp-02 |
 | Throughput | 16 LLRs a cycle | 16.0 | lp-02 |
-| Size | about 48,000 cells | 34,454 synthesized, 44,023 placed with 3,549 spares | lp-02 |
+| Size | about 48,000 cells, at most 72,000 synthesized | 34,454 synthesized, 44,023 placed with 3,549 spares | size-18, lp-02 |
 | SLVT share | at most 32% of cells | 8.27% (release 1.4: 13.12%) | lp-02 |
 | Hold buffers | reported | 1,433 (release 1.4: 4,229) | lp-02 |
 | Static IR, VDD / VSS / VDDS | 3% / 3% / 2% | 1.43% / 1.31% / 0.10% (estimates) | lp-02 |
@@ -354,6 +354,7 @@ is judged.
 | `make DERIV=lp TARGET` | any target above on the low-power version, under `build/lp` |
 | `make DERIV=lp lp-copy`, `lp-tree-trial`, `lp-tree-trial-repair`, `lp-tree-trial-levels` | the low-power version's patched sources, and its trial tree with the gates in place, repaired, judged and by level |
 | `make DERIV=lp lp-own-checks`, `lp-loop-check`, `spare-detour`, `power-groups`, `views-grade` | its own checks, the loop and idle clock check at the macro pins, the spare detour on each class's worst path, power by group against release 1.4's, and its views against release 1.4's |
+| `make refusal-check`, `refusal-check-bad` | refused allocations amid traffic on release 1.4's copy and the low-power copy, and the same bench on release 1.4's copy without its table port patch, which must fail |
 | `make power-excerpt` | release 1.4's power by group, committed as `runs/release-1.4-power.txt` |
 | `make lp-release` | release 1.7: the low-power version from its copy to views, sign-off, own checks |
 | `make signoff` | releases 1.1 to 1.7 from a clean build, their sign-off runs with `--release`, own checks and view comparisons |
@@ -364,7 +365,8 @@ patched copy, then synthesis, placement, its proof and sign-off's early
 checks, the same for the 1.25 GHz grade, and for the square-slot derivative
 its placement, proof, floorplan checks and early checks on release 1.4's
 netlist, and for the low-power version its copy, synthesis, placement, proof,
-floorplan checks and early checks.
+floorplan checks and early checks, with the refused allocation bench on both
+copies and its failing run.
 
 ## Tools
 
