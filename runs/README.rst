@@ -572,6 +572,54 @@ every slack here is an estimate until sign-off's own derated figure is given.
      - 0
      - 44,023
      - 7,490.0
+   * - rebuild-18
+     - 8ef30ce on a machine with no build, four chains side by side
+     - every release's layout rebuilt byte for byte (DEF md5 c7a37629,
+       cb280c86, c65e3a0e, 5d1291dd, e998ca30, e04e75b7, 1bb35db5) in 52
+       minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - size-18
+     - e3f6a75, ``signoff run --only lock,size`` on all seven configurations
+     - lock and size PASS on each; 34,240 to 34,507 synthesized cells against
+       72,000, 48,000 planned
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 34,240 to 34,507
+     - -
+   * - signoff-18
+     - e3f6a75 on rebuild-18's layouts, after synthesis of the copies with
+       the table port patch gave the same netlists
+     - release 1.4, ``1g25``, ``sq`` and ``lp``: SIGNOFF PASS with
+       ``--release`` on 32, 31, 31 and 31 checks, every figure as released;
+       own checks and views as in ``make signoff``
+     - +88.8, +37.7, +36.4, +32.7
+     - 0
+     - +11.9, +5.8, +6.3, +13.4
+     - 0
+     - 0
+     - -
+     - -
+   * - rel-18
+     - clean clone of e3f6a75 beside the locked files, ``make signoff`` with
+       ``--release`` on every run
+     - at 09:35, release 1.1 rebuilt byte for byte with SIGNOFF PASS 30;
+       the run went on
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -606,3 +654,4 @@ Records
 * `sq-02 <sq-02.rst>`_
 * `release-1.6 <release-1.6.rst>`_ (runs sq-03, sq-04, sq-05, sq-06)
 * `release-1.7 <release-1.7.rst>`_ (runs lp-trial, lp-01, lp-02, rel-17)
+* `release-1.8 <release-1.8.rst>`_ (runs rebuild-18, size-18, signoff-18, rel-18)

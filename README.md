@@ -26,6 +26,23 @@ in [doc/figures/layout.png](doc/figures/layout.png) (run closure-04).*
 
 ## Status
 
+**Release 1.8, commit e3f6a75.** It changes no layout. Release 1.4's function
+takes a patch that stops two assertions of the header unit from taking a
+refused allocation for a use of the table port, which had stopped a simulation
+whenever a refusal met a header. `make refusal-check` tests it on release
+1.4's and the low-power copy, and its failing run sees the assertion fire
+without the patch. The locked limits give the planned size as 48,000 cells,
+and every configuration passes sign-off's lock and size checks with at most
+34,507 synthesized cells against 72,000 (run size-18). Fifteen sentences of
+the interface specification and the integration guide are corrected or
+completed. On this machine, from an empty build, every release's layout came
+out byte for byte (run rebuild-18), the netlists of the four configurations
+that take the patch came out unchanged, and their sign-off with `--release`
+gave SIGNOFF PASS on each (32, 31, 31 and 31 checks, every figure as released)
+with their own checks and views checks passing (run signoff-18, release 1.8
+record). A clean clone of e3f6a75 runs `make signoff` (run rel-18); at 09:35 it
+had rebuilt release 1.1 byte for byte with SIGNOFF PASS on `--release`.
+
 **Release 1.7, commit dcdd808, signed off.** It adds the low-power
 version `lp` of release 1.4's slice in release 1.4's slot, with a clock gate
 at each SRAM clock pin: 110.6 mW at TT on the workload against release 1.4's
@@ -205,7 +222,7 @@ every slack on an SRAM path, the SRAM power and the IR drops are estimates.
 The sensor is an abstract model.
 
 What was run and what was not is in each release's record
-([1.7](runs/release-1.7.rst), [1.6](runs/release-1.6.rst), [1.5](runs/release-1.5.rst), [1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
+([1.8](runs/release-1.8.rst), [1.7](runs/release-1.7.rst), [1.6](runs/release-1.6.rst), [1.5](runs/release-1.5.rst), [1.4](runs/release-1.4.rst), [1.3](runs/release-1.3.rst),
 [1.2](runs/release-1.2.rst), [1.1](runs/release-1.1.rst),
 [1.0](runs/release-1.0.rst)) and the [Runs](runs/README.rst) table. The
 router's timer reads paths up to 136 ps worse than sign-off because of its
@@ -226,6 +243,15 @@ open and fail on any other miss.
 
 Also open or weak:
 
+- Releases 1.1 to 1.3 keep their sources as released, so their header unit
+  still takes a refused allocation for a use of the table port, and a refusal
+  that meets a header stops an RTL simulation of those releases. Release 1.4's
+  function and every configuration built on it take the table port patch.
+- The refused allocation bench uses codebook 0 alone and one phase between
+  `clk` and `clk_ring`; 5 of its 40 offsets meet the cycles in which the two
+  assertions fired. It does not send resets, broadcasts or other queued ring
+  commands during the sweep, and returns every credit at the latest legal
+  edge.
 - The `1g25` grade's hold at FF is +5.8 ps against the 5 ps goal, and its
   timing model states a minimum period 5.3 ps above sign-off's, of which
   5.04 ps is the measured difference between the router's timer and
@@ -307,6 +333,7 @@ never committed, so that every release build starts empty.
 | 1.5 | 83f58e0 | `make signoff` builds releases 1.1 to 1.4, then the 1.25 GHz grade (`make grade-release`): synthesis of release 1.4's patched copy at 800 ps, layout with spares before the clock tree (`make GRADE=1g25 final`, DEF md5 e998ca30), sign-off, own checks and views | `signoff/galax_harq_1g25.toml` |
 | 1.6 | eb2e438 | `make signoff` builds releases 1.1 to 1.5, then the square-slot derivative (`make sq-release`): layout from release 1.4's synthesized netlist with its own floorplan, tree and spares (`make DERIV=sq final`, DEF md5 e04e75b7), sign-off, own checks and views | `signoff/galax_harq_sq.toml` |
 | 1.7 | dcdd808 | `make signoff` builds releases 1.1 to 1.6, then the low-power version (`make lp-release`): its copy and synthesis, layout in release 1.4's floorplan with its trial tree, spares before the tree and gated SRAM clocks (`make DERIV=lp final`, DEF md5 1bb35db5), sign-off, own checks and views | `signoff/galax_harq_lp.toml` |
+| 1.8 | e3f6a75 | `make signoff` as for release 1.7. Releases 1.4 to 1.7 take the table port patch in their copies, whose netlists and layouts stay as released; release 1.4's and the low-power version's own checks add the refused allocation check | as for release 1.7 |
 
 `make signoff` runs every configuration's sign-off with `--release`, the
 release verdict, from a checkout beside the locked files so that the lock check
