@@ -611,8 +611,10 @@ every slack here is an estimate until sign-off's own derated figure is given.
    * - rel-18
      - clean clone of e3f6a75 beside the locked files, ``make signoff`` with
        ``--release`` on every run
-     - at 09:35, release 1.1 rebuilt byte for byte with SIGNOFF PASS 30;
-       the run went on
+     - at 12:08, releases 1.1 to 1.4 and ``1g25`` rebuilt byte for byte
+       with SIGNOFF PASS 30, 32, 31, 32 and 31 and own checks 5, 7, 8 and 13
+       (the refused allocation check included); ``sq`` and ``lp`` not
+       reached
      - -
      - -
      - -

@@ -69,7 +69,10 @@ The bench's own checks pass on the unmended copy too, which shows that only
 the assertions were wrong. The failing offsets cover new data and combining,
 the streaming entry, an entry with a stored codeblock and a freed entry, and
 all four refused values. Both targets are in release 1.4's and the low-power
-version's own checks and in CI.
+version's own checks and in CI. A probe with 120 offsets (``--offsets 120``,
+not part of any target) passed on release 1.4's mended copy with 46,067 egress
+words, and on the unmended copy the assertions fired at 11 of the 120 offsets
+with the bench's own checks passing.
 
 Planned size
 ------------
@@ -238,6 +241,51 @@ and with their own checks until 09:34, and ran alone from then on. A first
 start at 07:59 was stopped by hand at 08:19, before its first sign-off, so
 that the sign-offs above would not run beside one of its own.
 
-At 09:35, when this was written, release 1.1 had been rebuilt byte for byte
-(DEF md5 c7a37629) with SIGNOFF PASS on 30 checks, and the run was in release
-1.2's sign-off.
+At 12:08, when this record was written, the run had reached the following.
+Every step between the sign-off runs, as ``make signoff`` lists them, passed
+up to there. The run stops at the first failure, so a step that failed would
+have ended it.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Release
+     - DEF md5
+     - Sign-off with ``--release``
+     - Own checks
+   * - 1.1
+     - c7a37629
+     - PASS, 30 checks
+     - 5 of 5
+   * - 1.2
+     - cb280c86
+     - PASS, 32 checks
+     - 7 of 7
+   * - 1.3
+     - c65e3a0e
+     - PASS, 31 checks
+     - 8 of 8
+   * - 1.4
+     - 5d1291dd
+     - PASS, 32 checks
+     - 13 of 13, the refused allocation check and its failing run among them
+   * - 1.5 (``1g25``)
+     - e998ca30
+     - PASS, 31 checks
+     - not reached at 12:08
+   * - 1.6 (``sq``)
+     - not reached at 12:08
+     - not reached
+     - not reached
+   * - 1.7 (``lp``)
+     - not reached at 12:08
+     - not reached
+     - not reached
+
+In the clean clone, synthesis gave the same netlists as above: md5 0decdb3e
+for release 1.4's patched copy and 67e3411d for the grade. The views, the views diffs
+against the release before and the views compare passed for releases 1.1 to
+1.4. The grade's own checks and views, and the derivative's and the low-power
+version's whole steps, were not seen in the clean clone. They passed in the
+working build on the same layouts and sources (signoff-18).

@@ -40,8 +40,10 @@ out byte for byte (run rebuild-18), the netlists of the four configurations
 that take the patch came out unchanged, and their sign-off with `--release`
 gave SIGNOFF PASS on each (32, 31, 31 and 31 checks, every figure as released)
 with their own checks and views checks passing (run signoff-18, release 1.8
-record). A clean clone of e3f6a75 runs `make signoff` (run rel-18); at 09:35 it
-had rebuilt release 1.1 byte for byte with SIGNOFF PASS on `--release`.
+record). A clean clone of e3f6a75 ran `make signoff` (run rel-18). By 12:08 it had
+rebuilt releases 1.1 to 1.4 and the `1g25` grade byte for byte, with SIGNOFF
+PASS on `--release` on each and the own checks of 1.1 to 1.4 passing. It had
+not reached `sq` or `lp` when this was written.
 
 **Release 1.7, commit dcdd808, signed off.** It adds the low-power
 version `lp` of release 1.4's slice in release 1.4's slot, with a clock gate
